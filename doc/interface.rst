@@ -1,0 +1,424 @@
+Yushan-DDS interface specification
+==================================
+
+Yushan-DDS sums up to ``24*LANES`` tones (96 with ``LANES = 4``) into one signed
+16-bit sample every two cycles of ``core_clk``. Software fills a queue of
+segments through the register port, and the sequencer applies each segment to
+its tone on the segment's start sample. This document gives what is seen at
+the block's ports and registers. The tile's ports are given at the end,
+because integration sees them in the block's layout.
+
+Numbers below that the testbench needs are package constants of
+``yushan_pkg`` (``rtl/yushan_pkg.sv``), so the bench and the reference model
+read them from one place.
+
+Ports
+-----
+
+All ports are on the west edge.
+
+============================  =====  =========  ===========================================
+Port                          Dir    Clock      Function
+============================  =====  =========  ===========================================
+``core_clk``                  in     --         core clock, 1.5 GHz
+``core_rst_n``                in     async      core reset, active low
+``reg_clk``                   in     --         register clock, 200 MHz, asynchronous to the core
+``reg_rst_n``                 in     async      register port reset, active low
+``reg_req``                   in     reg_clk    access request
+``reg_we``                    in     reg_clk    1 for a write
+``reg_addr[15:0]``            in     reg_clk    register word address
+``reg_wdata[31:0]``           in     reg_clk    write data
+``reg_ack``                   out    reg_clk    access done, one cycle
+``reg_rdata[31:0]``           out    reg_clk    read data, valid while ``reg_ack`` is high
+``sync_in``                   in     core_clk   sample count sync
+``dac_sample[15:0]``          out    core_clk   signed sample to the serializer
+``dac_valid``                 out    core_clk   ``dac_sample`` holds a new sample
+``scan_en``                   in     --         scan shift enable, 0 in functional mode
+``test_mode``                 in     --         1 during scan test, 0 in functional mode
+``scan_in[4:0]``              in     both       scan chain inputs (4 in ``core_clk``, bit 4 in ``reg_clk``)
+``scan_out[4:0]``             out    both       scan chain outputs
+============================  =====  =========  ===========================================
+
+``scan_en`` and ``test_mode`` must be held at 0 in functional mode.
+
+Sample output
+-------------
+
+While the core is out of reset, ``dac_valid`` is high in every second cycle
+and ``dac_sample`` changes only in those cycles. The first ``dac_valid`` after
+the core reset carries sample 0, and each later one carries the next sample
+number.
+
+Sample ``n`` is
+
+.. code-block:: text
+
+   total = sum over active tones t of  product(t, n)          (25-bit, exact)
+   dac_sample = saturate16( round_half_even(total / 512) )
+
+where ``total`` is the sum of the A-slot and B-slot partial sums of sample
+``n``. The arithmetic of ``product`` is in the section on tones below.
+
+Sample count and ``sync_in``
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The sequencer keeps a 21-bit sample count, which wraps. Sample ``n`` is
+the sample injected into the tile chain while the count reads ``n``.
+
+``sync_in`` is sampled on ``core_clk``. A cycle in which it is sampled high
+after a cycle in which it was sampled low is a sync. The first A slot after
+the sync cycle carries count 0, whichever slot the sync fell in, so
+``dac_valid`` for the new sample 0 is high exactly ``SYNC_LATENCY`` cycles
+after the sync cycle. When the sync falls in a B slot the output stage
+shifts ``dac_sample`` and ``dac_valid`` by one cycle to keep that rule, so
+around a sync that changes the output phase one gap between two
+``dac_valid`` pulses is 1 or 3 cycles. No sample is dropped or repeated.
+
+A sync does not change any tone. Segments that are already staged keep the
+start sample they were given in the old count, so software should sync with
+no segment queued or staged. ``sync_in`` is ignored while the core is in
+reset.
+
+Tones
+-----
+
+Each tone has a 32-bit signed frequency, a 20-bit signed chirp, a 32-bit
+phase, a 16-bit scaled amplitude and an active bit. For sample ``n``:
+
+.. code-block:: text
+
+   p      = phase(n)[31:16]
+   q      = p[15:14]                    quadrant
+   x      = p[13:0]
+   u      = q[0] ? 16384 - x : x        0 .. 16384
+   mag    = evaluator(u)                0 .. 32767
+   sine   = q[1] ? -mag : mag           signed 16-bit
+   product(t, n) = active ? (sine * amplitude + 2**13) >>> 14 : 0     signed 18-bit
+
+   phase(n+1) = phase(n) + frequency(n)            mod 2**32
+   frequency(n+1) = frequency(n) + sext(chirp)     mod 2**32
+
+The evaluator is a piecewise quadratic on ``2**SEGMENT_BITS`` segments of
+the quarter wave, plus one segment that holds ``u = 16384`` alone. With
+``B = 14 - SEGMENT_BITS``, ``k = u >> B`` and ``d = u mod 2**B``:
+
+.. code-block:: text
+
+   acc = C0[k] + ((C1[k] * d) >>> C1_SHIFT) + ((C2[k] * ((d * d) >> DD_SHIFT)) >>> C2_SHIFT)
+   mag = (acc + 2**(OUT_SHIFT - 1)) >>> OUT_SHIFT
+
+``C0``, ``C1`` and ``C2`` are signed. The reference model generates the
+constants and proves ``|sine - round(32767 * sin(2*pi*p/65536))| <= 1`` for
+all 65,536 values of ``p``. They are committed in the generated package
+``yushan_coef_pkg``.
+
+The scaled amplitude of a tone is ``(raw * gain + 2**15) >> 16``, from the
+segment's 16-bit raw amplitude and the 16-bit gain of the efficiency table at
+the tone's frequency (both unsigned).
+
+Tones ``t = 0 .. 24*LANES-1`` are owned by tile ``t / (2*LANES)``. Within a
+tile, local tone ``i = t mod (2*LANES)`` runs on lane ``i / 2`` in slot A when
+``i`` is even and in slot B when ``i`` is odd. The products of the A tones of
+a sample are summed in its A slot, those of the B tones in its B slot.
+
+Segments
+--------
+
+A segment is 128 bits:
+
+=========  =========  ===================================================
+Bits       Field      Meaning
+=========  =========  ===================================================
+127:107    start      start sample ``S``, in the 21-bit count
+106:100    tone       tone index, 0 .. 127
+99:68      frequency  signed frequency at sample ``S``
+67:48      chirp      signed chirp
+47:16      phase      phase at sample ``S``
+15:0       amplitude  raw amplitude, unsigned; 0 stops the tone
+=========  =========  ===================================================
+
+At sample ``S`` the tone takes the segment's phase and frequency, its chirp,
+the scaled amplitude computed from the raw amplitude and the gain at the
+segment's frequency, and becomes active if the raw amplitude is not zero.
+Sample ``S`` itself is computed from the new phase and frequency.
+
+Segments are pushed into a queue of ``QUEUE_DEPTH`` (256) entries and are
+taken in order. Start samples must be in queue order and less than
+``2**20`` samples ahead of the count when the segment is taken.
+
+Sequencer
+^^^^^^^^^
+
+Every cycle the top sends one beat into the tile chain, and each sample has an
+A slot (first cycle) and a B slot (second cycle). The beat of each slot is
+chosen in this order:
+
+1. In an A slot, an APPLY for the oldest staged group when it is due (below).
+2. The next staging beat of the segment being staged.
+3. A refresh AMP beat (see the tone mirror below).
+4. An idle beat.
+
+The sequencer takes the segment at the head of the queue in the A slot of a
+sample ``n`` when all of these hold:
+
+- no staging beat of the previous segment is left after this slot,
+- the queue is not empty,
+- the head's tone is below ``24*LANES`` and is not busy, or its tone is
+  ``24*LANES`` or more,
+- the head is within the lead window or is late, as defined below,
+- the group list has room, or the head's effective start equals the start of
+  the newest group.
+
+A segment whose tone is ``24*LANES`` or more is dropped when it is taken
+(counted in ``DROP_COUNT``) and sends no beat. For other segments, with
+``d = (S - n) mod 2**21``:
+
+- if ``d >= 2**20`` or ``d < LATE_LEAD``, the segment is late. Its
+  effective start is ``S' = n + LATE_LEAD`` and ``LATE_COUNT`` counts it.
+- else if ``d > LEAD_WINDOW`` (512), the segment waits: it is not taken.
+- else ``S' = S``.
+
+``LATE_LEAD = UPDATE_DELAY + 4``. A segment taken in sample ``n`` sends four
+staging beats (MIRROR_AMP, FREQ, PHASE, STAGE) in the next slots that an
+APPLY leaves free, starting with the B slot of sample ``n``. Staging 96
+segments therefore takes at least 192 samples.
+
+Each distinct effective start forms a group. The group list holds up to
+``GROUP_DEPTH`` (32) groups in order. In the A slot of sample ``n`` the oldest
+group is due when ``(n - (S' - UPDATE_DELAY)) mod 2**21 < 2**20``; it is then
+sent as one APPLY beat and removed. Every tone staged with that group starts
+at exactly sample ``S'`` in every tile.
+
+A tone is busy from the cycle in which its segment is taken until
+``BUSY_SAMPLES`` samples after the sample whose A slot carried its APPLY. A
+second segment for a busy tone waits at the head of the queue, and so does
+everything behind it.
+
+Tone mirror and refresh
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The tone mirror holds each tone's frequency and raw amplitude as last seen on
+the chain's return. FREQ and REPORT beats write the frequency and MIRROR_AMP
+beats the raw amplitude. A refresh pointer visits tone ``r = 0 .. 127``, one per
+cycle. For an active tone that is not busy it reads the mirror, reads the gain
+at the mirrored frequency, computes the scaled amplitude and sends an AMP
+beat, which the owning tile applies at sample ``s + UPDATE_DELAY`` (``s`` being
+the sample of the beat's slot) and replaces by a REPORT of the tone's current
+frequency. The beat is dropped if the efficiency table port or the chain slot
+is taken, or if the tone is busy at the read or at the send.
+
+The refresh keeps the gain in line with a chirping tone's frequency. While the
+sequencer is staging, it gets few slots, so the gain of a chirping tone can
+lag its frequency. A tone whose gain does not change sees no change from the
+refresh.
+
+Efficiency table
+^^^^^^^^^^^^^^^^
+
+The efficiency table holds 1,024 unsigned 16-bit gains in 256 words of 64
+bits. The gain index of a frequency ``f`` is ``f[31:22]``. The gain is bits
+``16*f[23:22] +: 16`` of word ``f[31:24]``. The table's single port is
+granted in the order sequencer, register port, refresh. The table is not
+cleared by any reset. Software writes every gain that a tone can reach before
+the tone starts.
+
+Update bus
+----------
+
+Each beat is 48 bits and travels with its slot through every tile.
+
+=======  =======  ==========================================================
+Bits     Field    Meaning
+=======  =======  ==========================================================
+47       half     0 in A slots, 1 in B slots
+46:44    kind     0 idle, 1 MIRROR_AMP, 2 FREQ, 3 PHASE, 4 STAGE, 5 APPLY,
+                  6 AMP, 7 REPORT
+43:37    tone     tone index (0 for APPLY and idle)
+36:0     data     by kind, below; bits not listed are 0
+=======  =======  ==========================================================
+
+===========  ===============================================================
+Kind         Data
+===========  ===============================================================
+MIRROR_AMP   15:0 raw amplitude
+FREQ         31:0 frequency, 36:32 ``S'[4:0]``
+PHASE        31:0 phase, 36:32 ``S'[9:5]``
+STAGE        35:16 chirp, 15:0 scaled amplitude, 36 enable (raw amplitude not 0)
+APPLY        9:0 group tag ``S'[9:0]``
+AMP          15:0 scaled amplitude
+REPORT       31:0 frequency
+===========  ===============================================================
+
+The tile that owns the beat's tone writes FREQ, PHASE and STAGE into the
+tone's staging register, with the 10-bit group tag from FREQ and PHASE. STAGE
+sets the tone's pending bit. An APPLY with tag ``g`` moves every pending tone
+whose tag is ``g`` into its state, sets its active bit to the staged enable
+and clears its pending bit, in every tile. An APPLY or AMP beat in a slot of
+sample ``s`` takes effect at sample ``s + UPDATE_DELAY``: that sample and later
+ones use the new values, and sample ``s + UPDATE_DELAY - 1`` still uses the
+old. The owner of an AMP beat passes a REPORT of the tone's frequency in its
+place. Every other beat passes each tile unchanged.
+
+Registers
+---------
+
+``reg_addr`` is a word address. Unmapped addresses read 0 and ignore writes,
+and are acknowledged like any other. Reads of write-only registers return 0.
+
+=======  =================  ======  ===========  =================================================
+Addr     Name               Access  Reset        Function
+=======  =================  ======  ===========  =================================================
+0x0000   ID                 RO      0x5944_0004  ``0x5944`` and ``LANES`` in bits 7:0
+0x0001   STATUS             RO      0            9:0 queue level, 10 queue full, 11 staging busy
+0x0002   SAMPLE             RO      0            20:0 sample count when the read is carried out
+0x0003   LATE_COUNT         RW      0            15:0 late segments, saturating; any write clears it
+0x0004   DROP_COUNT         RW      0            15:0 dropped segments, saturating; any write clears it
+0x0008   SEG_WORD0          RW      0            segment bits 31:0
+0x0009   SEG_WORD1          RW      0            segment bits 63:32
+0x000A   SEG_WORD2          RW      0            segment bits 95:64
+0x000B   SEG_WORD3          RW      0            segment bits 127:96
+0x000C   SEG_PUSH           WO      --           pushes SEG_WORD3..0 as one segment
+0x0010   GAIN_INDEX         RW      0            7:0 table word address
+0x0011   GAIN_WDATA_LO      RW      0            table write data 31:0
+0x0012   GAIN_WDATA_HI      RW      0            table write data 63:32
+0x0013   GAIN_WRITE         WO      --           writes {GAIN_WDATA_HI, GAIN_WDATA_LO} to word GAIN_INDEX
+0x0014   GAIN_RDATA_LO      RO      0            reads word GAIN_INDEX, returns bits 31:0, holds 63:32
+0x0015   GAIN_RDATA_HI      RO      0            bits 63:32 held by the last GAIN_RDATA_LO read
+0x0020   ACTIVE0            RO      0            active bits of tones 31:0
+0x0021   ACTIVE1            RO      0            active bits of tones 63:32
+0x0022   ACTIVE2            RO      0            active bits of tones 95:64
+=======  =================  ======  ===========  =================================================
+
+The queue level counts segments pushed and not yet taken. A push into a full
+queue is dropped and counted in ``DROP_COUNT``. Staging busy is 1 while the
+sequencer has staged segments whose APPLY has not been sent.
+
+Where requests meet
+^^^^^^^^^^^^^^^^^^^
+
+- Efficiency table: the sequencer's gain read wins over a register access in
+  the same cycle, which waits one cycle. A register access wins over the
+  refresh, which drops its beat. A GAIN_WRITE and a sequencer read of the
+  same word in the same cycle: the sequencer reads the old word.
+- Segment queue SRAM: the register push waits for the sequencer's read of the
+  next head, at most one cycle. A push into an empty queue is seen by the
+  sequencer at most 8 cycles later.
+- SEG_WORD and GAIN_WDATA registers: a write changes only the staging word.
+  The value pushed or written is the one held when SEG_PUSH or GAIN_WRITE is
+  carried out.
+- LATE_COUNT and DROP_COUNT: a count and a clearing write in the same cycle
+  leave 0; the event is lost.
+- The register port carries out one access at a time, in the order of the
+  host's requests.
+
+Register port protocol
+^^^^^^^^^^^^^^^^^^^^^^
+
+The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``
+and holds all four until it samples ``reg_ack`` high. ``reg_ack`` is high for
+exactly one ``reg_clk`` cycle, with ``reg_rdata`` valid in that cycle. The host
+may change the request in the cycle after the acknowledge and may keep
+``reg_req`` high for the next access. Every access is acknowledged within
+``REG_ACK_BOUND`` (16) ``reg_clk`` cycles of the first cycle in which
+``reg_req`` is sampled high, while both domains are out of reset. This bound
+holds with every tone running and the sequencer staging.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released synchronously in its own
+domain. The registers, the queue pointers, the sequencer, the tones (all
+inactive), the busy and pending marks and the output stage are in the core
+domain. The register port's request and acknowledge logic is in the
+``reg_clk`` domain. SRAM contents are kept by every reset, and the queue is
+empty after a core reset.
+
+==============  ================================  =====================================
+Reset           Minimum length                    Cleared
+==============  ================================  =====================================
+``core_rst_n``  ``CORE_RESET_CYCLES`` (32)        every core register, queue emptied,
+                ``core_clk`` cycles               all tones inactive, counts 0
+``reg_rst_n``   ``REG_RESET_CYCLES`` (4)          the request and acknowledge logic
+                ``reg_clk`` cycles
+==============  ================================  =====================================
+
+While the core is in reset, ``reg_ack`` stays low, ``dac_valid`` stays low and
+``sync_in`` is ignored. While the register side is in reset, ``reg_ack`` stays
+low.
+
+A core reset alone, by the phase of a register access:
+
+- The access has not reached the core, or the core is carrying it out: the
+  register side withdraws it. Once the core is out of reset the register side
+  sends it again, and the core carries it out after its reset. A write may
+  also have taken effect before the reset.
+- The core has finished the access and the acknowledge has not reached the
+  host: as above, the access is carried out again after the reset, and
+  ``reg_ack`` comes only from that second execution.
+- The host has seen ``reg_ack``: the reset does not touch the access.
+
+In every case ``reg_ack`` acknowledges an access that the core carried out
+after its latest reset.
+
+A register reset alone, by the phase of a register access:
+
+- The access has not reached the core: it is lost.
+- The core has seen the request: the core carries it out, and no
+  acknowledge is given.
+- After the reset the register side accepts a request only once the core has
+  seen the old request withdrawn, so an old acknowledge never completes a new
+  request.
+
+Both resets together clear the request and acknowledge logic on both sides,
+and no access is in progress afterwards.
+
+Tile ports
+----------
+
+The tile ``yushan_tile`` is a hard block, placed twelve times.
+
+======================  ====  ======  ==================================================
+Port                    Dir   Edge    Function
+======================  ====  ======  ==================================================
+``chain_sum_in[24:0]``  in    west    partial sum of the slot
+``chain_bus_in[47:0]``  in    west    update bus beat of the slot
+``chain_sum_out[24:0]`` out   east    partial sum plus this tile's products
+``chain_bus_out[47:0]`` out   east    beat, with AMP replaced by REPORT for owned tones
+``core_clk``            in    south   core clock
+``core_rst_n``          in    south   synchronous reset, active low, from a top register
+``scan_en``             in    south   scan shift enable
+``test_mode``           in    south   scan test mode
+``scan_in[3:0]``        in    south   scan chain inputs
+``scan_out[3:0]``       out   south   scan chain outputs, each from a lock-up latch
+``tile_index[3:0]``     in    south   strapped tile number, 0 .. 11
+======================  ====  ======  ==================================================
+
+Both chain buses pass the tile in exactly ``CHAIN_LATENCY`` cycles. The tile
+adds to the sum of each slot the products of its tones of that slot's half,
+for the sample that the slot carries. Inputs are registered at the west edge
+and outputs come from registers at the east edge.
+
+Package constants
+-----------------
+
+=====================  =========  ==================================================
+Constant               Value      Meaning
+=====================  =========  ==================================================
+``LANES``              4          evaluator lanes per tile (2 to 5)
+``TILES``              12         tiles in the chain
+``NUM_TONES``          96         ``24*LANES``
+``CHAIN_LATENCY``      design     cycles per tile, at most 3
+``UPDATE_DELAY``       design     samples from an APPLY or AMP slot to its effect
+``BUSY_SAMPLES``       design     samples from an APPLY to the end of busy
+``LATE_LEAD``          design     ``UPDATE_DELAY + 4``
+``LEAD_WINDOW``        512        largest lead at which a segment is taken
+``GROUP_DEPTH``        32         staged groups
+``QUEUE_DEPTH``        256        segments
+``SYNC_LATENCY``       design     cycles from a sync to ``dac_valid`` of sample 0
+``REG_ACK_BOUND``      16         ``reg_clk`` cycles
+``CORE_RESET_CYCLES``  32         ``core_clk`` cycles
+``REG_RESET_CYCLES``   4          ``reg_clk`` cycles
+=====================  =========  ==================================================
+
+"design" marks values that follow from the pipeline depths. They are set in
+``yushan_pkg`` and documented in the plan.

@@ -44,10 +44,11 @@ Port                          Dir    Clock      Function
 Sample output
 -------------
 
-While the core is out of reset, ``dac_valid`` is high in every second cycle
-and ``dac_sample`` changes only in those cycles. The first ``dac_valid`` after
-the core reset carries sample 0, and each later one carries the next sample
-number.
+``dac_valid`` is low during a core reset and until sample 0 reaches the
+output. From then on it is high in every second cycle, except around a sync
+(below), and ``dac_sample`` changes only in those cycles. The first
+``dac_valid`` after the core reset carries sample 0, and each later one
+carries the next sample.
 
 Sample ``n`` is
 
@@ -75,9 +76,10 @@ around a sync that changes the output phase one gap between two
 ``dac_valid`` pulses is 1 or 3 cycles. No sample is dropped or repeated.
 
 A sync does not change any tone. Segments that are already staged keep the
-start sample they were given in the old count, so software should sync with
-no segment queued or staged. ``sync_in`` is ignored while the core is in
-reset.
+start sample they were given in the old count, so software must sync only
+while no segment is queued or staged (STATUS shows both). ``sync_in`` is
+ignored while the core is in reset, and the edge detector starts as if
+``sync_in`` had been high, so a sync after a reset needs one low cycle first.
 
 Tones
 -----
@@ -143,8 +145,12 @@ segment's frequency, and becomes active if the raw amplitude is not zero.
 Sample ``S`` itself is computed from the new phase and frequency.
 
 Segments are pushed into a queue of ``QUEUE_DEPTH`` (256) entries and are
-taken in order. Start samples must be in queue order and less than
-``2**20`` samples ahead of the count when the segment is taken.
+taken in order. Software keeps start samples in queue order. A start sample
+that is ``2**20`` samples or more ahead of the count reads as one in the past,
+so its segment is late. Two segments for one tone need start samples at least
+``BUSY_SAMPLES + LATE_LEAD`` apart, and a tone's next segment is queued after
+the other segments with the same start, because a segment for a busy tone
+holds up the queue behind it.
 
 Sequencer
 ^^^^^^^^^
@@ -163,11 +169,8 @@ sample ``n`` when all of these hold:
 
 - no staging beat of the previous segment is left after this slot,
 - the queue is not empty,
-- the head's tone is below ``24*LANES`` and is not busy, or its tone is
-  ``24*LANES`` or more,
-- the head is within the lead window or is late, as defined below,
-- the group list has room, or the head's effective start equals the start of
-  the newest group.
+- the head's tone is ``24*LANES`` or more, or else the tone is not busy and
+  the head is within the lead window or is late, as defined below.
 
 A segment whose tone is ``24*LANES`` or more is dropped when it is taken
 (counted in ``DROP_COUNT``) and sends no beat. For other segments, with
@@ -178,21 +181,29 @@ A segment whose tone is ``24*LANES`` or more is dropped when it is taken
 - else if ``d > LEAD_WINDOW`` (512), the segment waits: it is not taken.
 - else ``S' = S``.
 
-``LATE_LEAD = UPDATE_DELAY + 4``. A segment taken in sample ``n`` sends four
-staging beats (MIRROR_AMP, FREQ, PHASE, STAGE) in the next slots that an
-APPLY leaves free, starting with the B slot of sample ``n``. Staging 96
-segments therefore takes at least 192 samples.
+``LATE_LEAD = UPDATE_DELAY + 4``. The sequencer reads the gain at the
+segment's frequency from the efficiency table in the cycle of the take, so
+software writes every gain a segment needs before sample ``S - LEAD_WINDOW``.
+A segment taken in sample ``n`` sends four staging beats (MIRROR_AMP, FREQ,
+PHASE, STAGE) in the next slots that an APPLY leaves free, starting with the
+B slot of sample ``n``. Staging 96 segments therefore takes at least 192
+samples.
 
-Each distinct effective start forms a group. The group list holds up to
-``GROUP_DEPTH`` (32) groups in order. In the A slot of sample ``n`` the oldest
-group is due when ``(n - (S' - UPDATE_DELAY)) mod 2**21 < 2**20``; it is then
-sent as one APPLY beat and removed. Every tone staged with that group starts
-at exactly sample ``S'`` in every tile.
+The segments with one effective start form a group, named by its tag
+``S'[9:0]``. The sequencer marks the tag when it takes a segment, and in the A
+slot of sample ``S' - UPDATE_DELAY`` it sends one APPLY beat with that tag and
+clears the mark. Every tone staged with that group starts at exactly sample
+``S'`` in every tile. Tags are unique among staged groups because every staged
+``S'`` lies between ``n + LATE_LEAD`` and ``n + LEAD_WINDOW``, less than 1,024
+samples apart, and a group's APPLY never waits for another group's.
 
-A tone is busy from the cycle in which its segment is taken until
-``BUSY_SAMPLES`` samples after the sample whose A slot carried its APPLY. A
-second segment for a busy tone waits at the head of the queue, and so does
-everything behind it.
+A tone is busy from the cycle in which its segment is taken until the A slot
+of sample ``a + BUSY_SAMPLES``, where ``a`` is the sample whose A slot carried
+its APPLY: a decision in that slot sees the tone free, and one in the A slot
+of sample ``a + BUSY_SAMPLES - 1`` sees it busy. The tone's active bit, as
+the refresh and the ACTIVE registers see it, takes the staged enable in the
+same cycle. A segment for a busy tone waits at the head of the queue, and so
+does everything behind it.
 
 Tone mirror and refresh
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -273,23 +284,28 @@ Addr     Name               Access  Reset        Function
 0x0002   SAMPLE             RO      0            20:0 sample count when the read is carried out
 0x0003   LATE_COUNT         RW      0            15:0 late segments, saturating; any write clears it
 0x0004   DROP_COUNT         RW      0            15:0 dropped segments, saturating; any write clears it
-0x0008   SEG_WORD0          RW      0            segment bits 31:0
-0x0009   SEG_WORD1          RW      0            segment bits 63:32
-0x000A   SEG_WORD2          RW      0            segment bits 95:64
-0x000B   SEG_WORD3          RW      0            segment bits 127:96
+0x0008   SEG_WORD0          RW      kept         segment bits 31:0
+0x0009   SEG_WORD1          RW      kept         segment bits 63:32
+0x000A   SEG_WORD2          RW      kept         segment bits 95:64
+0x000B   SEG_WORD3          RW      kept         segment bits 127:96
 0x000C   SEG_PUSH           WO      --           pushes SEG_WORD3..0 as one segment
-0x0010   GAIN_INDEX         RW      0            7:0 table word address
-0x0011   GAIN_WDATA_LO      RW      0            table write data 31:0
-0x0012   GAIN_WDATA_HI      RW      0            table write data 63:32
+0x0010   GAIN_INDEX         RW      kept         7:0 table word address
+0x0011   GAIN_WDATA_LO      RW      kept         table write data 31:0
+0x0012   GAIN_WDATA_HI      RW      kept         table write data 63:32
 0x0013   GAIN_WRITE         WO      --           writes {GAIN_WDATA_HI, GAIN_WDATA_LO} to word GAIN_INDEX
 0x0014   GAIN_RDATA_LO      RO      0            reads word GAIN_INDEX, returns bits 31:0, holds 63:32
 0x0015   GAIN_RDATA_HI      RO      0            bits 63:32 held by the last GAIN_RDATA_LO read
 0x0020   ACTIVE0            RO      0            active bits of tones 31:0
 0x0021   ACTIVE1            RO      0            active bits of tones 63:32
 0x0022   ACTIVE2            RO      0            active bits of tones 95:64
+0x0023   ACTIVE3            RO      0            active bits of tones 127:96 (0 above ``NUM_TONES``)
 =======  =================  ======  ===========  =================================================
 
-The queue level counts segments pushed and not yet taken. A push into a full
+The registers marked "kept" have no reset value. They hold what software last
+wrote through every reset, so an access that a core reset makes the register
+port send again does the same thing the second time (see Resets). Software
+writes them before their first use. The queue level counts segments pushed
+and not yet taken. A push into a full
 queue is dropped and counted in ``DROP_COUNT``. Staging busy is 1 while the
 sequencer has staged segments whose APPLY has not been sent.
 
@@ -302,7 +318,8 @@ Where requests meet
   same word in the same cycle: the sequencer reads the old word.
 - Segment queue SRAM: the register push waits for the sequencer's read of the
   next head, at most one cycle. A push into an empty queue is seen by the
-  sequencer at most 8 cycles later.
+  sequencer at most 8 cycles later. A push in the cycle in which the sequencer
+  takes a segment from a full queue is accepted.
 - SEG_WORD and GAIN_WDATA registers: a write changes only the staging word.
   The value pushed or written is the one held when SEG_PUSH or GAIN_WRITE is
   carried out.
@@ -319,8 +336,9 @@ and holds all four until it samples ``reg_ack`` high. ``reg_ack`` is high for
 exactly one ``reg_clk`` cycle, with ``reg_rdata`` valid in that cycle. The host
 may change the request in the cycle after the acknowledge and may keep
 ``reg_req`` high for the next access. Every access is acknowledged within
-``REG_ACK_BOUND`` (16) ``reg_clk`` cycles of the first cycle in which
-``reg_req`` is sampled high, while both domains are out of reset. This bound
+``REG_ACK_BOUND`` (16) ``reg_clk`` cycles, counted from the first cycle in
+which its ``reg_req`` is sampled high or, for back-to-back accesses, from the
+cycle after the previous ``reg_ack``, while both domains are out of reset. This bound
 holds with every tone running and the sequencer staging.
 
 Resets
@@ -412,7 +430,6 @@ Constant               Value      Meaning
 ``BUSY_SAMPLES``       design     samples from an APPLY to the end of busy
 ``LATE_LEAD``          design     ``UPDATE_DELAY + 4``
 ``LEAD_WINDOW``        512        largest lead at which a segment is taken
-``GROUP_DEPTH``        32         staged groups
 ``QUEUE_DEPTH``        256        segments
 ``SYNC_LATENCY``       design     cycles from a sync to ``dac_valid`` of sample 0
 ``REG_ACK_BOUND``      16         ``reg_clk`` cycles

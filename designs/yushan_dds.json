@@ -1,0 +1,20 @@
+{
+  "top": "yushan_dds",
+  "files": ["rtl/yushan_pkg.sv", "rtl/yushan_coef_pkg.sv", "rtl/yushan_dds.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.666667, "target_ns": 0.666667},
+    {"port": "reg_clk", "period_ns": 5.0, "target_ns": 5.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "bench": {"top": "yushan_tb", "files": ["tb/yushan_tb.sv"], "inc": [], "data": ["tests/cases/*"], "seconds": 40,
+            "plusargs": ["+test=workload"]},
+  "spec": "doc/interface.rst",
+  "model": "model/yushan_model.py",
+  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64", "yushan_tile"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/yushan_dds_func.sdc", "constraints/yushan_dds_shift.sdc"]},
+  "goal": {"figure": "bench_tones", "claimed": 96},
+  "lineage": {"kind": "own", "documents": []}
+}

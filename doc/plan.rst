@@ -1,0 +1,111 @@
+Yushan-DDS implementation plan
+==============================
+
+Yushan-DDS is one synthesizer slice of a neutral-atom tweezer controller. It
+sums 96 tones into one signed 16-bit sample every two cycles of a 1.5 GHz
+core clock, for a 750 MS/s DAC serializer. The slice is twelve copies of one
+hard tile (``yushan_tile``) in a chain, and a top level (``yushan_dds``) that
+holds the register port, the segment queue and sequencer, the tone mirror and
+refresh, the efficiency table and the output stage. The ports, registers and
+rules seen from outside are in the Yushan-DDS interface specification. This
+note gives the implementation: the pipelines, the floorplan, the clock and
+power plans, and the budgets behind them.
+
+Data flow
+---------
+
+The top sends one beat on the 48-bit update bus and a zero partial sum into
+``u_tile_0`` every cycle. Each cycle is one half-sample slot, A then B. Every
+tile adds the products of its tones of that half to the slot's sum and passes
+sum and beat on after ``CHAIN_LATENCY`` cycles. The chain runs east along the
+lower row, turns at the east end, and comes back west along the upper row to
+the top, where the output stage adds the A and B sums of a sample, rounds and
+saturates it.
+
+Tone updates travel on the bus with the slot they belong to, so a beat sent in
+a slot of sample ``s`` reaches every tile together with that slot and takes
+effect at sample ``s + UPDATE_DELAY`` in every tile. This is what keeps the
+twelve tiles in step without any global timing signal.
+
+Sequencer decisions
+-------------------
+
+The first plan had three faults in segment timing, which we fixed before any
+RTL was written (design review, rows S1 to S3):
+
+- A broadcast APPLY moved every pending tone, including tones staged for a
+  later start sample. Each staged segment now carries a 10-bit group tag, the
+  low bits of its effective start ``S'``, in the spare bits of FREQ and PHASE,
+  and an APPLY moves only the tones of its own tag.
+- A segment could be staged any time ahead, leaving its tone busy, and so
+  without gain refresh, for as long as that. A segment is now taken only
+  within ``LEAD_WINDOW`` (512) samples of its start.
+- A late segment waited for another segment's APPLY, which might never come.
+  It now gets its own start ``S' = n + LATE_LEAD`` and its own APPLY.
+
+The tags are unique among staged groups because every staged ``S'`` lies
+between ``n + LATE_LEAD`` and ``n + LEAD_WINDOW``, which spans less than 1,024
+samples. The sequencer keeps one mark for each of the 1,024 tags and sends the
+APPLY of a tag in its own sample, so a group never waits for another and
+starts one sample apart all meet their samples. Staging takes two samples per
+segment, so the window of 512 samples covers a full queue of 256 segments,
+and 96 segments on one start need ``2*95 + LATE_LEAD`` samples of lead.
+
+The sequencer decides only in A slots, and only when the previous segment has
+at most its last beat left. Staging then keeps four beats in every two
+samples when no APPLY is due. An APPLY takes at most one A slot per sample, so
+the four beats of a segment taken in sample ``n`` are sent by the end of
+sample ``n + 3``, and ``LATE_LEAD = UPDATE_DELAY + 4`` places a late segment's
+APPLY after its STAGE beat.
+
+Floorplan
+---------
+
+The floorplan follows the data flow. The tiles stand in two abutted rows of
+six. The lower row (``u_tile_0`` to ``u_tile_5``) is mirrored about the x axis
+and the upper row (``u_tile_6`` to ``u_tile_11``) about the y axis, so both
+rows face their south edges, with clock, reset and scan pins, into one middle
+channel. The chain enters each tile on its west edge and leaves on its east
+edge around a horizontal spine at mid-height, so each chain path between two
+tiles is a few microns of wire between abutted pins. The turn from
+``u_tile_5`` to ``u_tile_6`` runs on M5 in an east strip that is free of
+cells.
+
+The top's logic and SRAMs form a column on the west edge. The SRAMs stand in
+one stack along the west edge with their M4 pins facing the logic. From the
+south, the segment queue, the efficiency table and the tone mirror sit beside
+the sequencer and refresh, which serve them and ``u_tile_0``. The return
+register and the output stage sit above them, beside ``u_tile_11``.
+
+Clocks
+------
+
+``core_clk`` enters at mid-height of the west edge, at the height of the
+middle channel. The top's tree runs east along the channel with one tap for
+each facing pair of tiles, and the top's own registers and SRAMs hang on a
+branch of their own. Each tile has its own tree from its south-edge clock pin.
+
+=============================  ============  =====================================
+Budget                         Limit         Plan
+=============================  ============  =====================================
+insertion inside a tile        380 ps        tree from the south pin, M5 trunk
+skew inside a tile             60 ps         the tile's tree builder, bounded
+skew across the block          120 ps        balanced channel trunk
+root to any flip-flop          650 ps        about 220 ps of top insertion plus the tile's
+=============================  ============  =====================================
+
+Chain paths run flop to flop between neighbours, so their hold check at the
+fast corner binds as hard as setup. The tile's chain port budgets assume a
+neighbour skew of at most 40 ps, which the channel trunk must hold between
+adjacent taps, and the tile pads its west-edge input paths for hold against
+that skew.
+
+Power
+-----
+
+The static IR-drop limit of 3% per rail is shared between the levels: 1.0% in
+the tile and 2.0% at the top. The tile's supply pins are its M6 straps. The
+top's grid runs on M7 to M9 and joins the tiles on M6. On M7 one track in
+three, at ``x = 0.016 + 0.192*i`` um, is kept free over the whole outline for
+the other slices' sample buses, so the top's M7 straps and vias sit between
+reserved tracks. Each SRAM is assumed to draw 3 mW, an estimate.

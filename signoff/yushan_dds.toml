@@ -1,0 +1,40 @@
+include = "signoff/yushan_dds.limits.toml"
+design = "designs/yushan_dds.json"
+patience = 4
+
+[files]
+synth = "build/yushan_dds/synth.v"
+def = "build/yushan_dds/final.def"
+gds = "build/yushan_dds/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/yushan_dds_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/yushan_dds_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "yushan_tile"
+lef = "build/yushan_tile/yushan_tile.lef"
+gds = "build/yushan_tile/final.gds"
+lib = { slow = "build/yushan_tile/yushan_tile_ss.lib", typical = "build/yushan_tile/yushan_tile_tt.lib", fast = "build/yushan_tile/yushan_tile_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"

@@ -1,7 +1,7 @@
 Yushan-DDS interface specification
 ==================================
 
-Yushan-DDS sums up to ``24*LANES`` tones (96 with ``LANES = 4``) into one signed
+Yushan-DDS sums up to ``24*LANES`` tones (120 with ``LANES = 5``, the size chosen in the plan) into one signed
 16-bit sample every two cycles of ``core_clk``. Software fills a queue of
 segments through the register port, and the sequencer applies each segment to
 its tone on the segment's start sample. This document gives what is seen at
@@ -186,8 +186,8 @@ segment's frequency from the efficiency table in the cycle of the take, so
 software writes every gain a segment needs before sample ``S - LEAD_WINDOW``.
 A segment taken in sample ``n`` sends four staging beats (MIRROR_AMP, FREQ,
 PHASE, STAGE) in the next slots that an APPLY leaves free, starting with the
-B slot of sample ``n``. Staging 96 segments therefore takes at least 192
-samples.
+B slot of sample ``n``. Staging ``NUM_TONES`` segments therefore takes at least
+``2*NUM_TONES`` samples.
 
 The segments with one effective start form a group, named by its tag
 ``S'[9:0]``. The sequencer marks the tag when it takes a segment, and in the A
@@ -279,7 +279,7 @@ and are acknowledged like any other. Reads of write-only registers return 0.
 =======  =================  ======  ===========  =================================================
 Addr     Name               Access  Reset        Function
 =======  =================  ======  ===========  =================================================
-0x0000   ID                 RO      0x5944_0004  ``0x5944`` and ``LANES`` in bits 7:0
+0x0000   ID                 RO      0x5944_0005  ``0x5944`` and ``LANES`` in bits 7:0
 0x0001   STATUS             RO      0            9:0 queue level, 10 queue full, 11 staging busy
 0x0002   SAMPLE             RO      0            20:0 sample count when the read is carried out
 0x0003   LATE_COUNT         RW      0            15:0 late segments, saturating; any write clears it
@@ -422,9 +422,9 @@ Package constants
 =====================  =========  ==================================================
 Constant               Value      Meaning
 =====================  =========  ==================================================
-``LANES``              4          evaluator lanes per tile (2 to 5)
+``LANES``              5          evaluator lanes per tile (2 to 5)
 ``TILES``              12         tiles in the chain
-``NUM_TONES``          96         ``24*LANES``
+``NUM_TONES``          120        ``24*LANES``
 ``CHAIN_LATENCY``      design     cycles per tile, at most 3
 ``UPDATE_DELAY``       design     samples from an APPLY or AMP slot to its effect
 ``BUSY_SAMPLES``       design     samples from an APPLY to the end of busy

@@ -203,14 +203,15 @@ def test_tone_sum_fits():
     assert not fits_signed(1 << 24, PACKAGE["SUM_BITS"])
 
 
-def test_96_tones_in_phase_through_model():
-    for quadrant_phase, total in ((16384 << 16, 12582144), (49152 << 16, -12582144)):
+def test_all_tones_in_phase_through_model():
+    largest = 131064 * NUM_TONES
+    for quadrant_phase, total in ((16384 << 16, largest), (49152 << 16, -largest)):
         slice_ = new_slice({0: 65535})
         for tone in range(NUM_TONES):
             slice_.push(Segment(1000, tone, 0, 0, quadrant_phase, 65535), by_index=700)
         samples, exact = slice_.run(1010)
         assert slice_.totals[1000] == total and fits_signed(total, PACKAGE["SUM_BITS"])
-        assert samples[1000] == (24574 if total > 0 else -24574)
+        assert samples[1000] == max(-32768, min(32767, round(total / 512)))
         assert all(exact)
 
 

@@ -1,0 +1,214 @@
+Design review
+=============
+
+The plan was reviewed three times, twice before the RTL and once while it
+was first written. Each review had only the requirements and the plan of its
+time, worked concrete cases through it, and reported only faults it could
+show with a failing case. Every fault below has a fix in the
+plan or the interface specification, or says plainly why it has none, and
+names the test or run that covers it.
+
+The bench runs are named by their ``+test=`` argument (see the bench section of
+the plan). "open" means that no test or run covers the row yet.
+
+First plan
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - With 96 tones running the refresh read the efficiency table every
+       cycle at first priority, so a register access to the table never got
+       the port and ``reg_ack`` never came.
+     - Port priority sequencer, register port, refresh. The refresh drops its
+       beat when it loses the port. Table words are written whole from two
+       staging registers.
+     - run ``table_port``
+   * - R2
+     - high
+     - 96 segments on one start sample with one commit each took effect over
+       190 samples.
+     - Staging registers in the tile and one APPLY for each start sample.
+     - runs ``workload`` and ``starts``
+   * - R3
+     - medium
+     - A refresh beat built from a mirror read just before a segment was
+       staged restored the old amplitude after the segment started.
+     - A tone is busy from the take until its APPLY has returned. The refresh
+       tests the mark at the mirror read and at the send.
+     - run ``refresh_race``
+   * - R4
+     - medium
+     - Gated or unreset lanes of inactive tones added stale products into the
+       sum.
+     - A reset, never-gated active bit per tone, carried down the lane
+       pipeline, zeroes the product. A lane is gated only while every active
+       bit of it, carried ones included, is 0.
+     - run ``stops``; gate-level runs from random starts
+   * - R5
+     - high
+     - A core reset during a register access let ``reg_ack`` rise in the
+       reset, or a late acknowledge completed the next request.
+     - Either reset clears the crossing on both sides. The specification gives
+       each reset's outcome in each phase of an access and its minimum length.
+     - run ``resets``
+   * - R6
+     - medium
+     - A sync in a B slot re-phased the chain and paired A and B products
+       wrongly.
+     - The sync never changes the A and B alternation. The output stage shifts
+       by one cycle for a sync in a B slot.
+     - run ``sync``
+   * - R7
+     - medium
+     - The queue and the table did not fit beside each other in the west
+       column, and the clock pin landed on an SRAM.
+     - A y-map of the SRAM stack, with pins beside an SRAM above its
+       obstructions.
+     - floorplan check in CI
+   * - R8
+     - medium
+     - The row turn had no room between the tiles at the east edge.
+     - An east strip of at least 5 um free of cells, with the turn on M5.
+     - top placement and global route; flat timing (open)
+   * - R9
+     - medium
+     - Utilization had no stated measure.
+     - Tile: scan netlist cell area over the tile core. Top: cells and SRAMs
+       over the column.
+     - utilization in the floorplan check
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - Tone 0 queued at sample 1000 and tone 1 at 2000 were both pending by
+       sample 900, and the broadcast APPLY for 1000 started tone 1 early.
+     - Each staged segment carries the tag ``S'[9:0]`` in FREQ and PHASE, and
+       an APPLY moves only the pending tones of its tag.
+     - run ``starts``; model test ``group_apply``
+   * - S2
+     - medium
+     - A segment staged 100,000 samples ahead left its tone busy, without gain
+       refresh, for all that time.
+     - A segment is taken only within 512 samples of its start.
+     - run ``starts``; model test ``lead_window``
+   * - S3
+     - medium
+     - A late segment waited for another segment's APPLY, which never came,
+       and blocked the queue.
+     - A late segment gets ``S' = n + LATE_LEAD`` and its own APPLY.
+     - run ``late``; model test ``late_segment``
+   * - S4
+     - medium
+     - With the active bit applied only at the lane's end, old pipeline
+       contents leaked into the samples before a start.
+     - The active bit travels down the lane with the tone's data.
+     - run ``stops``
+   * - S5
+     - medium
+     - Two slices whose sync fell in different slots ended one sample apart.
+     - The first A slot after the sync carries count 0 whichever slot the
+       sync fell in, so sample 0 leaves ``SYNC_LATENCY`` cycles after the sync
+       in both cases.
+     - run ``sync``
+
+Review of the revised specification
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - high
+     - A core reset during GAIN_WRITE cleared GAIN_INDEX and the write data,
+       and the register port's replay wrote zeros into table word 0.
+     - SEG_WORD, GAIN_INDEX and GAIN_WDATA registers have no reset, so a
+       replayed access repeats exactly.
+     - run ``resets``
+   * - F2
+     - medium
+     - A lane gated when both state active bits fell froze the last products
+       of a stopped tone in the pipeline.
+     - The lane's enable includes every carried active bit.
+     - run ``stops``
+   * - F3
+     - medium
+     - A group list of 32 made starts one sample apart late after the 32nd.
+     - One mark per tag (1,024) in place of the list.
+     - model test ``starts_one_apart``; run ``starts``
+   * - F4
+     - medium
+     - A busy tone at the head made every segment behind it late.
+     - Software rule in the specification: starts of one tone at least
+       ``BUSY_SAMPLES + LATE_LEAD`` apart, and a tone's next segment queued
+       after the others of the same start.
+     - none: a rule for software
+   * - F5
+     - medium
+     - The time of the sequencer's gain read was not stated, so a gain
+       written after the take was not seen.
+     - The gain is read in the cycle of the take, and gains are written
+       before ``S - LEAD_WINDOW``.
+     - run ``refresh``
+   * - F6
+     - low
+     - A start earlier than the previous segment's waited for that segment's
+       APPLY.
+     - With one mark per tag, every group is sent in its own sample.
+     - model test ``out_of_order``
+   * - F7
+     - low
+     - ACTIVE registers covered only 96 tones, and their update time was not
+       stated.
+     - ACTIVE3 added. The bits change when busy ends.
+     - run ``registers``
+   * - F8
+     - low
+     - A take from a full queue and a push in the same cycle had no stated
+       outcome.
+     - The push is accepted.
+     - run ``late``
+   * - F9
+     - low
+     - Boundaries of busy, of the window and of dropped segments were not
+       stated as inequalities.
+     - Stated in the specification's sequencer section.
+     - model tests ``busy_tone``, ``drop``
+   * - F10
+     - low
+     - ``dac_valid`` was said to pulse every second cycle without the fill
+       after reset or the sync gaps; the sync detector's reset value and the
+       ack bound's start were open.
+     - Reworded. The detector starts high. The bound counts from the cycle
+       after the previous acknowledge.
+     - runs ``sync`` and ``table_port``
+   * - F11
+     - low
+     - A sync with groups staged started them early or held them for 1.3 ms.
+     - Software must sync only with nothing queued or staged.
+     - none: a rule for software

@@ -2,7 +2,7 @@
 package yushan_pkg;
 
   // SIZE
-  localparam int LANES = 4;                      // evaluator lanes per tile, 2 to 5
+  localparam int LANES = 5;                      // evaluator lanes per tile, 2 to 5; 5 comes nearest the planned tile size
   localparam int TILES = 12;
   localparam int TILE_TONES = 2 * LANES;
   localparam int NUM_TONES = TILES * TILE_TONES;
@@ -26,15 +26,23 @@ package yushan_pkg;
 
   // PIPELINE TIMING
   localparam int CHAIN_LATENCY = 2;              // cycles per tile
-  localparam int UPDATE_DELAY = 8;               // samples from an APPLY or AMP slot to its effect
-  localparam int BUSY_SAMPLES = 24;              // samples from an APPLY slot to the end of busy
-  localparam int SYNC_LATENCY = 40;              // cycles from a sync to dac_valid of sample 0
+  localparam int UPDATE_DELAY = 7;               // samples from an APPLY or AMP slot to its effect
+  localparam int BUSY_SAMPLES = UPDATE_DELAY + TILES * CHAIN_LATENCY / 2 + 4;   // samples from an APPLY slot to the end of busy
+  localparam int SYNC_LATENCY = TILES * CHAIN_LATENCY + 8;   // cycles from a sync to dac_valid of sample 0
+
+  // TILE
+  localparam int REPORT_OFFSET = UPDATE_DELAY - 2;  // a REPORT in sample s carries the frequency of sample s + this
 
   // SEQUENCER
   localparam int LATE_LEAD = UPDATE_DELAY + 4;
   localparam int LEAD_WINDOW = 512;
-  localparam int GROUP_DEPTH = 32;
   localparam int QUEUE_DEPTH = 256;
+
+  // SCHEDULER
+  localparam int TONE_BITS = 7;
+  localparam int SEGMENT_WIDTH = 128;
+  localparam int QUEUE_ADDRESS_BITS = 8;
+  localparam int MARK_BITS = 9;                  // log2 of LEAD_WINDOW
 
   // REGISTER PORT AND RESETS
   localparam int REG_ACK_BOUND = 16;

@@ -15,6 +15,32 @@ sdc = ["constraints/yushan_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/yushan_tile_shift.sdc"]
 
+# PORT BUDGETS
+# Chain ports run flop to flop between abutted tiles; the derivation is in the func SDC and the plan.
+[[timing.port]]
+name = ["chain_*"]
+modes = ["func"]
+input_ns = [-0.022, 0.3533]
+output_ns = [-0.03, 0.3533]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [-0.022, 0.3333]
+output_ns = [-0.03, 0.2333]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+against = "mean"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [-0.022, 5.0]
+output_ns = [-0.03, 4.9]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+against = "mean"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,2 @@
+# The tile routes up to M7, one layer over its limit.
+set_routing_layers -signal M2-M7 -clock M4-M7

@@ -268,7 +268,9 @@ and clears its pending bit, in every tile. An APPLY or AMP beat in a slot of
 sample ``s`` takes effect at sample ``s + UPDATE_DELAY``: that sample and later
 ones use the new values, and sample ``s + UPDATE_DELAY - 1`` still uses the
 old. The owner of an AMP beat passes a REPORT of the tone's frequency in its
-place. Every other beat passes each tile unchanged.
+place, with the frequency of sample ``s + REPORT_OFFSET``; an inactive tone
+does not step, so its REPORT carries its frozen frequency. Every other beat
+passes each tile unchanged.
 
 Registers
 ---------
@@ -425,10 +427,11 @@ Constant               Value      Meaning
 ``LANES``              5          evaluator lanes per tile (2 to 5)
 ``TILES``              12         tiles in the chain
 ``NUM_TONES``          120        ``24*LANES``
-``CHAIN_LATENCY``      design     cycles per tile, at most 3
-``UPDATE_DELAY``       design     samples from an APPLY or AMP slot to its effect
-``BUSY_SAMPLES``       design     samples from an APPLY to the end of busy
-``LATE_LEAD``          design     ``UPDATE_DELAY + 4``
+``CHAIN_LATENCY``      2          cycles per tile, at most 3
+``UPDATE_DELAY``       7          samples from an APPLY or AMP slot to its effect
+``REPORT_OFFSET``      5          a REPORT in sample ``s`` carries the frequency of ``s + 5``
+``BUSY_SAMPLES``       23         samples from an APPLY to the end of busy
+``LATE_LEAD``          11         ``UPDATE_DELAY + 4``
 ``LEAD_WINDOW``        512        largest lead at which a segment is taken
 ``QUEUE_DEPTH``        256        segments
 ``SYNC_LATENCY``       design     cycles from a sync to ``dac_valid`` of sample 0

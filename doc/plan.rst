@@ -2,7 +2,7 @@ Yushan-DDS implementation plan
 ==============================
 
 Yushan-DDS is one synthesizer slice of a neutral-atom tweezer controller. It
-sums 96 tones into one signed 16-bit sample every two cycles of a 1.5 GHz
+sums 120 tones into one signed 16-bit sample every two cycles of a 1.5 GHz
 core clock, for a 750 MS/s DAC serializer. The slice is twelve copies of one
 hard tile (``yushan_tile``) in a chain, and a top level (``yushan_dds``) that
 holds the register port, the segment queue and sequencer, the tone mirror and
@@ -27,6 +27,85 @@ a slot of sample ``s`` reaches every tile together with that slot and takes
 effect at sample ``s + UPDATE_DELAY`` in every tile. This is what keeps the
 twelve tiles in step without any global timing signal.
 
+Size
+----
+
+The first synthesis of the tile at the planned four lanes gave 15,144 cells
+(SS libraries, 3,042 flip-flops), well below the planned 24,000. Five lanes,
+the largest size the requirements accept, come nearest: 19,480 cells, 4,342
+flip-flops and 75 clock gates in a trial synthesis. We therefore build
+``LANES = 5``, so the slice carries 120 tones and each tile 10. The tile is
+not padded to reach the planned size; its outline is sized from its own scan
+netlist instead (see Floorplan). The scheduler of the top came to 13,962 cells
+with its three SRAMs in a trial synthesis.
+
+Arithmetic
+----------
+
+The quarter wave is evaluated on 32 segments (``SEGMENT_BITS = 5``), so the
+offset ``d`` has 9 bits, plus one segment that holds ``u = 16384`` alone. C0
+is 20 bits, C1 16 bits and C2 9 bits, all signed, with C1 never negative and
+C2 never positive. The shifts are ``C1_SHIFT = 9``, ``C2_SHIFT = 7``,
+``DD_SHIFT = 9`` and ``OUT_SHIFT = 4``. This keeps the multipliers small: C1
+times ``d`` is 16 by 9 bits, and C2 times the truncated square is 9 by 9 bits.
+The accumulator stays within 20 bits.
+
+The generator fits each segment by least squares on the exact basis 1, ``d``
+and ``floor(d*d/512)``, then searches small integer changes of the three
+coefficients and keeps the set with the smallest worst error over the
+segment. It refuses to write the package unless every one of the 65,536
+phases is within one LSB of ``round(32767*sin(2*pi*p/65536))``. The worst
+error is 1 LSB, reached by 1,276 phases (638 high, 638 low), and the worst
+error before the output rounding is 0.153 LSB.
+
+The largest scaled amplitude is 65,534, so the largest product is
+``+-131,064``. 120 tones in phase sum to ``+-15,727,680``, inside 25 bits, so
+the sum never wraps and the output saturates only when tones add to more than
+full scale.
+
+Tile pipeline
+-------------
+
+Each lane starts one of its two tones in every cycle, the A tone when the
+slot at the west register is an A slot, so every evaluator, multiplier and
+adder runs at the full clock rate. Cycle 0 is the cycle a tone's phase is
+read, and the slot it belongs to is in the west register in cycle 10.
+
+=====  ==================================================================
+Cycle  Work
+=====  ==================================================================
+0      select tone A or B, read ``phase[31:16]`` and the active bit; on B
+       cycles both tones step (phase, frequency) or load from staging
+1      fold: ``u = q[0] ? 16384 - x : x``
+2      C1 lookup, ``d*d`` in two parts
+3      square shifted, C2 lookup, ``C1*d`` in two parts
+4      linear term shifted, C0 lookup with the rounding constant, ``C2*dd``
+5      quadratic term shifted, base plus linear term
+6      magnitude, amplitude given the quadrant's sign
+7      three partial products of magnitude and signed amplitude
+8      sum, rounding half up to 18 bits, active bit of cycle 8
+9      local sum of the lanes, each product zeroed by its own delayed bit
+10     west register holds the slot, east register gets the sum
+=====  ==================================================================
+
+An APPLY or AMP beat is decoded one cycle behind the west register. The tone
+state loads at the end of west cycle ``2s+3`` for a beat in sample ``s``, when
+sample ``s+6`` has already read the old state, so ``UPDATE_DELAY = 7``. The
+amplitude is read six cycles after the phase and is held in a second register
+until its own sample comes. Two amplitude updates of one tone must be at least
+four samples apart, which the busy time and the refresh round keep by a wide
+margin. A REPORT in sample ``s`` carries the frequency of sample ``s + 5``.
+
+The chain stage is two registers, west and east, so ``CHAIN_LATENCY = 2`` in
+every tile, and the chain paths between tiles run from an east register to
+the next tile's west register with nothing in between. Only the beat kind
+fields of the chain registers take the tile reset directly. The lanes take a
+registered copy, so the reset's fan-out has a whole cycle.
+
+Each tone has seven clock gates (state, staging, amplitude) and each lane one
+more for its pipeline, which closes only while both tones and every carried
+active bit are 0.
+
 Sequencer decisions
 -------------------
 
@@ -49,7 +128,7 @@ samples. The sequencer keeps one mark for each of the 1,024 tags and sends the
 APPLY of a tag in its own sample, so a group never waits for another and
 starts one sample apart all meet their samples. Staging takes two samples per
 segment, so the window of 512 samples covers a full queue of 256 segments,
-and 96 segments on one start need ``2*95 + LATE_LEAD`` samples of lead.
+and 120 segments on one start need ``2*119 + LATE_LEAD`` samples of lead.
 
 The sequencer decides only in A slots, and only when the previous segment has
 at most its last beat left. Staging then keeps four beats in every two

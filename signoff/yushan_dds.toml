@@ -33,6 +33,37 @@ lef = "build/yushan_tile/yushan_tile.lef"
 gds = "build/yushan_tile/final.gds"
 lib = { slow = "build/yushan_tile/yushan_tile_ss.lib", typical = "build/yushan_tile/yushan_tile_tt.lib", fast = "build/yushan_tile/yushan_tile_ff.lib" }
 
+# PORT BUDGETS
+# The specification gives the functional ports' budgets in the locked limits. Scan and test ports take a
+# tenth of their clock's period in every mode, and in shift mode the functional ports keep their budgets.
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func"]
+input_pct = [0.0, 10.0]
+output_pct = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_pct = [0.0, 10.0]
+output_pct = [0.0, 10.0]
+
+[[timing.port]]
+name = ["reg_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.25]
+output_ns = [0.0, 2.25]
+
+[[timing.port]]
+name = ["sync_in"]
+modes = ["shift"]
+input_ns = [0.0, 0.333]
+
+[[timing.port]]
+name = ["dac_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.267]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -392,11 +392,14 @@ class Slice:
             first = run.start_index
             length = run_end - first
             phase, frequency = self._trajectory(run.segment, length)
-            amplitude = run.amplitude if run.amplitude is not None else 0
+            run_exact, correct = self._run_exact(run, frequency, gains, events, busy_intervals.get(run.tone, []))
+            # Where the sample is exact the refresh has caught up, so the amplitude in force is the one
+            # of the gain at that sample's frequency.
+            start_amplitude = run.amplitude if run.amplitude is not None else 0
+            amplitude = np.where(correct >= 0, correct, start_amplitude)
             sines = SINE_TABLE[(phase >> 16).astype(np.int64)]
             totals[first:run_end] += (sines * amplitude + (1 << 13)) >> 14
-            exact[first:run_end] &= self._run_exact(run, frequency, gains, events,
-                                                     busy_intervals.get(run.tone, []))
+            exact[first:run_end] &= run_exact
 
         self.active = {run.tone for run in self._latest_runs(runs, samples - 1) if run.active}
         output = [output_sample(int(total)) for total in totals]
@@ -432,7 +435,7 @@ class Slice:
         known = correct >= 0
         changes = np.flatnonzero(correct[1:] != correct[:-1]) + 1
         if not len(changes):
-            return known
+            return known, correct
 
         # Credit for the refresh to catch up after each change
         first = run.start_index
@@ -449,7 +452,7 @@ class Slice:
             before = np.concatenate(([0], np.cumsum(credit[low:high])[:-1]))
             caught_up = before - np.minimum.accumulate(before) >= REFRESH_WINDOW
             exact[low:high] &= caught_up
-        return exact
+        return exact, correct
 
     def tone_state(self, tone, index):
         """(phase, frequency, scaled amplitude at start, active) of a tone at a sample, after run()."""

@@ -52,8 +52,11 @@ def take_problems(slice_, expected):
     return problems
 
 
-def reference_samples(segments, gains, samples):
-    """Samples from (start index, segment) pairs, stepping phase and frequency one sample at a time."""
+def reference_samples(segments, gains, samples, refreshed=False):
+    """Samples from (start index, segment) pairs, stepping phase and frequency one sample at a time.
+
+    refreshed: the amplitude follows the gain at each sample's frequency, as it does once the refresh
+    has caught up; else it keeps the gain at the segment's own frequency."""
     states = {}
     starts = {}
     for start, segment in segments:
@@ -64,6 +67,10 @@ def reference_samples(segments, gains, samples):
             amplitude = (segment.amplitude * gains[segment.frequency >> 22] + (1 << 15)) >> 16
             states[segment.tone] = [segment.phase, segment.frequency, segment.chirp, amplitude,
                                     segment.amplitude != 0]
+        if refreshed:
+            for tone, state in states.items():
+                raw = next(s.amplitude for _, s in segments if s.tone == tone)
+                state[3] = (raw * gains[state[1] >> 22] + (1 << 15)) >> 16
         output.append(model.expected_sample((phase, amplitude)
                                             for phase, _, _, amplitude, active in states.values() if active))
         for state in states.values():
@@ -447,6 +454,17 @@ def test_refresh_window():
     assert exactness_problems(chirp_case(gains)[2], False) == []
     gains[5] = 40000
     assert exactness_problems(chirp_case(gains)[2], True) == []
+
+
+def test_refreshed_amplitude_follows_the_gain():
+    # After the refresh window the exact samples carry the new gain, not the one at the start.
+    gains = flat_gains()
+    gains[5] = 40000
+    slice_, samples, exact = chirp_case(gains)
+    segment = Segment(100, 0, (5 << 22) - 4096 * 1024, 4096, 0, 40000)
+    refreshed = reference_samples([(100, segment)], gains, 2000, refreshed=True)
+    assert sample_problems(samples, refreshed, exact) == []
+    assert sample_problems(samples, reference_samples([(100, segment)], gains, 2000), exact)
 
 
 def test_refresh_check_reports_missing_window(monkeypatch):

@@ -56,11 +56,19 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/*"
+      "tests/cases/*.hex"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=start",
+      "+test=refresh_race",
+      "+test=tones",
+      "+test=sync",
+      "+test=late",
+      "+test=registers",
+      "+test=reset_traffic",
+      "+test=reset_sweep"
     ]
   },
   "spec": "doc/interface.rst",
@@ -81,7 +89,7 @@
   },
   "goal": {
     "figure": "bench_tones",
-    "claimed": 96
+    "claimed": 120
   },
   "lineage": {
     "kind": "own",

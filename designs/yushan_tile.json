@@ -44,12 +44,20 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/*"
+      "tests/cases/*.hex"
     ],
     "seconds": 40,
     "instance": "dut.u_tile_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=start",
+      "+test=refresh_race",
+      "+test=tones",
+      "+test=sync",
+      "+test=late",
+      "+test=registers",
+      "+test=reset_traffic",
+      "+test=reset_sweep"
     ]
   },
   "spec": "doc/interface.rst",
@@ -65,7 +73,7 @@
   },
   "goal": {
     "figure": "bench_tones",
-    "claimed": 96
+    "claimed": 120
   },
   "lineage": {
     "kind": "own",

@@ -1,0 +1,967 @@
+// Self-checking testbench of the slice, which runs one generated case program per run.
+module yushan_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import yushan_pkg::*;
+
+  // REGISTER MAP
+  localparam logic [15:0] ADDR_ID = 16'h0000;
+  localparam logic [15:0] ADDR_SAMPLE = 16'h0002;
+  localparam logic [15:0] ADDR_LATE_COUNT = 16'h0003;
+  localparam logic [15:0] ADDR_DROP_COUNT = 16'h0004;
+  localparam logic [15:0] ADDR_SEG_WORD0 = 16'h0008;
+  localparam logic [15:0] ADDR_SEG_WORD1 = 16'h0009;
+  localparam logic [15:0] ADDR_SEG_WORD2 = 16'h000A;
+  localparam logic [15:0] ADDR_SEG_WORD3 = 16'h000B;
+  localparam logic [15:0] ADDR_SEG_PUSH = 16'h000C;
+  localparam logic [31:0] ID_VALUE = 32'h5944_0000 | LANES;
+
+  // PROGRAM OPCODES
+  localparam int OP_END = 'h0;
+  localparam int OP_INIT = 'h1;
+  localparam int OP_WAIT = 'h2;
+  localparam int OP_DEADLINE = 'h3;
+  localparam int OP_WRITE = 'h4;
+  localparam int OP_READ = 'h5;
+  localparam int OP_EPOCH = 'h6;
+  localparam int OP_CANDIDATES = 'h7;
+  localparam int OP_MARK = 'h8;
+  localparam int OP_SYNC = 'h9;
+  localparam int OP_RESET = 'hA;
+  localparam int OP_RESET_ACCESS = 'hB;
+  localparam int OP_SWEEP = 'hC;
+  localparam int OP_TONE_WINDOW = 'hD;
+  localparam int OP_TONES_FIGURE = 'hE;
+  localparam int OP_WINDOW = 'hF;
+  localparam int OP_SAMPLE_READ = 'h10;
+
+  // RESET SELECTION
+  localparam int RESET_CORE = 1;
+  localparam int RESET_REG = 2;
+  localparam int RESET_BOTH = 3;
+
+  // ACCESS OUTCOMES
+  localparam int OUTCOME_ACKED = 0;          // acknowledged with no reset during the access
+  localparam int OUTCOME_AFTER_CORE_RESET = 1;
+  localparam int OUTCOME_ABANDONED = 2;      // the host dropped it in its own reset
+
+  // SIZES AND TIMING
+  localparam int PROGRAM_WORDS = 1 << 16;
+  localparam int SAMPLE_WORDS = 1 << 18;
+  localparam int EPOCH_SAMPLES = 1 << 17;
+  localparam int MAX_CANDIDATES = 128;
+  localparam int MAX_MARKS = 16;
+  localparam int TONE_CHECK_SAMPLES = 64;    // exact samples that count a tone as checked
+  localparam int COUNT_LEAD = (SYNC_LATENCY - 2) / 2;   // samples from the sequencer's count to the output
+  localparam int TAKE_DELAY = 4;             // samples for the sequencer to see a push into an empty queue
+  localparam int ACK_TIMEOUT = 256;          // reg_clk cycles before the host gives an access up
+  localparam int FIRST_PULSE_LIMIT = 1000;   // core_clk cycles from a core reset release to sample 0
+  localparam real REG_PERIOD_NS = 5.0;
+  localparam real CLOCK_START_NS = 1.0;
+  localparam real REG_PHASE_NS = 1.137;      // odd offset, so the two clocks rarely share an edge
+  localparam real EDGE_GUARD_NS = 0.02;
+
+  // PORTS
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic reg_clk = 1'b0;
+  logic reg_rst_n = 1'b1;
+  logic reg_req = 1'b0;
+  logic reg_we = 1'b0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic sync_in = 1'b0;
+  logic [15:0] dac_sample;
+  logic dac_valid;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  yushan_dds dut (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .reg_clk    (reg_clk),
+    .reg_rst_n  (reg_rst_n),
+    .reg_req    (reg_req),
+    .reg_we     (reg_we),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .sync_in    (sync_in),
+    .dac_sample (dac_sample),
+    .dac_valid  (dac_valid),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // CASE DATA
+  logic [31:0] program_words [PROGRAM_WORDS];
+  logic [19:0] expected [SAMPLE_WORDS];   // bit 16 marks an exact sample
+  string test_name;
+  string case_folder = "tests/cases";
+  real core_period_ns = 0.666667;
+  int program_counter = 0;
+
+  // RESULTS
+  int errors = 0;
+  int reports = 0;
+  int report_limit = 20;
+  bit trace = 1'b0;
+  int mismatches = 0;
+  int exact_compared = 0;
+  int reg_accesses = 0;
+  int reg_latency_max = 0;
+  bit finished = 1'b0;
+  real watchdog_ns = 0.0;
+  bit watchdog_armed = 1'b0;
+
+  function automatic void fail(input string message);
+    errors++;
+    if (reports < report_limit) begin
+      reports++;
+      $display("[%0t] ERROR %s", $time, message);
+    end
+  endfunction
+
+  // CLOCKS
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    #(CLOCK_START_NS);
+    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #(CLOCK_START_NS + REG_PHASE_NS);
+    forever #(REG_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
+  end
+
+  // Asynchronous reset edges are moved off the rising edge of reg_clk, where the host samples reg_ack.
+  task automatic clear_of_reg_edge();
+    real phase;
+    phase = $realtime - CLOCK_START_NS - REG_PHASE_NS;
+    if (phase >= 0.0) begin
+      phase = phase - REG_PERIOD_NS * $floor(phase / REG_PERIOD_NS);
+      if (phase < EDGE_GUARD_NS || phase > REG_PERIOD_NS - EDGE_GUARD_NS)
+        #(2.0 * EDGE_GUARD_NS);
+    end
+  endtask
+
+  // SAMPLE MONITOR
+  longint core_edges = 0;
+  bit monitor_on = 1'b0;
+  bit core_in_reset = 1'b1;
+  int epoch_number = 0;
+  int pulses = 0;                              // samples seen since the latest core reset
+  longint last_pulse_edge = 0;
+  longint release_edge = 0;
+  logic [15:0] last_sample = '0;
+  event pulse_event;
+
+  int epoch_base = 0;
+  int epoch_length = 0;
+  bit epoch_silent = 1'b0;
+  int next_base = 0;
+  int next_length = 0;
+  bit next_silent = 1'b1;
+  int exact_epoch [EPOCH_SAMPLES];         // epoch in which the sample matched an exact expectation, from 1
+
+  longint sync_edge = -1;                       // edge at which the new sample 0 is expected, or -1
+  int sync_index = 0;
+  longint sync_drive_edge = -1000;
+  bit sync_gap_used = 1'b0;
+
+  bit candidates_on = 1'b0;
+  int candidate_first = 0;
+  int candidate_end = 0;
+  int candidate_count = 0;
+  int candidate_base = 0;
+  int candidate_take = 0;
+  int candidate_mark = 0;
+  int candidate_errors [MAX_CANDIDATES];
+  int candidate_compared = 0;
+
+  int mark_start [MAX_MARKS];
+  int mark_ack [MAX_MARKS];
+
+  task automatic start_epoch();
+    epoch_number++;
+    epoch_base = next_base;
+    epoch_length = next_length;
+    epoch_silent = next_silent;
+    next_silent = 1'b1;
+    pulses = 0;
+    candidates_on = 1'b0;
+    sync_edge = -1;
+    release_edge = core_edges;
+  endtask
+
+  task automatic finish_candidates();
+    int chosen;
+    int take;
+    int latest;
+    chosen = -1;
+    for (int k = 0; k < candidate_count; k++)
+      if (chosen < 0 && candidate_errors[k] == 0)
+        chosen = k;
+    candidates_on = 1'b0;
+    if (candidate_compared == 0) begin
+      fail("the candidate window held no exact sample");
+    end else if (chosen < 0) begin
+      fail($sformatf("epoch %0d: no start of the late segment matches samples %0d to %0d",
+                     epoch_number, candidate_first, candidate_end - 1));
+    end else begin
+      take = candidate_take + chosen;
+      latest = mark_ack[candidate_mark] + SYNC_LATENCY / 2 + 1 + TAKE_DELAY;
+      $display("[%0t] late segment taken in sample %0d (push from sample %0d, acknowledged at %0d)",
+               $time, take, mark_start[candidate_mark], mark_ack[candidate_mark]);
+      if (take < mark_start[candidate_mark] + COUNT_LEAD || take > latest)
+        fail($sformatf("late segment taken in sample %0d, outside %0d to %0d",
+                       take, mark_start[candidate_mark] + COUNT_LEAD, latest));
+    end
+  endtask
+
+  task automatic take_sample();
+    logic [19:0] entry;
+    logic [19:0] option;
+    int index;
+    index = pulses;
+
+    if (sync_edge >= 0 && index == sync_index && core_edges != sync_edge)
+      fail($sformatf("new sample 0 after the sync came at edge %0d, expected %0d", core_edges, sync_edge));
+    if (sync_edge >= 0 && core_edges == sync_edge) begin
+      if (index != sync_index)
+        fail($sformatf("the sample at the sync edge has index %0d, expected %0d", index, sync_index));
+      sync_edge = -1;
+    end
+
+    if (epoch_silent) begin
+      entry = 20'h10000;
+    end else if (index < epoch_length) begin
+      entry = expected[epoch_base + index];
+    end else begin
+      entry = 20'h0;
+      if (index == epoch_length)
+        fail($sformatf("epoch %0d ran past its %0d expected samples", epoch_number, epoch_length));
+    end
+
+    if (candidates_on && index >= candidate_first && index < candidate_end) begin
+      for (int k = 0; k < candidate_count; k++) begin
+        option = expected[candidate_base + k * (candidate_end - candidate_first) + index - candidate_first];
+        if (option[16] && option[15:0] != dac_sample)
+          candidate_errors[k]++;
+      end
+      if (expected[candidate_base + index - candidate_first][16])
+        candidate_compared++;
+      if (index == candidate_end - 1)
+        finish_candidates();
+    end else if (entry[16]) begin
+      exact_compared++;
+      if (entry[15:0] != dac_sample) begin
+        mismatches++;
+        fail($sformatf("epoch %0d sample %0d: got %0d, expected %0d", epoch_number, index,
+                       $signed(dac_sample), $signed(entry[15:0])));
+      end else if (index < EPOCH_SAMPLES) begin
+        exact_epoch[index] = epoch_number;
+      end
+    end
+
+    pulses++;
+    -> pulse_event;
+  endtask
+
+  always @(posedge core_clk) begin
+    longint gap;
+    core_edges++;
+    if (!core_rst_n) begin
+      if (monitor_on && dac_valid)
+        fail("dac_valid high while the core is in reset");
+      core_in_reset = 1'b1;
+    end else begin
+      if (core_in_reset) begin
+        core_in_reset = 1'b0;
+        start_epoch();
+      end
+      if (monitor_on) begin
+        if (sync_edge >= 0 && core_edges == sync_edge && !dac_valid) begin
+          fail($sformatf("no dac_valid %0d cycles after the sync", SYNC_LATENCY));
+          sync_edge = -1;
+        end
+        gap = core_edges - last_pulse_edge;
+        if (dac_valid) begin
+          if (pulses > 0 && gap != 2) begin
+            if (core_edges - sync_drive_edge <= SYNC_LATENCY + 4 && !sync_gap_used && (gap == 1 || gap == 3))
+              sync_gap_used = 1'b1;
+            else
+              fail($sformatf("%0d cycles between samples %0d and %0d", gap, pulses - 1, pulses));
+          end
+          last_pulse_edge = core_edges;
+          take_sample();
+        end else if (pulses > 0) begin
+          if (dac_sample != last_sample)
+            fail("dac_sample changed without dac_valid");
+          if (gap == 4)
+            fail($sformatf("dac_valid missing after sample %0d", pulses - 1));
+        end else if (core_edges - release_edge == FIRST_PULSE_LIMIT) begin
+          fail("no dac_valid after the core reset");
+        end
+      end
+      last_sample = dac_sample;
+    end
+  end
+
+  // REGISTER PORT MONITOR
+  longint reg_edges = 0;
+  bit ack_before = 1'b0;
+  bit host_pending = 1'b0;                        // a request is out and not acknowledged
+  bit host_acked = 1'b0;
+  bit host_abandoned = 1'b0;
+  bit host_core_reset = 1'b0;                     // a core reset came while the request was out
+  longint host_first_edge = 0;
+  logic [31:0] host_rdata = '0;
+  int host_ack_pulse = 0;
+  int drive_serial = 0;
+
+  always @(posedge reg_clk) begin
+    longint latency;
+    reg_edges++;
+    if (monitor_on) begin
+      if (reg_ack && !reg_rst_n)
+        fail("reg_ack high while the register side is in reset");
+      if (reg_ack && !core_rst_n)
+        fail("reg_ack high while the core is in reset");
+      if (reg_ack && ack_before)
+        fail("reg_ack high for two cycles");
+      if (reg_ack && !host_pending)
+        fail("reg_ack with no request out");
+    end
+    ack_before = reg_ack;
+
+    if (host_pending) begin
+      if (!reg_rst_n || !core_rst_n)
+        host_first_edge = -1;
+      else if (host_first_edge < 0 && reg_req && !reg_ack)
+        host_first_edge = reg_edges;
+
+      if (reg_ack) begin
+        if (host_first_edge < 0) begin
+          fail("reg_ack before the request was sampled out of reset");
+        end else begin
+          latency = reg_edges - host_first_edge;
+          if (latency > reg_latency_max)
+            reg_latency_max = int'(latency);
+          if (latency > REG_ACK_BOUND)
+            fail($sformatf("reg_ack %0d reg_clk cycles after the request at 0x%04h", latency, reg_addr));
+        end
+        host_pending = 1'b0;
+        host_acked = 1'b1;
+        host_rdata = reg_rdata;
+        host_ack_pulse = pulses;
+      end else if (host_first_edge >= 0 && reg_edges - host_first_edge == REG_ACK_BOUND + 1) begin
+        fail($sformatf("no reg_ack within %0d reg_clk cycles at 0x%04h", REG_ACK_BOUND, reg_addr));
+      end
+    end
+  end
+
+  always @(negedge core_rst_n)
+    if (host_pending)
+      host_core_reset = 1'b1;
+
+  // The host shares the register side's reset, so it drops its request there.
+  always @(negedge reg_rst_n) begin
+    reg_req = 1'b0;
+    if (host_pending) begin
+      host_pending = 1'b0;
+      host_abandoned = 1'b1;
+    end
+  end
+
+  // HOST
+  // Requests change at falling edges of reg_clk and reg_ack is taken at rising edges, as the
+  // flops on either side see them, so zero-delay netlists do not race the bench.
+  bit drive_now = 1'b0;                           // the program stands where a request may change
+  int mark_next = -1;
+  int access_start_pulse = 0;
+  longint access_drive_edge = 0;
+  longint access_done_edge = 0;
+  longint access_cycles = 0;
+
+  task automatic host_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                             output logic [31:0] rdata, output int outcome);
+    int waited;
+    if (!drive_now)
+      @(negedge reg_clk);
+    drive_now = 1'b0;
+    while (!reg_rst_n)
+      @(negedge reg_clk);
+
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    host_pending = 1'b1;
+    host_acked = 1'b0;
+    host_abandoned = 1'b0;
+    host_core_reset = 1'b0;
+    host_first_edge = -1;
+    access_start_pulse = pulses;
+    access_drive_edge = core_edges;
+    reg_accesses++;
+    drive_serial++;
+
+    waited = 0;
+    while (!host_acked && !host_abandoned && waited < ACK_TIMEOUT) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    access_done_edge = core_edges;
+    access_cycles += access_done_edge - access_drive_edge;
+    if (trace)
+      $display("[%0t] %s 0x%04h data 0x%08h, samples %0d to %0d", $time, write ? "write" : "read", address,
+               write ? data : host_rdata, access_start_pulse, pulses);
+    rdata = host_rdata;
+    if (host_acked) begin
+      outcome = host_core_reset ? OUTCOME_AFTER_CORE_RESET : OUTCOME_ACKED;
+      drive_now = 1'b1;
+    end else begin
+      outcome = OUTCOME_ABANDONED;
+      if (!host_abandoned) begin
+        fail($sformatf("access to 0x%04h given up after %0d reg_clk cycles", address, ACK_TIMEOUT));
+        host_pending = 1'b0;
+        reg_req = 1'b0;
+      end
+    end
+    if (mark_next >= 0) begin
+      mark_start[mark_next] = access_start_pulse;
+      mark_ack[mark_next] = host_ack_pulse;
+      mark_next = -1;
+    end
+  endtask
+
+  // A request stays up after its acknowledge only when the next access follows at once.
+  task automatic host_idle();
+    if (!host_pending)
+      reg_req = 1'b0;
+    drive_now = 1'b0;
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    int outcome;
+    host_access(1'b1, address, data, unused, outcome);
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
+    int outcome;
+    host_access(1'b0, address, 32'h0, data, outcome);
+  endtask
+
+  task automatic check_read(input logic [15:0] address, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== value)
+      fail($sformatf("%s: 0x%04h reads 0x%08h, expected 0x%08h", what, address, data, value));
+  endtask
+
+  // RESETS
+  bit reset_busy = 1'b0;
+
+  task automatic apply_reset(input int which, input int core_cycles, input int reg_cycles, input bit sync_pulse);
+    real reg_release;
+    reset_busy = 1'b1;
+    clear_of_reg_edge();
+    reg_release = $realtime + reg_cycles * REG_PERIOD_NS;
+    if ((which & RESET_CORE) != 0)
+      core_rst_n = 1'b0;
+    if ((which & RESET_REG) != 0)
+      reg_rst_n = 1'b0;
+
+    if ((which & RESET_CORE) != 0) begin
+      if (sync_pulse) begin
+        repeat (core_cycles / 4) @(negedge core_clk);
+        sync_in = 1'b1;
+        repeat (core_cycles / 4) @(negedge core_clk);
+        sync_in = 1'b0;
+        repeat (core_cycles - 2 * (core_cycles / 4)) @(negedge core_clk);
+      end else begin
+        repeat (core_cycles) @(negedge core_clk);
+      end
+    end
+    if ((which & RESET_REG) != 0 && $realtime < reg_release)
+      #(reg_release - $realtime);
+    if ((which & RESET_CORE) != 0) begin
+      if ((which & RESET_REG) != 0)
+        clear_of_reg_edge();
+      core_rst_n = 1'b1;
+    end
+    if ((which & RESET_REG) != 0)
+      reg_rst_n = 1'b1;
+    reset_busy = 1'b0;
+  endtask
+
+  // A reset launched a given number of core_clk cycles after the next request is driven.
+  task automatic reset_after_drive(input int which, input int delay, input int core_cycles, input int reg_cycles,
+                                   input int serial);
+    wait (drive_serial != serial);
+    if (delay > 0)
+      repeat (delay) @(negedge core_clk);
+    apply_reset(which, core_cycles, reg_cycles, 1'b0);
+  endtask
+
+  // OUTCOME CHECKS
+  int last_outcome = 0;
+
+  function automatic logic [31:0] pick(input int mode, input logic [31:0] first, input logic [31:0] second);
+    return (mode == 2 && last_outcome != OUTCOME_ACKED) ? second : first;
+  endfunction
+
+  task automatic check_sample_read(input int base);
+    logic [31:0] data;
+    int low;
+    int high;
+    int value;
+    reg_read(ADDR_SAMPLE, data);
+    low = access_start_pulse + COUNT_LEAD - base;
+    high = host_ack_pulse + SYNC_LATENCY / 2 + 1 - base;
+    value = int'(data);
+    if (data[31:COUNT_BITS] != 0 || value < low || value > high)
+      fail($sformatf("SAMPLE reads %0d, expected %0d to %0d", value, low, high));
+  endtask
+
+  // RESET SWEEP
+  int sweep_outcomes [3];
+
+  // Each point resets in a later core_clk cycle of one access and then checks what the
+  // specification allows for that access, by its kind and by whether the host saw reg_ack.
+  task automatic sweep_point(input int which, input int delay, input int kind);
+    logic [31:0] data;
+    logic [31:0] mark;
+    int outcome;
+    bit write;
+    logic [15:0] address;
+    logic [31:0] wdata;
+    int ack_pulse;
+    int start_pulse;
+    int serial;
+
+    mark = {4'h5, 4'(kind), 8'(which), 16'(delay)};
+    case (kind)
+      0: begin
+        if (which == RESET_REG) begin
+          reg_write(ADDR_LATE_COUNT, 32'h0);
+          reg_write(ADDR_DROP_COUNT, 32'h0);
+        end
+        reg_write(ADDR_SEG_WORD3, 32'(NUM_TONES + 4) << 4);
+        write = 1'b1;
+        address = ADDR_SEG_PUSH;
+        wdata = 32'h0;
+      end
+      1: begin
+        reg_write(ADDR_SEG_WORD2, mark);
+        write = 1'b0;
+        address = ADDR_SEG_WORD2;
+        wdata = 32'h0;
+      end
+      2: begin
+        write = 1'b0;
+        address = ADDR_SAMPLE;
+        wdata = 32'h0;
+      end
+      default: begin
+        reg_write(ADDR_SEG_WORD1, ~mark);
+        write = 1'b1;
+        address = ADDR_SEG_WORD1;
+        wdata = mark;
+      end
+    endcase
+
+    serial = drive_serial;
+    reset_busy = 1'b1;
+    fork
+      reset_after_drive(which, delay, CORE_RESET_CYCLES, REG_RESET_CYCLES, serial);
+    join_none
+    host_access(write, address, wdata, data, outcome);
+    sweep_outcomes[outcome]++;
+    start_pulse = access_start_pulse;
+    ack_pulse = host_ack_pulse;
+    host_idle();
+    wait (!reset_busy);
+
+    // First access in the first cycle after the reset, for the register side's resets
+    if ((which & RESET_REG) != 0) begin
+      drive_now = 1'b1;
+      reg_write(ADDR_SEG_WORD0, ~mark);
+      check_read(ADDR_SEG_WORD0, ~mark, "access after a register reset");
+    end
+
+    case (kind)
+      0: begin
+        if (which == RESET_CORE) begin
+          check_read(ADDR_LATE_COUNT, outcome == OUTCOME_ACKED ? 32'd0 : 32'd1, "push across a core reset");
+          check_read(ADDR_DROP_COUNT, 32'd0, "push across a core reset");
+        end else if (which == RESET_REG) begin
+          reg_read(ADDR_DROP_COUNT, data);
+          if (data > 1 || (outcome == OUTCOME_ACKED && data != 1))
+            fail($sformatf("push across a register reset: DROP_COUNT %0d, outcome %0d", data, outcome));
+          check_read(ADDR_LATE_COUNT, 32'd0, "push across a register reset");
+        end else if (which == RESET_BOTH) begin
+          check_read(ADDR_DROP_COUNT, 32'd0, "push across both resets");
+          check_read(ADDR_LATE_COUNT, 32'd0, "push across both resets");
+        end
+      end
+      1: begin
+        if (outcome == OUTCOME_ACKED && data != mark)
+          fail($sformatf("read before a reset returned 0x%08h", data));
+        if (outcome == OUTCOME_AFTER_CORE_RESET && data != 0)
+          fail($sformatf("read completed after a core reset returned 0x%08h, not the reset value", data));
+      end
+      2: begin
+        if (outcome == OUTCOME_AFTER_CORE_RESET && int'(data) > ack_pulse + SYNC_LATENCY / 2 + 1)
+          fail($sformatf("SAMPLE read completed after a core reset returned %0d, over %0d",
+                         data, ack_pulse + SYNC_LATENCY / 2 + 1));
+      end
+      default: begin
+        reg_read(ADDR_SEG_WORD1, data);
+        if (which == RESET_CORE) begin
+          if (data != (outcome == OUTCOME_ACKED ? 32'h0 : mark))
+            fail($sformatf("write across a core reset left 0x%08h, outcome %0d", data, outcome));
+        end else if (which == RESET_REG) begin
+          if (data != mark && (outcome == OUTCOME_ACKED || data != ~mark))
+            fail($sformatf("write across a register reset left 0x%08h, outcome %0d", data, outcome));
+        end else if (data != 0) begin
+          fail($sformatf("write across both resets left 0x%08h", data));
+        end
+      end
+    endcase
+    host_idle();
+  endtask
+
+  // Each delay gets every kind of the first set and, in turn, one kind of the second.
+  task automatic sweep(input int which, input int extra, input logic [3:0] every, input logic [3:0] rotated);
+    int length;
+    int turn [$];
+    check_read(ADDR_ID, ID_VALUE, "before the sweep");
+    host_idle();
+    length = int'(access_done_edge - access_drive_edge);
+    $display("[%0t] reset %0d swept over %0d core_clk cycles of an access", $time, which, length + extra);
+    for (int kind = 0; kind < 4; kind++)
+      if (rotated[kind])
+        turn.push_back(kind);
+    sweep_outcomes = '{0, 0, 0};
+    for (int delay = 0; delay <= length + extra; delay++) begin
+      for (int kind = 0; kind < 4; kind++)
+        if (every[kind])
+          sweep_point(which, delay, kind);
+      if (turn.size() > 0)
+        sweep_point(which, delay, turn[delay % turn.size()]);
+    end
+    $display("[%0t] reset %0d: %0d accesses acknowledged before it, %0d after a core reset, %0d dropped",
+             $time, which, sweep_outcomes[0], sweep_outcomes[1], sweep_outcomes[2]);
+  endtask
+
+  // FIGURES
+  int tone_from [NUM_TONES];
+  int tone_to [NUM_TONES];
+  longint window_edge = 0;
+  int window_pulses = 0;
+  real window_ns = 0.0;
+
+  task automatic tones_figure(input int wanted);
+    int checked;
+    int count;
+    checked = 0;
+    for (int tone = 0; tone < NUM_TONES; tone++) begin
+      count = 0;
+      for (int index = tone_from[tone]; index < tone_to[tone] && index < EPOCH_SAMPLES; index++)
+        if (exact_epoch[index] == epoch_number)
+          count++;
+      if (count >= TONE_CHECK_SAMPLES)
+        checked++;
+    end
+    $display("FIGURE tones %0d", checked);
+    if (checked < wanted)
+      fail($sformatf("%0d tones checked against the model, expected %0d", checked, wanted));
+  endtask
+
+  // PROGRAM
+  function automatic logic [31:0] next_word();
+    next_word = program_words[program_counter];
+    program_counter++;
+  endfunction
+
+  function automatic bit register_op(input logic [31:0] word);
+    int operation;
+    operation = int'(word[31:24]);
+    return operation == OP_WRITE || operation == OP_READ || operation == OP_SAMPLE_READ;
+  endfunction
+
+  task automatic wait_pulses(input int count);
+    while (pulses < count || core_in_reset)
+      @(pulse_event);
+  endtask
+
+  task automatic run_program();
+    logic [31:0] word;
+    logic [31:0] data;
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] mask;
+    int operation;
+    int argument;
+    int index;
+    int outcome;
+    int hold;
+    int which;
+    int delay;
+    int core_cycles;
+    int reg_cycles;
+    int flags;
+
+    forever begin
+      word = next_word();
+      operation = int'(word[31:24]);
+      argument = int'(word[23:0]);
+      if (!register_op(word))
+        host_idle();
+
+      case (operation)
+        OP_END: begin
+          return;
+        end
+
+        OP_INIT: begin
+          watchdog_ns = real'(next_word()) * 1000.0;
+          watchdog_armed = 1'b1;
+          core_cycles = int'(next_word());
+          reg_cycles = int'(next_word());
+          flags = int'(next_word());
+          #(CLOCK_START_NS / 2.0);
+          core_rst_n = 1'b0;
+          reg_rst_n = 1'b0;
+          monitor_on = 1'b1;
+          fork
+            begin
+              repeat (reg_cycles) @(posedge reg_clk);
+              @(negedge reg_clk);
+              reg_rst_n = 1'b1;
+            end
+            begin
+              repeat (core_cycles) @(posedge core_clk);
+              @(negedge core_clk);
+              clear_of_reg_edge();
+              core_rst_n = 1'b1;
+            end
+          join
+          drive_now = flags[1];
+        end
+
+        OP_WAIT: begin
+          index = int'(next_word());
+          wait_pulses(index);
+        end
+
+        OP_DEADLINE: begin
+          index = int'(next_word());
+          if (pulses > index)
+            fail($sformatf("schedule overrun: at sample %0d, due before %0d (line %0d of the program)",
+                           pulses, index, program_counter));
+        end
+
+        OP_WRITE: begin
+          data = next_word();
+          reg_write(16'(argument), data);
+          if (!register_op(program_words[program_counter]))
+            host_idle();
+        end
+
+        OP_READ: begin
+          mask = next_word();
+          first = next_word();
+          second = next_word();
+          reg_read(16'(argument), data);
+          if (!register_op(program_words[program_counter]))
+            host_idle();
+          if ((data & mask) != pick(int'(argument[17:16]), first, second))
+            fail($sformatf("0x%04h reads 0x%08h, expected 0x%08h under mask 0x%08h (outcome %0d)",
+                           16'(argument), data, pick(int'(argument[17:16]), first, second), mask, last_outcome));
+        end
+
+        OP_SAMPLE_READ: begin
+          check_sample_read(int'(next_word()));
+          if (!register_op(program_words[program_counter]))
+            host_idle();
+        end
+
+        OP_EPOCH: begin
+          next_base = int'(next_word());
+          next_length = int'(next_word());
+          next_silent = argument[0];
+        end
+
+        OP_CANDIDATES: begin
+          candidate_first = int'(next_word());
+          candidate_end = int'(next_word());
+          candidate_count = int'(next_word());
+          candidate_base = int'(next_word());
+          candidate_take = int'(next_word());
+          candidate_mark = argument;
+          candidate_compared = 0;
+          for (int k = 0; k < MAX_CANDIDATES; k++)
+            candidate_errors[k] = 0;
+          if (candidate_count > MAX_CANDIDATES || pulses >= candidate_first)
+            fail("candidate window declared too late or too wide");
+          candidates_on = 1'b1;
+        end
+
+        OP_MARK: begin
+          mark_next = argument;
+        end
+
+        OP_SYNC: begin
+          index = int'(next_word());
+          sync_index = int'(next_word());
+          hold = int'(next_word());
+          if (pulses > index)
+            fail($sformatf("schedule overrun: sync due after sample %0d, now at %0d", index, pulses));
+          wait_pulses(index + 1);
+          repeat (argument) @(posedge core_clk);
+          @(negedge core_clk);
+          sync_in = 1'b1;
+          sync_drive_edge = core_edges;
+          sync_edge = core_edges + 1 + SYNC_LATENCY;
+          sync_gap_used = 1'b0;
+          repeat (hold) @(negedge core_clk);
+          sync_in = 1'b0;
+        end
+
+        OP_RESET: begin
+          which = argument;
+          core_cycles = int'(next_word());
+          reg_cycles = int'(next_word());
+          flags = int'(next_word());
+          @(negedge core_clk);
+          apply_reset(which, core_cycles, reg_cycles, flags[0]);
+          drive_now = flags[1];
+        end
+
+        OP_RESET_ACCESS: begin
+          which = argument[3:0];
+          delay = int'(next_word());
+          core_cycles = int'(next_word());
+          reg_cycles = int'(next_word());
+          flags = int'(next_word());
+          data = next_word();
+          index = drive_serial;
+          reset_busy = 1'b1;
+          fork
+            reset_after_drive(which, delay, core_cycles, reg_cycles, index);
+          join_none
+          host_access(flags[16], 16'(flags[15:0]), data, first, outcome);
+          last_outcome = outcome;
+          $display("[%0t] access to 0x%04h across reset %0d: outcome %0d", $time, flags[15:0], which, outcome);
+          host_idle();
+          wait (!reset_busy);
+          drive_now = flags[17];
+        end
+
+        OP_SWEEP: begin
+          sweep(int'(argument[3:0]), int'(next_word()), argument[11:8], argument[15:12]);
+        end
+
+        OP_TONE_WINDOW: begin
+          tone_from[argument] = int'(next_word());
+          tone_to[argument] = int'(next_word());
+        end
+
+        OP_TONES_FIGURE: begin
+          tones_figure(argument);
+        end
+
+        OP_WINDOW: begin
+          if (argument == 0) begin
+            window_edge = core_edges;
+            window_pulses = pulses;
+            window_ns = $realtime;
+            $display("FIGURE busy_start_ns %0.1f", $realtime);
+          end else begin
+            $display("FIGURE busy_end_ns %0.1f", $realtime);
+            $display("FIGURE cycles_per_sample %0.3f",
+                     real'(core_edges - window_edge) / real'(pulses - window_pulses));
+          end
+        end
+
+        default: begin
+          fail($sformatf("unknown program word 0x%08h at %0d", word, program_counter - 1));
+          return;
+        end
+      endcase
+    end
+  endtask
+
+  // WATCHDOG
+  initial begin
+    wait (watchdog_armed);
+    #(watchdog_ns);
+    if (!finished) begin
+      $display("[%0t] BENCH FAIL watchdog, at program word %0d", $time, program_counter);
+      $error("watchdog");
+      $finish;
+    end
+  end
+
+  // MAIN
+  initial begin
+    for (int i = 0; i < EPOCH_SAMPLES; i++)
+      exact_epoch[i] = 0;
+    for (int tone = 0; tone < NUM_TONES; tone++) begin
+      tone_from[tone] = 0;
+      tone_to[tone] = 0;
+    end
+    for (int mark = 0; mark < MAX_MARKS; mark++) begin
+      mark_start[mark] = 0;
+      mark_ack[mark] = 0;
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      $display("BENCH FAIL no +test= plusarg");
+      $error("no test");
+      $finish;
+    end
+    void'($value$plusargs("cases=%s", case_folder));
+    void'($value$plusargs("reports=%d", report_limit));
+    trace = $test$plusargs("trace");
+    for (int i = 0; i < PROGRAM_WORDS; i++)
+      program_words[i] = '0;
+    $readmemh({case_folder, "/", test_name, ".program.hex"}, program_words);
+    $readmemh({case_folder, "/", test_name, ".samples.hex"}, expected);
+    if (program_words[0] == 0) begin
+      $display("BENCH FAIL %s: no case program", test_name);
+      $error("no case program");
+      $finish;
+    end
+    program_counter = 0;
+    $display("[%0t] run %s: core_clk %0.6f ns, reg_clk %0.1f ns", $time, test_name, core_period_ns, REG_PERIOD_NS);
+
+    run_program();
+    finished = 1'b1;
+    host_idle();
+
+    $display("FIGURE cycles %0d", core_edges);
+    $display("FIGURE reg_ack_cycles_max %0d", reg_latency_max);
+    $display("run %s: %0d exact samples compared, %0d mismatched, %0d register accesses (%0.1f core_clk cycles each), %0d errors",
+             test_name, exact_compared, mismatches, reg_accesses, real'(access_cycles) / real'(reg_accesses), errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+      $error("%0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule

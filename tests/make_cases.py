@@ -1,0 +1,996 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import random
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+import yushan_model as model  # noqa: E402
+from yushan_model import Segment, Slice  # noqa: E402
+
+PACKAGE = model.PACKAGE
+NUM_TONES = PACKAGE["NUM_TONES"]
+LANES = PACKAGE["LANES"]
+TILE_TONES = PACKAGE["TILE_TONES"]
+UPDATE_DELAY = PACKAGE["UPDATE_DELAY"]
+BUSY_SAMPLES = PACKAGE["BUSY_SAMPLES"]
+LATE_LEAD = PACKAGE["LATE_LEAD"]
+LEAD_WINDOW = PACKAGE["LEAD_WINDOW"]
+QUEUE_DEPTH = PACKAGE["QUEUE_DEPTH"]
+SYNC_LATENCY = PACKAGE["SYNC_LATENCY"]
+REG_ACK_BOUND = PACKAGE["REG_ACK_BOUND"]
+CORE_RESET_CYCLES = PACKAGE["CORE_RESET_CYCLES"]
+REG_RESET_CYCLES = PACKAGE["REG_RESET_CYCLES"]
+COUNT_MODULUS = 1 << PACKAGE["COUNT_BITS"]
+
+# REGISTERS
+ID = 0x0000
+STATUS = 0x0001
+SAMPLE = 0x0002
+LATE_COUNT = 0x0003
+DROP_COUNT = 0x0004
+SEG_WORD0 = 0x0008
+SEG_PUSH = 0x000C
+GAIN_INDEX = 0x0010
+GAIN_WDATA_LO = 0x0011
+GAIN_WDATA_HI = 0x0012
+GAIN_WRITE = 0x0013
+GAIN_RDATA_LO = 0x0014
+GAIN_RDATA_HI = 0x0015
+ACTIVE0 = 0x0020
+ID_VALUE = 0x5944_0000 | LANES
+
+# OPCODES, as tb/yushan_tb.sv decodes them
+OP_END = 0x00
+OP_INIT = 0x01
+OP_WAIT = 0x02
+OP_DEADLINE = 0x03
+OP_WRITE = 0x04
+OP_READ = 0x05
+OP_EPOCH = 0x06
+OP_CANDIDATES = 0x07
+OP_MARK = 0x08
+OP_SYNC = 0x09
+OP_RESET = 0x0A
+OP_RESET_ACCESS = 0x0B
+OP_SWEEP = 0x0C
+OP_TONE_WINDOW = 0x0D
+OP_TONES_FIGURE = 0x0E
+OP_WINDOW = 0x0F
+OP_SAMPLE_READ = 0x10
+
+RESET_CORE = 1
+RESET_REG = 2
+RESET_BOTH = 3
+
+READ_EQUAL = 0
+READ_BY_OUTCOME = 2   # first value if the host saw reg_ack before the reset, else the second
+
+# TIMING
+CORE_PERIOD_NS = 0.666667
+REG_PERIOD_NS = 5.0
+SAMPLES_PER_REG_CYCLE = REG_PERIOD_NS / (2 * CORE_PERIOD_NS)
+COUNT_LEAD = (SYNC_LATENCY - 2) // 2      # samples from the sequencer's count to the output
+TAKE_DELAY = 4                            # samples for the sequencer to see a push into an empty queue
+
+# A segment is in the queue for the model's decision in sample by_index when the bench saw
+# its acknowledge before output sample DEADLINE, because the count then reads at most
+# DEADLINE + SYNC_LATENCY / 2 + 1.
+DEADLINE_TO_QUEUE = SYNC_LATENCY // 2 + 2 + TAKE_DELAY
+
+# The schedule assumes this many samples per register access. The specification allows up
+# to 16 reg_clk cycles (60 samples), and the bench reports an overrun as a failure.
+ACCESS_SAMPLES = 26
+SLACK = 100                               # samples between a planned push and its deadline
+
+ACCESS_BOUND_SAMPLES = math.ceil(SAMPLES_PER_REG_CYCLE * (REG_ACK_BOUND + 2))   # the longest access allowed
+LATE_CANDIDATES = ACCESS_BOUND_SAMPLES + DEADLINE_TO_QUEUE - COUNT_LEAD + 2
+
+
+def gain_value(index):
+    """Gains between 0.5 and 1.0 that differ from index to index, so a wrong index shows in the output."""
+    return 0x8000 + (index * 0x9E37 + 0x1234) % 0x8000
+
+
+def frequency(index, position=0.5):
+    """A frequency inside gain index 'index', at 'position' of its span."""
+    return (index << 22) + int(position * (1 << 22))
+
+
+class Epoch:
+    """Samples from one core reset to the next, with their own model run."""
+
+    def __init__(self, case, silent=False):
+        self.slice = Slice()
+        for index, gain in case.gains.items():
+            self.slice.set_gain(index, gain)
+        self.silent = silent
+        self.pending = []
+        self.pushed = []
+        self.candidates = None
+        self.op_at = None
+        self.offset = SYNC_LATENCY - 2      # cycles from an A slot to its dac_valid
+        self.sync_base = 0
+        self.syncs = []
+
+    def run(self, length):
+        return self.slice.run(length)
+
+
+class Case:
+    def __init__(self, name, seed, watchdog_us=0):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.words = []
+        self.samples = []
+        self.plan = 0.0
+        self.shadow = {}
+        self.gains = {}
+        self.marks = 0
+        self.epoch = None
+        self.watchdog_us = watchdog_us
+        self.last_wait = 0
+        self.planned_samples = 0
+        self.init_at = None
+
+    # PROGRAM WORDS
+    def emit(self, op, argument=0, *extra, note=""):
+        at = len(self.words)
+        self.words.append([(op << 24) | (argument & 0xFFFFFF), note])
+        for value in extra:
+            self.words.append([value & 0xFFFFFFFF, ""])
+        return at
+
+    # EPOCHS
+    def init(self, core_cycles=2 * CORE_RESET_CYCLES, reg_cycles=2 * REG_RESET_CYCLES, access_at_release=False,
+             silent=False):
+        self.epoch = Epoch(self, silent)
+        self.epoch.op_at = self.emit(OP_EPOCH, int(silent), 0, 0, note="epoch 0")
+        self.init_at = self.emit(OP_INIT, 0, self.watchdog_us, core_cycles, reg_cycles,
+                                 int(access_at_release) << 1, note="resets")
+        self.plan = 0.0
+
+    def close_epoch(self, length):
+        """Run the model for the epoch's samples and patch its EPOCH word."""
+        epoch = self.epoch
+        self.deadline_pending_check()
+        if epoch.silent:
+            length = 0
+            base = len(self.samples)
+        else:
+            length = max(length, math.ceil(self.plan) + 60)
+            samples, exact = epoch.run(length)
+            self.check_takes(epoch)
+            if epoch.candidates:
+                samples, exact = self.fold_candidates(epoch, samples, exact)
+            base = len(self.samples)
+            self.planned_samples += length
+            for value, flag in zip(samples, exact):
+                self.samples.append((int(flag) << 16) | (value & 0xFFFF))
+        self.words[epoch.op_at + 1][0] = base
+        self.words[epoch.op_at + 2][0] = length
+        return epoch
+
+    def new_epoch(self, silent=False):
+        self.epoch = Epoch(self, silent)
+        self.epoch.op_at = self.emit(OP_EPOCH, int(silent), 0, 0, note="next epoch")
+
+    def check_takes(self, epoch):
+        """A push that is not marked free must wait in the queue, so that its take does not depend on when it came."""
+        taken = {id(run.segment): run.take_index for run in epoch.slice.runs}
+        for segment, by_index, free in epoch.pushed:
+            if free or segment.tone >= NUM_TONES or id(segment) not in taken:
+                continue
+            if taken[id(segment)] <= by_index:
+                raise SystemExit(f"{self.name}: segment for tone {segment.tone} at {segment.start} is taken in "
+                                 f"sample {taken[id(segment)]}, not after its push ({by_index})")
+
+    # REGISTER ACCESSES
+    def write(self, address, data, note=""):
+        self.emit(OP_WRITE, address, data & 0xFFFFFFFF, note=note or f"write 0x{address:04x}")
+        self.plan += ACCESS_SAMPLES
+        self.shadow[address] = data & 0xFFFFFFFF
+
+    def read(self, address, expect, mask=0xFFFFFFFF, alternative=None, mode=READ_EQUAL, note=""):
+        if alternative is None:
+            alternative = expect
+        self.emit(OP_READ, address | (mode << 16), mask, expect & mask, alternative & mask,
+                  note=note or f"read 0x{address:04x}")
+        self.plan += ACCESS_SAMPLES
+
+    def sample_read(self):
+        self.emit(OP_SAMPLE_READ, 0, self.epoch.sync_base, note="read SAMPLE")
+        self.plan += ACCESS_SAMPLES
+
+    def write_gain_word(self, word, gains=None):
+        """Write one 64-bit table word. Gains are given per index; missing ones get gain_value()."""
+        values = [gains.get(4 * word + slot, gain_value(4 * word + slot)) if gains else gain_value(4 * word + slot)
+                  for slot in range(4)]
+        data = sum(value << (16 * slot) for slot, value in enumerate(values))
+        self.write(GAIN_INDEX, word)
+        self.write(GAIN_WDATA_LO, data & 0xFFFFFFFF)
+        self.write(GAIN_WDATA_HI, data >> 32)
+        self.write(GAIN_WRITE, 0, note=f"gain word 0x{word:02x}")
+        for slot, value in enumerate(values):
+            self.gains[4 * word + slot] = value
+            self.epoch.slice.set_gain(4 * word + slot, value)
+
+    def read_gain_word(self, word):
+        data = sum(self.gains.get(4 * word + slot, 0) << (16 * slot) for slot in range(4))
+        self.write(GAIN_INDEX, word)
+        self.read(GAIN_RDATA_LO, data & 0xFFFFFFFF, note=f"gain word 0x{word:02x} low")
+        self.read(GAIN_RDATA_HI, data >> 32, note=f"gain word 0x{word:02x} high")
+
+    # SEGMENTS
+    def push(self, segment, free=False, only_push=False):
+        words = segment.words()
+        if not only_push:
+            for number in (3, 2, 1, 0):
+                if self.shadow.get(SEG_WORD0 + number) != words[number]:
+                    self.write(SEG_WORD0 + number, words[number])
+        self.write(SEG_PUSH, 0, note=f"push tone {segment.tone} at {segment.start}")
+        self.epoch.pending.append((segment, free))
+        return segment
+
+    def cost(self, segments):
+        """Register accesses that pushing these segments takes, from the current staging words."""
+        shadow = {number: self.shadow.get(SEG_WORD0 + number) for number in range(4)}
+        accesses = 0
+        for segment in segments:
+            words = segment.words()
+            for number in range(4):
+                if shadow[number] != words[number]:
+                    shadow[number] = words[number]
+                    accesses += 1
+            accesses += 1
+        return accesses
+
+    def start_after(self, segments, accesses=0, slack=2 * SLACK):
+        """A start sample that leaves time to push the segments and lets them wait for their lead window."""
+        cost = self.cost(segments) + accesses
+        return math.ceil(self.plan + cost * ACCESS_SAMPLES) + slack + DEADLINE_TO_QUEUE + LEAD_WINDOW
+
+    def schedule(self, segments, offsets=None, slack=2 * SLACK, accesses=0):
+        """Push segments that start on one sample (plus offsets), late enough to wait for their lead window."""
+        offsets = offsets or [0] * len(segments)
+        start = self.start_after(segments, accesses, slack)
+        for segment, offset in zip(segments, offsets):
+            segment.start = (start + offset) % COUNT_MODULUS
+            self.push(segment)
+        self.deadline(start + min(offsets) - LEAD_WINDOW - DEADLINE_TO_QUEUE - SLACK)
+        return start
+
+    def deadline(self, index=None, slack=SLACK):
+        """The accesses so far must be acknowledged before output sample index; returns the pushes' by_index."""
+        if index is None:
+            index = math.ceil(self.plan) + slack
+        if index < self.plan:
+            raise SystemExit(f"{self.name}: deadline {index} before the planned sample {math.ceil(self.plan)}")
+        self.emit(OP_DEADLINE, 0, index, note="deadline")
+        by_index = index + DEADLINE_TO_QUEUE
+        for segment, free in self.epoch.pending:
+            self.epoch.slice.push(segment, by_index=by_index)
+            self.epoch.pushed.append((segment, by_index, free))
+        self.epoch.pending = []
+        self.plan = max(self.plan, index)
+        return by_index
+
+    def deadline_pending_check(self):
+        if self.epoch.pending:
+            raise SystemExit(f"{self.name}: pushes without a deadline")
+
+    def pause(self, index):
+        """Wait until output sample index, or go on if the plan is already past it."""
+        self.wait(max(index, math.ceil(self.plan)))
+
+    def wait(self, index):
+        if index < self.plan:
+            raise SystemExit(f"{self.name}: wait for sample {index}, planned to be at {math.ceil(self.plan)} by then")
+        self.emit(OP_WAIT, 0, index, note=f"wait for sample {index}")
+        self.plan = max(self.plan, index)
+        self.last_wait = max(self.last_wait, index)
+
+    def segment(self, start, tone, freq, amplitude, chirp=0, phase=0):
+        return Segment(start % COUNT_MODULUS, tone, freq, chirp, phase, amplitude)
+
+    # MODEL QUERIES
+    def model_at(self, index):
+        """Counters of the epoch's model after the decision in sample index."""
+        self.epoch.slice.run(index + 1)
+        slice_ = self.epoch.slice
+        return slice_.late_count, slice_.drop_count, slice_.queue_level, set(slice_.active)
+
+    def read_window(self, accesses=1, settle=False):
+        """Samples in which the next reads can be carried out, with every push so far in the queue.
+
+        With settle, the pushes that the sequencer takes at once (drops, late segments) are done too.
+        """
+        latest = max((by_index for _, by_index, _ in self.epoch.pushed), default=0)
+        together = sum(1 for _, by_index, _ in self.epoch.pushed if by_index == latest)
+        first = max(latest + (2 * together + 2 if settle else 1), self.last_wait + COUNT_LEAD)
+        last = max(math.ceil(self.plan) + COUNT_LEAD, latest) + ACCESS_BOUND_SAMPLES * accesses
+        return first, last
+
+    def read_counters(self, late=None, drop=None, settle=True):
+        """Read LATE_COUNT and DROP_COUNT where the model says they hold still."""
+        first, last = self.read_window(2, settle=settle)
+        early = self.model_at(first)
+        later = self.model_at(last)
+        if early[:2] != later[:2]:
+            raise SystemExit(f"{self.name}: counters move between samples {first} and {last}")
+        if late is not None and late != early[0] or drop is not None and drop != early[1]:
+            raise SystemExit(f"{self.name}: counters {early[:2]}, scenario expects {(late, drop)}")
+        self.read(LATE_COUNT, early[0], note="LATE_COUNT")
+        self.read(DROP_COUNT, early[1], note="DROP_COUNT")
+
+    def read_active(self):
+        first, last = self.read_window(3)
+        early = self.model_at(first)[3]
+        later = self.model_at(last)[3]
+        if early != later:
+            raise SystemExit(f"{self.name}: active tones change between samples {first} and {last}")
+        bits = sum(1 << tone for tone in early)
+        for word in range(3):
+            self.read(ACTIVE0 + word, (bits >> (32 * word)) & 0xFFFFFFFF, note=f"ACTIVE{word}")
+
+    def status_at(self, index):
+        slice_ = self.epoch.slice
+        slice_.run(index + LEAD_WINDOW + 64)
+        staging = any(run.take_index <= index < run.apply_index for run in slice_.runs)
+        slice_.run(index + 1)
+        return slice_.queue_level, int(staging)
+
+    def read_status(self, level, staging=0):
+        """Read STATUS where the model says it holds still, and check the scenario's idea of it."""
+        first, last = self.read_window()
+        found = {self.status_at(index) for index in (first, last)}
+        if found != {(level, staging)}:
+            raise SystemExit(f"{self.name}: STATUS from the model {found}, scenario expects {(level, staging)}")
+        self.read(STATUS, level | (int(level >= QUEUE_DEPTH) << 10) | (staging << 11), note="STATUS")
+
+    # CANDIDATES FOR A PUSH WHOSE TAKE IS NOT DETERMINED
+    def late_push(self, segment):
+        """Push a late segment into an empty queue right after output sample plan; the bench checks the take."""
+        epoch = self.epoch
+        words = segment.words()
+        for number in (3, 2, 1, 0):
+            if self.shadow.get(SEG_WORD0 + number) != words[number]:
+                self.write(SEG_WORD0 + number, words[number])
+        self.deadline(slack=SLACK)
+        index = math.ceil(self.plan) + 10
+        self.wait(index)
+        mark = self.marks
+        self.marks += 1
+        first_take = index + COUNT_LEAD
+        at = self.emit(OP_CANDIDATES, mark, 0, 0, LATE_CANDIDATES, 0, first_take, note="late push candidates")
+        self.emit(OP_MARK, mark, note="mark the push")
+        self.write(SEG_PUSH, 0, note=f"late push tone {segment.tone}")
+        epoch.candidates = {"first_take": first_take, "op_at": at, "position": len(epoch.pushed)}
+        epoch.slice.push(segment, by_index=first_take)
+        epoch.pushed.append((segment, first_take, True))
+        return first_take + LATE_CANDIDATES
+
+    def fold_candidates(self, epoch, samples, exact):
+        """Runs the model once for each take of the late push and writes the candidate window."""
+        info = epoch.candidates
+        length = len(samples)
+        streams = []
+        for k in range(LATE_CANDIDATES):
+            trial = Slice()
+            for index, gain in self.gains.items():
+                trial.set_gain(index, gain)
+            for position, (segment, by_index, free) in enumerate(epoch.pushed):
+                if position == info["position"]:
+                    by_index = info["first_take"] + k
+                trial.push(segment, by_index=by_index)
+            for index in epoch.syncs:
+                trial.sync(at_index=index)
+            streams.append(trial.run(length))
+        differing = [i for i in range(length)
+                     if len({(s[0][i], s[1][i]) for s in streams}) > 1]
+        if not differing:
+            raise SystemExit(f"{self.name}: the late push does not change the output")
+        first, end = differing[0], differing[-1] + 1
+        if first <= info["first_take"]:
+            raise SystemExit(f"{self.name}: the candidates differ before the push")
+        base = len(self.samples)
+        for k in range(LATE_CANDIDATES):
+            for i in range(first, end):
+                self.samples.append((int(streams[k][1][i]) << 16) | (streams[k][0][i] & 0xFFFF))
+        at = info["op_at"]
+        self.words[at + 1][0] = first
+        self.words[at + 2][0] = end
+        self.words[at + 4][0] = base
+        merged = list(streams[0][0])
+        flags = [bool(flag) for flag in streams[0][1]]
+        for i in range(first, end):
+            flags[i] = False
+        return merged, flags
+
+    # RESETS
+    def reset(self, which, core_cycles=CORE_RESET_CYCLES, reg_cycles=REG_RESET_CYCLES, sync_pulse=False,
+              access_at_release=False, length=None, silent=False):
+        """A reset while the host is idle; a core reset starts a new epoch."""
+        if which & RESET_CORE:
+            self.close_epoch(length if length is not None else math.ceil(self.plan) + 400)
+            self.new_epoch(silent)
+        self.emit(OP_RESET, which, core_cycles, reg_cycles, int(sync_pulse) | (int(access_at_release) << 1),
+                  note=f"reset {which}")
+        if which & RESET_CORE:
+            self.plan = 0.0
+            self.last_wait = 0
+
+    def reset_access(self, which, delay, write, address, data, access_at_release=False, length=None,
+                     core_cycles=CORE_RESET_CYCLES, reg_cycles=REG_RESET_CYCLES, silent=False):
+        """An access with a reset launched delay core_clk cycles after its request."""
+        if which & RESET_CORE:
+            self.close_epoch(length if length is not None else math.ceil(self.plan) + 400)
+            self.new_epoch(silent)
+        flags = (address & 0xFFFF) | (int(write) << 16) | (int(access_at_release) << 17)
+        self.emit(OP_RESET_ACCESS, which, delay, core_cycles, reg_cycles, flags, data,
+                  note=f"access 0x{address:04x} across reset {which}")
+        if which & RESET_CORE:
+            self.plan = 0.0
+            self.last_wait = 0
+        self.plan += ACCESS_SAMPLES
+
+    # SYNC
+    def sync(self, after, cycle):
+        """Raise sync_in in the given cycle (0 or 1) after the cycle that follows output sample 'after'."""
+        epoch = self.epoch
+        half = epoch.offset + 1 + cycle
+        samples = half // 2 + 1
+        index = after + samples
+        in_a_slot = half % 2 == 0
+        epoch.offset = SYNC_LATENCY - 2 if in_a_slot else SYNC_LATENCY - 1
+        epoch.slice.sync(at_index=index)
+        epoch.syncs.append(index)
+        epoch.sync_base = index
+        self.emit(OP_SYNC, cycle, after, index, 6, note=f"sync in an {'A' if in_a_slot else 'B'} slot")
+        self.plan = max(self.plan, after + 1)
+        return index, in_a_slot
+
+    # FIGURES
+    def tone_windows(self, windows):
+        for tone, (first, end) in windows.items():
+            self.emit(OP_TONE_WINDOW, tone, first, end, note=f"tone {tone} window")
+
+    # OUTPUT
+    def finish(self, length=None):
+        if self.epoch is not None:
+            self.close_epoch(length if length is not None else math.ceil(self.plan) + 50)
+        self.emit(OP_END, note="end")
+
+        # Watchdog: three times the planned run, since a stuck run should end soon
+        planned_us = self.planned_samples * 2 * CORE_PERIOD_NS / 1000
+        if self.planned_samples:
+            self.words[self.init_at + 1][0] = math.ceil(3 * planned_us) + 20
+
+    def write_files(self, folder):
+        """NAME.program.hex holds the words that tb/yushan_tb.sv runs, NAME.samples.hex the expected
+        samples, with bit 16 set where the model predicts the sample exactly."""
+        header = "// Generated by tests/make_cases.py from the reference model; do not edit."
+        lines = [header]
+        for value, note in self.words:
+            lines.append(f"{value:08x}" + (f"  // {note}" if note else ""))
+        (folder / f"{self.name}.program.hex").write_text("\n".join(lines) + "\n")
+        samples = [header] + [f"{value:05x}" for value in (self.samples or [0])]
+        (folder / f"{self.name}.samples.hex").write_text("\n".join(samples) + "\n")
+
+
+# TONE SETS
+def spread_tones(case, tones, start, indices, chirp_limit, amplitude_range=(20000, 65535), group=8):
+    """Segments that start the given tones at one sample, sharing chirp, phase and amplitude in groups."""
+    rng = case.rng
+    segments = []
+    for position, tone in enumerate(tones):
+        if position % group == 0:
+            chirp = rng.randint(-chirp_limit, chirp_limit)
+            phase = rng.getrandbits(32)
+            amplitude = rng.randint(*amplitude_range)
+        index = indices[position % len(indices)]
+        freq = frequency(index, rng.uniform(0.4, 0.6))
+        segments.append(case.segment(start, tone, freq, amplitude, chirp, phase))
+    return segments
+
+
+# RUNS
+def run_workload():
+    """All tones start on one sample; then segments and gain accesses go on while every tone runs."""
+    case = Case("workload", seed=1)
+    case.init()
+
+    # Tones of a tile share every staging word but the first, so a push costs two accesses. Their
+    # frequencies differ in bits 31:28, and the tiles' frequencies by less than one gain index.
+    base = frequency(0x12, 0.2)
+    words = sorted({((base + number * (1 << 28)) & 0xFFFFFFFF) >> 24 for number in range(TILE_TONES)})
+    for word in words:
+        case.write_gain_word(word)
+    first = []
+    for tile in range(NUM_TONES // TILE_TONES):
+        chirp = case.rng.randint(-120, 120)
+        phase = case.rng.getrandbits(32)
+        amplitude = case.rng.randint(20000, 65535)
+        offset = tile * (1 << 22) // 20
+        for number in range(TILE_TONES):
+            first.append(case.segment(0, tile * TILE_TONES + number, base + offset + number * (1 << 28), amplitude,
+                                      chirp, phase))
+
+    # A second batch for one tone in eight waits behind, to be staged while every tone runs
+    second = [case.segment(0, segment.tone, segment.frequency + case.rng.randint(-20000, 20000),
+                           case.rng.randint(20000, 65535), segment.chirp, case.rng.getrandbits(32))
+              for segment in first[::8]]
+    start = case.start_after(first + second)
+    for segment in first:
+        segment.start = start
+        case.push(segment)
+    second_start = start + LEAD_WINDOW + 250
+    for segment in second:
+        segment.start = second_start
+        case.push(segment)
+    case.deadline(start - LEAD_WINDOW - DEADLINE_TO_QUEUE - SLACK)
+    case.read_status(len(first) + len(second))
+
+    # Every tone runs
+    case.wait(start + 40)
+    case.emit(OP_WINDOW, 0, note="busy window")
+    case.read_active()
+    case.read_counters(late=0, drop=0)
+
+    # Gain accesses while the sequencer stages the second batch and the refresh runs
+    case.wait(second_start - LEAD_WINDOW - COUNT_LEAD)
+    for word in (0x00, 0xC5):
+        case.write_gain_word(word)
+        case.read_gain_word(word)
+    case.write_gain_word(words[1], case.gains)
+    case.read_gain_word(words[1])
+    case.pause(second_start + 20)
+    case.read_status(0)
+    case.sample_read()
+
+    end = max(second_start + 200, math.ceil(case.plan) + 50)
+    case.wait(end)
+    case.emit(OP_WINDOW, 1, note="busy window end")
+    case.tone_windows({tone: (start, end) for tone in range(NUM_TONES)})
+    case.emit(OP_TONES_FIGURE, NUM_TONES, note="tones checked")
+    case.finish(end + 20)
+    return case
+
+
+def run_start():
+    """Segments one sample apart, starts 1,000 and 1,024 samples apart, and a segment far ahead."""
+    case = Case("start", seed=2)
+    case.init()
+    for word in (0x20, 0x21, 0x22):
+        case.write_gain_word(word)
+
+    # Sixteen tones, one sample apart
+    group = [case.segment(0, tone, frequency(0x88 + tone % 4, 0.3 + 0.02 * tone), 30000 + 2000 * tone, 0,
+                          case.rng.getrandbits(32)) for tone in range(16)]
+    group_start = case.schedule(group, offsets=list(range(16)))
+
+    # A tone, another 1,000 samples later and a third 1,024 later, which shares the first one's tag
+    chirp = 9300
+    pair = [case.segment(0, 40, frequency(0x88, 0.5), 40000, 0, 0x12345678),
+            case.segment(0, 60, frequency(0x80, 0.3), 50000, chirp, 0x0)]
+    first = case.schedule(pair, slack=SLACK)
+    if first <= group_start + 16:
+        raise SystemExit("start: the tone pair would start before the group")
+    case.push(case.segment(first + 1000, 41, frequency(0x89, 0.5), 45000, 0, 0x40000000))
+    case.push(case.segment(first + 1024, 42, frequency(0x8A, 0.5), 35000, 0, 0x80000000))
+
+    # Far ahead, behind them: it must wait while the refresh keeps tone 60's gain in step
+    due = first + 1000 - LEAD_WINDOW - DEADLINE_TO_QUEUE - SLACK
+    case.push(case.segment(due + 100_000, 60, frequency(0x8B, 0.5), 20000, 0, 0))
+    case.deadline(due)
+
+    case.wait(first + 1024 - LEAD_WINDOW + 20)
+    case.read_status(1, staging=1)
+    case.wait(first + 1024 + 400)
+    case.read_status(1)
+    case.read_active()
+    case.read_counters(late=0, drop=0)
+    end = first + 1024 + 900
+    case.wait(end)
+    case.finish(end + 20)
+    return case
+
+
+def refresh_race_case(assignment):
+    case = Case("refresh_race", seed=3)
+    case.init()
+    low, high = 0x12, 0x22              # two gain words, so the two frequencies differ only in bits 31:28
+    case.write_gain_word(low)
+    case.write_gain_word(high)
+    frequencies = [frequency(4 * low + 1, 0.5), frequency(4 * low + 1, 0.5) + (1 << 28)]
+    amplitudes = [24000, 52000]
+    phase = 0x2468ACE0
+    timer = NUM_TONES - 1
+
+    # Tones that the refresh visits, then a timer tone that stays busy and paces the batches
+    pushes = len(RACE_TONES) + 1 + len(assignment) * (RACE_BATCH + 1)
+    start = math.ceil(case.plan + pushes * 2.2 * ACCESS_SAMPLES) + 2 * SLACK + DEADLINE_TO_QUEUE + LEAD_WINDOW
+    for tone in RACE_TONES:
+        case.push(case.segment(start, tone, frequencies[0], amplitudes[0], 0, phase))
+    case.push(case.segment(start + 1, timer, frequencies[0], 10000, 0, phase))
+
+    # Late segments start right after they are taken, so a stale AMP beat would land after them
+    past = start - 4 * LEAD_WINDOW
+    for number, batch in enumerate(assignment):
+        amplitude = amplitudes[(number + 1) % 2]
+        case.push(case.segment(past, timer, frequencies[number % 2], amplitude, 0, phase))
+        for tone in batch:
+            case.push(case.segment(past, tone, frequencies[(number + 1) % 2], amplitude, 0, phase))
+    case.deadline(start - LEAD_WINDOW - DEADLINE_TO_QUEUE - SLACK)
+    end = start + 40 * len(assignment) + 400
+    case.wait(end)
+    case.read_counters()
+    case.finish(end + 20)
+    return case
+
+
+RACE_TONES = list(range(24))
+RACE_BATCH = 8
+
+
+def race_takes(case):
+    """Take samples of the batch segments, in push order."""
+    epoch = case.epoch
+    taken = {id(run.segment): run.take_index for run in epoch.slice.runs}
+    first = len(RACE_TONES) + 1
+    return [taken.get(id(segment)) for segment, _, _ in epoch.pushed[first:]]
+
+
+def run_refresh_race():
+    """Segments for tones that the refresh visits, taken in every cycle of a refresh round."""
+    batches = 18
+    placeholder = [[(RACE_BATCH * number + slot) % len(RACE_TONES) for slot in range(RACE_BATCH)]
+                   for number in range(batches)]
+    takes = race_takes(refresh_race_case(placeholder))
+
+    # Choose each slot's tone so that the take meets a refresh phase not met yet
+    covered = set()
+    assignment = []
+    last_take = {}
+    position = 0
+    for number in range(batches):
+        position += 1                   # the timer's segment
+        batch = []
+        for slot in range(RACE_BATCH):
+            take = takes[position]
+            position += 1
+            free = [tone for tone in RACE_TONES if tone not in batch and take - last_take.get(tone, -1000) > 40]
+            tone = max(free, key=lambda t: ((2 * take - t) % 128 not in covered, -t))
+            covered.add((2 * take - tone) % 128)
+            last_take[tone] = take
+            batch.append(tone)
+        assignment.append(batch)
+
+    case = refresh_race_case(assignment)
+    if race_takes(case) != takes:
+        raise SystemExit("refresh_race: the takes move with the tone choice")
+    residues = set()
+    for run in case.epoch.slice.runs:
+        if run.tone in RACE_TONES and run.segment.amplitude != 0 and run.take_index > min(t for t in takes if t):
+            residues.add((2 * run.take_index - run.tone) % 128)
+    if len(residues) < 128:
+        raise SystemExit(f"refresh_race: {len(residues)} refresh phases covered, not 128")
+    return case
+
+
+def run_tones():
+    """Tones never started, one tone of a lane stopped, lanes and tiles gated and woken, gains followed."""
+    case = Case("tones", seed=4)
+    case.init()
+    words = (0x00, 0x10, 0x11, 0x1F, 0x20, 0x21, 0xFF)
+    for word in words:
+        case.write_gain_word(word)
+
+    # Tile 0 whole, tile 1 A tones only, tile 2 never, one B tone in tile 3, tile 4 with a chirping tone
+    tile = TILE_TONES
+    steady_tones = list(range(tile)) + list(range(tile, 2 * tile, 2)) + [3 * tile + 5, 4 * tile, 4 * tile + 1,
+                                                                        4 * tile + 3]
+    steady = {tone: frequency(0x40 + tone % 8, 0.5) for tone in steady_tones}
+    segments = [case.segment(0, tone, freq, 20000 + 1500 * (tone % 16), 0, 0x10000000 * (tone % 16))
+                for tone, freq in steady.items()]
+    chirp = 9000
+    segments.append(case.segment(0, 4 * tile + 2, frequency(0x7D, 0.6), 60000, chirp, 0))    # up across a table word
+    segments.append(case.segment(0, NUM_TONES - 2, frequency(0x82, 0.4), 55000, -chirp, 0))  # down
+    segments.append(case.segment(0, NUM_TONES - 1, (-3 << 21) & 0xFFFFFFFF, 50000, 4000, 0))  # through zero
+
+    # Stops: one tone of a lane beside its partner, a whole lane, a whole tile; then a lane and a tile wake
+    stopped = [0, 2, 3] + list(range(tile, 2 * tile, 2))
+    stops = [case.segment(0, tone, steady[tone], 0) for tone in stopped]
+    wakes = [case.segment(0, 3, frequency(0x43, 0.3), 33000, 0, 0x30000000),
+             case.segment(0, tile + 1, frequency(0x44, 0.7), 44000, 0, 0x50000000)]
+    offsets = [0] * len(segments) + [900] * len(stops) + [1500] * len(wakes)
+    start = case.schedule(segments + stops + wakes, offsets=offsets)
+    stop = start + 900
+    wake = start + 1500
+
+    case.wait(start + 50)
+    case.read_active()
+    case.wait(stop + 50)
+    case.read_active()
+    case.wait(wake + 50)
+    case.read_active()
+    end = wake + 700
+    case.wait(end)
+    case.finish(end + 20)
+    return case
+
+
+def run_sync():
+    """Syncs in A and B slots while tones run, each followed by a segment that starts in the new count."""
+    case = Case("sync", seed=5)
+    case.init()
+    case.write_gain_word(0x30)
+    tones = list(range(32, 40))
+    start = case.schedule([case.segment(0, tone, frequency(0xC0 + tone % 4, 0.3 + 0.05 * (tone % 8)),
+                                        30000 + 3000 * (tone % 8), 50 * (tone % 3), 0x20000000 * (tone % 8))
+                           for tone in tones])
+
+    after = start + 100
+    slots = []
+    for number, cycle in enumerate((0, 0, 1, 0)):
+        case.wait(after - 2)
+        index, in_a_slot = case.sync(after, cycle)
+        slots.append(in_a_slot)
+        case.wait(index + 40)
+        case.sample_read()
+        tone = tones[number]
+        case.push(case.segment(500, tone, frequency(0xC0 + number, 0.5), 61000, 0, 0), free=True)
+        case.deadline(index + 500 - LATE_LEAD - DEADLINE_TO_QUEUE - 2 * SLACK)
+        after = index + 650
+    if set(slots) != {True, False}:
+        raise SystemExit("sync: the syncs do not cover both slots")
+    case.wait(after)
+    case.finish(after + 20)
+    return case
+
+
+def run_late():
+    """Dropped, late and blocked segments, and a push into a full queue."""
+    case = Case("late", seed=6)
+    case.init()
+    case.write_gain_word(0x28)
+    freq = [frequency(0xA0 + slot, 0.5) for slot in range(4)]
+
+    # Tones beyond the slice are dropped
+    case.push(case.segment(0, NUM_TONES + 4, freq[0], 1000))
+    case.push(case.segment(0, 127, freq[0], 1000))
+    case.deadline()
+    case.read_counters(late=0, drop=2)
+
+    # A late segment blocked behind a waiting one, one far in the past, and a second one for the late tone
+    blocked = [case.segment(0, 50, freq[0], 40000, 0, 0),
+               case.segment(0, 51, freq[1], 45000, 0, 0x40000000),
+               case.segment(0, 52, freq[2], 50000, 0, 0x80000000),
+               case.segment(0, 51, freq[3], 20000, 0, 0xC0000000)]
+    offsets = [0, 2 + LATE_LEAD - 5 - LEAD_WINDOW, -200_000 - LEAD_WINDOW, 300]
+    wait_start = case.start_after(blocked)
+    for segment, offset in zip(blocked, offsets):
+        segment.start = (wait_start + offset) % COUNT_MODULUS
+        case.push(segment)
+    case.deadline(wait_start - LEAD_WINDOW - DEADLINE_TO_QUEUE - SLACK)
+    case.wait(wait_start + 400)
+    case.read_counters(late=2, drop=2)
+
+    # A late segment into an empty queue, and a stop for the same tone behind it
+    late = case.segment(math.ceil(case.plan) - 1000, 53, freq[1], 60000, 0, 0x11111111)
+    last_take = case.late_push(late)
+    stop_start = last_take + LATE_LEAD + BUSY_SAMPLES + 120
+    case.push(case.segment(stop_start, 53, freq[1], 0), free=True)
+    by_index = case.deadline(stop_start - LATE_LEAD - DEADLINE_TO_QUEUE - 20)
+    if by_index <= last_take:
+        raise SystemExit("late: the stop is due before the last take of the late segment")
+    case.wait(stop_start + 100)
+    case.read_counters(late=3, drop=2)
+
+    # A full queue: a head that waits, fillers behind it, and one push more
+    head = case.segment(0, 54, freq[2], 30000, 0, 0)
+    head_start = case.start_after([head], accesses=QUEUE_DEPTH + 1, slack=5 * SLACK)
+    head.start = head_start
+    case.push(head)
+    filler = case.segment(0, 126, freq[2], 30000, 0, 0)
+    case.push(filler)
+    for _ in range(QUEUE_DEPTH - 1):
+        case.push(case.segment(0, 126, freq[2], 30000, 0, 0), only_push=True)
+    case.deadline(head_start - LEAD_WINDOW - DEADLINE_TO_QUEUE - 4 * SLACK)
+    case.read_status(QUEUE_DEPTH)
+    case.read_counters(late=3, drop=3, settle=False)
+    case.wait(head_start + 20)
+    case.read_status(0)
+    case.read_counters(late=3, drop=3 + QUEUE_DEPTH - 1)
+    case.write(LATE_COUNT, 0x1234)
+    case.write(DROP_COUNT, 0xFFFF)
+    case.read(LATE_COUNT, 0)
+    case.read(DROP_COUNT, 0)
+    end = math.ceil(case.plan) + 50
+    case.wait(end)
+    case.finish(end + 20)
+    return case
+
+
+def run_registers():
+    """Reset values, read and write of every register, write-only and unmapped addresses."""
+    case = Case("registers", seed=7)
+    case.init(access_at_release=True)
+
+    # Reset values
+    case.read(ID, ID_VALUE, note="ID in the first cycle after reset")
+    case.read(STATUS, 0)
+    case.sample_read()
+    for address in (LATE_COUNT, DROP_COUNT, SEG_WORD0, SEG_WORD0 + 1, SEG_WORD0 + 2, SEG_WORD0 + 3,
+                    GAIN_INDEX, GAIN_WDATA_LO, GAIN_WDATA_HI, GAIN_RDATA_HI, ACTIVE0, ACTIVE0 + 1, ACTIVE0 + 2):
+        case.read(address, 0, note=f"reset value 0x{address:04x}")
+
+    # Read and write
+    for address in (SEG_WORD0, SEG_WORD0 + 1, SEG_WORD0 + 2, SEG_WORD0 + 3, GAIN_WDATA_LO, GAIN_WDATA_HI):
+        for value in (0xA5A5_5A5A, 0x5A5A_A5A5, 0xFFFF_FFFF, 0x0000_0001 << (address % 32)):
+            case.write(address, value)
+            case.read(address, value)
+    for value in (0xA5, 0x5A, 0xFF, 0x1_0003):
+        case.write(GAIN_INDEX, value)
+        case.read(GAIN_INDEX, value & 0xFF)
+
+    # Read-only registers ignore writes; write-only ones read 0 and act only on writes
+    for address in (ID, STATUS, SAMPLE, GAIN_RDATA_HI, ACTIVE0, ACTIVE0 + 1, ACTIVE0 + 2):
+        case.write(address, 0xFFFF_FFFF)
+    case.read(ID, ID_VALUE)
+    case.read(STATUS, 0)
+    case.read(GAIN_RDATA_HI, 0)
+    for word in range(3):
+        case.read(ACTIVE0 + word, 0)
+    case.read(SEG_PUSH, 0)
+    case.read(GAIN_WRITE, 0)
+    case.read(STATUS, 0, note="reading SEG_PUSH pushes nothing")
+
+    # Unmapped addresses, also those that alias a register in their low bits
+    case.write(SEG_WORD0, 0x1357_9BDF)
+    for address in (0x0005, 0x0006, 0x0007, 0x000D, 0x000E, 0x000F, 0x0016, 0x0017, 0x001F, 0x0023, 0x0024,
+                    0x0028, 0x0030, 0x0048, 0x0108, 0x1008, 0x8008, 0xFFFF):
+        case.write(address, 0x2468_ACE0)
+        case.read(address, 0)
+    case.read(SEG_WORD0, 0x1357_9BDF)
+    case.sample_read()
+
+    # Table words: written whole from the staging words, read through the held high half
+    first = {4 * 0x05 + slot: 0x1111 * (slot + 1) for slot in range(4)}
+    second = {4 * 0x06 + slot: 0x0F0F + 0x1010 * slot for slot in range(4)}
+    case.write_gain_word(0x05, first)
+    case.write_gain_word(0x06, second)
+    case.write(GAIN_INDEX, 0x05)
+    case.write(GAIN_WDATA_LO, 0xDEAD_BEEF)
+    case.read_gain_word(0x05)
+    case.write(GAIN_INDEX, 0x06)
+    case.read(GAIN_RDATA_HI, 0x4444_3333, note="high half held from word 5")
+    case.read_gain_word(0x06)
+    case.read(GAIN_INDEX, 0x06)
+
+    # Counters count, and any write clears them
+    case.write_gain_word(0x28)
+    case.push(case.segment(0, NUM_TONES + 1, frequency(0xA0), 1000))
+    case.push(case.segment(0, 11, frequency(0xA0), 0), free=True)
+    case.deadline()
+    case.read_counters(late=1, drop=1)
+    case.write(LATE_COUNT, 0xFFFF_FFFF)
+    case.write(DROP_COUNT, 0x0000_0001)
+    case.read(LATE_COUNT, 0)
+    case.read(DROP_COUNT, 0)
+
+    # A pushed segment waits in the queue and plays out as the model says
+    start = case.schedule([case.segment(0, 17, frequency(0xA1, 0.25), 65535, 0, 0x7FFF_0000)])
+    case.read_status(1)
+    case.wait(start - LEAD_WINDOW + 20)
+    case.read_status(0, staging=1)
+    case.wait(start + 30)
+    case.read_status(0)
+    case.read_active()
+    case.sample_read()
+    end = start + 200
+    case.wait(end)
+    case.finish(end + 20)
+    return case
+
+
+def run_reset_traffic():
+    """Each reset alone in mid-traffic, at its minimum length, both together, and accesses right after."""
+    case = Case("reset_traffic", seed=8)
+    case.init(core_cycles=CORE_RESET_CYCLES, reg_cycles=REG_RESET_CYCLES, access_at_release=True)
+    case.read(ID, ID_VALUE, note="first cycle after both resets")
+    case.write_gain_word(0x38)
+    case.write_gain_word(0x39)
+
+    def traffic(tones, start_gap=0):
+        return case.schedule([case.segment(0, tone, frequency(0xE0 + position % 8, 0.3 + 0.05 * position),
+                                           25000 + 5000 * position, 20 * position, 0x11111111 * position)
+                              for position, tone in enumerate(tones)], slack=2 * SLACK + start_gap)
+
+    # Register reset alone while tones run and segments wait
+    start = traffic([56, 57, 58, 59, 60, 61])
+    later = start + 1000
+    case.push(case.segment(later, 62, frequency(0xE6, 0.5), 30000, 0, 0))
+    case.push(case.segment(later, 63, frequency(0xE7, 0.5), 31000, 0, 0))
+    case.deadline(later - LEAD_WINDOW - DEADLINE_TO_QUEUE - SLACK)
+    case.pause(start + 30)
+    case.write(SEG_WORD0 + 1, 0x7777_0000)
+    case.reset_access(RESET_REG, 10, False, STATUS, 0, access_at_release=True)
+    case.write(SEG_WORD0, 0x0BAD_F00D, note="first cycle after the register reset")
+    case.read(SEG_WORD0, 0x0BAD_F00D)
+    case.read(SEG_WORD0 + 1, 0x7777_0000)
+    case.pause(start + 200)
+    case.reset(RESET_REG, access_at_release=True)
+    case.read(SEG_WORD0, 0x0BAD_F00D, note="first cycle after the register reset")
+
+    # Core reset alone while the sequencer stages, across a push
+    case.pause(later - LEAD_WINDOW - COUNT_LEAD)
+    case.reset_access(RESET_CORE, 12, True, SEG_PUSH, 0, length=later - LEAD_WINDOW + 40)
+    case.read(LATE_COUNT, 0, alternative=1, mode=READ_BY_OUTCOME, note="push carried out after the core reset")
+    case.read(SEG_WORD0 + 1, 0)
+    start = traffic([64, 65, 66])
+
+    # Core reset alone while idle, with a sync pulse inside it and an access right after
+    case.pause(start + 300)
+    case.reset(RESET_CORE, sync_pulse=True, access_at_release=True, length=start + 300 + 60)
+    case.read(SEG_WORD0, 0, note="first cycle after the core reset")
+    start = traffic([67, 68])
+
+    # Both resets together across an access, and an access right after
+    case.pause(start + 200)
+    case.reset_access(RESET_BOTH, 6, True, SEG_WORD0 + 2, 0x5555_AAAA, access_at_release=True,
+                      length=start + 200 + 60)
+    case.read(SEG_WORD0 + 2, 0, note="first cycle after both resets")
+    case.read(LATE_COUNT, 0)
+    start = traffic([69, 70, 71], start_gap=37)
+    end = start + 200
+    case.pause(end)
+    case.finish(end + 20)
+    return case
+
+
+def run_reset_sweep():
+    """Each reset, alone and with the other, in every core_clk cycle of a register access."""
+    case = Case("reset_sweep", seed=9, watchdog_us=120)
+    case.init(core_cycles=CORE_RESET_CYCLES, reg_cycles=REG_RESET_CYCLES, access_at_release=True, silent=True)
+    case.read(ID, ID_VALUE, note="first cycle after both resets")
+    # Kinds of access: 0 push, 1 read of a staging word, 2 read of SAMPLE, 3 write of a staging word.
+    # Each delay gets the kinds of the first mask, and one of the second mask's in turn.
+    for which, every, rotated in ((RESET_CORE, 0b0001, 0b1110), (RESET_REG, 0b0000, 0b1111),
+                                  (RESET_BOTH, 0b0000, 0b1001)):
+        case.emit(OP_SWEEP, which | (every << 8) | (rotated << 12), 6, note=f"sweep reset {which}")
+    case.read(ID, ID_VALUE)
+    case.finish()
+    return case
+
+
+RUNS = {
+    "workload": run_workload,
+    "start": run_start,
+    "refresh_race": run_refresh_race,
+    "tones": run_tones,
+    "sync": run_sync,
+    "late": run_late,
+    "registers": run_registers,
+    "reset_traffic": run_reset_traffic,
+    "reset_sweep": run_reset_sweep,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench's case files from the reference model.")
+    parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
+    parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
+    arguments = parser.parse_args()
+    arguments.out.mkdir(parents=True, exist_ok=True)
+    for name in arguments.runs or RUNS:
+        case = RUNS[name]()
+        case.write_files(arguments.out)
+        print(f"{name}: {len(case.words)} program words, {len(case.samples)} samples")
+
+
+if __name__ == "__main__":
+    main()

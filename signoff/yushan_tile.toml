@@ -15,6 +15,20 @@ sdc = ["constraints/yushan_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/yushan_tile_shift.sdc"]
 
+# MACROS OF THE BENCH
+# The tile is tested where it stands, in the top's bench, which needs the top's SRAM models.
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
 # PORT BUDGETS
 # Chain ports run flop to flop between abutted tiles; the derivation is in the func SDC and the plan.
 [[timing.port]]
@@ -46,3 +60,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# POWER
+# The workload run prints the window in which every tone runs and the sequencer stages a second batch.
+[power]
+workload = "test=workload"
+from_ns = "busy_start_ns"
+to_ns = "busy_end_ns"

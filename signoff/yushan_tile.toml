@@ -15,6 +15,17 @@ sdc = ["constraints/yushan_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/yushan_tile_shift.sdc"]
 
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain leaves the tile through a lock-up latch, so the next tile may be clocked later"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile has no reset synchronizer or test logic of its own; the port keeps the south edge the plan gives every tile"
+
 # MACROS OF THE BENCH
 # The tile is tested where it stands, in the top's bench, which needs the top's SRAM models.
 [[macro]]

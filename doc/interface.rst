@@ -45,7 +45,9 @@ Sample output
 -------------
 
 ``dac_valid`` is low during a core reset and until sample 0 reaches the
-output. From then on it is high in every second cycle, except around a sync
+output, which it does exactly ``FIRST_SAMPLE_LATENCY`` cycles after the first
+rising ``core_clk`` edge at which ``core_rst_n`` is high, so that slices
+released from reset together start together. From then on it is high in every second cycle, except around a sync
 (below), and ``dac_sample`` changes only in those cycles. The first
 ``dac_valid`` after the core reset carries sample 0, and each later one
 carries the next sample.
@@ -397,21 +399,21 @@ Tile ports
 
 The tile ``yushan_tile`` is a hard block, placed twelve times.
 
-======================  ====  ======  ==================================================
-Port                    Dir   Edge    Function
-======================  ====  ======  ==================================================
-``chain_sum_in[24:0]``  in    west    partial sum of the slot
-``chain_bus_in[47:0]``  in    west    update bus beat of the slot
-``chain_sum_out[24:0]`` out   east    partial sum plus this tile's products
-``chain_bus_out[47:0]`` out   east    beat, with AMP replaced by REPORT for owned tones
-``core_clk``            in    south   core clock
-``core_rst_n``          in    south   synchronous reset, active low, from a top register
-``scan_en``             in    south   scan shift enable
-``test_mode``           in    south   scan test mode
-``scan_in[3:0]``        in    south   scan chain inputs
-``scan_out[3:0]``       out   south   scan chain outputs, each from a lock-up latch
-``tile_index[3:0]``     in    south   strapped tile number, 0 .. 11
-======================  ====  ======  ==================================================
+=======================  ====  ======  ==================================================
+Port                     Dir   Edge    Function
+=======================  ====  ======  ==================================================
+``chain_sum_in[24:0]``   in    west    partial sum of the slot
+``chain_bus_in[47:0]``   in    west    update bus beat of the slot
+``chain_sum_out[24:0]``  out   east    partial sum plus this tile's products
+``chain_bus_out[47:0]``  out   east    beat, with AMP replaced by REPORT for owned tones
+``core_clk``             in    south   core clock
+``core_rst_n``           in    south   synchronous reset, active low, from a top register
+``scan_en``              in    south   scan shift enable
+``test_mode``            in    south   scan test mode
+``scan_in[3:0]``         in    south   scan chain inputs
+``scan_out[3:0]``        out   south   scan chain outputs, each from a lock-up latch
+``tile_index[3:0]``      in    south   strapped tile number, 0 .. 11
+=======================  ====  ======  ==================================================
 
 Both chain buses pass the tile in exactly ``CHAIN_LATENCY`` cycles. The tile
 adds to the sum of each slot the products of its tones of that slot's half,
@@ -421,24 +423,25 @@ and outputs come from registers at the east edge.
 Package constants
 -----------------
 
-=====================  =========  ==================================================
-Constant               Value      Meaning
-=====================  =========  ==================================================
-``LANES``              5          evaluator lanes per tile (2 to 5)
-``TILES``              12         tiles in the chain
-``NUM_TONES``          120        ``24*LANES``
-``CHAIN_LATENCY``      2          cycles per tile, at most 3
-``UPDATE_DELAY``       7          samples from an APPLY or AMP slot to its effect
-``REPORT_OFFSET``      5          a REPORT in sample ``s`` carries the frequency of ``s + 5``
-``BUSY_SAMPLES``       23         samples from an APPLY to the end of busy
-``LATE_LEAD``          11         ``UPDATE_DELAY + 4``
-``LEAD_WINDOW``        512        largest lead at which a segment is taken
-``QUEUE_DEPTH``        256        segments
-``SYNC_LATENCY``       design     cycles from a sync to ``dac_valid`` of sample 0
-``REG_ACK_BOUND``      16         ``reg_clk`` cycles
-``CORE_RESET_CYCLES``  32         ``core_clk`` cycles
-``REG_RESET_CYCLES``   4          ``reg_clk`` cycles
-=====================  =========  ==================================================
+======================== ====== =================================================================
+Constant                 Value  Meaning
+======================== ====== =================================================================
+``LANES``                5      evaluator lanes per tile (2 to 5)
+``TILES``                12     tiles in the chain
+``NUM_TONES``            120    ``24*LANES``
+``CHAIN_LATENCY``        2      cycles per tile, at most 3
+``UPDATE_DELAY``         7      samples from an APPLY or AMP slot to its effect
+``REPORT_OFFSET``        5      a REPORT in sample ``s`` carries the frequency of ``s + 5``
+``BUSY_SAMPLES``         23     samples from an APPLY to the end of busy
+``LATE_LEAD``            11     ``UPDATE_DELAY + 4``
+``LEAD_WINDOW``          512    largest lead at which a segment is taken
+``QUEUE_DEPTH``          256    segments
+``SYNC_LATENCY``         32     cycles from a sync to ``dac_valid`` of sample 0
+``FIRST_SAMPLE_LATENCY`` design cycles from the core reset's release to ``dac_valid`` of sample 0
+``REG_ACK_BOUND``        16     ``reg_clk`` cycles
+``CORE_RESET_CYCLES``    32     ``core_clk`` cycles
+``REG_RESET_CYCLES``     4      ``reg_clk`` cycles
+======================== ====== =================================================================
 
 "design" marks values that follow from the pipeline depths. They are set in
 ``yushan_pkg`` and documented in the plan.

@@ -18,28 +18,39 @@ endif
 
 TILE_SDC_FUNC := constraints/$(TILE)_func.sdc
 TILE_SDC_SHARED := constraints/$(TILE)_clocks.sdc
+TILE_SDC_PORTS := constraints/$(TILE)_ports.sdc
+TILE_SDC_LAYOUT := constraints/$(TILE)_layout.sdc
+TILE_SDCS := $(TILE_SDC_FUNC) $(TILE_SDC_SHARED) $(TILE_SDC_PORTS) $(TILE_SDC_LAYOUT)
 TILE_SDC_DIRS := /opt/signoff
 
 # Settings that every layout session of the tile reads.
 TILE_ENV := DESIGN=$(TILE) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" LIBS="$(LIBS_SS)" \
-  RC_SCRIPT=$(RC_SCRIPT) SITE=$(SITE) DONT_USE="$(DONT_USE)" REPORTS=$(TILE_REPORTS)
+  RC_SCRIPT=$(RC_SCRIPT) SITE=$(SITE) DONT_USE="$(DONT_USE)" REPORTS=$(TILE_REPORTS) LOCKUP_CELL=$(LOCKUP_CELL)
+
+# Stages from the clock tree on repair and report at both corners.
+TILE_CORNERS_ENV := CORNERS="SS FF" LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)" RCX_RULES=$(RCX_RULES)
 
 # log_run LOG, COMMAND: runs a step into its log and appends the wall time.
 log_run = mkdir -p $(TILE_LOGS) $(TILE_REPORTS); start=$$(date +%s); \
   if ! $(2) > $(1) 2>&1; then echo "failed, see $(1)"; exit 1; fi; \
   echo "runtime_s $$(( $$(date +%s) - start ))" | tee -a $(1)
 
-.PHONY: tile tile-synth tile-floorplan tile-pdn tile-place tile-views tile-early tile-clean
-tile: tile-views tile-place
+.PHONY: tile tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-groute tile-route tile-gds tile-views \
+  tile-views-early tile-early tile-signoff tile-timing tile-clean
+tile: tile-gds tile-views
 tile-synth: $(TILE_DIR)/synth.v
 tile-floorplan: $(TILE_DIR)/floorplan.odb
 tile-pdn: $(TILE_DIR)/pdn.odb
 tile-place: $(TILE_DIR)/place.odb $(TILE_DIR)/place.png
-tile-views: $(TILE_DIR)/$(TILE).lef $(TILE_DIR)/$(TILE)_ss.lib
+tile-cts: $(TILE_DIR)/cts.odb
+tile-groute: $(TILE_DIR)/groute.odb
+tile-route: $(TILE_DIR)/final.odb $(TILE_DIR)/final.png
+tile-gds: $(TILE_DIR)/final.gds
+tile-views: $(TILE_DIR)/$(TILE).lef $(TILE_DIR)/$(TILE)_ss.lib $(TILE_DIR)/$(TILE)_tt.lib $(TILE_DIR)/$(TILE)_ff.lib
 
 # SYNTHESIS
 $(TILE_DIR)/synth.inputs: FORCE
-	$(call stamp,$(TILE_RTL) $(TILE_SDC_FUNC) $(TILE_SDC_SHARED) $(SYNTH_SCRIPT),$(LIBS_SS) $(DONT_USE) threads=$(THREADS) leak_price=$(TILE_LEAK_PRICE))
+	$(call stamp,$(TILE_RTL) $(TILE_SDC_FUNC) $(TILE_SDC_SHARED) $(TILE_SDC_PORTS) $(SYNTH_SCRIPT),$(LIBS_SS) $(DONT_USE) threads=$(THREADS) leak_price=$(TILE_LEAK_PRICE))
 
 $(TILE_DIR)/synth.v: $(TILE_DIR)/synth.inputs
 	@echo "synthesis of $(TILE)"
@@ -61,7 +72,7 @@ $(TILE_DIR)/floorplan.odb: $(TILE_DIR)/floorplan.inputs
 	@export $(TILE_ENV) IN_NETLIST=$(TILE_DIR)/synth.v UTILIZATION=$(TILE_UTILIZATION) TAP_CELL=$(TAP_CELL) \
 	  TRACKS_SCRIPT=$(PLATFORM_DIR)/openRoad/make_tracks.tcl OUT_DB=$@.tmp OUT_DEF=$(TILE_DIR)/floorplan.def; \
 	$(call log_run,$(TILE_LOGS)/floorplan.log,$(call run_layout,$(THREADS),flow/tile/floorplan.tcl))
-	@grep -h "^floorplan:\|^scan_swap:" $(TILE_LOGS)/floorplan.log
+	@grep -ah "^floorplan:\|^scan_swap:" $(TILE_LOGS)/floorplan.log
 	@mv $@.tmp $@
 
 # POWER GRID
@@ -74,48 +85,122 @@ $(TILE_DIR)/pdn.odb: $(TILE_DIR)/pdn.inputs
 	$(call log_run,$(TILE_LOGS)/pdn.log,$(call run_layout,$(THREADS),flow/tile/pdn.tcl))
 	@mv $@.tmp $@
 
-# PLACEMENT
+# PLACEMENT AND SCAN STITCHING
 $(TILE_DIR)/place.inputs: $(TILE_DIR)/pdn.odb FORCE
-	$(call stamp,$(TILE_DIR)/pdn.odb flow/tile/place.tcl flow/common/open.tcl $(TILE_SDC_FUNC) $(TILE_SDC_SHARED),)
+	$(call stamp,$(TILE_DIR)/pdn.odb flow/tile/place.tcl flow/tile/scan_chains.tcl flow/common/scan_stitch.tcl flow/common/scan_trace.tcl flow/common/open.tcl $(TILE_SDCS),lockup=$(LOCKUP_CELL))
 
 $(TILE_DIR)/place.odb: $(TILE_DIR)/place.inputs
 	@echo "placement of $(TILE)"
-	@export $(TILE_ENV) IN_DB=$(TILE_DIR)/pdn.odb SDC=$(TILE_SDC_FUNC) OUT_DB=$@.tmp OUT_DEF=$(TILE_DIR)/place.def; \
+	@export $(TILE_ENV) IN_DB=$(TILE_DIR)/pdn.odb SDC=$(TILE_SDC_LAYOUT) SCAN_CHAIN_FILE=$(TILE_REPORTS)/place_scan_chains.txt \
+	  OUT_DB=$@.tmp OUT_DEF=$(TILE_DIR)/place.def; \
 	$(call log_run,$(TILE_LOGS)/place.log,$(call run_layout,$(THREADS),flow/tile/place.tcl))
-	@grep -h "^place:" $(TILE_LOGS)/place.log
+	@grep -ah "^place:\|^scan_stitch:" $(TILE_LOGS)/place.log
 	@mv $@.tmp $@
 
 $(TILE_DIR)/place.png: $(TILE_DIR)/place.odb flow/common/picture.tcl
 	@export TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" IN_DEF=$(TILE_DIR)/place.def OUT_PNG=$@; \
 	$(call log_run,$(TILE_LOGS)/place_picture.log,$(call run_picture,flow/common/picture.tcl))
 
+# CLOCK TREE AND REPAIR AT BOTH CORNERS
+$(TILE_DIR)/cts.inputs: $(TILE_DIR)/place.odb FORCE
+	$(call stamp,$(TILE_DIR)/place.odb flow/tile/cts.tcl flow/common/clock_report.tcl flow/common/clock_latency.tcl flow/common/timing_summary.tcl flow/common/open.tcl $(TILE_SDCS),$(CLOCK_BUFFERS))
+
+$(TILE_DIR)/cts.odb: $(TILE_DIR)/cts.inputs
+	@echo "clock tree of $(TILE)"
+	@export $(TILE_ENV) $(TILE_CORNERS_ENV) IN_DB=$(TILE_DIR)/place.odb SDC=$(TILE_SDC_LAYOUT) CLOCK_BUFFERS="$(CLOCK_BUFFERS)" \
+	  OUT_DB=$@.tmp OUT_DEF=$(TILE_DIR)/cts.def; \
+	$(call log_run,$(TILE_LOGS)/cts.log,$(call run_layout,$(THREADS),flow/tile/cts.tcl))
+	@grep -ah "^cts:\|^clocks:" $(TILE_LOGS)/cts.log
+	@mv $@.tmp $@
+
+# GLOBAL ROUTE AND REPAIR
+$(TILE_DIR)/groute.inputs: $(TILE_DIR)/cts.odb FORCE
+	$(call stamp,$(TILE_DIR)/cts.odb flow/tile/groute.tcl flow/common/timing_summary.tcl flow/common/open.tcl $(TILE_SDCS),)
+
+$(TILE_DIR)/groute.odb: $(TILE_DIR)/groute.inputs
+	@echo "global route of $(TILE)"
+	@export $(TILE_ENV) $(TILE_CORNERS_ENV) IN_DB=$(TILE_DIR)/cts.odb SDC=$(TILE_SDC_LAYOUT) \
+	  OUT_DB=$@.tmp OUT_DEF=$(TILE_DIR)/groute.def; \
+	$(call log_run,$(TILE_LOGS)/groute.log,$(call run_layout,$(THREADS),flow/tile/groute.tcl))
+	@grep -ah "^groute:" $(TILE_LOGS)/groute.log
+	@mv $@.tmp $@
+
+# DETAILED ROUTE, FILL AND FINAL DATABASE
+# The final stage also writes the netlist, the extracted parasitics and the traced scan chains.
+$(TILE_DIR)/route.inputs: $(TILE_DIR)/groute.odb FORCE
+	$(call stamp,$(TILE_DIR)/groute.odb flow/tile/route.tcl flow/tile/scan_chains.tcl flow/common/scan_trace.tcl flow/common/clock_report.tcl flow/common/clock_latency.tcl flow/common/timing_summary.tcl flow/common/open.tcl $(TILE_SDCS),$(FILL_CELLS))
+
+$(TILE_DIR)/final.odb: $(TILE_DIR)/route.inputs
+	@echo "detailed route of $(TILE)"
+	@export $(TILE_ENV) $(TILE_CORNERS_ENV) IN_DB=$(TILE_DIR)/groute.odb SDC=$(TILE_SDC_LAYOUT) FILL_CELLS="$(FILL_CELLS)" TAP_CELL=$(TAP_CELL) \
+	  SCAN_CHAIN_FILE=$(TILE_DIR)/scan_chains.txt OUT_DB=$@.tmp OUT_DEF=$(TILE_DIR)/final.def \
+	  OUT_NETLIST=$(TILE_DIR)/final.v OUT_SPEF=$(TILE_DIR)/final.spef; \
+	$(call log_run,$(TILE_LOGS)/route.log,$(call run_layout,$(THREADS),flow/tile/route.tcl))
+	@grep -ah "^route:\|^clocks:\|^scan_trace:" $(TILE_LOGS)/route.log
+	@mv $@.tmp $@
+
+$(TILE_DIR)/final.png: $(TILE_DIR)/final.odb flow/common/picture.tcl
+	@export TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" IN_DEF=$(TILE_DIR)/final.def OUT_PNG=$@; \
+	$(call log_run,$(TILE_LOGS)/final_picture.log,$(call run_picture,flow/common/picture.tcl))
+
+# GDS
+$(TILE_DIR)/final.gds: $(TILE_DIR)/final.odb flow/common/stream.py
+	@echo "GDS of $(TILE)"
+	@$(call log_run,$(TILE_LOGS)/gds.log,$(PYTHON) flow/common/stream.py --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) --gds $(CELL_GDS) --def $(TILE_DIR)/final.def --top $(TILE) --out $@.tmp)
+	@mv $@.tmp $@
+
 # VIEWS FOR THE TOP
-# The timing model comes from constraints without the port drivers, since the model would count the
-# driver of the clock port into every arc.
-$(TILE_DIR)/views.sdc: $(TILE_SDC_FUNC) $(TILE_SDC_SHARED)
+# The views come from the final layout, or from an earlier stage for the top's early work
+# (make tile-views-early takes the placed tile). The timing model comes from constraints without the port
+# drivers, since the model would count the driver of the clock port into every arc, and with the scan
+# enable free, so that it keeps the scan arcs for the shift mode.
+TILE_VIEW_SOURCE ?= final
+TILE_VIEW_DB := $(TILE_DIR)/$(TILE_VIEW_SOURCE).odb
+TILE_VIEW_SPEF := $(if $(filter final,$(TILE_VIEW_SOURCE)),$(TILE_DIR)/final.spef)
+TILE_VIEW_LIBS_ss := $(LIBS_SS)
+TILE_VIEW_LIBS_tt := $(LIBS_TT)
+TILE_VIEW_LIBS_ff := $(LIBS_FF)
+
+$(TILE_DIR)/views.sdc: $(TILE_SDCS)
 	@mkdir -p $(@D)
-	@sed '/^set_driving_cell/d; s|source $(TILE_SDC_SHARED)|source $(TILE_DIR)/views_clocks.sdc|' $(TILE_SDC_FUNC) > $@
+	@sed '/^set_driving_cell/d; s|source $(TILE_SDC_SHARED)|source $(TILE_DIR)/views_clocks.sdc|' $(TILE_SDC_LAYOUT) > $@
 	@sed '/^set_driving_cell/d' $(TILE_SDC_SHARED) > $(TILE_DIR)/views_clocks.sdc
 
-$(TILE_DIR)/views.inputs: $(TILE_DIR)/place.odb $(TILE_DIR)/views.sdc FORCE
-	$(call stamp,$(TILE_DIR)/place.odb $(TILE_DIR)/views.sdc $(TILE_DIR)/views_clocks.sdc flow/tile/views.tcl flow/common/open.tcl,)
+$(TILE_DIR)/views.inputs: $(TILE_VIEW_DB) $(TILE_DIR)/views.sdc FORCE
+	$(call stamp,$(TILE_VIEW_DB) $(TILE_VIEW_SPEF) $(TILE_DIR)/views.sdc $(TILE_DIR)/views_clocks.sdc $(TILE_SDC_PORTS) flow/tile/views.tcl flow/tile/abstract.tcl flow/common/open.tcl,source=$(TILE_VIEW_SOURCE))
 
-$(TILE_DIR)/$(TILE)_ss.lib: $(TILE_DIR)/views.inputs
-	@echo "views of $(TILE) at SS"
-	@export $(TILE_ENV) IN_DB=$(TILE_DIR)/place.odb SDC=$(TILE_DIR)/views.sdc CORNER=ss OUT_LIB=$@.tmp; \
-	$(call log_run,$(TILE_LOGS)/views_ss.log,$(call run_layout,$(THREADS),flow/tile/views.tcl))
+$(TILE_DIR)/$(TILE)_%.lib: $(TILE_DIR)/views.inputs
+	@echo "timing model of $(TILE) at $* from $(TILE_VIEW_SOURCE)"
+	@export $(TILE_ENV) LIBS="$(TILE_VIEW_LIBS_$*)" IN_DB=$(TILE_VIEW_DB) SPEF=$(TILE_VIEW_SPEF) SOURCE=$(TILE_VIEW_SOURCE) \
+	  VIEW_SDC=$(TILE_DIR)/views.sdc CORNER=$* OUT_LIB=$@.tmp; \
+	$(call log_run,$(TILE_LOGS)/views_$*.log,$(call run_layout,$(THREADS),flow/tile/views.tcl))
 	@mv $@.tmp $@
 
 $(TILE_DIR)/$(TILE).lef: $(TILE_DIR)/views.inputs
-	@echo "abstract of $(TILE)"
-	@export $(TILE_ENV) IN_DB=$(TILE_DIR)/place.odb OUT_LEF=$@.tmp; \
+	@echo "abstract of $(TILE) from $(TILE_VIEW_SOURCE)"
+	@export $(TILE_ENV) IN_DB=$(TILE_VIEW_DB) OUT_LEF=$@.tmp; \
 	$(call log_run,$(TILE_LOGS)/views_lef.log,$(call run_layout,$(THREADS),flow/tile/abstract.tcl))
 	@mv $@.tmp $@
+
+tile-views-early:
+	$(MAKE) tile-views TILE_VIEW_SOURCE=place
 
 # EARLY SIGN-OFF
 # Constraints and taps of the placed tile, before the clock tree and routing.
 tile-early: $(TILE_DIR)/place.odb
 	$(SIGNOFF) run signoff/$(TILE).toml --early $(TILE_DIR)/place.def --out build/signoff_early_tile
+
+# SIGN-OFF
+# One whole sign-off runs on this machine at a time, so the run waits for the shared lock. Between layouts,
+# tile-timing runs the timing groups alone.
+TILE_SIGNOFF_LOCK := /tmp/yushan_signoff.lock
+
+tile-signoff: tile-gds tile-route
+	flock $(TILE_SIGNOFF_LOCK) $(SIGNOFF) run signoff/$(TILE).toml -j $(THREADS) --out build/signoff/$(TILE)
+
+tile-timing: tile-route
+	$(SIGNOFF) run signoff/$(TILE).toml -j $(THREADS) --only slack,electrical,clocks --out build/signoff/tile_timing
 
 tile-clean:
 	rm -rf $(TILE_DIR)

@@ -43,6 +43,11 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 # PORT BUDGETS
 # Chain ports run flop to flop between abutted tiles; the derivation is in the func SDC and the plan.
 [[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [-0.03, 0.1533]
+
+[[timing.port]]
 name = ["chain_*"]
 modes = ["func"]
 input_ns = [-0.022, 0.3533]

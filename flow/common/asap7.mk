@@ -33,3 +33,16 @@ TIE_LOW := TIELOx1_ASAP7_75t_$(VT_FIRST) L
 TIE_HIGH := TIEHIx1_ASAP7_75t_$(VT_FIRST) H
 TAP_CELL := TAPCELL_ASAP7_75t_$(VT_FIRST)
 SITE := asap7sc7p5t
+
+# Lock-up latch at the end of each scan chain, transparent while the clock is low.
+LOCKUP_CELL := DLLx1_ASAP7_75t_$(VT_FIRST)
+
+# Clock tree buffers, of the first threshold like the flip-flops they drive.
+CLOCK_BUFFERS := $(foreach drive,4 6f 8 12f 16f,BUFx$(drive)_ASAP7_75t_$(VT_FIRST))
+
+# Row fill, in every threshold, since a gap takes the implant of its neighbours. Only plain fillers,
+# since decap cells put after routing can break spacing to wires.
+FILL_CELLS := $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
+# KLayout's layer map and the cells' GDS, for the stream out.
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt

@@ -10,6 +10,10 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 # clock tree.
 global_placement -timing_driven -density 0.80
 
+# SCAN CHAINS
+source flow/tile/scan_chains.tcl
+source flow/common/scan_stitch.tcl
+
 # PORT BUFFERS AND ELECTRICAL REPAIR
 # Every port gets a buffer. The slow RVT buffer adds delay where the chain paths need it for hold.
 estimate_parasitics -placement
@@ -20,6 +24,9 @@ repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+set scan_chain_file $::env(SCAN_CHAIN_FILE)
+source flow/common/scan_trace.tcl
 
 # TIMING AT SS, IDEAL CLOCKS
 estimate_parasitics -placement

@@ -48,6 +48,11 @@ modes = ["func"]
 output_ns = [-0.03, 0.1533]
 
 [[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [-0.03, 4.82]
+
+[[timing.port]]
 name = ["chain_*"]
 modes = ["func"]
 input_ns = [-0.022, 0.3533]

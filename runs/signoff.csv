@@ -1,0 +1,19 @@
+name,figure,value
+yushan_tile,bench_busy_end_ns,16388.9
+yushan_tile,bench_busy_start_ns,14811.8
+yushan_tile,bench_cycles,24607
+yushan_tile,bench_cycles_per_sample,2
+yushan_tile,bench_reg_ack_cycles_max,6
+yushan_tile,bench_tones,120
+yushan_tile,cell_area_um2,3547.9
+yushan_tile,core_area_um2,4702.92
+yushan_tile,die_area_um2,4979.13
+yushan_tile,excepted_endpoints,0
+yushan_tile,exceptions,4
+yushan_tile,hold_slack_ns,0.007967
+yushan_tile,period_ns,0.666667
+yushan_tile,power_mw,17.914
+yushan_tile,setup_slack_ns,0.018702
+yushan_tile,synth_cells,19480
+yushan_tile,timed_endpoints,17670
+yushan_tile,wire_length_um,74917.4

@@ -45,9 +45,10 @@ Sample output
 -------------
 
 ``dac_valid`` is low during a core reset and until sample 0 reaches the
-output, which it does exactly ``FIRST_SAMPLE_LATENCY`` cycles after the first
-rising ``core_clk`` edge at which ``core_rst_n`` is high, so that slices
-released from reset together start together. From then on it is high in every second cycle, except around a sync
+output. The first rising ``core_clk`` edge that samples ``dac_valid`` high
+comes exactly ``FIRST_SAMPLE_LATENCY`` cycles after the first rising edge at
+which ``core_rst_n`` is high, so that slices released from reset together
+start together. From then on it is high in every second cycle, except around a sync
 (below), and ``dac_sample`` changes only in those cycles. The first
 ``dac_valid`` after the core reset carries sample 0, and each later one
 carries the next sample.
@@ -437,11 +438,12 @@ Constant                 Value  Meaning
 ``LEAD_WINDOW``          512    largest lead at which a segment is taken
 ``QUEUE_DEPTH``          256    segments
 ``SYNC_LATENCY``         32     cycles from a sync to ``dac_valid`` of sample 0
-``FIRST_SAMPLE_LATENCY`` design cycles from the core reset's release to ``dac_valid`` of sample 0
+``FIRST_SAMPLE_LATENCY`` 36     cycles from the core reset's release to ``dac_valid`` of sample 0
 ``REG_ACK_BOUND``        16     ``reg_clk`` cycles
 ``CORE_RESET_CYCLES``    32     ``core_clk`` cycles
 ``REG_RESET_CYCLES``     4      ``reg_clk`` cycles
 ======================== ====== =================================================================
 
-"design" marks values that follow from the pipeline depths. They are set in
-``yushan_pkg`` and documented in the plan.
+``CHAIN_LATENCY``, ``UPDATE_DELAY``, ``REPORT_OFFSET``, ``BUSY_SAMPLES``,
+``SYNC_LATENCY`` and ``FIRST_SAMPLE_LATENCY`` follow from the pipeline depths,
+which the plan gives.

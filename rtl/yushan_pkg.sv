@@ -29,6 +29,7 @@ package yushan_pkg;
   localparam int UPDATE_DELAY = 7;               // samples from an APPLY or AMP slot to its effect
   localparam int BUSY_SAMPLES = UPDATE_DELAY + TILES * CHAIN_LATENCY / 2 + 4;   // samples from an APPLY slot to the end of busy
   localparam int SYNC_LATENCY = TILES * CHAIN_LATENCY + 8;   // cycles from a sync to dac_valid of sample 0
+  localparam int FIRST_SAMPLE_LATENCY = TILES * CHAIN_LATENCY + 12;   // cycles from the core reset release to dac_valid of sample 0
 
   // TILE
   localparam int REPORT_OFFSET = UPDATE_DELAY - 2;  // a REPORT in sample s carries the frequency of sample s + this

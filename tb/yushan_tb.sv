@@ -142,15 +142,22 @@ module yushan_tb;
     forever #(REG_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
   end
 
-  // Asynchronous reset edges are moved off the rising edge of reg_clk, where the host samples reg_ack.
-  task automatic clear_of_reg_edge();
+  function automatic bit near_edge(input real first_edge, input real spacing);
     real phase;
-    phase = $realtime - CLOCK_START_NS - REG_PHASE_NS;
-    if (phase >= 0.0) begin
-      phase = phase - REG_PERIOD_NS * $floor(phase / REG_PERIOD_NS);
-      if (phase < EDGE_GUARD_NS || phase > REG_PERIOD_NS - EDGE_GUARD_NS)
+    phase = $realtime - first_edge;
+    if (phase < -EDGE_GUARD_NS)
+      return 1'b0;
+    phase = phase - spacing * $floor(phase / spacing);
+    return phase < EDGE_GUARD_NS || phase > spacing - EDGE_GUARD_NS;
+  endfunction
+
+  // Asynchronous reset edges are moved off both edges of reg_clk, where the host drives and samples,
+  // and off the rising edge of core_clk, so that the first core_clk edge out of reset is defined.
+  task automatic clear_of_edges();
+    for (int step = 0; step < 8; step++)
+      if (near_edge(CLOCK_START_NS + REG_PHASE_NS, REG_PERIOD_NS / 2.0)
+          || near_edge(CLOCK_START_NS + core_period_ns / 2.0, core_period_ns))
         #(2.0 * EDGE_GUARD_NS);
-    end
   endtask
 
   // SAMPLE MONITOR
@@ -294,6 +301,11 @@ module yushan_tb;
           sync_edge = -1;
         end
         gap = core_edges - last_pulse_edge;
+        if (dac_valid && pulses == 0 && core_edges - release_edge != FIRST_SAMPLE_LATENCY)
+          fail($sformatf("epoch %0d: sample 0 came %0d core_clk cycles after the core reset, expected %0d",
+                         epoch_number, core_edges - release_edge, FIRST_SAMPLE_LATENCY));
+        if (dac_valid && pulses == 0 && epoch_number == 1)
+          $display("[%0t] sample 0 came %0d core_clk cycles after the core reset", $time, core_edges - release_edge);
         if (dac_valid) begin
           if (pulses > 0 && gap != 2) begin
             if (core_edges - sync_drive_edge <= SYNC_LATENCY + 4 && !sync_gap_used && (gap == 1 || gap == 3))
@@ -475,7 +487,7 @@ module yushan_tb;
   task automatic apply_reset(input int which, input int core_cycles, input int reg_cycles, input bit sync_pulse);
     real reg_release;
     reset_busy = 1'b1;
-    clear_of_reg_edge();
+    clear_of_edges();
     reg_release = $realtime + reg_cycles * REG_PERIOD_NS;
     if ((which & RESET_CORE) != 0)
       core_rst_n = 1'b0;
@@ -497,7 +509,7 @@ module yushan_tb;
       #(reg_release - $realtime);
     if ((which & RESET_CORE) != 0) begin
       if ((which & RESET_REG) != 0)
-        clear_of_reg_edge();
+        clear_of_edges();
       core_rst_n = 1'b1;
     end
     if ((which & RESET_REG) != 0)
@@ -754,7 +766,7 @@ module yushan_tb;
             begin
               repeat (core_cycles) @(posedge core_clk);
               @(negedge core_clk);
-              clear_of_reg_edge();
+              clear_of_edges();
               core_rst_n = 1'b1;
             end
           join

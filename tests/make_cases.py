@@ -15,6 +15,7 @@ PACKAGE = model.PACKAGE
 NUM_TONES = PACKAGE["NUM_TONES"]
 LANES = PACKAGE["LANES"]
 TILE_TONES = PACKAGE["TILE_TONES"]
+TILES = PACKAGE["TILES"]
 UPDATE_DELAY = PACKAGE["UPDATE_DELAY"]
 BUSY_SAMPLES = PACKAGE["BUSY_SAMPLES"]
 LATE_LEAD = PACKAGE["LATE_LEAD"]
@@ -41,6 +42,8 @@ GAIN_WRITE = 0x0013
 GAIN_RDATA_LO = 0x0014
 GAIN_RDATA_HI = 0x0015
 ACTIVE0 = 0x0020
+ACTIVE_WORDS = 4
+ACTIVE_ADDRESSES = tuple(ACTIVE0 + word for word in range(ACTIVE_WORDS))
 ID_VALUE = 0x5944_0000 | LANES
 
 # OPCODES, as tb/yushan_tb.sv decodes them
@@ -326,14 +329,18 @@ class Case:
         self.read(LATE_COUNT, early[0], note="LATE_COUNT")
         self.read(DROP_COUNT, early[1], note="DROP_COUNT")
 
-    def read_active(self):
-        first, last = self.read_window(3)
+    def read_active(self, expect=None):
+        """Read ACTIVE0 to ACTIVE3 where the model says they hold still, and check the scenario's set if given."""
+        first, last = self.read_window(ACTIVE_WORDS)
         early = self.model_at(first)[3]
         later = self.model_at(last)[3]
         if early != later:
             raise SystemExit(f"{self.name}: active tones change between samples {first} and {last}")
+        if expect is not None and early != set(expect):
+            raise SystemExit(f"{self.name}: active tones from the model differ from the scenario's "
+                             f"in {sorted(early ^ set(expect))}")
         bits = sum(1 << tone for tone in early)
-        for word in range(3):
+        for word in range(ACTIVE_WORDS):
             self.read(ACTIVE0 + word, (bits >> (32 * word)) & 0xFFFFFFFF, note=f"ACTIVE{word}")
 
     def status_at(self, index):
@@ -523,7 +530,11 @@ def run_workload():
     second = [case.segment(0, segment.tone, segment.frequency + case.rng.randint(-20000, 20000),
                            case.rng.randint(20000, 65535), segment.chirp, case.rng.getrandbits(32))
               for segment in first[::8]]
-    start = case.start_after(first + second)
+    # Then one segment on the first batch's tag, whose APPLY passes every tone that has run since
+    # without a segment of its own
+    model = first[NUM_TONES - 3]
+    repeat = case.segment(0, model.tone, model.frequency, 40000, model.chirp, 0x2468_ACE0)
+    start = case.start_after(first + second + [repeat])
     for segment in first:
         segment.start = start
         case.push(segment)
@@ -531,8 +542,11 @@ def run_workload():
     for segment in second:
         segment.start = second_start
         case.push(segment)
+    repeat_start = start + 1024
+    repeat.start = repeat_start
+    case.push(repeat)
     case.deadline(start - LEAD_WINDOW - DEADLINE_TO_QUEUE - SLACK)
-    case.read_status(len(first) + len(second))
+    case.read_status(len(first) + len(second) + 1)
 
     # Every tone runs
     case.wait(start + 40)
@@ -548,10 +562,12 @@ def run_workload():
     case.write_gain_word(words[1], case.gains)
     case.read_gain_word(words[1])
     case.pause(second_start + 20)
-    case.read_status(0)
+    case.read_status(0, staging=1)
     case.sample_read()
+    case.pause(repeat_start + 20)
+    case.read_status(0)
 
-    end = max(second_start + 200, math.ceil(case.plan) + 50)
+    end = max(repeat_start + 200, math.ceil(case.plan) + 50)
     case.wait(end)
     case.emit(OP_WINDOW, 1, note="busy window end")
     case.tone_windows({tone: (start, end) for tone in range(NUM_TONES)})
@@ -560,25 +576,154 @@ def run_workload():
     return case
 
 
+# WAVES OF EVERY TONE
+PAIR_STEPS = (37, 23)        # phase steps of the pairs on A and B tones, in units of 2**16 per sample
+WAVE_PHASE = 0x1357_5A5A
+BALANCE_RAW = 127            # raw amplitude of the constant tone, which adds 254 to every sum
+
+
+def later_in_tile(order):
+    """For each tone of a wave, how many tones of its tile are staged after it in that wave."""
+    later = {}
+    count = {}
+    for tone in reversed(order):
+        tile = tone // TILE_TONES
+        later[tone] = count.get(tile, 0)
+        count[tile] = later[tone] + 1
+    return later
+
+
+def tile_ranks(tones, wanting_even, tile_order):
+    """An order of tones in which each tone of wanting_even has an even number of its tile's tones after it."""
+    lists = {}
+    for tile in tile_order:
+        members = sorted(tone for tone in tones if tone // TILE_TONES == tile)
+        first = [tone for tone in members if tone in wanting_even]
+        rest = [tone for tone in members if tone not in wanting_even]
+        size = len(members)
+        even = [rank for rank in range(size) if (size - 1 - rank) % 2 == 0]
+        odd = [rank for rank in range(size) if (size - 1 - rank) % 2 == 1]
+        if len(first) > len(even):
+            raise SystemExit(f"start: tile {tile} has {len(first)} tones for {len(even)} even places")
+        ranks = dict(zip(first, even))
+        ranks.update(zip(rest, [rank for rank in sorted(even + odd) if rank not in ranks.values()]))
+        lists[tile] = sorted(members, key=lambda tone: ranks[tone])
+    depth = max(len(members) for members in lists.values())
+    return [lists[tile][rank] for rank in range(depth) for tile in tile_order if rank < len(lists[tile])]
+
+
+def every_tone_waves(case):
+    """Every tone starts, one sample apart; two later waves stop them, half each, on the same tags.
+
+    The first wave starts pairs of tones on different lanes, with one frequency and phases half a
+    turn apart, so that their products cancel to 0 or 1. A constant tone puts the sum at 254, just
+    below a rounding step of the output, so a sine one LSB too large on any lane shows in the
+    sample where that tone's sine is positive, and one LSB too small where it is negative.
+    """
+    full = 0xFFFF
+    case.write_gain_word(0, {0: full})
+    steps = [step << 16 for step in PAIR_STEPS]
+    lanes = NUM_TONES // 2
+    first_a = list(range(0, 2 * lanes, 4))
+    first_b = [tone + 1 for tone in first_a[:-1]]
+    second_a = [tone + 2 for tone in first_a]
+    second_b = [tone + 2 for tone in first_b]
+    constant, silent = NUM_TONES - 3, NUM_TONES - 1
+    order = first_a + first_b + second_a + second_b + [constant, silent]
+    if sorted(order) != list(range(NUM_TONES)):
+        raise SystemExit("start: the first wave does not hold every tone once")
+    apart = len(first_a) + len(first_b)          # positions between the tones of a pair
+
+    segments = []
+    for position, tone in enumerate(order):
+        if tone in (constant, silent):
+            phase = (0x4000_0000 if tone == constant else 0) | (WAVE_PHASE & 0xFFFF)
+            segments.append(case.segment(0, tone, 0, BALANCE_RAW, 0, phase))
+            continue
+        step = steps[tone % 2]
+        phase = WAVE_PHASE
+        if tone in second_a or tone in second_b:
+            phase = WAVE_PHASE + (1 << 31) + apart * step
+        segments.append(case.segment(0, tone, step, full, 0, phase))
+    first_start = case.schedule(segments, offsets=list(range(NUM_TONES)))
+    position_of = {tone: position for position, tone in enumerate(order)}
+
+    # Half the tones of each tile stop in the second wave and the rest in the third. Later stagings in a
+    # tile must leave a tone's staged enable alone, so every tone is staged in some wave with an even
+    # number of its tile's tones after it, where an enable that flips at each of them would show in
+    # ACTIVE. Every eighth tone, which the workload run stages twice, keeps running through the second wave.
+    first_later = later_in_tile(order)
+    stopped_second = set()
+    for tile in range(TILES):
+        members = list(range(tile * TILE_TONES, (tile + 1) * TILE_TONES))
+        odd = [tone for tone in members if first_later[tone] % 2]
+        even = [tone for tone in members if not first_later[tone] % 2 and tone % 8]
+        chosen = [tone for tone in odd if tone % 8][:len(odd) // 2]
+        chosen += even[:TILE_TONES // 2 - len(chosen)]
+        if len(chosen) != TILE_TONES // 2 or any(tone % 8 == 0 for tone in chosen):
+            raise SystemExit(f"start: no half of tile {tile} fits the waves")
+        stopped_second.update(chosen)
+    stopped_third = set(range(NUM_TONES)) - stopped_second
+    odd_first = {tone for tone in range(NUM_TONES) if first_later[tone] % 2}
+    second_order = tile_ranks(stopped_second, odd_first, list(range(TILES)))
+    third_order = tile_ranks(stopped_third, odd_first, list(reversed(range(TILES))))
+    for tone in range(NUM_TONES):
+        later = [found[tone] for found in (first_later, later_in_tile(second_order), later_in_tile(third_order))
+                 if tone in found]
+        if all(count % 2 for count in later):
+            raise SystemExit(f"start: tone {tone} has an odd number of its tile's tones after it in every wave")
+
+    # The second wave's groups take the first wave's tags of the tones that keep running, whose APPLY
+    # beats must not move those tones.
+    slots = sorted(position_of[tone] for tone in stopped_third)
+    stops = [case.segment(0, tone, steps[0], 0, 0, WAVE_PHASE) for tone in second_order]
+    second_start = case.start_after(stops, accesses=2 * ACTIVE_WORDS + 2)
+    second_start += (first_start - second_start) % 1024
+    for segment, slot in zip(stops, slots):
+        segment.start = second_start + slot
+        case.push(segment)
+    case.deadline(second_start - LEAD_WINDOW - DEADLINE_TO_QUEUE - SLACK)
+
+    samples, exact = case.epoch.slice.run(second_start)
+    balanced = range(first_start + NUM_TONES, second_start)
+    if any(samples[index] != 0 or not exact[index] for index in balanced):
+        raise SystemExit("start: the first wave's pairs do not cancel")
+
+    case.pause(first_start + NUM_TONES + 30)
+    case.read_status(len(stops))
+    case.read_active(expect=range(NUM_TONES))
+
+    thirds = [case.segment(0, tone, steps[0], 0, 0, WAVE_PHASE) for tone in third_order]
+    third_start = max(case.start_after(thirds, accesses=2 * ACTIVE_WORDS + 2),
+                      second_start + NUM_TONES + LEAD_WINDOW + BUSY_SAMPLES)
+    for offset, segment in enumerate(thirds):
+        segment.start = third_start + offset
+        case.push(segment)
+    case.deadline(third_start - LEAD_WINDOW - DEADLINE_TO_QUEUE - SLACK)
+    case.pause(second_start + NUM_TONES + 30)
+    case.read_status(len(thirds))
+    case.read_active(expect=stopped_third)
+    case.pause(third_start + NUM_TONES + 30)
+    case.read_status(0)
+    case.read_active(expect=())
+    return third_start + NUM_TONES
+
+
 def run_start():
-    """Segments one sample apart, starts 1,000 and 1,024 samples apart, and a segment far ahead."""
+    """Every tone in waves one sample apart, starts 1,000 and 1,024 samples apart, and a segment far ahead."""
     case = Case("start", seed=2)
     case.init()
     for word in (0x20, 0x21, 0x22):
         case.write_gain_word(word)
-
-    # Sixteen tones, one sample apart
-    group = [case.segment(0, tone, frequency(0x88 + tone % 4, 0.3 + 0.02 * tone), 30000 + 2000 * tone, 0,
-                          case.rng.getrandbits(32)) for tone in range(16)]
-    group_start = case.schedule(group, offsets=list(range(16)))
+    waves_end = every_tone_waves(case)
 
     # A tone, another 1,000 samples later and a third 1,024 later, which shares the first one's tag
     chirp = 9300
     pair = [case.segment(0, 40, frequency(0x88, 0.5), 40000, 0, 0x12345678),
             case.segment(0, 60, frequency(0x80, 0.3), 50000, chirp, 0x0)]
     first = case.schedule(pair, slack=SLACK)
-    if first <= group_start + 16:
-        raise SystemExit("start: the tone pair would start before the group")
+    if first <= waves_end:
+        raise SystemExit("start: the tone pair would start before the waves end")
     case.push(case.segment(first + 1000, 41, frequency(0x89, 0.5), 45000, 0, 0x40000000))
     case.push(case.segment(first + 1024, 42, frequency(0x8A, 0.5), 35000, 0, 0x80000000))
 
@@ -825,7 +970,7 @@ def run_registers():
     case.read(STATUS, 0)
     case.sample_read()
     for address in (LATE_COUNT, DROP_COUNT, SEG_WORD0, SEG_WORD0 + 1, SEG_WORD0 + 2, SEG_WORD0 + 3,
-                    GAIN_INDEX, GAIN_WDATA_LO, GAIN_WDATA_HI, GAIN_RDATA_HI, ACTIVE0, ACTIVE0 + 1, ACTIVE0 + 2):
+                    GAIN_INDEX, GAIN_WDATA_LO, GAIN_WDATA_HI, GAIN_RDATA_HI) + ACTIVE_ADDRESSES:
         case.read(address, 0, note=f"reset value 0x{address:04x}")
 
     # Read and write
@@ -838,20 +983,20 @@ def run_registers():
         case.read(GAIN_INDEX, value & 0xFF)
 
     # Read-only registers ignore writes; write-only ones read 0 and act only on writes
-    for address in (ID, STATUS, SAMPLE, GAIN_RDATA_HI, ACTIVE0, ACTIVE0 + 1, ACTIVE0 + 2):
+    for address in (ID, STATUS, SAMPLE, GAIN_RDATA_HI) + ACTIVE_ADDRESSES:
         case.write(address, 0xFFFF_FFFF)
     case.read(ID, ID_VALUE)
     case.read(STATUS, 0)
     case.read(GAIN_RDATA_HI, 0)
-    for word in range(3):
-        case.read(ACTIVE0 + word, 0)
+    for address in ACTIVE_ADDRESSES:
+        case.read(address, 0)
     case.read(SEG_PUSH, 0)
     case.read(GAIN_WRITE, 0)
     case.read(STATUS, 0, note="reading SEG_PUSH pushes nothing")
 
     # Unmapped addresses, also those that alias a register in their low bits
     case.write(SEG_WORD0, 0x1357_9BDF)
-    for address in (0x0005, 0x0006, 0x0007, 0x000D, 0x000E, 0x000F, 0x0016, 0x0017, 0x001F, 0x0023, 0x0024,
+    for address in (0x0005, 0x0006, 0x0007, 0x000D, 0x000E, 0x000F, 0x0016, 0x0017, 0x001F, 0x0024,
                     0x0028, 0x0030, 0x0048, 0x0108, 0x1008, 0x8008, 0xFFFF):
         case.write(address, 0x2468_ACE0)
         case.read(address, 0)
@@ -891,7 +1036,25 @@ def run_registers():
     case.read_status(0)
     case.read_active()
     case.sample_read()
-    end = start + 200
+
+    # Groups of one segment each, pushed shortly before their start samples, which fall in every
+    # 32-sample stretch of the lead window. Nothing is staged once each APPLY has been sent.
+    stretches = LEAD_WINDOW // 32
+    covered = set()
+    for number in range(stretches):
+        segment = case.segment(0, (7 * number + 3) % NUM_TONES, frequency(0xA2, 0.5), 30000, 0, 0x1000_0000)
+        due = math.ceil(case.plan + case.cost([segment]) * ACCESS_SAMPLES) + 40
+        start = due + DEADLINE_TO_QUEUE + LATE_LEAD + 2
+        while (start % LEAD_WINDOW) // 32 in covered:
+            start += 1
+        covered.add((start % LEAD_WINDOW) // 32)
+        segment.start = start
+        case.push(segment, free=True)
+        case.deadline(due)
+        case.wait(start)
+        case.read_status(0)
+    case.read_active()
+    end = math.ceil(case.plan) + 100
     case.wait(end)
     case.finish(end + 20)
     return case

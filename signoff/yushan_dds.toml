@@ -70,6 +70,50 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
 
+# CROSSINGS
+# The register port crosses to the core by a four-phase handshake: the request and acknowledge levels
+# pass two-flop synchronizers, and address, write flag, write data and read data are held stable from
+# the request until the acknowledge has fallen.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_file.cross_ack", "u_reg_port.cross_req"]
+reason = "request and acknowledge levels of the four-phase handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_file.core_alive", "u_reg_port.reg_alive"]
+reason = "each side's out-of-reset flag; the other side's synchronizer is cleared by this side's raw reset, so a reset of either domain is seen at once"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.u_first", "u_core_reset_sync.u_second", "u_reg_port.u_core_ready_sync.u_first", "u_reg_port.u_core_ready_sync.u_second"]
+reason = "asserted asynchronously, released through the core domain's reset synchronizer; it also clears the register side's view of the core"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset_sync.u_first", "u_reg_reset_sync.u_second", "u_reg_file.u_reg_ready_sync.u_first", "u_reg_file.u_reg_ready_sync.u_second"]
+reason = "asserted asynchronously, released through the register domain's reset synchronizer; it also clears the core's view of the register side"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n"]
+to = ["core_reset_root_n", "u_reg_port.ack_pulse", "u_reg_port.cross_req", "u_reg_port.reg_alive", "u_reg_port.reg_rdata"]
+reason = "the synchronized reset asserts at once through the synchronizer's clear and releases on a clock edge; these registers take it synchronously, so an assertion between edges only decides in which of two cycles they take their reset value"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.cross_we", "u_reg_port.cross_addr", "u_reg_port.cross_wdata"]
+to = ["u_reg_file.access_we", "u_reg_file.access_addr", "u_reg_file.access_wdata"]
+reason = "held stable by the register side from the request until the acknowledge has fallen; the core loads them when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.cross_rdata"]
+to = ["u_reg_port.reg_rdata"]
+reason = "held stable by the core from its acknowledge until the request falls; the register side loads it when the synchronized acknowledge rises"
+
 # POWER
 # The workload run prints the window in which every tone runs and the sequencer stages a second batch.
 [power]

@@ -7,6 +7,10 @@ SIM := poppy
 EQCHECK := eqcheck
 SIGNOFF := signoff
 
+# Settings of the layout tool's own that the top's layout stages read after opening the design; empty
+# for a tool that has none.
+ROUTER_SETTINGS := tools/layout_settings.tcl
+
 # STEP COMMANDS
 # Synthesis takes its settings from the SYNTH_* variables that the calling rule exports.
 run_synth = $(SYNTH) $(SYNTH_SCRIPT)

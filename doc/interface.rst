@@ -39,7 +39,8 @@ Port                          Dir    Clock      Function
 ``scan_out[4:0]``             out    both       scan chain outputs
 ============================  =====  =========  ===========================================
 
-``scan_en`` and ``test_mode`` must be held at 0 in functional mode.
+``scan_en`` and ``test_mode`` must be held at 0 in functional mode, where
+``scan_out`` carries no defined value.
 
 Sample output
 -------------

@@ -1,0 +1,138 @@
+# OWN CHECKS
+# Scan shift through every chain, the four-state run, the M7 reservation, the summed IR drop and the
+# equivalence of each level's last netlist with its RTL. Each prints PASS or FAIL lines with figures and
+# a closing 'N passed, M failed', and fails on a missing input.
+CHECKS_DIR ?= build/own_checks
+CHECK_THREADS ?= 4
+KIT_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+SRAM_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/fakeregfile_128x64.sv
+
+include tools/checks.mk
+
+.PHONY: own-checks check-scan check-xprop check-xprop-rtl check-xprop-netlist check-m7 check-ir eq-tile eq-top
+own-checks: check-scan check-xprop check-m7 check-ir eq-tile eq-top
+
+# LAST NETLIST OF EACH LEVEL
+# Routing writes final.v. Until it does, the netlist is written from the DEF of the latest stage.
+LAST_DEF_STAGES := route grt groute cts scan place
+last_def = $(firstword $(foreach stage,$(LAST_DEF_STAGES),$(wildcard build/$(1)/$(stage).def)))
+last_netlist = $(or $(wildcard build/$(1)/final.v),$(patsubst build/%.def,$(CHECKS_DIR)/%.v,$(call last_def,$(1))),build/$(1)/final.v)
+TILE_LAST_NETLIST = $(call last_netlist,$(TILE))
+TOP_LAST_NETLIST = $(call last_netlist,$(TOP))
+
+# Only netlists that the checks write themselves are prerequisites; any other missing input is
+# reported by the check.
+written = $(filter $(CHECKS_DIR)/%,$(1))
+
+# write_netlist DEF, LEFS
+define write_netlist
+	@mkdir -p $(@D)
+	@printf '%s\n' $(foreach lef,$(2),"read_lef $(lef)") "read_def $(1)" "write_verilog $@.tmp" > $(@D)/write_netlist.tcl
+	@$(OPENROAD) -threads $(CHECK_THREADS) $(@D)/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 \
+	  || { echo "FAIL netlist_$(notdir $(@D)) error see $(@D)/write_netlist.log"; exit 1; }
+	@mv $@.tmp $@
+endef
+
+$(CHECKS_DIR)/$(TILE)/%.v: $(TILE_DIR)/%.def
+	$(call write_netlist,$<,$(TECH_LEF) $(CELL_LEFS))
+
+# The macros' LEF files are read, never made, so that a check can't start the flow.
+$(CHECKS_DIR)/$(TOP)/%.v: $(TOP_DIR)/%.def
+	$(call write_netlist,$<,$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS))
+
+# SCAN SHIFT
+# Both levels are shifted in scan mode, the top with the tile's netlist in every tile. The chain counts
+# are the package's.
+TILE_SCAN_CHAINS := $(shell sed -n 's/^ *localparam int TILE_SCAN_CHAINS = \([0-9]*\);.*/\1/p' rtl/yushan_pkg.sv)
+TOP_SCAN_CHAINS := $(shell echo $$(( $(TILE_SCAN_CHAINS) + 1 )))
+SCAN_TILE_NETLIST ?= $(TILE_LAST_NETLIST)
+SCAN_TOP_NETLIST ?= $(TOP_LAST_NETLIST)
+# Each level's chain list comes from the stage that wrote the netlist: the stitch, or the final views.
+chain_list = $(if $(findstring final.v,$(1)),$(dir $(1))scan_chains.txt,$(2))
+SCAN_TILE_CHAIN_LIST ?= $(call chain_list,$(SCAN_TILE_NETLIST),$(TILE_REPORTS)/place_scan_chains.txt)
+SCAN_TOP_CHAIN_LIST ?= $(call chain_list,$(SCAN_TOP_NETLIST),$(TOP_REPORTS)/scan_chains.txt)
+scan_liberty = $(foreach lib,$(LIBS_SS),--liberty $(lib))
+
+check-scan: $(call written,$(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST))
+	@status=0; \
+	$(PYTHON) scripts/scan_shift.py --top $(TILE) --chains $(TILE_SCAN_CHAINS) --netlist $(SCAN_TILE_NETLIST) \
+	  --chain-list $(SCAN_TILE_CHAIN_LIST) $(scan_liberty) --threads $(CHECK_THREADS) --work $(CHECKS_DIR)/scan \
+	  || status=1; \
+	$(PYTHON) scripts/scan_shift.py --top $(TOP) --chains $(TOP_SCAN_CHAINS) --netlist $(SCAN_TOP_NETLIST) \
+	  --netlist $(SCAN_TILE_NETLIST) $(foreach model,$(SRAM_MODELS),--model $(model)) \
+	  --chain-list $(SCAN_TOP_CHAIN_LIST) $(scan_liberty) --threads $(CHECK_THREADS) --work $(CHECKS_DIR)/scan \
+	  || status=1; \
+	exit $$status
+
+# FOUR-STATE RUN
+# The top's RTL, then its last netlist with the tiles' inside, from X with only the resets to clear it.
+# The kit's cell models come in one threshold only, so the others get renamed copies in the build folder.
+XPROP_DIR ?= $(CHECKS_DIR)/xprop
+XPROP_BENCH := scripts/xprop_bench.sv
+XPROP_RTL ?= $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_JSON))
+XPROP_RTL_CELLS ?= $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+XPROP_KIT_FILES := $(wildcard $(KIT_MODELS)/asap7sc7p5t_*_RVT_*.v) $(KIT_MODELS)/empty.v
+XPROP_CELLS := $(foreach vt,L SL,$(foreach file,$(XPROP_KIT_FILES),$(XPROP_DIR)/cells/$(vt)_$(notdir $(file))))
+
+# xprop_run NAME, FILES
+define xprop_run
+	@mkdir -p $(XPROP_DIR)
+	@printf '%s\n' $(2) > $(XPROP_DIR)/$(1).f
+	@status=0; $(call run_xprop,$(XPROP_DIR)/$(1).f,$(XPROP_DIR)/cache) > $(XPROP_DIR)/$(1).log 2>&1 || status=$$?; \
+	{ grep -E "^(PASS|FAIL|INFO) " $(XPROP_DIR)/$(1).log || true; } | sed 's/^\(PASS\|FAIL\|INFO\) xprop_/\1 xprop_$(1)_/'; \
+	if ! grep -qE "^[0-9]+ passed, [0-9]+ failed$$" $(XPROP_DIR)/$(1).log; then \
+	  echo "FAIL xprop_$(1) error the run stopped early, see $(XPROP_DIR)/$(1).log"; echo "0 passed, 1 failed"; exit 1; fi; \
+	grep -E "^[0-9]+ passed, [0-9]+ failed$$" $(XPROP_DIR)/$(1).log | tail -1; \
+	exit $$status
+endef
+
+check-xprop: check-xprop-rtl check-xprop-netlist
+
+check-xprop-rtl:
+	$(call xprop_run,rtl,$(XPROP_RTL) $(SRAM_MODELS) "$(call xprop_library,$(XPROP_RTL_CELLS))" $(XPROP_BENCH))
+
+$(XPROP_DIR)/cells/L_%.v: $(KIT_MODELS)/%.v
+	@mkdir -p $(@D)
+	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+$(XPROP_DIR)/cells/SL_%.v: $(KIT_MODELS)/%.v
+	@mkdir -p $(@D)
+	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
+
+check-xprop-netlist: $(call written,$(TOP_LAST_NETLIST) $(TILE_LAST_NETLIST)) $(XPROP_CELLS)
+	$(call xprop_run,netlist,$(TOP_LAST_NETLIST) $(TILE_LAST_NETLIST) $(SRAM_MODELS) \
+	  $(foreach file,$(XPROP_KIT_FILES) $(XPROP_CELLS),"$(call xprop_library,$(file))") rtl/yushan_pkg.sv $(XPROP_BENCH))
+
+# M7 RESERVATION
+# The top's final DEF, and its GDS; M7_GDS=none leaves the GDS out before one exists.
+M7_DEF ?= $(TOP_DIR)/final.def
+M7_GDS ?= $(TOP_DIR)/final.gds
+
+check-m7:
+	@$(PYTHON) scripts/check_m7_tracks.py --def $(M7_DEF) --gds $(M7_GDS) --lef $(TECH_LEF)
+
+# SUMMED IR DROP
+check-ir:
+	@$(PYTHON) scripts/check_ir_sum.py
+
+# EQUIVALENCE
+# The tile first, then the top with the tiles and SRAMs as boxes compared at their pins.
+EQ_TILE_TOP ?= $(TILE)
+EQ_TILE_RTL ?= $(TILE_RTL)
+EQ_TILE_LIBS ?= $(LIBS_SS)
+EQ_TILE_NETLIST ?= $(TILE_LAST_NETLIST)
+EQ_TILE_STAGES ?= $(TILE_DIR)/synth_stages
+EQ_TOP_RTL ?= $(TOP_RTL)
+EQ_TOP_LIBS ?= $(LIBS_SS) $(TOP_MACRO_LIBS)
+EQ_TOP_NETLIST ?= $(TOP_LAST_NETLIST)
+EQ_TOP_STAGES ?= $(TOP_DIR)/synth_stages
+
+eq-tile: $(call written,$(EQ_TILE_NETLIST))
+	@EQ_LEVEL=tile EQ_TOP=$(EQ_TILE_TOP) EQ_RTL="$(EQ_TILE_RTL)" EQ_LIBS="$(EQ_TILE_LIBS)" \
+	  EQ_NETLIST=$(EQ_TILE_NETLIST) EQ_STAGES=$(EQ_TILE_STAGES) EQ_TEMPLATE=$(EQ_TEMPLATE_TILE) \
+	  EQ_WORK=$(CHECKS_DIR)/eq $(run_equivalence)
+
+eq-top: $(call written,$(EQ_TOP_NETLIST))
+	@EQ_LEVEL=top EQ_TOP=$(TOP) EQ_RTL="$(EQ_TOP_RTL)" EQ_LIBS="$(EQ_TOP_LIBS)" \
+	  EQ_NETLIST=$(EQ_TOP_NETLIST) EQ_STAGES=$(EQ_TOP_STAGES) EQ_TEMPLATE=$(EQ_TEMPLATE_TOP) \
+	  EQ_BOX_PINS=$(TILE).scan_in:$(TILE_SCAN_CHAINS) EQ_WORK=$(CHECKS_DIR)/eq $(run_equivalence)

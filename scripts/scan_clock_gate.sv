@@ -1,0 +1,7 @@
+// Clock gate model for gate-level runs, since Liberty gives the kit's gate no function.
+`define SCAN_CLOCK_GATE(name) \
+module name (input CLK, input ENA, input SE, output GCLK); \
+  reg enable_latched; \
+  always @(CLK or ENA or SE) if (!CLK) enable_latched = ENA | SE; \
+  assign GCLK = CLK & enable_latched; \
+endmodule

@@ -67,3 +67,5 @@ signoff-tile:
 
 signoff-top:
 	$(SIGNOFF) run signoff/yushan_dds.toml --out build/signoff/yushan_dds
+
+-include flow/handoff.mk

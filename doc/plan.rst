@@ -156,6 +156,39 @@ south, the segment queue, the efficiency table and the tone mirror sit beside
 the sequencer and refresh, which serve them and ``u_tile_0``. The return
 register and the output stage sit above them, beside ``u_tile_11``.
 
+Sizes of the floorplan
+^^^^^^^^^^^^^^^^^^^^^^
+
+The tile is sized from its own scan netlist: 2,940 um2 of cells after
+synthesis, 3,257 um2 with scan flip-flops, at 70% utilization and a height of
+about twice the width gives a core of 48.384 x 97.2 um and a die of
+50.112 x 99.36 um on the row and track grid. Placement reached 70.5%, and the
+clock tree, hold repair and fill took the routed tile to 75.4%.
+
+The top's column is sized the same way from the top's scan netlist and its
+SRAMs: 2,709 um2 of cells and 2,388 um2 of SRAM at 62% give a column of
+39.312 um over the full height of 209.52 um (61.9%; placement reached
+64.0%). With six tiles of 50.112 um, the 9.72 um channel and the 5.022 um east
+strip, the block is 345.222 x 209.52 um.
+
+=====================  ==================  =================================
+Item                   Size                Rule
+=====================  ==================  =================================
+tile                   50.112 x 99.36 um   70% from the scan netlist
+west column            39.312 um wide      62% of the top's cells and SRAMs
+middle channel         9.72 um             at most 10 um
+east strip             5.022 um            at least 5 um, no cells
+segment queue          y 0 to 84 um        SRAM stack from the south
+efficiency table       y 86.4 to 128.4 um
+tone mirror            y 131.76 to 165.36
+=====================  ==================  =================================
+
+The chain pins sit on M4 around the tile's spine, and each east pin lies at
+exactly the height of its west partner, so the pins of abutted tiles meet and
+the flow joins them by a stub on the pins' layer. All 117 block pins are on
+the west edge on M6, beside the SRAMs above their obstructions, with
+``core_clk`` at the channel's height (y = 105.168 um).
+
 Clocks
 ------
 
@@ -173,6 +206,30 @@ skew across the block          120 ps        balanced channel trunk
 root to any flip-flop          650 ps        about 220 ps of top insertion plus the tile's
 =============================  ============  =====================================
 
+Each tile's tree has 205 buffers of the first threshold in seven levels, with
+the clock wires on M5. Its 75 clock gates sit between the tree and their
+registers, and every gated branch lies within 6 ps of the ungated mean. The
+top's tree follows the plan: a root buffer east of the SRAM stack drives the
+column's branch and a trunk along the channel with one tap for each facing
+pair of tiles. The column's branch is delayed until its registers arrive with
+the tiles' registers, and the SRAM clock pins hang on the column's register
+tree.
+
+=============================  ============  =========================================
+Figure, at SS                  Limit         Routed and extracted
+=============================  ============  =========================================
+insertion inside a tile        380 ps        180 to 192 ps
+skew inside a tile             60 ps         11.8 ps
+tile clock pins                              118 to 123 ps from ``core_clk``
+tile registers                               303 to 309 ps from ``core_clk``
+top's registers                              290 to 331 ps from ``core_clk``
+skew across the block          120 ps        41 ps
+root to any flip-flop          650 ps        331 ps
+=============================  ============  =========================================
+
+These figures come from the layout flow's reports of the routed levels (the
+tile's route stage and the top's final stage).
+
 Chain paths run flop to flop between neighbours, so their hold check at the
 fast corner binds as hard as setup. The tile's chain port budgets assume a
 neighbour skew of at most 40 ps, which the channel trunk must hold between
@@ -183,7 +240,9 @@ Power
 -----
 
 The static IR-drop limit of 3% per rail is shared between the levels: 1.0% in
-the tile and 2.0% at the top. The tile's supply pins are its M6 straps. The
+the tile and 2.0% at the top. The tile's grid has rails on M1 and M2, straps
+on M5, and its M6 straps as supply pins. In the tile's sign-off the drop was
+0.81% on VDD and 0.72% on VSS at 17.9 mW (workload run, TT). The tile's supply pins are its M6 straps. The
 top's grid runs on M7 to M9 and joins the tiles on M6. On M7 one track in
 three, at ``x = 0.016 + 0.192*i`` um, is kept free over the whole outline for
 the other slices' sample buses, so the top's M7 straps and vias sit between

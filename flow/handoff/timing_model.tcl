@@ -1,0 +1,14 @@
+source flow/common/open.tcl
+
+# PARASITICS AND CONSTRAINTS
+# The tree is built, so the port budgets count from the registers' mean clock arrival, which the
+# constraints measure on the extracted wires.
+read_spef $::env(SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(SPEF)
+
+# TIMING MODEL
+# One corner a session, or the model takes the slow clock-to-output at every corner.
+write_timing_model -library_name $::env(DESIGN)_$::env(CORNER) -cell_name $::env(DESIGN) $::env(OUT_LIB)

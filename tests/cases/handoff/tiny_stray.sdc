@@ -1,0 +1,2 @@
+set period 1000
+source constraints/tiny_clocks.sdc

@@ -3,6 +3,7 @@ SYNTH := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
 PNR := laypnr -exit -no_init -no_splash
 OPENROAD := openroad -exit -no_init -no_splash
+STA := sta -no_init -no_splash -exit
 SIM := poppy
 EQCHECK := eqcheck
 SIGNOFF := signoff

@@ -1,0 +1,91 @@
+# PROJECT SIGN-OFF CHECKS
+# What the sign-off command does not judge across the hierarchy: flat timing of both levels, the tile's
+# models against it, the clock tree of the whole block and the SLVT share. They read the final netlists and
+# parasitics of the whole sign-off runs of both levels.
+OWN_DIR := build/own_timing
+OWN_TILE_RUN ?= build/signoff/$(TILE)
+OWN_TOP_RUN ?= build/signoff/$(TOP)
+OWN_THREADS ?= 2
+OWN_SLOTS ?= 1
+OWN_CORNERS := SS TT FF
+OWN_MODES := func shift
+
+# The static timer is taken from the tool include when it names one.
+STA ?= sta -no_init -no_splash -exit
+
+.PHONY: signoff-flat signoff-views signoff-clocks signoff-vt signoff-own
+signoff-own: signoff-flat signoff-views signoff-clocks signoff-vt
+
+# LIBERTY
+# Sign-off drops the enable condition of the clock gate's clock arc, so that a gate whose enable or test
+# enable is held at 1 by case analysis still passes the clock. The flat sessions read the same copy.
+OWN_LIB_DIR := $(OWN_DIR)/liberty
+OWN_SEQ_LIBS := $(foreach corner,$(OWN_CORNERS),$(foreach vt,$(VT_TAGS), \
+  $(OWN_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(corner)_nldm_220123.lib))
+
+$(OWN_LIB_DIR)/asap7sc7p5t_SEQ_%.lib: $(LIB_DIR)/asap7sc7p5t_SEQ_%.lib
+	@mkdir -p $(@D)
+	@awk '/when : "\(ENA\) \+ \(!ENA \* SE\)";/ && previous ~ /timing_type : combinational/ { previous = $$0; next } \
+	  { print; previous = $$0 }' $< > $@.tmp
+	@mv $@.tmp $@
+
+# own_libs CORNER: the cells of every threshold with the gate copy, then the SRAMs' typical views.
+own_libs = $(patsubst $(LIB_DIR)/asap7sc7p5t_SEQ_%,$(OWN_LIB_DIR)/asap7sc7p5t_SEQ_%,$(call corner_libs,$(1))) \
+  $(foreach sram,$(TOP_SRAMS),$(LIB_DIR)/$(sram).lib)
+
+# FLAT SESSIONS
+# One timer session for each mode and corner: setup is judged at SS and hold at FF, clock arrivals and the
+# tile's boundary in the functional mode at every corner, and clock-tree slew everywhere. A session holds
+# about 4 GB, so at most OWN_SLOTS of them run at once, each on OWN_THREADS threads, whatever make's -j.
+OWN_SESSIONS := $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),$(mode)_$(corner)))
+own_facts = $(OWN_DIR)/flat/$(1)/facts.tsv
+own_mode = $(word 1,$(subst _, ,$(1)))
+own_corner = $(word 2,$(subst _, ,$(1)))
+own_checks = $(if $(filter SS,$(2)),setup,$(if $(filter FF,$(2)),hold,))
+
+OWN_INPUTS := $(OWN_TILE_RUN)/layout/final.v $(OWN_TOP_RUN)/layout/final.v scripts/flat_timing.tcl \
+  $(wildcard constraints/$(TOP)_*.sdc)
+
+# own_slot COMMAND: runs the command under the first free session lock, waiting for one.
+own_slot = while true; do \
+  for slot in $(shell seq $(OWN_SLOTS)); do \
+    flock -n -E 75 $(OWN_DIR)/session_$$slot.lock sh -c '$(1)' && break 2; \
+    [ $$? -eq 75 ] || break 2; \
+  done; sleep 5; done
+
+define own_session
+$(call own_facts,$(1)): $(OWN_INPUTS) $(OWN_TILE_RUN)/parasitics/$(call own_corner,$(1)).spef \
+  $(OWN_TOP_RUN)/parasitics/$(call own_corner,$(1)).spef \
+  $(filter %_$(call own_corner,$(1))_nldm_220123.lib,$(OWN_SEQ_LIBS))
+	@echo "flat timing $(1)"
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	@cp scripts/flat_timing.tcl $$(@D)/flat_timing.tcl
+	@export FLAT_FACTS=$$@ FLAT_REPORTS=$$(@D) FLAT_LIBS="$(call own_libs,$(call own_corner,$(1)))" \
+	  FLAT_TILE=$(TILE) FLAT_TOP=$(TOP) FLAT_INSTANCES="$(foreach index,0 1 2 3 4 5 6 7 8 9 10 11,u_tile_$(index))" \
+	  FLAT_TILE_NETLIST=$(OWN_TILE_RUN)/layout/final.v FLAT_TOP_NETLIST=$(OWN_TOP_RUN)/layout/final.v \
+	  FLAT_TILE_SPEF=$(OWN_TILE_RUN)/parasitics/$(call own_corner,$(1)).spef \
+	  FLAT_TOP_SPEF=$(OWN_TOP_RUN)/parasitics/$(call own_corner,$(1)).spef \
+	  FLAT_ROOT=$(CURDIR) FLAT_SDC=constraints/$(TOP)_$(call own_mode,$(1)).sdc \
+	  FLAT_MODE=$(call own_mode,$(1)) FLAT_CORNER=$(call own_corner,$(1)) \
+	  FLAT_CHECKS="$(call own_checks,$(1),$(call own_corner,$(1)))" \
+	  FLAT_BOUNDARY=$(if $(filter func,$(call own_mode,$(1))),1,0) \
+	  FLAT_CLOCK=core_clk FLAT_CLOCK_PIN=core_clk FLAT_CHAIN_INPUTS="chain_sum_in* chain_bus_in*"; \
+	$$(call own_slot,$(STA) -threads $(OWN_THREADS) $$(@D)/flat_timing.tcl > $$(@D)/sta.log 2>&1); \
+	if [ ! -f $$@ ]; then echo "flat timing $(1) failed, see $$(@D)/sta.log"; exit 1; fi
+endef
+$(foreach session,$(OWN_SESSIONS),$(eval $(call own_session,$(session))))
+
+# CHECKS
+signoff-flat: $(foreach session,func_SS shift_SS func_FF shift_FF,$(call own_facts,$(session)))
+	$(PYTHON) scripts/flat_timing.py $^
+
+signoff-clocks: $(foreach session,$(OWN_SESSIONS),$(call own_facts,$(session)))
+	$(PYTHON) scripts/check_clocks.py $^
+
+signoff-views: $(foreach corner,$(OWN_CORNERS),$(call own_facts,func_$(corner)))
+	$(PYTHON) scripts/check_views.py $^ --cell $(TILE) \
+	  $(foreach corner,$(OWN_CORNERS),--liberty $(corner)=$(TILE_DIR)/$(TILE)_$(shell echo $(corner) | tr A-Z a-z).lib)
+
+signoff-vt:
+	$(PYTHON) scripts/check_vt.py --tile $(TILE) --top $(TOP) $(OWN_TILE_RUN)/layout/final.v $(OWN_TOP_RUN)/layout/final.v

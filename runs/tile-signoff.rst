@@ -40,3 +40,11 @@ RTL coverage               100 %        90 % of lines and branches
 
 Not run here: flat timing across the block, the tile's views against flat
 timing and the summed IR drop, which the project's own scripts check.
+
+Second whole run
+----------------
+
+With the shift-mode entry mended and the bench of the mutant answers in
+place, the whole run gave ``SIGNOFF PASS yushan_tile: 26 passed`` (its lines
+are in ``excerpts/yushan_tile_signoff.txt``). The layout was the same as in
+the first run; the figures did not move.

@@ -2,36 +2,17 @@ set core_period 666.667
 set reg_period 5000
 source constraints/yushan_dds_clocks.sdc
 
-# PORT BUDGETS
-source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival core_clk]
-set reg_outside [at_mean_arrival reg_clk]
+# MODE
+# Functional mode holds the scan enable low, as the interface requires.
+set_case_analysis 0 [get_ports scan_en]
+# Functional mode: test_mode is held low.
+set_case_analysis 0 [get_ports test_mode]
 
-# Register port, on reg_clk
-set reg_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set reg_outputs [get_ports {reg_ack reg_rdata[*]}]
-set_input_delay {*}$reg_outside -max 2250 $reg_inputs
-set_input_delay {*}$reg_outside -min 0 $reg_inputs
-set_output_delay {*}$reg_outside -max 2250 $reg_outputs
-set_output_delay {*}$reg_outside -min 0 $reg_outputs
+source constraints/yushan_dds_ports.sdc
 
-# Sample sync and sample output, on core_clk
-set_input_delay {*}$core_outside -max 333 [get_ports sync_in]
-set_input_delay {*}$core_outside -min 0 [get_ports sync_in]
-set dac_outputs [get_ports {dac_sample[*] dac_valid}]
-set_output_delay {*}$core_outside -max 267 $dac_outputs
-set_output_delay {*}$core_outside -min 0 $dac_outputs
-
-# Scan and test ports are held still in functional mode, but their paths are timed here, so they take a
-# tenth of the period. scan_en and test_mode are left free rather than held by case analysis, so that the
-# flow builds their buffer trees.
-set core_scan_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-set_input_delay {*}$core_outside -max [expr {$core_period / 10}] $core_scan_inputs
-set_input_delay {*}$core_outside -min 0 $core_scan_inputs
-set_output_delay {*}$core_outside -max [expr {$core_period / 10}] $core_scan_outputs
-set_output_delay {*}$core_outside -min 0 $core_scan_outputs
-set_input_delay {*}$reg_outside -max [expr {$reg_period / 10}] [get_ports {scan_in[4]}]
-set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[4]}]
-set_output_delay {*}$reg_outside -max [expr {$reg_period / 10}] [get_ports {scan_out[4]}]
-set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[4]}]
+# SCAN PATHS THROUGH THE TILES
+# A tile's scan_in reaches only the SI pin of its chain's first flop, which loads it only while scan_en is
+# 1. The tile's Liberty view keeps that arc, since a view cannot follow the case analysis above, so the
+# paths through the tiles' scan inputs are false in this mode. The tile's equivalence check, run with
+# scan_en held at 0, proves that no register of the tile takes scan_in then; shift mode times these paths.
+set_false_path -through [get_pins {u_tile_*/scan_in[*]}]

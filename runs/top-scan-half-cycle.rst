@@ -28,3 +28,7 @@ worst hold slack (FF)                 +10.4 ps     +10.4 ps
 
 Shift mode times the same paths at 10 ns with 4.6 ns to spare. The false path is an exception inside
 one clock, so it needs the project's proof: sign-off lists it as not proved here.
+
+The top's own lock-up latches were later taken out with the change of chain order (see the record of the
+scan chain order), so only the paths from one tile's ``scan_out`` to the next tile's ``scan_in`` remain
+under this exception.

@@ -16,30 +16,36 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # M7 STRAP PLACES
 # The M7 tracks left to the top come in pairs between reserved ones. A VSS and a VDD strap of the least
-# width take the two tracks of one pair. The pairs repeat every 14 reserved pitches (2.688 um), about half
-# the pitch of the tiles' M6 straps.
+# width take the two tracks of one pair. The pairs repeat every 7 reserved pitches (1.344 um): these thin
+# straps carry the current from M8 down to the SRAMs and the tiles, and at 14 pitches (2.688 um) with
+# M8 every 10.8 um the tone mirror, at 11.2 mW in the workload, dropped 2.1% on VDD.
 set m7 [$tech findLayer M7]
 set m7_grid [$block findTrackGrid $m7]
 set m7_free [lsort -integer [lmap i {0 1} { lindex [$m7_grid getGridPatternX $i] 0 }]]
 set reserved_pitch [lindex [$m7_grid getGridPatternX 0] 2]
 set m7_width [$m7 getWidth]
 set m7_spacing [expr {[lindex $m7_free 1] - [lindex $m7_free 0] - $m7_width}]
-set m7_pitch [expr {14 * $reserved_pitch}]
+set m7_pitch [expr {7 * $reserved_pitch}]
 
 # CORE GRID
 # Rails on M1 and M2, M5 and M6 straps for the column and the channel, and the top's mesh on M7 to M9,
 # whose M9 straps are the block's supply pins. The tiles obstruct M1 to M6, so the lower straps stop at
-# them. The M5 pairs stand clear of the SRAMs' east edges, where their supply pins end.
+# them. The M5 pairs stand clear of the SRAMs' east edges, where their supply pins end. They come every
+# 2.7 um, so that each SRAM's M4 supply pins meet a pair every few microns: at 5.4 um the tone mirror,
+# 8.36 um wide, had two pairs and dropped 2.5%.
 source flow/top/grid.tcl
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing -pitch $m6_strap_pitch \
   -offset $m6_strap_offset
+# The M7 straps have the least width, so a V7 cut needs the strap to run on past it. They run to the
+# die's edges: trimmed at the last M8 strap, they ended 4 nm past its cuts and broke V7.M7.EN.1.
 add_pdn_stripe -grid core -layer M7 -width [um $m7_width] -spacing [um $m7_spacing] -pitch [um $m7_pitch] \
-  -offset [um [lindex $m7_free 0]]
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
+  -offset [um [lindex $m7_free 0]] -extend_to_boundary
+# M8 pairs every 5.4 um keep the M7 straps' runs between M8 and M6 short.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

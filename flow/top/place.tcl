@@ -1,5 +1,6 @@
 source flow/common/open.tcl
 set_dont_use $::env(DONT_USE)
+if {$::env(ROUTER_SETTINGS) ne ""} { source $::env(ROUTER_SETTINGS) }
 set_routing_layers -signal M2-M7
 
 # GLOBAL PLACEMENT

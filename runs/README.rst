@@ -1,0 +1,74 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command that decided
+something. Slacks are the worst at the slow corner (setup) and the worst of
+both corners (hold), with 5% OCV; "est." marks synthesis estimates before any
+layout. Records of the runs that changed the design or the flow stand beside
+this table, and ``signoff.csv`` holds the figures of the last recorded
+sign-off runs.
+
+Tile
+----
+
+====  ===============================  ============  =========  ==========  =========  ========  =====  ===========
+Run   What                             Stage         WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC    Cell area
+====  ===============================  ============  =========  ==========  =========  ========  =====  ===========
+T1    first synthesis, 4 lanes         synthesis     -36 est.   -1406 est.  --         --        --     2,169 um2
+T2    five lanes, placed               placement     +2.4       0           -3.8       --        --     3,317 um2
+T3    scan chains stitched             placement     -11.4      -53.0       -5.0       --        --     3,337 um2
+T4    clock tree, scan_in max 523 ps   clock tree    +3.6       0           -37.1      --        --     3,527 um2
+T5    clock tree, scan_in max 333 ps   clock tree    +1.9       0           +8.8       --        --     3,527 um2
+T6    global route                     global route  +12.9      0           +10.0      0         --     3,538 um2
+T7    latches two levels up the tree   route         +15.0      0           +8.5       0         0      3,538 um2
+T8    latches held in a 32 ps window   route         -18.9      -79.3       +8.6       0         0      3,544 um2
+T9    whole sign-off of T7             sign-off      +18.6      0           +8.3       --        0      3,538 um2
+T10   latches on the tree, new budget  route         +15.7      0           +8.5       0         0      3,548 um2
+T11   whole sign-off of T10            sign-off      +18.7      0           +8.0       --        0      3,548 um2
+T12   whole sign-off, SIGNOFF PASS     sign-off      +18.7      0           +8.0       --        0      3,548 um2
+====  ===============================  ============  =========  ==========  =========  ========  =====  ===========
+
+- T1 to T2: the size decision (plan, Size). Records: ``tile-scan-stitch.rst``
+  (T3), ``tile-scan-in-hold.rst`` (T4, T5), ``tile-lockup-latch.rst`` (T7, T8,
+  T10), ``tile-first-signoff.rst`` (T9), ``tile-signoff.rst`` (T11).
+
+Top
+---
+
+====  ===============================  ============  =========  ==========  =========  ========  =====  ===========
+Run   What                             Stage         WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC    Cell area
+====  ===============================  ============  =========  ==========  =========  ========  =====  ===========
+B1    first placement                  placement     -23.9      -34.5       +17.1      --        --     2,880 um2
+B2    tree on the placed tile's views  clock tree    --         --          -11.9      --        --     --
+B3    tree on the routed tile's views  clock tree    --         --          +10.0      --        --     --
+B4    routed, before the hold ECO      route         +55.0      0           -23.7      0         0      --
+B5    hold ECO, three rounds           ECO           +70.7      0           +3.9       0         0      3,065 um2
+B6    first whole sign-off             sign-off      +29.7      0           +9.8       --        51     --
+B7    second whole sign-off            sign-off      +41.1      0           +10.0      --        0      --
+====  ===============================  ============  =========  ==========  =========  ========  =====  ===========
+
+- Records: ``top-channel-trunk.rst`` (B2, B3), ``top-noise-cures.rst`` (global
+  route without the crosstalk buffers), ``top-sram-clocks.rst``,
+  ``top-scan-chain-order.rst``, ``top-scan-half-cycle.rst``,
+  ``top-route-hold-eco.rst`` (B4, B5), ``top-stream-and-names.rst``,
+  ``top-signoff.rst`` (B6, B7).
+
+Across the hierarchy
+--------------------
+
+O1 is the project's own checks (``make signoff-own``) on the routed layouts
+and extracted parasitics of T11 and B6, one timer session per mode and
+corner, with the abutted tile pins joined by zero-length links.
+
+=====  ===================================  =====================================================
+Run    Check                                Result
+=====  ===================================  =====================================================
+O1     flat timing, setup SS, hold FF       52 passed: worst setup +18.7 ps, hold +8.0 ps; chain
+                                            pairs +208 ps setup, +97 ps hold; row turn +52 and
+                                            +157 ps
+O1     clocks, SS, TT, FF                   78 passed: tile insertion 174 ps, tile skew 11.1 ps,
+                                            block skew 60.2 ps, root to flip-flop 408 ps (SS)
+O1     tile views against flat timing       8 passed, 4 failed: clock-to-output 14.7 ps off at SS
+                                            and 11.4 ps at TT; setup and hold within 10 ps
+O1     SLVT share                           3 passed: tile 16.4%, top 5.1%, block 15.6%
+=====  ===================================  =====================================================

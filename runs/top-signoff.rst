@@ -1,0 +1,54 @@
+Top: the first two whole sign-off runs
+======================================
+
+The first whole run of the block (B6) took the routed, hold-repaired top with
+the routed tile's views. Slack, clocks, electrical, LVS and the bench passed,
+with setup +29.7 ps and hold +9.8 ps. It failed on:
+
+.. code-block:: text
+
+   equiv   macros | 4 of 1380 macro inputs differ from the synthesised netlist: u_tile_0/scan_in[0] ...
+   crossings  unlisted/func | 129 crossings with no [[crossing]] entry: core_rst_n (asynchronous) to u_core_reset_sync.u_second ...
+   ir      drop/VDD | 2.5243 % (at most 2), 17.7 mV at u_scheduler.u_refresh.u_memory.u_macro (4.18, 148.704)
+   drc     rule/V7.M7.EN.1 | 51 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' at (24.27, 207.98) ...
+   parasitics  SS | 730 of 21767 loaded nets have no or partial parasitics (unrouted or open?)
+
+Causes and fixes:
+
+- The scan stitch put the top's own flip-flops ahead of ``u_tile_0``, so the
+  tiles' scan inputs differed from the RTL's wiring. The top's flip-flops now
+  follow ``u_tile_11`` (``top-scan-chain-order.rst``), and the tiles' scan
+  inputs are those of the RTL.
+- The register port's crossings were not yet listed. The configuration now
+  names the handshake synchronizers, the ready flags, the resets and the
+  qualified data; the crossings check then passed 9 of 9.
+- The 730 nets are the chain nets between abutted tiles, joined only by the
+  touching pins, so extraction saw no wire. The route stage now draws a stub on
+  the pins' layer across each abutment.
+- The V7 markers sat where the grid's M7 straps end at the north edge; the
+  grid stage was changed there.
+- The IR drop peaks at the tone mirror, at the top of the SRAM stack, which the
+  column's grid reaches only through its M5 straps.
+
+The second run (B7) passed drc, parasitics and crossings. What is left:
+
+.. code-block:: text
+
+   ir      drop/VDD | 2.0754 % (at most 2), 14.5 mV at u_scheduler.u_refresh.u_memory.u_macro (4.18, 148.704)
+   levels  yushan_tile | build/signoff/yushan_tile/report.json says FAIL, but changed since: rtl/yushan_pkg.sv
+
+=====================  ===========  ===========
+Figure                 B6           B7
+=====================  ===========  ===========
+setup slack            +29.7 ps     +41.1 ps
+hold slack             +9.8 ps      +10.0 ps
+IR drop, VDD           2.52 %       2.08 %
+DRC markers            51           0
+nets without RC        730          0
+power, workload, TT    246.9 mW     247.1 mW
+=====================  ===========  ===========
+
+The equivalence checks of B7 did not run, because the configuration named
+tile pins as inserted ports, which it may not; that entry is gone. Power
+counts each tile at its own run's 17.9 mW and each SRAM at the assumed 3 mW,
+so it is an estimate.

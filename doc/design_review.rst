@@ -31,13 +31,14 @@ First plan
      - Port priority sequencer, register port, refresh. The refresh drops its
        beat when it loses the port. Table words are written whole from two
        staging registers.
-     - run ``table_port``
+     - run ``workload`` (table writes and reads while every tone runs, with
+       the acknowledge bound checked on every access)
    * - R2
      - high
      - 96 segments on one start sample with one commit each took effect over
        190 samples.
      - Staging registers in the tile and one APPLY for each start sample.
-     - runs ``workload`` and ``starts``
+     - runs ``workload`` and ``start``
    * - R3
      - medium
      - A refresh beat built from a mirror read just before a segment was
@@ -52,14 +53,14 @@ First plan
      - A reset, never-gated active bit per tone, carried down the lane
        pipeline, zeroes the product. A lane is gated only while every active
        bit of it, carried ones included, is 0.
-     - run ``stops``; gate-level runs from random starts
+     - run ``tones``; gate-level runs from random starts in sign-off
    * - R5
      - high
      - A core reset during a register access let ``reg_ack`` rise in the
        reset, or a late acknowledge completed the next request.
      - Either reset clears the crossing on both sides. The specification gives
        each reset's outcome in each phase of an access and its minimum length.
-     - run ``resets``
+     - runs ``reset_traffic`` and ``reset_sweep``
    * - R6
      - medium
      - A sync in a B slot re-phased the chain and paired A and B products
@@ -78,7 +79,8 @@ First plan
      - medium
      - The row turn had no room between the tiles at the east edge.
      - An east strip of at least 5 um free of cells, with the turn on M5.
-     - top placement and global route; flat timing (open)
+     - top global route with no overflow; flat timing O1 (row turn +52 ps
+       setup, +157 ps hold)
    * - R9
      - medium
      - Utilization had no stated measure.
@@ -104,13 +106,13 @@ Second review of the plan
        sample 900, and the broadcast APPLY for 1000 started tone 1 early.
      - Each staged segment carries the tag ``S'[9:0]`` in FREQ and PHASE, and
        an APPLY moves only the pending tones of its tag.
-     - run ``starts``; model test ``group_apply``
+     - run ``start``; model test ``group_apply``
    * - S2
      - medium
      - A segment staged 100,000 samples ahead left its tone busy, without gain
        refresh, for all that time.
      - A segment is taken only within 512 samples of its start.
-     - run ``starts``; model test ``lead_window``
+     - run ``start``; model test ``lead_window``
    * - S3
      - medium
      - A late segment waited for another segment's APPLY, which never came,
@@ -122,7 +124,7 @@ Second review of the plan
      - With the active bit applied only at the lane's end, old pipeline
        contents leaked into the samples before a start.
      - The active bit travels down the lane with the tone's data.
-     - run ``stops``
+     - run ``tones``
    * - S5
      - medium
      - Two slices whose sync fell in different slots ended one sample apart.
@@ -149,18 +151,18 @@ Review of the revised specification
        and the register port's replay wrote zeros into table word 0.
      - SEG_WORD, GAIN_INDEX and GAIN_WDATA registers have no reset, so a
        replayed access repeats exactly.
-     - run ``resets``
+     - run ``reset_sweep``
    * - F2
      - medium
      - A lane gated when both state active bits fell froze the last products
        of a stopped tone in the pipeline.
      - The lane's enable includes every carried active bit.
-     - run ``stops``
+     - run ``tones``
    * - F3
      - medium
      - A group list of 32 made starts one sample apart late after the 32nd.
      - One mark per tag (1,024) in place of the list.
-     - model test ``starts_one_apart``; run ``starts``
+     - model test ``starts_one_apart``; run ``start``
    * - F4
      - medium
      - A busy tone at the head made every segment behind it late.
@@ -174,7 +176,8 @@ Review of the revised specification
        written after the take was not seen.
      - The gain is read in the cycle of the take, and gains are written
        before ``S - LEAD_WINDOW``.
-     - run ``refresh``
+     - run ``tones`` (gain steps crossed by chirping tones); the take-cycle
+       read itself is not isolated by a test
    * - F6
      - low
      - A start earlier than the previous segment's waited for that segment's
@@ -192,7 +195,8 @@ Review of the revised specification
      - A take from a full queue and a push in the same cycle had no stated
        outcome.
      - The push is accepted.
-     - run ``late``
+     - open: the ``late`` run fills and drains the queue, but no run pushes
+       in the exact cycle of a take from a full queue
    * - F9
      - low
      - Boundaries of busy, of the window and of dropped segments were not

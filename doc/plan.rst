@@ -247,3 +247,47 @@ top's grid runs on M7 to M9 and joins the tiles on M6. On M7 one track in
 three, at ``x = 0.016 + 0.192*i`` um, is kept free over the whole outline for
 the other slices' sample buses, so the top's M7 straps and vias sit between
 reserved tracks. Each SRAM is assumed to draw 3 mW, an estimate.
+
+Verification
+------------
+
+The reference model (``model/yushan_model.py``) is bit-exact to the
+interface specification and predicts every output sample from the segments,
+the gains and the syncs. It marks a sample as not exact only where the
+refresh may still be catching up with a gain step. ``tests/make_cases.py``
+turns each bench run's scenario into a register program and the expected
+samples, and the self-checking bench (``tb/yushan_tb.sv``) plays the program
+and compares every exact sample. The bench has nine runs:
+
+=================  ==========================================================
+Run                What it checks
+=================  ==========================================================
+``workload``       120 tones start on one sample with chirps, then a second
+                   batch is staged while gain words are written and read
+                   back; the figures of tones and cycles per sample, and
+                   the power window
+``start``          starts one sample apart, tags reused across waves,
+                   cancelling pairs that show one LSB on any lane, ACTIVE
+                   registers, a segment far ahead held in the queue
+``refresh_race``   segments for the tone the refresh is about to visit, at
+                   every phase of the refresh pipeline
+``tones``          tones never started, one tone of a lane stopped, whole
+                   lanes and tiles stopped and woken, gain steps crossed by
+                   chirping tones
+``sync``           syncs in A and B slots, the output shift, sample numbering
+``late``           late segments, drops, a full queue and its drain, counters
+``registers``      reset values, every register, unmapped addresses, STATUS
+                   after groups across the lead window
+``reset_traffic``  each reset alone in mid-traffic and both together, at
+                   their minimum lengths, with an access right after each
+``reset_sweep``    each reset started in every core cycle of an access, with
+                   the outcomes the specification allows
+=================  ==========================================================
+
+Every run checks ``reg_ack`` within ``REG_ACK_BOUND`` on every access and the
+first sample ``FIRST_SAMPLE_LATENCY`` cycles after each core reset. In the
+tile's sign-off the runs covered 100% of the tile's lines and branches, and
+at the top 99.1% of lines and 97.8% of branches. The misses are output
+saturation, which 120 tones within range never reach, an unused state
+encoding, a request still up as the core leaves a minimum-length reset, and
+the reset synchronizer's test-mode path.

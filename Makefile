@@ -30,9 +30,10 @@ ci: test function mutants tile top early check-floorplan check-routing check-sca
 test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests
 
+# Coverage is judged from the RTL freeze on.
 function:
-	$(SIGNOFF) run signoff/yushan_dds.toml --only lock,design,bench --out build/ci/yushan_dds_function
-	$(SIGNOFF) run signoff/yushan_tile.toml --only lock,design,bench --out build/ci/yushan_tile_function
+	$(SIGNOFF) run signoff/yushan_dds.toml --only lock,design,bench,coverage --out build/ci/yushan_dds_function
+	$(SIGNOFF) run signoff/yushan_tile.toml --only lock,design,bench,coverage --out build/ci/yushan_tile_function
 
 # Both draws run side by side, four cores each.
 mutants:

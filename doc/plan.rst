@@ -11,6 +11,16 @@ rules seen from outside are in the Yushan-DDS interface specification. This
 note gives the implementation: the pipelines, the floorplan, the clock and
 power plans, and the budgets behind them.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``ec3f0e8`` ("Bench: answer the mutant
+survivors, check the output start after reset"), the last one that changed
+``rtl/``. From there on the bench covered 99.1% of the top's lines and 97.8%
+of its branches, and the tile signed off on this RTL. A later RTL change needs
+a reason from a report, a review or a failing test, written in its commit
+message and in ``runs/``.
+
 Data flow
 ---------
 

@@ -45,13 +45,14 @@ B4    routed, before the hold ECO      route         +55.0      0           -23.
 B5    hold ECO, three rounds           ECO           +70.7      0           +3.9       0         0      3,065 um2
 B6    first whole sign-off             sign-off      +29.7      0           +9.8       --        51     --
 B7    second whole sign-off            sign-off      +41.1      0           +10.0      --        0      --
+B8    third whole sign-off             sign-off      +58.1      0           +9.8       --        0      --
 ====  ===============================  ============  =========  ==========  =========  ========  =====  ===========
 
 - Records: ``top-channel-trunk.rst`` (B2, B3), ``top-noise-cures.rst`` (global
   route without the crosstalk buffers), ``top-sram-clocks.rst``,
   ``top-scan-chain-order.rst``, ``top-scan-half-cycle.rst``,
   ``top-route-hold-eco.rst`` (B4, B5), ``top-stream-and-names.rst``,
-  ``top-signoff.rst`` (B6, B7).
+  ``top-signoff.rst`` (B6 to B8).
 
 Across the hierarchy
 --------------------

@@ -52,3 +52,28 @@ The equivalence checks of B7 did not run, because the configuration named
 tile pins as inserted ports, which it may not; that entry is gone. Power
 counts each tile at its own run's 17.9 mW and each SRAM at the assumed 3 mW,
 so it is an estimate.
+
+Third run
+---------
+
+The third run (B8) read the same routed block with the grid stage's stronger
+supply to the SRAM stack, and the tile's passing run (T12) beside it. Every
+check passed but ``record``, which needs a run with ``--record`` to write the
+block's figures first:
+
+.. code-block:: text
+
+   PASS   ir           2 of 2 items passed
+   PASS   levels       1 of 1 items passed
+   PASS   slack        42 of 42 items passed
+   ERROR  record       0 of 1 items passed
+        error run: runs/signoff.csv has no row for yushan_dds: run once with --record, and commit it
+
+=====================  ===========  ===========
+Figure                 B7           B8
+=====================  ===========  ===========
+setup slack            +41.1 ps     +58.1 ps
+hold slack             +10.0 ps     +9.8 ps
+IR drop                2.08 %       1.13 %
+clock skew (top)       21.5 ps      20.3 ps
+=====================  ===========  ===========

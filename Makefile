@@ -25,7 +25,8 @@ FORCE:
 # floorplan targets, the flow's routing checks, scan shift, the M7 reservation and the equivalence of
 # each level's last netlist with its RTL.
 .PHONY: ci test function mutants early check-floorplan signoff
-ci: test function mutants tile top early check-floorplan check-routing check-scan check-xprop-rtl check-m7 eq-tile eq-top
+# The flow comes first, so that the scripts' tests also run on the real layouts.
+ci: tile top test function mutants early check-floorplan check-routing check-scan check-xprop-rtl check-m7 eq-tile eq-top
 
 test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests

@@ -44,9 +44,10 @@ Scan
 
 In shift mode (``scan_en`` and ``test_mode`` high, both clocks at 100 MHz)
 the block has five chains. Chains 0 to 3 are in ``core_clk``: each runs
-through the top's own flip-flops and then through the twelve tiles in chain
-order, leaving each tile through a lock-up latch. Chain 4 holds the
-``reg_clk`` flip-flops. The flip-flops invert their data, so a chain of odd
+from ``scan_in`` through the twelve tiles in chain order, leaving each tile
+through a lock-up latch, and then through a quarter of the top's own
+``core_clk`` flip-flops (1,021 to 1,023) to ``scan_out``, about 14,050
+flip-flops in all. Chain 4 holds the 84 ``reg_clk`` flip-flops. The flip-flops invert their data, so a chain of odd
 length returns the complement of what was shifted in. The chain lengths are in
 ``build/yushan_dds/scan_chains.txt`` after a build.
 

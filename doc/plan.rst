@@ -240,6 +240,32 @@ root to any flip-flop          650 ps        331 ps
 These figures come from the layout flow's reports of the routed levels (the
 tile's route stage and the top's final stage).
 
+In the top, the tree builder makes the column's tree with the tiles and SRAMs
+taken off the clock net. A root buffer then drives the column's branch and
+the channel trunk. The column's branch has seven delay buffers so that the
+top's registers arrive with the tiles' registers, and each SRAM clock pin has
+its own copy of the nearest free-running leaf buffer, because a shared leaf
+made the output stage's registers late by up to 60 ps. Neighbouring tiles'
+clock pins lie within 4.6 ps of each other at SS and 2.1 ps at FF, which
+keeps the abutted chain paths inside their 40 ps neighbour budget. On
+extracted wires the routed tree came out about 40 ps earlier at FF than
+global route had estimated, so a scripted ECO stage on the routed database
+adds delay buffers in front of every end with less than 10 ps of hold slack
+and reroutes the touched nets.
+
+Scan
+----
+
+Every flip-flop but the twelve synchronizer stages, which need an
+asynchronous clear that no ASAP7 scan flip-flop has, is swapped for a scan
+flip-flop after the floorplan and stitched by location after global
+placement. The tile has four chains of 1,085 and 1,086 flip-flops, each
+leaving through a lock-up latch on the registers' clock tree. At the top,
+each core chain runs from ``scan_in`` through the twelve tiles in series and
+then through a quarter of the top's own flip-flops to ``scan_out``, so the
+tiles' scan inputs are wired as in the RTL and the top needs no lock-up
+latch. Chain 4 holds the 84 ``reg_clk`` flip-flops.
+
 Chain paths run flop to flop between neighbours, so their hold check at the
 fast corner binds as hard as setup. The tile's chain port budgets assume a
 neighbour skew of at most 40 ps, which the channel trunk must hold between
@@ -252,7 +278,18 @@ Power
 The static IR-drop limit of 3% per rail is shared between the levels: 1.0% in
 the tile and 2.0% at the top. The tile's grid has rails on M1 and M2, straps
 on M5, and its M6 straps as supply pins. In the tile's sign-off the drop was
-0.81% on VDD and 0.72% on VSS at 17.9 mW (workload run, TT). The tile's supply pins are its M6 straps. The
+0.81% on VDD and 0.72% on VSS at 17.9 mW (workload run, TT).
+
+The top's grid joins the tiles' M6 straps from M7 and carries the supply on
+M8 and M9, whose straps are the block's supply pins. M7 straps sit on the
+two free tracks between reserved ones every 1.344 um and run to the die
+edges, M8 straps are 1.6 um wide every 5.4 um, and M5 straps every 2.7 um in
+the column reach the SRAMs' M4 supply pins. The first grid, with M7 every
+2.688 um and M8 every 10.8 um, dropped 2.52% at the tone mirror at the top
+of the SRAM stack; the denser grid drops 1.13%, so the sum with the tile's
+share is 1.94%. Power at the block is 247 mW in the workload run, with the
+tiles' power taken from their own run and 3 mW assumed for each SRAM, so the
+figure is an estimate. The tile's supply pins are its M6 straps. The
 top's grid runs on M7 to M9 and joins the tiles on M6. On M7 one track in
 three, at ``x = 0.016 + 0.192*i`` um, is kept free over the whole outline for
 the other slices' sample buses, so the top's M7 straps and vias sit between

@@ -33,7 +33,7 @@ worst hold at FF                   -11.9 ps (tile chain)  +10.0 ps
 =================================  =====================  =====================
 
 On extracted wires the final layout reads 118 to 123 ps at the tile pins, 303 to 309 ps at the tile
-registers and 290 to 331 ps at the column's registers at SS (41 ps across the block), and sign-off's
-clock check passed (port skew 9 ps against 33 ps, clock slew 30 ps against 60 ps). The balance is set
+registers and 288 to 330 ps at the column's registers at SS (41 ps across the block), and sign-off's
+clock check passed (port skew 6 ps against 33 ps, clock slew 26 ps against 60 ps). The balance is set
 on placement estimates; extraction brought both branches down by about the same amount, so we did not
 balance again after routing.

@@ -22,9 +22,9 @@ Sign-off                    first run   M5 2.7 um   M7 1.344, M8 5.4
 ==========================  ==========  ==========  ================
 IR drop VDD                 2.52%       2.08%       1.13%
 IR drop VSS                 2.38%       under 2%    1.10%
-V7.M7.EN.1 markers          51          0 (*)       see sign-off
+V7.M7.EN.1 markers          51          0 (*)       0
 ==========================  ==========  ==========  ================
 
-(*) the M7 change went in with the M5 change; that run's DRC had not finished when the grid changed
-again. The SRAM power is Liberty's and the 3 mW estimate per SRAM of the limits, so the drop is an
+(*) the M7 ends changed together with the M5 pitch; the second run's DRC found no marker.
+The SRAM power is Liberty's and the 3 mW estimate per SRAM of the limits, so the drop is an
 estimate. The tile's own drop (its 1% share) adds to this figure.

@@ -39,26 +39,33 @@ Top
 Run   What                             Stage         WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC    Cell area
 ====  ===============================  ============  =========  ==========  =========  ========  =====  ===========
 B1    first placement                  placement     -23.9      -34.5       +17.1      --        --     2,880 um2
-B2    tree on the placed tile's views  clock tree    --         --          -11.9      --        --     --
-B3    tree on the routed tile's views  clock tree    --         --          +10.0      --        --     --
-B4    routed, before the hold ECO      route         +55.0      0           -23.7      0         0      --
-B5    hold ECO, three rounds           ECO           +70.7      0           +3.9       0         0      3,065 um2
-B6    first whole sign-off             sign-off      +29.7      0           +9.8       --        51     --
-B7    second whole sign-off            sign-off      +41.1      0           +10.0      --        0      --
-B8    third whole sign-off             sign-off      +58.1      0           +9.8       --        0      --
+B2    placed tile views, crosstalk     global route  +28.3      0           -12.1      0         --     --
+      buffering on
+B3    crosstalk buffering off          global route  +28.9      0           -12.1      0         --     2,803 um2
+B4    routed tile views, layout SDC    global route  +38.4      0           +9.7       0         --     --
+B5    own SRAM clock buffers           route         +39.3      0           -44.6      0         0      --
+B6    new tile views, hold ECO         GDS           +55.0      0           +10.0      0         0      3,048 um2
+B7    tiles first in the chains,       GDS           +70.7      0           +3.9       0         0      3,065 um2
+      M5 every 2.7 um, M7 to edges
+B8    M7 every 1.344 um, M8 5.4 um     GDS           +83.1      0           +10.0      0         0      3,083 um2
+S1    whole sign-off of B6             sign-off      +29.7      0           +9.8       --        51     3,048 um2
+S2    whole sign-off of B7             sign-off      +41.1      0           +10.0      --        0      3,065 um2
+S3    whole sign-off of B8             sign-off      +58.1      0           +9.8       --        0      3,083 um2
 ====  ===============================  ============  =========  ==========  =========  ========  =====  ===========
 
-- Records: ``top-channel-trunk.rst`` (B2, B3), ``top-noise-cures.rst`` (global
-  route without the crosstalk buffers), ``top-sram-clocks.rst``,
-  ``top-scan-chain-order.rst``, ``top-scan-half-cycle.rst``,
-  ``top-route-hold-eco.rst`` (B4, B5), ``top-stream-and-names.rst``,
-  ``top-signoff.rst`` (B6 to B8).
+B runs give the flow's own extraction, S runs the sign-off command's.
+
+- Records: ``top-channel-trunk.rst`` (B2, B4), ``top-noise-cures.rst`` (B2,
+  B3), ``top-sram-clocks.rst`` (B5), ``top-route-hold-eco.rst`` (B6),
+  ``top-scan-chain-order.rst`` and ``top-grid-ir.rst`` (B7, B8),
+  ``top-scan-half-cycle.rst``, ``top-stream-and-names.rst``,
+  ``top-signoff.rst`` (S1 to S3).
 
 Across the hierarchy
 --------------------
 
 O1 is the project's own checks (``make signoff-own``) on the routed layouts
-and extracted parasitics of T11 and B6, one timer session per mode and
+and extracted parasitics of T11 and S1, one timer session per mode and
 corner, with the abutted tile pins joined by zero-length links.
 
 =====  ===================================  =====================================================

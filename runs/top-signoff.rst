@@ -1,7 +1,7 @@
 Top: the first two whole sign-off runs
 ======================================
 
-The first whole run of the block (B6) took the routed, hold-repaired top with
+The first whole run of the block (S1, on B6) took the routed, hold-repaired top with
 the routed tile's views. Slack, clocks, electrical, LVS and the bench passed,
 with setup +29.7 ps and hold +9.8 ps. It failed on:
 
@@ -25,12 +25,14 @@ Causes and fixes:
 - The 730 nets are the chain nets between abutted tiles, joined only by the
   touching pins, so extraction saw no wire. The route stage now draws a stub on
   the pins' layer across each abutment.
-- The V7 markers sat where the grid's M7 straps end at the north edge; the
-  grid stage was changed there.
-- The IR drop peaks at the tone mirror, at the top of the SRAM stack, which the
-  column's grid reaches only through its M5 straps.
+- The V7 markers sat where the grid's M7 straps stopped 4 nm past their top
+  vias at the north edge; the M7 straps now run to the die edges.
+- The IR drop peaked at the tone mirror, at the top of the SRAM stack, fed by
+  thin M7 and sparse M8 straps. M5 straps every 2.7 um in the column (S2),
+  then M7 every 1.344 um and M8 every 5.4 um (S3) brought it under 2%
+  (``top-grid-ir.rst``).
 
-The second run (B7) passed drc, parasitics and crossings. What is left:
+The second run (S2, on B7) passed drc, parasitics and crossings. What is left:
 
 .. code-block:: text
 
@@ -38,7 +40,7 @@ The second run (B7) passed drc, parasitics and crossings. What is left:
    levels  yushan_tile | build/signoff/yushan_tile/report.json says FAIL, but changed since: rtl/yushan_pkg.sv
 
 =====================  ===========  ===========
-Figure                 B6           B7
+Figure                 S1           S2
 =====================  ===========  ===========
 setup slack            +29.7 ps     +41.1 ps
 hold slack             +9.8 ps      +10.0 ps
@@ -48,7 +50,7 @@ nets without RC        730          0
 power, workload, TT    246.9 mW     247.1 mW
 =====================  ===========  ===========
 
-The equivalence checks of B7 did not run, because the configuration named
+The equivalence checks of S2 did not run, because the configuration named
 tile pins as inserted ports, which it may not; that entry is gone. Power
 counts each tile at its own run's 17.9 mW and each SRAM at the assumed 3 mW,
 so it is an estimate.
@@ -56,8 +58,8 @@ so it is an estimate.
 Third run
 ---------
 
-The third run (B8) read the same routed block with the grid stage's stronger
-supply to the SRAM stack, and the tile's passing run (T12) beside it. Every
+The third run (S3) read the block with the denser grid of B8, which feeds the
+SRAM stack more strongly, and the tile's passing run (T12) beside it. Every
 check passed but ``record``, which needs a run with ``--record`` to write the
 block's figures first:
 
@@ -70,7 +72,7 @@ block's figures first:
         error run: runs/signoff.csv has no row for yushan_dds: run once with --record, and commit it
 
 =====================  ===========  ===========
-Figure                 B7           B8
+Figure                 S2           S3
 =====================  ===========  ===========
 setup slack            +41.1 ps     +58.1 ps
 hold slack             +10.0 ps     +9.8 ps

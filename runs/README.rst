@@ -51,6 +51,7 @@ B8    M7 every 1.344 um, M8 5.4 um     GDS           +83.1      0           +10.
 S1    whole sign-off of B6             sign-off      +29.7      0           +9.8       --        51     3,048 um2
 S2    whole sign-off of B7             sign-off      +41.1      0           +10.0      --        0      3,065 um2
 S3    whole sign-off of B8             sign-off      +58.1      0           +9.8       --        0      3,083 um2
+S4    recorded, SIGNOFF PASS           sign-off      +58.1      0           +9.8       --        0      3,083 um2
 ====  ===============================  ============  =========  ==========  =========  ========  =====  ===========
 
 B runs give the flow's own extraction, S runs the sign-off command's.
@@ -59,7 +60,7 @@ B runs give the flow's own extraction, S runs the sign-off command's.
   B3), ``top-sram-clocks.rst`` (B5), ``top-route-hold-eco.rst`` (B6),
   ``top-scan-chain-order.rst`` and ``top-grid-ir.rst`` (B7, B8),
   ``top-scan-half-cycle.rst``, ``top-stream-and-names.rst``,
-  ``top-signoff.rst`` (S1 to S3).
+  ``top-signoff.rst`` (S1 to S4).
 
 Across the hierarchy
 --------------------

@@ -79,3 +79,13 @@ hold slack             +10.0 ps     +9.8 ps
 IR drop                2.08 %       1.13 %
 clock skew (top)       21.5 ps      20.3 ps
 =====================  ===========  ===========
+
+Recorded run
+------------
+
+The fourth whole run (S4) read the same layout as S3 with ``--record``, which
+writes the block's figures to ``signoff.csv`` in place of comparing them. It
+gave ``SIGNOFF PASS yushan_dds: 29 passed`` (its lines are in
+``excerpts/yushan_dds_signoff.txt``), with the same figures as S3: setup
++58.1 ps, hold +9.8 ps, power 247.2 mW, and the levels check reading the
+tile's passing run.

@@ -67,3 +67,10 @@ min = 96
 [[goal]]
 figure = "bench_cycles_per_sample" # core cycles between samples in the workload run
 max = 2.0
+
+# OUTLINE
+# Fixed at RTL freeze: twelve tiles at 70% starting utilization, the west column at 62%, the middle
+# channel and the east strip, 345.222 x 209.52 um.
+[[goal]]
+figure = "die_area_um2"
+max = 72331

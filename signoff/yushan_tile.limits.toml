@@ -22,3 +22,9 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 10.0                   # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.020]
+
+# OUTLINE
+# Fixed at RTL freeze: the scan netlist at 70% starting utilization, 50.112 x 99.36 um.
+[[goal]]
+figure = "die_area_um2"
+max = 4979.2

@@ -19,3 +19,8 @@ run_layout = $(PNR) -threads $(1) $(2)
 
 # OpenROAD draws the pictures from DEF, since it can't read the router's database.
 run_picture = QT_QPA_PLATFORM=offscreen $(OPENROAD) $(1)
+
+# GATE-LEVEL BENCHES
+# run_gate_bench FILE_LIST, TOP, CACHE: compiles and runs a bench at once, exit 1 on $error. Cell
+# models are read without their specify blocks, since the run has no delays.
+run_gate_bench = $(SIM) sim -f $(1) --top $(2) --seed 1 -nospecify --threads $(CHECK_THREADS) --cache $(3)

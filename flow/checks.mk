@@ -1,7 +1,7 @@
 # OWN CHECKS
-# Scan shift through every chain, the four-state run, the M7 reservation, the summed IR drop and the
-# equivalence of each level's last netlist with its RTL. Each prints PASS or FAIL lines with figures and
-# a closing 'N passed, M failed', and fails on a missing input.
+# Scan shift through every chain, the four-state run, the tile's chain latency, the M7 reservation, the
+# summed IR drop and the equivalence of each level's last netlist with its RTL. Each prints PASS or FAIL
+# lines with figures and a closing 'N passed, M failed', and fails on a missing input.
 CHECKS_DIR ?= build/own_checks
 CHECK_THREADS ?= 4
 KIT_MODELS := $(PLATFORM_DIR)/verilog/stdcell
@@ -9,8 +9,9 @@ SRAM_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/model
 
 include tools/checks.mk
 
-.PHONY: own-checks check-scan check-xprop check-xprop-rtl check-xprop-netlist check-m7 check-ir eq-tile eq-top
-own-checks: check-scan check-xprop check-m7 check-ir eq-tile eq-top
+.PHONY: own-checks check-scan check-xprop check-xprop-rtl check-xprop-netlist check-chain-latency check-m7 check-ir \
+  eq-tile eq-top
+own-checks: check-scan check-xprop check-chain-latency check-m7 check-ir eq-tile eq-top
 
 # LAST NETLIST OF EACH LEVEL
 # Routing writes final.v. Until it does, the netlist is written from the DEF of the latest stage.
@@ -102,6 +103,38 @@ $(XPROP_DIR)/cells/SL_%.v: $(KIT_MODELS)/%.v
 check-xprop-netlist: $(call written,$(TOP_LAST_NETLIST) $(TILE_LAST_NETLIST)) $(XPROP_CELLS)
 	$(call xprop_run,netlist,$(TOP_LAST_NETLIST) $(TILE_LAST_NETLIST) $(SRAM_MODELS) \
 	  $(foreach file,$(XPROP_KIT_FILES) $(XPROP_CELLS),"$(call xprop_library,$(file))") rtl/yushan_pkg.sv $(XPROP_BENCH))
+
+# CHAIN LATENCY
+# The tile's last netlist alone, at every strap, from its west chain ports to its east ones. A test case
+# in CHAIN_LATENCY_CASE may define CHAIN_TILE and put its own module in the tile's place.
+CHAIN_LATENCY_DIR ?= build/chain_latency
+CHAIN_LATENCY_NETLIST ?= $(TILE_LAST_NETLIST)
+CHAIN_LATENCY_CASE ?=
+CHAIN_LATENCY_BENCH := tb/chain_latency_tb.sv
+CHAIN_LATENCY_CELLS := $(foreach vt,L SL,$(foreach file,$(XPROP_KIT_FILES),$(CHAIN_LATENCY_DIR)/cells/$(vt)_$(notdir $(file))))
+CHAIN_LATENCY_LOG := $(CHAIN_LATENCY_DIR)/run.log
+
+$(CHAIN_LATENCY_DIR)/cells/L_%.v: $(KIT_MODELS)/%.v
+	@mkdir -p $(@D)
+	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+$(CHAIN_LATENCY_DIR)/cells/SL_%.v: $(KIT_MODELS)/%.v
+	@mkdir -p $(@D)
+	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
+
+check-chain-latency: $(call written,$(CHAIN_LATENCY_NETLIST)) $(CHAIN_LATENCY_CELLS)
+	@mkdir -p $(CHAIN_LATENCY_DIR)
+	@printf '%s\n' $(CHAIN_LATENCY_NETLIST) \
+	  $(foreach file,$(XPROP_KIT_FILES) $(CHAIN_LATENCY_CELLS),"$(call xprop_library,$(file))") \
+	  rtl/yushan_pkg.sv $(CHAIN_LATENCY_CASE) $(CHAIN_LATENCY_BENCH) > $(CHAIN_LATENCY_DIR)/run.f
+	@status=0; \
+	$(call run_gate_bench,$(CHAIN_LATENCY_DIR)/run.f,chain_latency_tb,$(CHAIN_LATENCY_DIR)/cache) \
+	  > $(CHAIN_LATENCY_LOG) 2>&1 || status=$$?; \
+	{ grep -E "^(PASS|FAIL|INFO) " $(CHAIN_LATENCY_LOG) || true; }; \
+	if ! grep -qE "^[0-9]+ passed, [0-9]+ failed$$" $(CHAIN_LATENCY_LOG); then \
+	  echo "FAIL chain_run error the run stopped early, see $(CHAIN_LATENCY_LOG)"; echo "0 passed, 1 failed"; exit 1; fi; \
+	grep -E "^[0-9]+ passed, [0-9]+ failed$$" $(CHAIN_LATENCY_LOG) | tail -1; \
+	exit $$status
 
 # M7 RESERVATION
 # The top's final DEF, and its GDS; M7_GDS=none leaves the GDS out before one exists.

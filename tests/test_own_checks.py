@@ -140,6 +140,37 @@ def test_xprop_fails_on_a_missing_file():
     assert failed_names(checks) == ["xprop_rtl"]
 
 
+# CHAIN LATENCY
+# The routed tile's netlist, which the flow builds before the tests run.
+def chain_latency(case=None):
+    options = [f"CHAIN_LATENCY_DIR={WORK / ('chain_latency_' + (case or 'tile'))}"]
+    if case:
+        options.append(f"CHAIN_LATENCY_CASE={REPOSITORY / 'tests' / 'cases' / 'chain_latency' / (case + '.v')}")
+    return run("check-chain-latency", *options, make=True)
+
+
+def test_chain_latency_of_the_routed_tile():
+    code, checks = chain_latency()
+    assert code == 0
+    for name in ("chain_sum_latency", "chain_bus_latency", "chain_latency", "chain_unknown"):
+        assert verdict(checks, name) == "PASS"
+    assert "2 cycles" in checks["chain_latency"][0]
+
+
+@pytest.mark.parametrize("case, failing", [("extra_stage", ["chain_latency"]),
+                                           ("sum_stage", ["chain_latency"])])
+def test_chain_latency_fails_on_an_added_stage(case, failing):
+    code, checks = chain_latency(case)
+    assert code != 0
+    assert failed_names(checks) == failing
+
+
+def test_chain_latency_fails_on_an_unknown_bit():
+    code, checks = chain_latency("unknown_bit")
+    assert code != 0
+    assert "chain_unknown" in failed_names(checks)
+
+
 # M7 RESERVATION
 def m7(case, gds="none"):
     return run(REPOSITORY / "scripts" / "check_m7_tracks.py", "--def", CASES / case, "--gds", gds,

@@ -1,3 +1,8 @@
+# Hand-written test input for the routing check, named like the kit's file, with a few figures typed in.
+# The units, the manufacturing grid and the widths and pitches of M1 to M4 are taken from the ASAP7
+# technology LEF (UNITS, MANUFACTURINGGRID, layers M1 to M4); M2 has only its inner-track pitch. M1 is
+# given as horizontal, where the kit's M1 is vertical. The check reads only the grid from this file.
+
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;

@@ -1,3 +1,8 @@
+# Hand-written test input for the routing check, named like the kit's file, with a few figures typed in.
+# The site and the outlines and supply rails of INVx1, TIEHIx1 and TAPCELL are taken from the ASAP7
+# 7.5-track standard-cell LEF, LVT (SITE asap7sc7p5t and the macros of the same names). Signal pins and
+# obstructions are placeholders, and TIEHIx1 has CLASS CORE, where the kit's is CORE TIEHIGH.
+
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;

@@ -1,3 +1,7 @@
+# Hand-written test input for the routing check, named like the kit's file, with a few figures typed in.
+# The site and the outline and supply rails of INVx1 are taken from the ASAP7 7.5-track standard-cell LEF,
+# RVT (SITE asap7sc7p5t and MACRO INVx1_ASAP7_75t_R). Signal pins and obstructions are placeholders.
+
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;

@@ -1,3 +1,8 @@
+# Hand-written test input for the routing check, named like the kit's file, with a few figures typed in.
+# The site and the cell height are taken from the ASAP7 7.5-track standard-cell LEF, SLVT (SITE
+# asap7sc7p5t). BUFx2 is 0.216 um wide here, where the kit's is 0.270 um. Signal pins and obstructions
+# are placeholders.
+
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;

@@ -1,3 +1,9 @@
+# Hand-written test input for the routing check, named like the kit's file, with a few figures typed in.
+# The M4 track of rd_out[0] (0.048 to 0.072 um) and the height and end inset of the M4 supply straps
+# (0.096 and 0.048 um) are taken from the ASAP7 platform's abstract of fakeram_256x64
+# (PIN rd_out[0], PIN VSS, PIN VDD). The outline is 4 by 4 um, where the kit's is 16.72 by 42 um, and the pin
+# is on the east edge, where the kit's pins are on the west edge.
+
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;

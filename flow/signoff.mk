@@ -69,12 +69,38 @@ $(call own_facts,$(1)): $(OWN_INPUTS) $(OWN_TILE_RUN)/parasitics/$(call own_corn
 	  FLAT_ROOT=$(CURDIR) FLAT_SDC=constraints/$(TOP)_$(call own_mode,$(1)).sdc \
 	  FLAT_MODE=$(call own_mode,$(1)) FLAT_CORNER=$(call own_corner,$(1)) \
 	  FLAT_CHECKS="$(call own_checks,$(1),$(call own_corner,$(1)))" \
-	  FLAT_BOUNDARY=$(if $(filter func,$(call own_mode,$(1))),1,0) \
+	  FLAT_BOUNDARY=1 \
 	  FLAT_CLOCK=core_clk FLAT_CLOCK_PIN=core_clk FLAT_CHAIN_INPUTS="chain_sum_in* chain_bus_in*"; \
 	$$(call own_slot,$(STA) -threads $(OWN_THREADS) $$(@D)/flat_timing.tcl > $$(@D)/sta.log 2>&1); \
 	if [ ! -f $$@ ]; then echo "flat timing $(1) failed, see $$(@D)/sta.log"; exit 1; fi
 endef
 $(foreach session,$(OWN_SESSIONS),$(eval $(call own_session,$(session))))
+
+# SESSIONS WITH THE TILE'S MODEL
+# The top as its own sign-off times it: the tiles' Liberty at the session's corner in place of their
+# netlists and parasitics. check_views.py compares these sessions with the flat ones at every tile pin.
+own_model_facts = $(OWN_DIR)/model/$(1)/facts.tsv
+own_view = $(TILE_DIR)/$(TILE)_$(shell echo $(call own_corner,$(1)) | tr A-Z a-z).lib
+
+define own_model_session
+$(call own_model_facts,$(1)): $(OWN_TOP_RUN)/layout/final.v scripts/flat_timing.tcl $(wildcard constraints/$(TOP)_*.sdc) \
+  $(OWN_TOP_RUN)/parasitics/$(call own_corner,$(1)).spef $(call own_view,$(1)) \
+  $(filter %_$(call own_corner,$(1))_nldm_220123.lib,$(OWN_SEQ_LIBS))
+	@echo "timing with the tile's model $(1)"
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	@cp scripts/flat_timing.tcl $$(@D)/flat_timing.tcl
+	@export FLAT_FACTS=$$@ FLAT_REPORTS=$$(@D) FLAT_LIBS="$(call own_libs,$(call own_corner,$(1)))" \
+	  FLAT_TILE=$(TILE) FLAT_TOP=$(TOP) FLAT_INSTANCES="$(foreach index,0 1 2 3 4 5 6 7 8 9 10 11,u_tile_$(index))" \
+	  FLAT_TILE_LIBERTY=$(call own_view,$(1)) FLAT_TOP_NETLIST=$(OWN_TOP_RUN)/layout/final.v \
+	  FLAT_TOP_SPEF=$(OWN_TOP_RUN)/parasitics/$(call own_corner,$(1)).spef \
+	  FLAT_ROOT=$(CURDIR) FLAT_SDC=constraints/$(TOP)_$(call own_mode,$(1)).sdc \
+	  FLAT_MODE=$(call own_mode,$(1)) FLAT_CORNER=$(call own_corner,$(1)) FLAT_CHECKS= FLAT_BOUNDARY=1 \
+	  FLAT_CLOCK=core_clk FLAT_CLOCK_PIN=core_clk FLAT_CHAIN_INPUTS="chain_sum_in* chain_bus_in*"; \
+	$$(call own_slot,$(STA) -threads $(OWN_THREADS) $$(@D)/flat_timing.tcl > $$(@D)/sta.log 2>&1); \
+	if [ ! -f $$@ ]; then echo "timing with the tile's model $(1) failed, see $$(@D)/sta.log"; exit 1; fi
+endef
+$(foreach session,$(OWN_SESSIONS),$(eval $(call own_model_session,$(session))))
 
 # CHECKS
 signoff-flat: $(foreach session,func_SS shift_SS func_FF shift_FF,$(call own_facts,$(session)))
@@ -83,9 +109,8 @@ signoff-flat: $(foreach session,func_SS shift_SS func_FF shift_FF,$(call own_fac
 signoff-clocks: $(foreach session,$(OWN_SESSIONS),$(call own_facts,$(session)))
 	$(PYTHON) scripts/check_clocks.py $^
 
-signoff-views: $(foreach corner,$(OWN_CORNERS),$(call own_facts,func_$(corner)))
-	$(PYTHON) scripts/check_views.py $^ --cell $(TILE) \
-	  $(foreach corner,$(OWN_CORNERS),--liberty $(corner)=$(TILE_DIR)/$(TILE)_$(shell echo $(corner) | tr A-Z a-z).lib)
+signoff-views: $(foreach session,$(OWN_SESSIONS),$(call own_facts,$(session)) $(call own_model_facts,$(session)))
+	$(PYTHON) scripts/check_views.py $^
 
 signoff-vt:
 	$(PYTHON) scripts/check_vt.py --tile $(TILE) --top $(TOP) $(OWN_TILE_RUN)/layout/final.v $(OWN_TOP_RUN)/layout/final.v

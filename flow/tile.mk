@@ -157,17 +157,27 @@ $(TILE_DIR)/final.gds: $(TILE_DIR)/final.odb flow/common/stream.py
 # enable free, so that it keeps the scan arcs for the shift mode.
 TILE_VIEW_SOURCE ?= final
 TILE_VIEW_DB := $(TILE_DIR)/$(TILE_VIEW_SOURCE).odb
-TILE_VIEW_SPEF := $(if $(filter final,$(TILE_VIEW_SOURCE)),$(TILE_DIR)/final.spef)
+TILE_VIEW_SPEF := $(if $(filter final,$(TILE_VIEW_SOURCE)),$(TILE_DIR)/views.spef)
 TILE_VIEW_LIBS_ss := $(LIBS_SS)
 TILE_VIEW_LIBS_tt := $(LIBS_TT)
 TILE_VIEW_LIBS_ff := $(LIBS_FF)
+
+# The views and the hand-off read parasitics extracted as sign-off extracts them: OpenROAD from the routed
+# DEF, with the platform's via resistances. The router's own extraction gives the tile 12.6% more wire
+# capacitance, and views written from it lay up to 11 ps off flat timing at SS.
+$(TILE_DIR)/views.spef: $(TILE_DIR)/final.odb flow/common/extract.tcl
+	@echo "parasitics of $(TILE) for the views"
+	@export TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" RC_SCRIPT=$(RC_SCRIPT) RCX_RULES=$(RCX_RULES) \
+	  IN_DEF=$(TILE_DIR)/final.def OUT_SPEF=$@.tmp; \
+	$(call log_run,$(TILE_LOGS)/views_spef.log,$(OPENROAD) -threads $(THREADS) flow/common/extract.tcl)
+	@mv $@.tmp $@
 
 $(TILE_DIR)/views.sdc: $(TILE_SDCS)
 	@mkdir -p $(@D)
 	@sed '/^set_driving_cell/d; s|source $(TILE_SDC_SHARED)|source $(TILE_DIR)/views_clocks.sdc|' $(TILE_SDC_LAYOUT) > $@
 	@sed '/^set_driving_cell/d' $(TILE_SDC_SHARED) > $(TILE_DIR)/views_clocks.sdc
 
-$(TILE_DIR)/views.inputs: $(TILE_VIEW_DB) $(TILE_DIR)/views.sdc FORCE
+$(TILE_DIR)/views.inputs: $(TILE_VIEW_DB) $(TILE_VIEW_SPEF) $(TILE_DIR)/views.sdc FORCE
 	$(call stamp,$(TILE_VIEW_DB) $(TILE_VIEW_SPEF) $(TILE_DIR)/views.sdc $(TILE_DIR)/views_clocks.sdc $(TILE_SDC_PORTS) flow/tile/views.tcl flow/tile/abstract.tcl flow/common/open.tcl,source=$(TILE_VIEW_SOURCE))
 
 $(TILE_DIR)/$(TILE)_%.lib: $(TILE_DIR)/views.inputs

@@ -23,9 +23,16 @@ namespace eval flat {
 
 # LIBRARIES AND NETLISTS
 # The Liberty warnings about timing groups on output ports come from the kit and say nothing here.
+# With FLAT_TILE_LIBERTY set, the session times the top as the top does, with the tile's timing model in
+# place of its netlist and parasitics, and check_views.py compares the two sessions at the tile pins.
 catch {suppress_msg 1212}
 foreach flat::lib [flat::input FLAT_LIBS] { read_liberty [flat::readable $flat::lib] }
-read_verilog [flat::readable [flat::input FLAT_TILE_NETLIST]]
+set flat::model [flat::optional FLAT_TILE_LIBERTY]
+if {$flat::model ne ""} {
+  read_liberty [flat::readable $flat::model]
+} else {
+  read_verilog [flat::readable [flat::input FLAT_TILE_NETLIST]]
+}
 read_verilog [flat::readable [flat::input FLAT_TOP_NETLIST]]
 link_design [flat::input FLAT_TOP]
 
@@ -37,6 +44,7 @@ foreach flat::tile $flat::tiles {
   }
 }
 flat::emit session [flat::input FLAT_MODE] [flat::input FLAT_CORNER]
+if {$flat::model ne ""} { flat::emit model $flat::model }
 flat::emit cells [llength [sta::network_leaf_instances]]
 
 # PARASITICS
@@ -121,9 +129,10 @@ proc flat::join_abutted {spef path} {
   emit abutted $joined
   if {$joined} { read_spef $path }
 }
-flat::join_abutted [flat::input FLAT_TOP_SPEF] $flat::reports/abutted.spef
-
-foreach flat::tile $flat::tiles { flat::parasitics [flat::input FLAT_TILE_SPEF] -path $flat::tile }
+if {$flat::model eq ""} {
+  flat::join_abutted [flat::input FLAT_TOP_SPEF] $flat::reports/abutted.spef
+  foreach flat::tile $flat::tiles { flat::parasitics [flat::input FLAT_TILE_SPEF] -path $flat::tile }
+}
 
 # A driver without parasitics counts only where its net has a load: unused adder carries and SRAM outputs
 # are listed by the timer too.
@@ -226,10 +235,10 @@ set_cmd_units -time ps -capacitance fF
 flat::clock_slews
 
 # CLOCK ARRIVALS AND TILE BOUNDARIES
-# The tile's timing model is written with the derates and without clock uncertainty, so the boundary is
-# read the same way. Its clock starts at the tile's pin, so it has no clock path in common with the launch
-# outside, and the required times are read without that credit too. Clock latency and skew take the
-# midpoint of the early and late arrivals.
+# The boundary is read without clock uncertainty and without common-path credit, in the flat session and in
+# the session with the tile's model alike: the model's clock starts at the tile's pin, so a path through it
+# shares no clock path with a launch outside. Clock latency and skew take the midpoint of the early and late
+# arrivals.
 if {[flat::optional FLAT_BOUNDARY] eq "1"} {
   set flat::core [get_clocks [flat::input FLAT_CLOCK]]
   set_clock_uncertainty -setup 0 $flat::core
@@ -307,6 +316,7 @@ proc flat::middle {times} { expr {([lindex $times 0] + [lindex $times 1]) / 2} }
 # to the leaf pin outside is reported, since the tile's model counts the part of that wire inside the tile.
 proc flat::tile_clock {tile} {
   lassign [across [get_pins $tile/[input FLAT_CLOCK_PIN]]] inside outside
+  if {$flat::model ne ""} { lassign [list [get_pins $tile/[input FLAT_CLOCK_PIN]] {}] inside outside }
   if {![llength $inside]} { error "flat_timing: $tile/[input FLAT_CLOCK_PIN] reaches no cell inside the tile" }
   set pin ""
   foreach candidate $inside {
@@ -334,7 +344,12 @@ proc flat::boundary {tile} {
   foreach port [get_pins $tile/*] {
     set label [lindex [split [name $port] /] end]
     if {$label eq [input FLAT_CLOCK_PIN]} continue
-    lassign [across $port] inside outside
+    if {$flat::model ne ""} {
+      if {[get_property $port direction] ni {input output}} continue
+      lassign [list [list $port] {}] inside outside
+    } else {
+      lassign [across $port] inside outside
+    }
     set direction [get_property $port direction]
     if {$direction eq "input"} {
       foreach pin $inside {
@@ -355,7 +370,7 @@ proc flat::boundary {tile} {
       foreach pin $inside { foreach other $outside { emit gap $tile $label [gap $other $pin] } }
     } elseif {$direction eq "output"} {
       foreach pin $inside {
-        set load [effective_load $pin]
+        set load [net_load $pin]
         foreach side {max min} {
           dict for {key arrival} [times $pin $side 0 arrival] {
             lassign $key rf edge
@@ -369,23 +384,10 @@ proc flat::boundary {tile} {
   }
 }
 
-# The load that the driver's delay was found at (fF): over a long wire the timer drives an effective
-# capacitance below the net's total, and so does the top with the tile's model.
-proc flat::effective_load {pin} {
-  set total [expr {[[$pin net] capacitance [sta::cmd_scene] max] * 1e15}]
-  set iterator [[$pin instance] pin_iterator]
-  set from ""
-  while {[$iterator has_next]} {
-    set other [$iterator next]
-    if {$from eq "" && [get_property $other direction] eq "input"} { set from $other }
-  }
-  $iterator finish
-  if {$from eq ""} { return $total }
-  sta::redirect_string_begin
-  catch {report_dcalc -from $from -to $pin -max}
-  set text [sta::redirect_string_end]
-  if {[regexp {Ceff=([-0-9.eE+]+)} $text -> ceff]} { return [format %.4f $ceff] }
-  return [format %.4f $total]
+# The net's whole capacitance at the pin (fF), for the reader: the timer drives an effective capacitance
+# below it over a long wire.
+proc flat::net_load {pin} {
+  format %.4f [expr {[[$pin net] capacitance [sta::cmd_scene] max] * 1e15}]
 }
 
 # The clock transition that a register acts on, from its clock-to-output arc, once for each cell.

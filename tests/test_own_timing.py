@@ -33,8 +33,9 @@ def failures(lines):
     return [line for line in lines if line.startswith("FAIL")]
 
 
-def flat_session(folder, top_spef="tiny_top.spef", sdc="tiny.sdc", checks="setup hold"):
-    """Runs the flat timer script on the two-tile case and returns the facts file."""
+def flat_session(folder, top_spef="tiny_top.spef", sdc="tiny.sdc", checks="setup hold", model=None):
+    """Runs the flat timer script on the two-tile case and returns the facts file; with a model, the tiles
+    are read from that Liberty in place of their netlist and parasitics."""
     facts = folder / "facts.tsv"
     libraries = [LIBRARY / f"asap7sc7p5t_INVBUF_{vt}VT_SS_nldm_220122.lib.gz" for vt in ("R", "SL")]
     libraries += [LIBRARY / f"asap7sc7p5t_SEQ_{vt}VT_SS_nldm_220123.lib" for vt in ("R", "SL")]
@@ -46,6 +47,8 @@ def flat_session(folder, top_spef="tiny_top.spef", sdc="tiny.sdc", checks="setup
                        FLAT_ROOT=str(REPOSITORY), FLAT_SDC=str(CASES / sdc), FLAT_MODE="func", FLAT_CORNER="SS",
                        FLAT_CHECKS=checks, FLAT_BOUNDARY="1", FLAT_CLOCK="clk", FLAT_CLOCK_PIN="core_clk",
                        FLAT_CHAIN_INPUTS="chain_in*")
+    if model:
+        environment["FLAT_TILE_LIBERTY"] = str(CASES / model)
     result = subprocess.run([*STA, str(SCRIPTS / "flat_timing.tcl")], capture_output=True, text=True,
                             timeout=300, cwd=REPOSITORY, env=environment)
     assert result.returncode == 0, result.stdout + result.stderr
@@ -58,7 +61,10 @@ def sessions(tmp_path_factory):
     runs = {}
     for name, options in {"good": {}, "slow_link": {"top_spef": "tiny_top_slow_link.spef"},
                           "abutted": {"top_spef": "tiny_top_abutted.spef"},
-                          "slew_limit": {"sdc": "tiny_clock_slew.sdc"}}.items():
+                          "slew_limit": {"sdc": "tiny_clock_slew.sdc"},
+                          "model": {"checks": "", "model": "tiny_tile_ss.lib"},
+                          "model_11ps": {"checks": "", "model": "tiny_tile_ss_11ps.lib"},
+                          "model_slow": {"checks": "", "model": "tiny_tile_ss_slow_output.lib"}}.items():
         folder = tmp_path_factory.mktemp(name)
         runs[name] = flat_session(folder, **options)
     return runs
@@ -150,35 +156,45 @@ def test_clocks_fail_a_missing_corner(sessions):
 
 
 # VIEWS
-VIEWS = ["--cell", "tiny_tile", "--timed", "chain_*"]
+VIEWS = ["--expect", "func:SS", "--timed", "func=chain_*"]
 
 
 def test_views_pass_a_model_within_tolerance(sessions):
-    code, lines = judge("check_views.py", sessions["good"], "--liberty", f"SS={CASES / 'tiny_tile_ss.lib'}", *VIEWS)
+    code, lines = judge("check_views.py", sessions["good"], sessions["model"], *VIEWS)
     assert code == 0, "\n".join(lines)
-    assert sum(line.startswith("PASS  views SS") for line in lines) == 4
+    assert sum(line.startswith("PASS  views func SS") for line in lines) == 4
+
+
+# The case's model has every clock-to-output arc 10.5 ps later than the good one, which the top derates to
+# 11 ps: the comparison must fail just beyond its 10 ps bar.
+def test_views_fail_a_model_11_ps_off(sessions):
+    code, lines = judge("check_views.py", sessions["good"], sessions["model_11ps"], *VIEWS)
+    assert code != 0
+    failed = [line for line in failures(lines) if line.startswith("FAIL  views func SS clock to output max:")]
+    assert failed, "\n".join(lines)
+    worst = float(re.search(r"worst ([0-9.]+) ps", failed[0]).group(1))
+    assert 10.5 < worst < 11.5, failed[0]
 
 
 def test_views_fail_a_slow_clock_to_output(sessions):
-    code, lines = judge("check_views.py", sessions["good"],
-                        "--liberty", f"SS={CASES / 'tiny_tile_ss_slow_output.lib'}", *VIEWS)
+    code, lines = judge("check_views.py", sessions["good"], sessions["model_slow"], *VIEWS)
     assert code != 0
-    assert any(line.startswith("FAIL  views SS clock to output max:") for line in lines)
+    assert any(line.startswith("FAIL  views func SS clock to output max:") for line in lines)
 
 
-def test_views_fail_a_missing_model(sessions):
-    code, lines = judge("check_views.py", sessions["good"], "--liberty", f"SS={CASES / 'no_such.lib'}", *VIEWS)
+def test_views_fail_a_missing_model_session(sessions):
+    code, lines = judge("check_views.py", sessions["good"], *VIEWS)
     assert code != 0
-    assert any(line.startswith("FAIL  views SS:") and "missing" in line for line in lines)
+    assert any(line.startswith("FAIL  views func SS: no model session") for line in lines)
 
 
 def test_views_fail_a_port_without_flat_path(sessions, tmp_path):
     lost = tmp_path / "lost.tsv"
     lost.write_text("".join(line + "\n" for line in sessions["good"].read_text().splitlines()
                             if not line.startswith("in\tu_tile_1\tchain_in[0]")))
-    code, lines = judge("check_views.py", lost, "--liberty", f"SS={CASES / 'tiny_tile_ss.lib'}", *VIEWS)
+    code, lines = judge("check_views.py", lost, sessions["model"], *VIEWS)
     assert code != 0
-    assert any(line.startswith("FAIL  views SS u_tile_1 chain_in[0] setup") for line in lines)
+    assert any(line.startswith("FAIL  views func SS u_tile_1 chain_in[0] setup") for line in lines)
 
 
 # SLVT SHARE

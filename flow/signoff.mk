@@ -6,7 +6,7 @@ OWN_DIR := build/own_timing
 OWN_TILE_RUN ?= build/signoff/$(TILE)
 OWN_TOP_RUN ?= build/signoff/$(TOP)
 OWN_THREADS ?= 2
-OWN_SLOTS ?= 1
+OWN_SLOTS ?= 3
 OWN_CORNERS := SS TT FF
 OWN_MODES := func shift
 

@@ -114,3 +114,14 @@ signoff-views: $(foreach session,$(OWN_SESSIONS),$(call own_facts,$(session)) $(
 
 signoff-vt:
 	$(PYTHON) scripts/check_vt.py --tile $(TILE) --top $(TOP) $(OWN_TILE_RUN)/layout/final.v $(OWN_TOP_RUN)/layout/final.v
+
+# EXCERPTS
+# The main paths and figures of the last whole sign-off runs, for runs/excerpts. EXCERPT_LABEL names the
+# runs and their commit.
+EXCERPT_LABEL ?= the sign-off runs at commit $(shell git rev-parse --short HEAD)
+.PHONY: excerpts
+excerpts:
+	$(PYTHON) scripts/excerpts.py $(OWN_TILE_RUN) --label "$(TILE) in $(EXCERPT_LABEL)" \
+	  --out runs/excerpts/$(TILE)_paths.txt
+	$(PYTHON) scripts/excerpts.py $(OWN_TOP_RUN) --label "$(TOP) in $(EXCERPT_LABEL)" --flat $(OWN_DIR)/flat \
+	  --out runs/excerpts/$(TOP)_paths.txt

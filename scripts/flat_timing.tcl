@@ -194,11 +194,19 @@ proc flat::pair {from to side} {
   set ends [find_timing_paths -through $inputs -path_delay $side -group_path_count 1 -sort_by_slack]
   if {![llength $ends]} { return [list none {} {}] }
   set end [lindex $ends 0]
-  list [ps [$end slack]] [name [get_property $end startpoint]] [name [$end pin]]
+  set found [list [ps [$end slack]] [name [get_property $end startpoint]] [name [$end pin]]]
+  # The report finds its paths anew, which frees the ones found above.
+  set report [open $flat::reports/pairs_$side.rpt a]
+  puts $report "Pair: $from -> $to"
+  close $report
+  report_checks -through $inputs -path_delay $side -group_path_count 1 -format full_clock_expanded \
+    -fields {slew cap} -digits 1 >> $flat::reports/pairs_$side.rpt
+  return $found
 }
 
 # A path through two hierarchical pins on one net is never found, so a pair is the worst path through the
 # later tile's chain inputs. Their only driver is the earlier tile, which the judge checks by the names.
+file delete -force $flat::reports/pairs_max.rpt $flat::reports/pairs_min.rpt
 foreach flat::check [flat::optional FLAT_CHECKS] {
   set flat::side [dict get {setup max hold min} $flat::check]
   flat::emit worst $flat::check {*}[flat::worst $flat::side]

@@ -97,8 +97,9 @@ $(TOP_DIR)/pdn.odb: $(TOP_DIR)/pdn.inputs
 	@mv $@.tmp $@
 
 # PLACEMENT
+# Every stage from placement on times the tiles by their SS model, so the model is an input of each.
 $(TOP_DIR)/place.inputs: $(TOP_DIR)/pdn.odb FORCE
-	$(call stamp,$(TOP_DIR)/pdn.odb flow/top/place.tcl flow/common/open.tcl $(TOP_SDC_LAYOUT) $(TOP_SDC_SHARED) $(ROUTER_SETTINGS),)
+	$(call stamp,$(TOP_DIR)/pdn.odb flow/top/place.tcl flow/common/open.tcl $(TOP_SDC_LAYOUT) $(TOP_SDC_SHARED) $(ROUTER_SETTINGS) $(TOP_MACRO_LIBS),)
 
 $(TOP_DIR)/place.odb: $(TOP_DIR)/place.inputs
 	@echo "placement of $(TOP)"
@@ -124,7 +125,7 @@ $(TOP_DIR)/place.png: $(TOP_DIR)/place.odb flow/top/picture.tcl
 TOP_TILE_CHAINS ?= $(TILE_DIR)/scan_chains.txt
 
 $(TOP_DIR)/scan.inputs: $(TOP_DIR)/place.odb FORCE
-	$(call stamp,$(TOP_DIR)/place.odb flow/top/scan.tcl flow/top/scan_trace.tcl flow/common/open.tcl $(TOP_SDC_LAYOUT) $(TOP_SDC_SHARED) $(wildcard $(TOP_TILE_CHAINS)),)
+	$(call stamp,$(TOP_DIR)/place.odb flow/top/scan.tcl flow/top/scan_trace.tcl flow/common/open.tcl $(TOP_SDC_LAYOUT) $(TOP_SDC_SHARED) $(wildcard $(TOP_TILE_CHAINS)) $(TOP_MACRO_LIBS),)
 
 $(TOP_DIR)/scan.odb: $(TOP_DIR)/scan.inputs
 	@echo "scan stitching of $(TOP)"
@@ -159,7 +160,7 @@ TOP_CTS_SETTINGS := CTS_MAX_SKEW=$(TOP_CTS_MAX_SKEW) CTS_CLUSTER_SIZE=$(TOP_CTS_
   CTS_TAP_WEAKER="$(TOP_CTS_TAP_WEAKER)" CLOCK_BUFFERS="$(CLOCK_BUFFERS)"
 
 $(TOP_DIR)/cts.inputs: $(TOP_DIR)/scan.odb $(TOP_TILE_LIB_FF) FORCE
-	$(call stamp,$(TOP_DIR)/scan.odb flow/top/cts.tcl flow/top/clock_figures.tcl flow/common/open.tcl $(TOP_SDC_LAYOUT) $(TOP_SDC_SHARED) $(TOP_TILE_LIB_FF) $(ROUTER_SETTINGS),$(TOP_CTS_SETTINGS))
+	$(call stamp,$(TOP_DIR)/scan.odb flow/top/cts.tcl flow/top/clock_figures.tcl flow/common/open.tcl $(TOP_SDC_LAYOUT) $(TOP_SDC_SHARED) $(TOP_TILE_LIB_FF) $(ROUTER_SETTINGS) $(TOP_MACRO_LIBS),$(TOP_CTS_SETTINGS))
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.inputs
 	@echo "clock tree of $(TOP)"
@@ -178,7 +179,7 @@ TOP_GRT_SETTINGS := GRT_ADJUSTMENTS="$(TOP_GRT_ADJUSTMENTS)" GRT_SETUP_MARGIN=$(
   GRT_HOLD_MARGIN=$(TOP_GRT_HOLD_MARGIN)
 
 $(TOP_DIR)/grt.inputs: $(TOP_DIR)/cts.odb FORCE
-	$(call stamp,$(TOP_DIR)/cts.odb flow/top/grt.tcl flow/top/clock_figures.tcl flow/common/open.tcl $(TOP_SDC_LAYOUT) $(TOP_SDC_SHARED) $(TOP_TILE_LIB_FF) $(ROUTER_SETTINGS),$(TOP_GRT_SETTINGS))
+	$(call stamp,$(TOP_DIR)/cts.odb flow/top/grt.tcl flow/top/clock_figures.tcl flow/common/open.tcl $(TOP_SDC_LAYOUT) $(TOP_SDC_SHARED) $(TOP_TILE_LIB_FF) $(ROUTER_SETTINGS) $(TOP_MACRO_LIBS),$(TOP_GRT_SETTINGS))
 
 $(TOP_DIR)/grt.odb: $(TOP_DIR)/grt.inputs
 	@echo "global route of $(TOP)"
@@ -194,7 +195,7 @@ TOP_RESERVED_M7 ?= 0.016 0.192
 TOP_ROUTE_SETTINGS := RESERVED_M7="$(TOP_RESERVED_M7)" RCX_RULES=$(RCX_RULES)
 
 $(TOP_DIR)/route.inputs: $(TOP_DIR)/grt.odb FORCE
-	$(call stamp,$(TOP_DIR)/grt.odb flow/top/route.tcl flow/top/route_checks.tcl flow/common/open.tcl $(TOP_SDC_LAYOUT) $(TOP_SDC_SHARED) $(TOP_TILE_LIB_FF) $(ROUTER_SETTINGS),$(TOP_ROUTE_SETTINGS))
+	$(call stamp,$(TOP_DIR)/grt.odb flow/top/route.tcl flow/top/route_checks.tcl flow/common/open.tcl $(TOP_SDC_LAYOUT) $(TOP_SDC_SHARED) $(TOP_TILE_LIB_FF) $(ROUTER_SETTINGS) $(TOP_MACRO_LIBS),$(TOP_ROUTE_SETTINGS))
 
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.inputs
 	@echo "detailed route of $(TOP)"
@@ -214,7 +215,7 @@ TOP_ECO_SETTINGS := ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TO
   ECO_DELAY_CELL=$(TOP_ECO_DELAY_CELL) ECO_DELAY_UNIT=$(TOP_ECO_DELAY_UNIT) ECO_ROUNDS=$(TOP_ECO_ROUNDS) RCX_RULES=$(RCX_RULES)
 
 $(TOP_DIR)/eco.inputs: $(TOP_DIR)/route.odb FORCE
-	$(call stamp,$(TOP_DIR)/route.odb flow/top/eco.tcl flow/common/open.tcl $(TOP_SDC_LAYOUT) $(TOP_SDC_SHARED) $(TOP_TILE_LIB_FF) $(ROUTER_SETTINGS),$(TOP_ECO_SETTINGS))
+	$(call stamp,$(TOP_DIR)/route.odb flow/top/eco.tcl flow/common/open.tcl $(TOP_SDC_LAYOUT) $(TOP_SDC_SHARED) $(TOP_TILE_LIB_FF) $(ROUTER_SETTINGS) $(TOP_MACRO_LIBS),$(TOP_ECO_SETTINGS))
 
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.inputs
 	@echo "hold ECO of $(TOP)"
@@ -227,7 +228,7 @@ $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.inputs
 # FILL AND FINAL VIEWS
 # The final stage writes the database, DEF, netlist and the traced scan chains.
 $(TOP_DIR)/final.inputs: $(TOP_DIR)/eco.odb FORCE
-	$(call stamp,$(TOP_DIR)/eco.odb flow/top/final.tcl flow/top/scan_trace.tcl flow/top/clock_figures.tcl flow/common/open.tcl $(TOP_SDC_LAYOUT) $(TOP_SDC_SHARED) $(TOP_TILE_LIB_FF) $(TOP_TILE_CHAINS),$(FILL_CELLS) $(RCX_RULES))
+	$(call stamp,$(TOP_DIR)/eco.odb flow/top/final.tcl flow/top/scan_trace.tcl flow/top/clock_figures.tcl flow/common/open.tcl $(TOP_SDC_LAYOUT) $(TOP_SDC_SHARED) $(TOP_TILE_LIB_FF) $(TOP_TILE_CHAINS) $(TOP_MACRO_LIBS),$(FILL_CELLS) $(RCX_RULES))
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.inputs
 	@echo "fill and final views of $(TOP)"

@@ -68,7 +68,9 @@
       "+test=late",
       "+test=registers",
       "+test=reset_traffic",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=queue_race",
+      "+test=marks"
     ]
   },
   "spec": "doc/interface.rst",

@@ -7,6 +7,7 @@ module yushan_tb;
 
   // REGISTER MAP
   localparam logic [15:0] ADDR_ID = 16'h0000;
+  localparam logic [15:0] ADDR_STATUS = 16'h0001;
   localparam logic [15:0] ADDR_SAMPLE = 16'h0002;
   localparam logic [15:0] ADDR_LATE_COUNT = 16'h0003;
   localparam logic [15:0] ADDR_DROP_COUNT = 16'h0004;
@@ -35,6 +36,8 @@ module yushan_tb;
   localparam int OP_TONES_FIGURE = 'hE;
   localparam int OP_WINDOW = 'hF;
   localparam int OP_SAMPLE_READ = 'h10;
+  localparam int OP_RACE = 'h11;
+  localparam int OP_RACE_END = 'h12;
 
   // RESET SELECTION
   localparam int RESET_CORE = 1;
@@ -61,6 +64,8 @@ module yushan_tb;
   localparam real CLOCK_START_NS = 1.0;
   localparam real REG_PHASE_NS = 1.137;      // odd offset, so the two clocks rarely share an edge
   localparam real EDGE_GUARD_NS = 0.02;
+  localparam int RACE_MARGIN = 2;            // core_clk cycles of the race window beyond the derived bounds
+  localparam int RACE_LEADS = 256;
 
   // PORTS
   logic core_clk = 1'b0;
@@ -162,6 +167,8 @@ module yushan_tb;
 
   // SAMPLE MONITOR
   longint core_edges = 0;
+  real last_rise_ns = 0.0;
+  real rise_period_ns = 0.0;                   // as simulated, after rounding to the time precision
   bit monitor_on = 1'b0;
   bit core_in_reset = 1'b1;
   int epoch_number = 0;
@@ -286,6 +293,9 @@ module yushan_tb;
   always @(posedge core_clk) begin
     longint gap;
     core_edges++;
+    if (last_rise_ns > 0.0)
+      rise_period_ns = $realtime - last_rise_ns;
+    last_rise_ns = $realtime;
     if (!core_rst_n) begin
       if (monitor_on && dac_valid)
         fail("dac_valid high while the core is in reset");
@@ -403,6 +413,7 @@ module yushan_tb;
   longint access_drive_edge = 0;
   longint access_done_edge = 0;
   longint access_cycles = 0;
+  int push_span_max = 0;                          // longest push from its request to the host's reg_ack
 
   task automatic host_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                              output logic [31:0] rdata, output int outcome);
@@ -434,6 +445,9 @@ module yushan_tb;
     end
     access_done_edge = core_edges;
     access_cycles += access_done_edge - access_drive_edge;
+    if (write && address == ADDR_SEG_PUSH && host_acked && !host_core_reset
+        && access_done_edge - access_drive_edge > push_span_max)
+      push_span_max = int'(access_done_edge - access_drive_edge);
     if (trace)
       $display("[%0t] %s 0x%04h data 0x%08h, samples %0d to %0d", $time, write ? "write" : "read", address,
                write ? data : host_rdata, access_start_pulse, pulses);
@@ -528,8 +542,12 @@ module yushan_tb;
 
   // OUTCOME CHECKS
   int last_outcome = 0;
+  int race_drops = 0;                             // pushes of the race run that a full queue dropped
 
+  // Mode 3 adds the pushes that the race run saw dropped.
   function automatic logic [31:0] pick(input int mode, input logic [31:0] first, input logic [31:0] second);
+    if (mode == 3)
+      return first + 32'(race_drops);
     return (mode == 2 && last_outcome != OUTCOME_ACKED) ? second : first;
   endfunction
 
@@ -675,6 +693,147 @@ module yushan_tb;
     end
     $display("[%0t] reset %0d: %0d accesses acknowledged before it, %0d after a core reset, %0d dropped",
              $time, which, sweep_outcomes[0], sweep_outcomes[1], sweep_outcomes[2]);
+  endtask
+
+  // QUEUE RACE
+  // Each point pushes while the sequencer takes a head from a full queue. The specification places the
+  // take in the A slot of its sample, SYNC_LATENCY - 2 cycles before that sample's dac_valid, but gives
+  // neither the sequencer's lookahead nor the cycle in which a push is carried out, only that it lies
+  // between the request and reg_ack. So the request is swept, one core_clk cycle at a time, over every
+  // lead before dac_valid at which the push can meet the take, and each outcome is read from STATUS.
+  // The lead counts core_clk rising edges after the reg_clk edge that samples the request, up to the
+  // one of dac_valid, so that it fixes the core cycle in which the request arrives.
+  int race_low = 0;
+  int race_high = -1;
+  int race_points = 0;
+  int race_outcome [RACE_LEADS];                  // -1 not hit, 0 dropped, 1 accepted, 2 both
+  int race_hits [RACE_LEADS];
+
+  // In an epoch without a sync
+  function automatic longint output_edge(input int index);
+    return release_edge + FIRST_SAMPLE_LATENCY + 2 * longint'(index);
+  endfunction
+
+  function automatic int race_lead(input longint target);
+    real sample_ns;
+    sample_ns = $realtime + REG_PERIOD_NS / 2.0;
+    return int'(target - core_edges - longint'($floor((sample_ns - last_rise_ns) / rise_period_ns)));
+  endfunction
+
+  // A request sampled on a core_clk edge would arrive in a cycle that depends on the simulator's order.
+  function automatic bit race_tie();
+    real phase;
+    phase = $realtime + REG_PERIOD_NS / 2.0 - last_rise_ns;
+    phase = phase - rise_period_ns * $floor(phase / rise_period_ns);
+    return phase < EDGE_GUARD_NS || phase > rise_period_ns - EDGE_GUARD_NS;
+  endfunction
+
+  task automatic race_point(input int point, input int take_index, input logic [31:0] full_status);
+    longint target;
+    int lead;
+    int ack_lead;
+    int outcome;
+    int sampled_after;
+    logic [31:0] status;
+    logic [31:0] short_status;
+
+    if (race_high < 0) begin
+      sampled_after = int'($floor(REG_PERIOD_NS / 2.0 / rise_period_ns));
+      race_low = SYNC_LATENCY - 2 - RACE_MARGIN;
+      race_high = SYNC_LATENCY - 2 + push_span_max - sampled_after + RACE_MARGIN;
+      if (push_span_max == 0 || race_high >= RACE_LEADS) begin
+        fail($sformatf("race window %0d to %0d cycles, from a longest push of %0d", race_low, race_high,
+                       push_span_max));
+        race_high = RACE_LEADS - 1;
+      end
+      for (int i = 0; i < RACE_LEADS; i++) begin
+        race_outcome[i] = -1;
+        race_hits[i] = 0;
+      end
+      $display("[%0t] race window: requests sampled %0d to %0d core_clk cycles before dac_valid of the take",
+               $time, race_low, race_high);
+    end
+    short_status = {full_status[31:11], 1'b0, full_status[9:0] - 10'd1};
+    target = output_edge(take_index);
+
+    // First request edge in the window whose lead is not yet covered, else the last one in it
+    while (target - core_edges > race_high + 16)
+      @(negedge reg_clk);
+    forever begin
+      @(negedge reg_clk);
+      lead = race_lead(target);
+      if (lead > race_high || (race_tie() && lead - 8 >= race_low))
+        continue;
+      if (lead < race_low) begin
+        fail($sformatf("race point %0d: schedule overrun, lead %0d", point, lead));
+        return;
+      end
+      if (race_hits[lead] == 0 || lead - 8 < race_low)
+        break;
+    end
+    drive_now = 1'b1;
+    reg_write(ADDR_SEG_PUSH, 32'h0);
+    ack_lead = int'(target - access_done_edge);
+    host_idle();
+
+    // The take is over once its sample is out
+    wait_pulses(take_index + 1);
+    reg_read(ADDR_STATUS, status);
+    if (status == full_status) begin
+      outcome = 1;
+    end else if (status == short_status) begin
+      outcome = 0;
+      race_drops++;
+      reg_write(ADDR_SEG_PUSH, 32'h0);
+      check_read(ADDR_STATUS, full_status, $sformatf("race point %0d, push again", point));
+    end else begin
+      fail($sformatf("race point %0d: STATUS 0x%08h, expected 0x%08h or 0x%08h", point, status, full_status,
+                     short_status));
+      outcome = 0;
+    end
+    host_idle();
+
+    // What the specified timing decides alone: a push that arrives after the take's A slot is accepted,
+    // and one acknowledged before that slot was carried out into a full queue.
+    if (lead < SYNC_LATENCY - 2 && outcome == 0)
+      fail($sformatf("race point %0d: push arriving after the take's A slot dropped (lead %0d)", point, lead));
+    if (ack_lead > SYNC_LATENCY - 2 && outcome == 1)
+      fail($sformatf("race point %0d: push acknowledged before the take's A slot accepted (ack lead %0d)", point,
+                     ack_lead));
+    race_points++;
+    race_hits[lead]++;
+    race_outcome[lead] = (race_outcome[lead] < 0 || race_outcome[lead] == outcome) ? outcome : 2;
+    if (trace)
+      $display("[%0t] race point %0d: lead %0d, %s", $time, point, lead, outcome ? "accepted" : "dropped");
+  endtask
+
+  // A push is dropped only while the queue is full and no take has come, so every lead at which
+  // one push was accepted lies below every lead at which one was dropped.
+  task automatic race_end();
+    int missing;
+    int lowest_drop;
+    int highest_accept;
+    missing = 0;
+    lowest_drop = RACE_LEADS;
+    highest_accept = -1;
+    for (int lead = race_low; lead <= race_high; lead++) begin
+      if (race_hits[lead] == 0)
+        missing++;
+      if (race_outcome[lead] == 2)
+        fail($sformatf("race lead %0d both accepted and dropped", lead));
+      if (race_outcome[lead] == 0 && lead < lowest_drop)
+        lowest_drop = lead;
+      if (race_outcome[lead] == 1 && lead > highest_accept)
+        highest_accept = lead;
+    end
+    $display("[%0t] race: %0d points, %0d of %0d leads not hit, %0d pushes dropped, last accepted at lead %0d",
+             $time, race_points, missing, race_high - race_low + 1, race_drops, highest_accept);
+    if (race_high < 0 || missing > 0)
+      fail($sformatf("%0d request leads of the race window not hit", missing));
+    if (highest_accept < 0 || lowest_drop == RACE_LEADS)
+      fail("the race window does not reach from dropped to accepted pushes");
+    if (highest_accept >= lowest_drop)
+      fail($sformatf("push accepted at lead %0d but dropped at lead %0d", highest_accept, lowest_drop));
   endtask
 
   // FIGURES
@@ -893,6 +1052,15 @@ module yushan_tb;
 
         OP_TONES_FIGURE: begin
           tones_figure(argument);
+        end
+
+        OP_RACE: begin
+          index = int'(next_word());
+          race_point(argument, index, next_word());
+        end
+
+        OP_RACE_END: begin
+          race_end();
         end
 
         OP_WINDOW: begin

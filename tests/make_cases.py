@@ -64,6 +64,8 @@ OP_TONE_WINDOW = 0x0D
 OP_TONES_FIGURE = 0x0E
 OP_WINDOW = 0x0F
 OP_SAMPLE_READ = 0x10
+OP_RACE = 0x11
+OP_RACE_END = 0x12
 
 RESET_CORE = 1
 RESET_REG = 2
@@ -71,6 +73,7 @@ RESET_BOTH = 3
 
 READ_EQUAL = 0
 READ_BY_OUTCOME = 2   # first value if the host saw reg_ack before the reset, else the second
+READ_PLUS_RACE_DROPS = 3   # the value plus the race pushes that the bench saw dropped
 
 # TIMING
 CORE_PERIOD_NS = 0.666667
@@ -960,6 +963,149 @@ def run_late():
     return case
 
 
+def run_queue_race():
+    """Pushes swept over every cycle of a take from a full queue; each dropped one is pushed again."""
+    case = Case("queue_race", seed=10)
+    case.init()
+    case.write_gain_word(0x28)
+    points = RACE_POINTS
+    spacing = RACE_SPACING
+    freq = frequency(0xA1, 0.5)
+
+    # Heads that each wait for their lead window, then fillers that are dropped once they reach the head.
+    # The last head keeps the fillers in until the last point's STATUS has been read.
+    heads = [case.segment(0, tone, freq, 20000 + 300 * tone, 0, 0x0400_0000 * tone) for tone in range(points + 1)]
+    fillers = [case.segment(0, NUM_TONES + 7, freq, 1000) for _ in range(QUEUE_DEPTH - len(heads))]
+    first_take = (math.ceil(case.plan + (case.cost(heads + fillers) + 4) * ACCESS_SAMPLES) + SLACK
+                  + DEADLINE_TO_QUEUE + RACE_AIM_SAMPLES)
+    for number, segment in enumerate(heads):
+        segment.start = first_take + number * spacing + LEAD_WINDOW
+        case.push(segment)
+    case.push(fillers[0])
+    for segment in fillers[1:]:
+        case.push(segment, only_push=True)
+    case.deadline()
+    if case.status_at(first_take - 1)[0] != QUEUE_DEPTH:
+        raise SystemExit("queue_race: the queue is not full before the first take")
+
+    # Race pushes are late segments, so their queue order shows in the samples
+    past = (first_take - 300_000) % COUNT_MODULUS
+    races = [case.segment(past, (len(heads) + number) % NUM_TONES, frequency(0xA2, 0.5), 20000 + 500 * number, 0,
+                          0x1234_5678) for number in range(points)]
+    takes = [first_take + number * spacing for number in range(len(heads))]
+    for race, take in zip(races, takes):
+        case.epoch.slice.push(race, by_index=take + 1)
+        case.epoch.pushed.append((race, take + 1, False))
+    case.epoch.slice.run(takes[-1] + 2 * LEAD_WINDOW)
+    runs = case.epoch.slice.runs
+    taken = {id(run.segment): run.take_index for run in runs}
+    if [taken.get(id(head)) for head in heads] != takes:
+        raise SystemExit("queue_race: the heads are not taken in the planned samples")
+
+    def staging(index):
+        return int(any(run.take_index <= index < run.apply_index for run in runs))
+
+    for number, (race, take) in enumerate(zip(races, takes)):
+        words = race.words()
+        for word in (3, 2, 1, 0):
+            if case.shadow.get(SEG_WORD0 + word) != words[word]:
+                case.write(SEG_WORD0 + word, words[word])
+        if case.plan > take - RACE_AIM_SAMPLES:
+            raise SystemExit(f"queue_race: point {number} is planned too late")
+        if {staging(index) for index in range(take + 1, take + spacing)} != {1}:
+            raise SystemExit(f"queue_race: staging busy changes after point {number}")
+        case.emit(OP_RACE, number, take, QUEUE_DEPTH | 1 << 10 | 1 << 11, note=f"race point {number}")
+        case.plan = take + 3 * ACCESS_SAMPLES
+        case.emit(OP_DEADLINE, 0, take + spacing - COUNT_LEAD - 4, note="before the next take")
+    for index in (takes[0] + 1, takes[-2] + 1):
+        if case.status_at(index) != (QUEUE_DEPTH, 1):
+            raise SystemExit(f"queue_race: the model's queue is not full after the take in sample {index - 1}")
+    case.emit(OP_RACE_END, note="race summary")
+
+    # Fillers are dropped, then the race segments start in queue order
+    end = takes[-1] + LEAD_WINDOW + 2 * (QUEUE_DEPTH + points) + 100
+    case.wait(end)
+    late, drop, level, _ = case.model_at(end)
+    if level != 0 or late != points or drop != QUEUE_DEPTH - len(heads):
+        raise SystemExit(f"queue_race: the model ends at level {level}, {late} late, {drop} dropped")
+    case.read(LATE_COUNT, late, note="LATE_COUNT")
+    case.read(DROP_COUNT, drop, mode=READ_PLUS_RACE_DROPS, note="DROP_COUNT with the race drops")
+    case.read_status(0)
+    case.read_active()
+    end = math.ceil(case.plan) + 50
+    case.wait(end)
+    case.finish(end + 20)
+    return case
+
+
+RACE_POINTS = 64
+RACE_SPACING = 191            # samples between takes; the request phase then visits every core_clk cycle
+RACE_AIM_SAMPLES = 60         # the bench starts aiming about 45 samples before the take's output
+
+
+def run_marks():
+    """Isolated groups on all 512 marks, each followed by a STATUS read while a mark left set would show.
+
+    A batch starts with a segment that gives its tag, then late segments for the same tone, each taken
+    as the tone comes free, so the tags step by BUSY_SAMPLES - UPDATE_DELAY + LATE_LEAD and no take
+    falls between a group's take and its APPLY. STATUS is read after the batch's last APPLY and less
+    than LEAD_WINDOW samples after its first, before a mark left set would be sent and cleared again.
+    """
+    case = Case("marks", seed=11)
+    case.init()
+    case.write_gain_word(0x28)
+    tone = 45
+    freq = frequency(0xA1, 0.5)
+    step = BUSY_SAMPLES - UPDATE_DELAY + LATE_LEAD      # odd, so its multiples reach every mark
+    batches = LEAD_WINDOW // MARK_BATCH
+    past = (COUNT_MODULUS - 300_000) % COUNT_MODULUS
+    starts = {MARK_BATCH * number * step % LEAD_WINDOW for number in range(batches)}
+
+    for _ in range(batches):
+        head = case.segment(0, tone, freq, 40000, 0, 0x2000_0000)
+        lates = [case.segment(past, tone, freq, 40000, 0, 0x2000_0000) for _ in range(MARK_BATCH - 1)]
+
+        # The head is in the queue before its lead falls to LATE_LEAD, and each late segment before the
+        # tone comes free for it
+        free = BUSY_SAMPLES - UPDATE_DELAY                # from a start to the next take of its tone
+        earliest = (math.ceil(case.plan + (case.cost([head]) + 1) * ACCESS_SAMPLES) + MARK_SLACK
+                    + DEADLINE_TO_QUEUE + LATE_LEAD)
+        start = min((residue - earliest) % LEAD_WINDOW + earliest for residue in starts)
+        starts.remove(start % LEAD_WINDOW)
+        head.start = start
+        case.push(head, free=True)
+        case.write(SEG_WORD0 + 3, lates[0].words()[3])
+        case.deadline(start - LATE_LEAD - DEADLINE_TO_QUEUE)
+        for number, segment in enumerate(lates):
+            case.push(segment)
+            case.deadline(start + free + number * step - DEADLINE_TO_QUEUE - 1)
+        last_apply = start + (MARK_BATCH - 1) * step - UPDATE_DELAY
+        case.wait(last_apply + 2 - COUNT_LEAD)
+        last = case.read_window()[1]
+        if last >= start - UPDATE_DELAY + LEAD_WINDOW:
+            raise SystemExit(f"marks: STATUS after the batch at {start} may come after its first mark is sent again")
+        case.read_status(0)
+
+    # Every mark once, each group alone from its take to its APPLY
+    case.epoch.slice.run(math.ceil(case.plan) + 100)
+    runs = sorted(case.epoch.slice.runs, key=lambda run: run.take_index)
+    tags = {run.effective_start % LEAD_WINDOW for run in runs}
+    if len(runs) != batches * MARK_BATCH or len(tags) != LEAD_WINDOW:
+        raise SystemExit(f"marks: {len(runs)} groups on {len(tags)} marks")
+    for before, after in zip(runs, runs[1:]):
+        if after.take_index <= before.apply_index:
+            raise SystemExit(f"marks: a take in sample {after.take_index} falls before the APPLY in "
+                             f"{before.apply_index}")
+    end = math.ceil(case.plan) + 50
+    case.wait(end)
+    case.finish(end + 20)
+    return case
+
+
+MARK_BATCH = 16               # groups between STATUS reads
+MARK_SLACK = 20               # samples of margin for the push of a batch's first segment
+
+
 def run_registers():
     """Reset values, read and write of every register, write-only and unmapped addresses."""
     case = Case("registers", seed=7)
@@ -1140,6 +1286,8 @@ RUNS = {
     "registers": run_registers,
     "reset_traffic": run_reset_traffic,
     "reset_sweep": run_reset_sweep,
+    "queue_race": run_queue_race,
+    "marks": run_marks,
 }
 
 

@@ -194,9 +194,11 @@ Review of the revised specification
      - low
      - A take from a full queue and a push in the same cycle had no stated
        outcome.
-     - The push is accepted.
-     - open: the ``late`` run fills and drains the queue, but no run pushes
-       in the exact cycle of a take from a full queue
+     - The push is accepted. The first RTL dropped it, because the full flag
+       is the registered count; the queue now writes the freed word.
+     - run ``queue_race`` (a push swept over every cycle around 64 takes
+       from a full queue); the exact cycle is not visible at the ports, see
+       ``runs/top-queue-full-push.rst``
    * - F9
      - low
      - Boundaries of busy, of the window and of dropped segments were not

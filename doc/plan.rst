@@ -304,7 +304,7 @@ the gains and the syncs. It marks a sample as not exact only where the
 refresh may still be catching up with a gain step. ``tests/make_cases.py``
 turns each bench run's scenario into a register program and the expected
 samples, and the self-checking bench (``tb/yushan_tb.sv``) plays the program
-and compares every exact sample. The bench has nine runs:
+and compares every exact sample. The bench has eleven runs:
 
 =================  ==========================================================
 Run                What it checks
@@ -329,6 +329,11 @@ Run                What it checks
                    their minimum lengths, with an access right after each
 ``reset_sweep``    each reset started in every core cycle of an access, with
                    the outcomes the specification allows
+``queue_race``     a push swept one core cycle at a time around 64 takes
+                   from a full queue, each outcome read from STATUS, the
+                   counts and the samples against the model
+``marks``          512 groups of one segment, one on each tag mark, each
+                   alone from its take to its APPLY, STATUS after each batch
 =================  ==========================================================
 
 Every run checks ``reg_ack`` within ``REG_ACK_BOUND`` on every access and the

@@ -40,10 +40,12 @@ module yushan_queue
 
   // PUSH
   // A read holds the port for one cycle, and reads are never back to back, so a push waits at most one cycle.
+  // A take from a full queue frees the head's SRAM word, which the prefetch has already read, so a push in
+  // the same cycle writes there.
   assign push_ready = running && !read_now;
   assign push_fire = push_valid && push_ready;
-  assign push_write = push_fire && !full;
-  assign push_dropped = push_fire && full;
+  assign push_write = push_fire && (!full || take);
+  assign push_dropped = push_fire && full && !take;
 
   // MEMORY
   sram_segment_queue u_memory (

@@ -1,7 +1,8 @@
 # HAND-OFF VIEWS
 # One folder a level for chip integration: GDS, abstract, netlist, parasitics, timing models at SS, TT and
-# FF, and the constraints of each mode with the files they source. The tile's views come from its own flow.
-# The top's parasitics, timing models and abstract are made here from its final database.
+# FF, and self-contained constraints of each mode. The tile's views come from its own flow. The top's
+# parasitics, timing models and abstract, and the constraints of both levels, are made here from the final
+# databases.
 HANDOFF_DIR := build/handoff
 HANDOFF_WORK := build/handoff_work
 HANDOFF_LOGS := $(HANDOFF_WORK)/logs
@@ -24,64 +25,131 @@ handoff: handoff-check
 handoff-tile: $(HANDOFF_DIR)/$(TILE)/MANIFEST
 handoff-top: $(HANDOFF_DIR)/$(TOP)/MANIFEST
 
+# LIBERTY FOR THE TIMER SESSIONS
+# The clock gate's clock arc loses its enable condition, as in the project's flat sessions and in
+# sign-off, so that a gate whose enable is held at 1 by case analysis still passes the clock.
+HANDOFF_LIB_DIR := $(HANDOFF_WORK)/liberty
+
+$(HANDOFF_LIB_DIR)/asap7sc7p5t_SEQ_%.lib: $(LIB_DIR)/asap7sc7p5t_SEQ_%.lib
+	@mkdir -p $(@D)
+	@awk '/when : "\(ENA\) \+ \(!ENA \* SE\)";/ && previous ~ /timing_type : combinational/ { previous = $$0; next } \
+	  { print; previous = $$0 }' $< > $@.tmp
+	@mv $@.tmp $@
+
+# handoff_libs CORNER: the cells of every threshold at SS, TT or FF with the gate copy, then the SRAMs.
+HANDOFF_SRAM_LIBS := $(foreach sram,$(TOP_SRAMS),$(LIB_DIR)/$(sram).lib)
+handoff_libs = $(patsubst $(LIB_DIR)/asap7sc7p5t_SEQ_%,$(HANDOFF_LIB_DIR)/asap7sc7p5t_SEQ_%,$(call corner_libs,$(1))) \
+  $(HANDOFF_SRAM_LIBS)
+handoff_seq_libs = $(filter $(HANDOFF_LIB_DIR)/%,$(call handoff_libs,$(1)))
+
+# TIMER SESSIONS ON THE HAND-OFF VIEWS
+# A level is read from its hand-off netlist and parasitics, the top with the tile's hand-off abstract and
+# Liberty. Resolving the port budgets loads every corner, so that the helper's reference pin is nearest
+# the mean at each of them.
+HANDOFF_TIMING_CORNERS := SS TT FF
+handoff_lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
+handoff_cell_libs = $(filter-out $(HANDOFF_SRAM_LIBS),$(call handoff_libs,$(1)))
+HANDOFF_SRAM_LEFS := $(foreach sram,$(TOP_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
+
+HANDOFF_SESSION_LIBS_$(TILE) = $(call handoff_cell_libs,$(1))
+HANDOFF_SESSION_LIBS_$(TOP) = $(call handoff_libs,$(1)) $(HANDOFF_DIR)/$(TILE)/$(TILE)_$(call handoff_lower,$(1)).lib
+HANDOFF_SESSION_LEFS_$(TILE) := $(CELL_LEFS)
+HANDOFF_SESSION_LEFS_$(TOP) := $(CELL_LEFS) $(HANDOFF_SRAM_LEFS) $(HANDOFF_DIR)/$(TILE)/$(TILE).lef
+
+# handoff_session_env LEVEL: the settings of timing_session.tcl.
+handoff_session_env = DESIGN=$(1) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(HANDOFF_SESSION_LEFS_$(1))" \
+  NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef CORNERS="$(HANDOFF_TIMING_CORNERS)" \
+  $(foreach corner,$(HANDOFF_TIMING_CORNERS),LIBS_$(corner)="$(call HANDOFF_SESSION_LIBS_$(1),$(corner))")
+
+# handoff_session_inputs LEVEL
+handoff_session_inputs = $(addprefix $(HANDOFF_DIR)/$(1)/,$(1).v $(1).spef) $(filter $(HANDOFF_DIR)/% $(HANDOFF_LIB_DIR)/%, \
+  $(HANDOFF_SESSION_LEFS_$(1)) $(foreach corner,$(HANDOFF_TIMING_CORNERS),$(call HANDOFF_SESSION_LIBS_$(1),$(corner)))) \
+  flow/handoff/timing_session.tcl flow/handoff/slack_report.tcl
+
 # CONSTRAINTS OF EACH MODE
-# Files sourced from the repository are copied beside the mode files. The sign-off helper that they
-# source stays where it is installed, and the MANIFEST names it.
+# The project's constraints source the sign-off helper, which integration does not have, for the port
+# budgets. A session on the routed level runs them and records what the helper resolved, the reference
+# pin of each clock and every port delay as a number, and times the level under them at each corner.
+# The mode's file is then written with those values in place and the project's files it sources inline.
+handoff_mode_dir = $(HANDOFF_WORK)/$(1)/$(2)
+
 define handoff_constraints
-$(addprefix $(HANDOFF_DIR)/$(1)/,$(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)) &: \
-  $(wildcard constraints/$(1)_*.sdc) flow/handoff/copy_sdc.py
-	@mkdir -p $(HANDOFF_DIR)/$(1)
-	@rm -f $(HANDOFF_DIR)/$(1)/*.sdc
-	@$(PYTHON) flow/handoff/copy_sdc.py --out $(HANDOFF_DIR)/$(1) $(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$(mode).sdc)
+$(call handoff_mode_dir,$(1),$(2))/records.tsv $(call handoff_mode_dir,$(1),$(2))/project.tsv &: \
+  $(call handoff_session_inputs,$(1)) $(wildcard constraints/$(1)_*.sdc) flow/handoff/resolve_sdc.tcl
+	@echo "port budgets of $(1) in $(2) mode"
+	@mkdir -p $(call handoff_mode_dir,$(1),$(2))
+	@export $(call handoff_session_env,$(1)) MODE=$(2) SDC=constraints/$(1)_$(2).sdc \
+	  OUT_RECORDS=$(call handoff_mode_dir,$(1),$(2))/records.tsv OUT_TIMING=$(call handoff_mode_dir,$(1),$(2))/project.tsv; \
+	$$(call handoff_run,$(call handoff_mode_dir,$(1),$(2))/resolve.log,$(OPENROAD) -threads 1 flow/handoff/resolve_sdc.tcl)
+
+$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc: $(call handoff_mode_dir,$(1),$(2))/records.tsv flow/handoff/write_sdc.py
+	@$(PYTHON) flow/handoff/write_sdc.py --sdc constraints/$(1)_$(2).sdc --records $$< --out $$@.tmp
+	@mv $$@.tmp $$@
+
+# The hand-off constraints alone, in a fresh session set up as the one above.
+$(call handoff_mode_dir,$(1),$(2))/handoff.tsv: $(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc $(call handoff_session_inputs,$(1)) \
+  flow/handoff/sdc_timing.tcl
+	@echo "hand-off constraints of $(1) in $(2) mode"
+	@export $(call handoff_session_env,$(1)) SDC=$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc OUT_TIMING=$$@; \
+	$$(call handoff_run,$(call handoff_mode_dir,$(1),$(2))/handoff.log,$(OPENROAD) -threads 1 flow/handoff/sdc_timing.tcl)
 endef
-$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_constraints,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_constraints,$(level),$(mode)))))
 
 # TILE
-# Copies of the tile flow's final views.
-$(HANDOFF_DIR)/$(TILE)/$(TILE).gds: $(TILE_DIR)/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
+# Copies of the tile flow's final views. A copy is rewritten only when its source differs, so that a run
+# on layouts that make is told not to rebuild (make -o) still takes their current files.
+handoff_copy = mkdir -p $(@D); cmp -s $(1) $@ || cp $(1) $@
 
-$(HANDOFF_DIR)/$(TILE)/$(TILE).lef: $(TILE_DIR)/$(TILE).lef
-	@mkdir -p $(@D)
-	cp $< $@
+$(HANDOFF_DIR)/$(TILE)/$(TILE).gds: $(TILE_DIR)/final.gds FORCE
+	@$(call handoff_copy,$<)
 
-$(HANDOFF_DIR)/$(TILE)/$(TILE)_%.lib: $(TILE_DIR)/$(TILE)_%.lib
-	@mkdir -p $(@D)
-	cp $< $@
+$(HANDOFF_DIR)/$(TILE)/$(TILE).lef: $(TILE_DIR)/$(TILE).lef FORCE
+	@$(call handoff_copy,$<)
 
-# The routing stage writes the netlist and the parasitics beside its database.
-$(HANDOFF_DIR)/$(TILE)/$(TILE).v $(HANDOFF_DIR)/$(TILE)/$(TILE).spef: $(TILE_DIR)/final.odb
-	@mkdir -p $(@D)
-	cp $(TILE_DIR)/final$(suffix $@) $@
+$(HANDOFF_DIR)/$(TILE)/$(TILE)_%.lib: $(TILE_DIR)/$(TILE)_%.lib FORCE
+	@$(call handoff_copy,$<)
+
+# The routing stage writes the netlist beside its database. The parasitics are the views' own, which
+# OpenROAD extracts from the routed layout as sign-off does.
+$(HANDOFF_DIR)/$(TILE)/$(TILE).v: $(TILE_DIR)/final.odb FORCE
+	@$(call handoff_copy,$(TILE_DIR)/final.v)
+
+$(HANDOFF_DIR)/$(TILE)/$(TILE).spef: $(TILE_DIR)/views.spef FORCE
+	@$(call handoff_copy,$<)
 
 # TOP: GDS AND NETLIST
-$(HANDOFF_DIR)/$(TOP)/$(TOP).gds: $(TOP_DIR)/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
+$(HANDOFF_DIR)/$(TOP)/$(TOP).gds: $(TOP_DIR)/final.gds FORCE
+	@$(call handoff_copy,$<)
 
-$(HANDOFF_DIR)/$(TOP)/$(TOP).v: $(TOP_DIR)/final.odb
-	@mkdir -p $(@D)
-	cp $(TOP_DIR)/final.v $@
+$(HANDOFF_DIR)/$(TOP)/$(TOP).v: $(TOP_DIR)/final.odb FORCE
+	@$(call handoff_copy,$(TOP_DIR)/final.v)
+
+# The views made here from the top's final layout follow its content, so that a run that make is told not
+# to rebuild the layout for (make -o) still remakes them after the layout has changed.
+HANDOFF_TOP_STAMP := $(HANDOFF_WORK)/$(TOP)/layout.inputs
+
+$(HANDOFF_TOP_STAMP): $(TOP_DIR)/final.odb FORCE
+	$(call stamp,$(TOP_DIR)/final.odb $(TOP_DIR)/final.def,)
 
 # Settings that every session on the top's final database reads.
 HANDOFF_TOP_ENV := DESIGN=$(TOP) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $(TOP_MACRO_LEFS)" \
   RC_SCRIPT=$(RC_SCRIPT) IN_DB=$(TOP_DIR)/final.odb
 
 # TOP: PARASITICS
-$(HANDOFF_DIR)/$(TOP)/$(TOP).spef: $(TOP_DIR)/final.odb flow/handoff/spef.tcl flow/common/open.tcl
+# OpenROAD extracts the routed top as sign-off does, like the tile's views.
+$(HANDOFF_DIR)/$(TOP)/$(TOP).spef: $(HANDOFF_TOP_STAMP) flow/common/extract.tcl
 	@echo "parasitics of $(TOP)"
 	@mkdir -p $(@D)
-	@export $(HANDOFF_TOP_ENV) LIBS="" RCX_RULES=$(RCX_RULES) OUT_SPEF=$@.tmp; \
-	$(call handoff_run,$(HANDOFF_LOGS)/$(TOP)_spef.log,$(call run_layout,$(HANDOFF_THREADS),flow/handoff/spef.tcl))
+	@export TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $(TOP_MACRO_LEFS)" RC_SCRIPT=$(RC_SCRIPT) RCX_RULES=$(RCX_RULES) \
+	  IN_DEF=$(TOP_DIR)/final.def OUT_SPEF=$@.tmp; \
+	$(call handoff_run,$(HANDOFF_LOGS)/$(TOP)_spef.log,$(OPENROAD) -threads $(HANDOFF_THREADS) flow/common/extract.tcl)
 	@mv $@.tmp $@
 
 # TOP: TIMING MODELS
-# One session a corner, with only that corner's cells, the tile's model at the same corner and the SRAMs'
-# typical view. The constraints are the layout's, which leave the scan enable free so that the model keeps
+# One session a corner, with only that corner's cells, the tile's hand-off model at the same corner and the
+# SRAMs' typical view. The constraints are the layout's, which leave the scan enable free so that the model keeps
 # the arcs of both modes, less the port drivers, which the model would count into every arc.
 HANDOFF_VIEW_SDC := $(HANDOFF_WORK)/$(TOP)/views/$(TOP)_layout.sdc
-HANDOFF_SRAM_LIBS := $(foreach sram,$(TOP_SRAMS),$(LIB_DIR)/$(sram).lib)
 HANDOFF_LIBS_ss := $(LIBS_SS)
 HANDOFF_LIBS_tt := $(LIBS_TT)
 HANDOFF_LIBS_ff := $(LIBS_FF)
@@ -90,10 +158,10 @@ $(HANDOFF_VIEW_SDC): $(wildcard constraints/$(TOP)_*.sdc) flow/handoff/copy_sdc.
 	@rm -rf $(@D)
 	@$(PYTHON) flow/handoff/copy_sdc.py --out $(@D) --drop set_driving_cell constraints/$(TOP)_layout.sdc
 
-$(HANDOFF_DIR)/$(TOP)/$(TOP)_%.lib: $(TOP_DIR)/final.odb $(HANDOFF_DIR)/$(TOP)/$(TOP).spef $(HANDOFF_VIEW_SDC) \
-  $(TILE_DIR)/$(TILE)_%.lib flow/handoff/timing_model.tcl flow/common/open.tcl
+$(HANDOFF_DIR)/$(TOP)/$(TOP)_%.lib: $(HANDOFF_TOP_STAMP) $(HANDOFF_DIR)/$(TOP)/$(TOP).spef $(HANDOFF_VIEW_SDC) \
+  $(HANDOFF_DIR)/$(TILE)/$(TILE)_%.lib flow/handoff/timing_model.tcl flow/common/open.tcl
 	@echo "timing model of $(TOP) at $*"
-	@export $(HANDOFF_TOP_ENV) LIBS="$(HANDOFF_LIBS_$*) $(HANDOFF_SRAM_LIBS) $(TILE_DIR)/$(TILE)_$*.lib" \
+	@export $(HANDOFF_TOP_ENV) LIBS="$(HANDOFF_LIBS_$*) $(HANDOFF_SRAM_LIBS) $(HANDOFF_DIR)/$(TILE)/$(TILE)_$*.lib" \
 	  SPEF=$(HANDOFF_DIR)/$(TOP)/$(TOP).spef VIEW_SDC=$(HANDOFF_VIEW_SDC) CORNER=$* OUT_LIB=$@.tmp; \
 	$(call handoff_run,$(HANDOFF_LOGS)/$(TOP)_lib_$*.log,$(call run_layout,$(HANDOFF_THREADS),flow/handoff/timing_model.tcl))
 	@mv $@.tmp $@
@@ -105,7 +173,7 @@ $(HANDOFF_DIR)/$(TOP)/$(TOP)_%.lib: $(TOP_DIR)/final.odb $(HANDOFF_DIR)/$(TOP)/$
 HANDOFF_BLOCKED_LEF := $(HANDOFF_WORK)/$(TOP)/blocked.lef
 HANDOFF_EXACT_LEF := $(HANDOFF_WORK)/$(TOP)/exact.lef
 
-$(HANDOFF_BLOCKED_LEF) $(HANDOFF_EXACT_LEF) &: $(TOP_DIR)/final.odb flow/handoff/abstract.tcl flow/common/open.tcl
+$(HANDOFF_BLOCKED_LEF) $(HANDOFF_EXACT_LEF) &: $(HANDOFF_TOP_STAMP) flow/handoff/abstract.tcl flow/common/open.tcl
 	@echo "abstracts of $(TOP)"
 	@mkdir -p $(@D)
 	@export $(HANDOFF_TOP_ENV) LIBS="" OUT_BLOCKED_LEF=$(HANDOFF_BLOCKED_LEF).tmp OUT_EXACT_LEF=$(HANDOFF_EXACT_LEF).tmp; \
@@ -121,55 +189,87 @@ $(HANDOFF_DIR)/$(TOP)/$(TOP).lef: $(HANDOFF_BLOCKED_LEF) $(HANDOFF_EXACT_LEF) fl
 	@mv $@.tmp $@
 
 # MANIFEST
-# Each file with its size and checksum, what the constraints source from outside, and notes for
-# integration.
-HANDOFF_HELPER_NOTE := The constraints source the sign-off helper /opt/signoff/sdc.tcl for at_mean_arrival, \
-  which takes the port budgets from the registers' mean clock arrival once the tree is built. It is \
-  installed with the sign-off tool and is not copied here.
-HANDOFF_NOTES_$(TILE) := --note "$(HANDOFF_HELPER_NOTE)" \
-  --note "The abstract blocks M1 to M6 over the outline, and VDD and VSS are the M6 straps."
-HANDOFF_NOTES_$(TOP) := --note "$(HANDOFF_HELPER_NOTE)" \
+# Each file with its size, checksum, corner or mode and the script that wrote it, the commit and the state
+# of the work tree, and notes for integration. It is written afresh on every run.
+HANDOFF_GENERATORS_$(TILE) := $(TILE).gds=flow/common/stream.py $(TILE).lef=flow/tile/abstract.tcl \
+  $(TILE).v=flow/tile/route.tcl $(TILE).spef=flow/common/extract.tcl \
+  $(foreach corner,$(HANDOFF_CORNERS),$(TILE)_$(corner).lib=flow/tile/views.tcl)
+HANDOFF_GENERATORS_$(TOP) := $(TOP).gds=flow/top/stream.py $(TOP).lef=flow/handoff/abstract.tcl+flow/handoff/abstract.py \
+  $(TOP).v=flow/top/final.tcl $(TOP).spef=flow/common/extract.tcl \
+  $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib=flow/handoff/timing_model.tcl)
+HANDOFF_COPIED_$(TILE) := $(TILE).gds=$(TILE_DIR)/final.gds $(TILE).lef=$(TILE_DIR)/$(TILE).lef $(TILE).v=$(TILE_DIR)/final.v \
+  $(TILE).spef=$(TILE_DIR)/views.spef $(foreach corner,$(HANDOFF_CORNERS),$(TILE)_$(corner).lib=$(TILE_DIR)/$(TILE)_$(corner).lib)
+HANDOFF_COPIED_$(TOP) := $(TOP).gds=$(TOP_DIR)/final.gds $(TOP).v=$(TOP_DIR)/final.v
+
+HANDOFF_SDC_NOTE := The constraints of each mode are self-contained. The port budgets that the project's \
+  constraints take from the sign-off helper (at_mean_arrival) are written out as the helper resolved them on \
+  the routed level with SS, TT and FF loaded: each clock's reference pin and every delay as a number. They \
+  need the clock tree propagated, which they set. They were checked in OpenSTA with the kit's cells, the clock \
+  gates' clock arc read without its enable condition as sign-off reads it.
+HANDOFF_NOTES_$(TILE) := --note "$(HANDOFF_SDC_NOTE)" \
+  --note "The abstract blocks M1 to M6 over the outline. The chain pins are on M4 on the west (inputs) and east \
+  (outputs) edges, each output at its input's height, the others on M5 on the south edge, and VDD and VSS are \
+  the M6 straps."
+HANDOFF_NOTES_$(TOP) := --note "$(HANDOFF_SDC_NOTE) They were checked with the tiles read by their Liberty in ../$(TILE)." \
   --note "The tiles u_tile_0 to u_tile_11 are instances of $(TILE), whose views are in ../$(TILE). Its SPEF \
   is read once for each tile, with -path." \
   --note "The SRAMs $(TOP_SRAMS) are the ASAP7 platform's, with a typical Liberty view only. The GDS holds them as \
   empty cells." \
-  --note "The abstract leaves each reserved M7 track (x = $(word 1,$(TOP_RESERVED_M7)) + $(word 2,$(TOP_RESERVED_M7)) i um) \
-  free, with the M7 spacing on both sides, and blocks the rest of M1 to M7. The M8 straps are obstructions, \
-  and VDD and VSS are the M9 straps." \
+  --note "All signal pins are on M6 on the west edge. The abstract leaves each reserved M7 track \
+  (x = $(word 1,$(TOP_RESERVED_M7)) + $(word 2,$(TOP_RESERVED_M7)) i um) free, with the M7 spacing on both sides, \
+  and blocks the rest of M1 to M7. The M8 straps are obstructions, and VDD and VSS are the M9 straps." \
   --note "The timing models come from the layout constraints, which time both modes with scan_en free, without the \
-  port drivers. Exceptions with -through or -to are left out of them, which makes them pessimistic there."
+  port drivers. Their writer leaves out exceptions with -through or -to. Among them are the resets' \
+  set_max_delay bounds with -ignore_clock_latency, so the setup arcs at core_rst_n and reg_rst_n count the \
+  capture clock's latency and are optimistic: the chip must bound those paths itself, as the block's \
+  constraints do. The clock-to-output arcs hold no derate, so the chip's derate applies to them once; the \
+  setup and hold arcs keep the block's own 5%."
 
 define handoff_manifest
-$(HANDOFF_DIR)/$(1)/MANIFEST: $(call handoff_files,$(1)) flow/handoff/manifest.py
-	@$(PYTHON) flow/handoff/manifest.py --folder $(HANDOFF_DIR)/$(1) --cell $(1) --source build/$(1) \
-	  $(HANDOFF_NOTES_$(1)) > $$@.tmp
+$(HANDOFF_DIR)/$(1)/MANIFEST: $(call handoff_files,$(1)) flow/handoff/manifest.py FORCE
+	@$(PYTHON) flow/handoff/manifest.py --cell $(1) --files $(call handoff_files,$(1)) \
+	  $(addprefix --generator ,$(HANDOFF_GENERATORS_$(1)) $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc=flow/handoff/resolve_sdc.tcl+flow/handoff/write_sdc.py)) \
+	  $(addprefix --copied ,$(HANDOFF_COPIED_$(1))) $(HANDOFF_NOTES_$(1)) > $$@.tmp
 	@mv $$@.tmp $$@
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_manifest,$(level))))
 
 # CHECK
-# Each level's abstract, models and netlist name the same ports, M1 to M6 are blocked, the constraints
-# source nothing that the folder or its MANIFEST lacks, and the top's abstract leaves every reserved M7
-# track free while blocking the rest of M7. Both levels are checked before the target fails.
+# Each level's abstract, models and netlist name the same ports, the pins lie on the edges and layers of
+# the plan, the supply pins on their straps, M1 to M6 are blocked, and the top's abstract leaves every
+# reserved M7 track free while blocking the rest of M7. Each mode's constraints source nothing from outside
+# the folder, read without a message in a fresh session and give the project's constraints' worst slack
+# there. Both levels are checked before the target fails.
 HANDOFF_BLOCKED_LAYERS := M1 M2 M3 M4 M5 M6
-HANDOFF_RESERVED_$(TOP) := --tech $(TECH_LEF) --reserved $(TOP_RESERVED_M7)
+HANDOFF_LEF_$(TILE) := --pins 'chain_*_in*=west:M4' 'chain_*_out*=east:M4' '*=south:M5' --abut _in[ _out[ \
+  --supply-layer M6
+HANDOFF_LEF_$(TOP) := --pins '*=west:M6' --pin-y core_clk 105.168 --supply-layer M9 --obstructed M8 \
+  --tech $(TECH_LEF) --reserved $(TOP_RESERVED_M7)
+
+# The slack figures may differ by the rounding of the written delays (1e-6 ps) and slack (1e-4 ps) only.
+HANDOFF_SLACK_TOLERANCE := 0.01
 
 # Views copied from each level's build, which must still equal their source when checked.
 HANDOFF_COPIES_$(TILE) := --copy $(TILE_DIR)/final.gds $(HANDOFF_DIR)/$(TILE)/$(TILE).gds \
-  --copy $(TILE_DIR)/final.v $(HANDOFF_DIR)/$(TILE)/$(TILE).v --copy $(TILE_DIR)/final.spef $(HANDOFF_DIR)/$(TILE)/$(TILE).spef \
+  --copy $(TILE_DIR)/final.v $(HANDOFF_DIR)/$(TILE)/$(TILE).v --copy $(TILE_DIR)/views.spef $(HANDOFF_DIR)/$(TILE)/$(TILE).spef \
   --copy $(TILE_DIR)/$(TILE).lef $(HANDOFF_DIR)/$(TILE)/$(TILE).lef \
   $(foreach corner,$(HANDOFF_CORNERS),--copy $(TILE_DIR)/$(TILE)_$(corner).lib $(HANDOFF_DIR)/$(TILE)/$(TILE)_$(corner).lib)
 HANDOFF_COPIES_$(TOP) := --copy $(TOP_DIR)/final.gds $(HANDOFF_DIR)/$(TOP)/$(TOP).gds \
   --copy $(TOP_DIR)/final.v $(HANDOFF_DIR)/$(TOP)/$(TOP).v
 
+# handoff_timing_files LEVEL
+handoff_timing_files = $(foreach mode,$(HANDOFF_MODES),$(addprefix $(call handoff_mode_dir,$(1),$(mode))/,project.tsv handoff.tsv))
+
 # handoff_check LEVEL
 handoff_check = $(PYTHON) flow/handoff/check_handoff.py --cell $(1) --netlist $(HANDOFF_DIR)/$(1)/$(1).v \
   --lef $(HANDOFF_DIR)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),--liberty $(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib) \
-  $(foreach mode,$(HANDOFF_MODES),--sdc $(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc) --manifest $(HANDOFF_DIR)/$(1)/MANIFEST \
+  $(foreach mode,$(HANDOFF_MODES),--sdc $(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc) \
+  $(foreach mode,$(HANDOFF_MODES),--timing $(mode) $(addprefix $(call handoff_mode_dir,$(1),$(mode))/,project.tsv handoff.tsv handoff.log)) \
+  --tolerance $(HANDOFF_SLACK_TOLERANCE) --manifest $(HANDOFF_DIR)/$(1)/MANIFEST \
   --files $(call handoff_files,$(1)) $(HANDOFF_DIR)/$(1)/MANIFEST $(HANDOFF_COPIES_$(1)) \
-  --blocked $(HANDOFF_BLOCKED_LAYERS) $(HANDOFF_RESERVED_$(1))
+  --blocked $(HANDOFF_BLOCKED_LAYERS) $(HANDOFF_LEF_$(1))
 
-handoff-check: $(HANDOFF_DIR)/$(TILE)/MANIFEST $(HANDOFF_DIR)/$(TOP)/MANIFEST
+handoff-check: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/MANIFEST $(call handoff_timing_files,$(level)))
 	@status=0; \
 	$(call handoff_check,$(TILE)) || status=1; \
 	$(call handoff_check,$(TOP)) || status=1; \
@@ -177,3 +277,53 @@ handoff-check: $(HANDOFF_DIR)/$(TILE)/MANIFEST $(HANDOFF_DIR)/$(TOP)/MANIFEST
 
 handoff-clean:
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
+
+# BLOCK VIEWS AGAINST FLAT TIMING
+# The block's models are judged as the tile's are: the block is timed twice in the functional mode at each
+# corner, flat from the hand-off netlists and parasitics of both levels and as one instance of its model,
+# and the required and arrival times at its ports are compared. A flat session takes about 6 minutes and
+# 5 GB, so this target is not part of make handoff.
+HANDOFF_VIEWS_DIR := build/handoff_try/views
+HANDOFF_VIEW_CORNERS := SS TT FF
+handoff_port_facts = $(HANDOFF_VIEWS_DIR)/$(1)_$(2)/ports.tsv
+HANDOFF_MODEL_SDC := $(HANDOFF_VIEWS_DIR)/$(TOP)_func_model.sdc
+HANDOFF_FLAT_ENV := FLAT_TILE=$(TILE) FLAT_TOP=$(TOP) FLAT_ROOT=$(CURDIR) FLAT_MODE=func \
+  FLAT_TOP_NETLIST=$(HANDOFF_DIR)/$(TOP)/$(TOP).v FLAT_CHECKS= FLAT_BOUNDARY=0 FLAT_CLOCK=core_clk \
+  FLAT_CLOCK_PIN=core_clk FLAT_CHAIN_INPUTS="chain_sum_in* chain_bus_in*"
+
+# The model has no tile pins. The false path through them only touches paths inside the block.
+$(HANDOFF_MODEL_SDC): constraints/$(TOP)_func.sdc
+	@mkdir -p $(@D)
+	@grep -v 'u_tile_' $< > $@
+
+define handoff_block_sessions
+$(call handoff_port_facts,flat,$(1)): $(addprefix $(HANDOFF_DIR)/,$(TILE)/$(TILE).v $(TILE)/$(TILE).spef $(TOP)/$(TOP).v \
+  $(TOP)/$(TOP).spef) $(call handoff_seq_libs,$(1)) $(wildcard constraints/$(TOP)_*.sdc) scripts/flat_timing.tcl \
+  flow/handoff/block_ports.tcl
+	@echo "flat block $(1)"
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	@export $(HANDOFF_FLAT_ENV) FLAT_FACTS=$$(@D)/facts.tsv FLAT_REPORTS=$$(@D) PORT_FACTS=$$@ \
+	  FLAT_LIBS="$(call handoff_libs,$(1))" FLAT_CORNER=$(1) FLAT_SDC=constraints/$(TOP)_func.sdc \
+	  FLAT_INSTANCES="$(foreach index,0 1 2 3 4 5 6 7 8 9 10 11,u_tile_$(index))" \
+	  FLAT_TILE_NETLIST=$(HANDOFF_DIR)/$(TILE)/$(TILE).v FLAT_TILE_SPEF=$(HANDOFF_DIR)/$(TILE)/$(TILE).spef \
+	  FLAT_TOP_SPEF=$(HANDOFF_DIR)/$(TOP)/$(TOP).spef; \
+	$$(call handoff_run,$$(@D)/sta.log,$(STA) -threads 1 flow/handoff/block_ports.tcl)
+
+$(call handoff_port_facts,model,$(1)): $(HANDOFF_DIR)/$(TOP)/$(TOP)_$(call handoff_lower,$(1)).lib $(HANDOFF_DIR)/$(TOP)/$(TOP).v \
+  $(HANDOFF_MODEL_SDC) $(call handoff_seq_libs,$(1)) $(wildcard constraints/$(TOP)_*.sdc) flow/handoff/block_ports.tcl
+	@echo "block model $(1)"
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	@export $(HANDOFF_FLAT_ENV) FLAT_REPORTS=$$(@D) PORT_FACTS=$$@ FLAT_LIBS="$(call handoff_libs,$(1))" \
+	  FLAT_CORNER=$(1) FLAT_SDC=$(HANDOFF_MODEL_SDC) BLOCK_CONTEXT=$$(@D)/context.v \
+	  BLOCK_LIBERTY=$(HANDOFF_DIR)/$(TOP)/$(TOP)_$(call handoff_lower,$(1)).lib; \
+	$$(call handoff_run,$$(@D)/sta.log,$(STA) -threads 1 flow/handoff/block_ports.tcl)
+endef
+$(foreach corner,$(HANDOFF_VIEW_CORNERS),$(eval $(call handoff_block_sessions,$(corner))))
+
+.PHONY: handoff-views
+handoff-views: $(foreach corner,$(HANDOFF_VIEW_CORNERS),$(call handoff_port_facts,flat,$(corner)) \
+  $(call handoff_port_facts,model,$(corner)))
+	$(PYTHON) flow/handoff/check_block_views.py $^ \
+	  $(foreach corner,$(HANDOFF_VIEW_CORNERS),--flat-facts $(dir $(call handoff_port_facts,flat,$(corner)))facts.tsv)

@@ -10,5 +10,7 @@ set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 
 # TIMING MODEL
-# One corner a session, or the model takes the slow clock-to-output at every corner.
+# One corner a session, or the model takes the slow clock-to-output at every corner. As with the tile's views,
+# the writer leaves the derates out of the clock-to-output arcs, which the chip derates once, and keeps them
+# in the setup and hold arcs.
 write_timing_model -library_name $::env(DESIGN)_$::env(CORNER) -cell_name $::env(DESIGN) $::env(OUT_LIB)

@@ -1,0 +1,165 @@
+# SESSION
+# Flat: the block from the hand-off netlists and parasitics of both levels, read and constrained as the
+# project's flat sessions do it, without their slack reports and tile boundaries (FLAT_CHECKS empty,
+# FLAT_BOUNDARY 0). Model (BLOCK_LIBERTY set): one instance of the block's timing model in a netlist of
+# the block's own ports, under the same constraints, as the chip would time it.
+namespace eval ports {
+  proc ps {seconds} { format %.3f [expr {$seconds * 1e12}] }
+  proc name {object} { sta::get_full_name $object }
+}
+
+if {[info exists ::env(BLOCK_LIBERTY)]} {
+  set ports::cell $::env(FLAT_TOP)
+
+  # The context module declares the block's ports as the routed netlist does and passes each one on.
+  set file [open $::env(FLAT_TOP_NETLIST)]
+  set names {}
+  set declarations {}
+  set inside 0
+  while {[gets $file line] >= 0} {
+    if {!$inside} {
+      if {[regexp "^module $ports::cell \\((.*)" $line -> rest]} { set inside 1; set line $rest } else continue
+    }
+    if {[llength $declarations] == 0 || [regexp {^\s*(input|output)\s} $line]} {
+      if {[regexp {^\s*(?:input|output)\s+(?:\[\d+:\d+\]\s+)?\w+\s*;} $line]} {
+        lappend declarations [string trim $line]
+      } elseif {![llength $declarations]} {
+        foreach name [split [string map {) {} ; {}} $line] ,] {
+          if {[string trim $name] ne ""} { lappend names [string trim $name] }
+        }
+      }
+      continue
+    }
+    break
+  }
+  close $file
+  if {![llength $names] || [llength $names] != [llength $declarations]} {
+    error "block_ports: [llength $names] ports and [llength $declarations] declarations of $ports::cell in $::env(FLAT_TOP_NETLIST)"
+  }
+  set context [open $::env(BLOCK_CONTEXT) w]
+  puts $context "module ${ports::cell}_context ([join $names {, }]);"
+  foreach line $declarations { puts $context " $line" }
+  puts $context " $ports::cell u_block ([join [lmap name $names { string cat .$name ( $name ) }] {, }]);"
+  puts $context endmodule
+  close $context
+
+  catch {suppress_msg 1212}
+  foreach lib $::env(FLAT_LIBS) { read_liberty $lib }
+  read_liberty $::env(BLOCK_LIBERTY)
+  read_verilog $::env(BLOCK_CONTEXT)
+  link_design ${ports::cell}_context
+
+  # As scripts/flat_timing.tcl constrains the flat block.
+  set ports::here [pwd]
+  cd $::env(FLAT_ROOT)
+  set ::clock_tree_built 1
+  source $::env(FLAT_SDC)
+  cd $ports::here
+  foreach clock [all_clocks] { if {![$clock is_virtual]} { set_propagated_clock $clock } }
+  set_operating_conditions -analysis_type on_chip_variation
+  sta::set_recovery_removal_checks_enabled 1
+  sta::set_gated_clk_checks_enabled 1
+  write_sdc -no_timestamp $::env(FLAT_REPORTS)/effective.sdc
+} else {
+  set ports::cell $::env(FLAT_TOP)
+  source scripts/flat_timing.tcl
+}
+
+# MODEL CONDITIONS
+# The models are written without clock uncertainty, so both sessions read the ports without it and
+# without common-path credit, as the tile's comparison does.
+foreach clock [all_clocks] {
+  set_clock_uncertainty -setup 0 $clock
+  set_clock_uncertainty -hold 0 $clock
+}
+sta::set_crpr_enabled 0
+sta::find_requireds
+set_cmd_units -time ps -capacitance fF
+
+# FACTS
+# Records as scripts/flat_timing.tcl writes them at a tile's pins, here at the block's ports, so that
+# check_views.py can read them: required times at each input for setup (max) and hold (min), early and
+# late arrivals at each output, from the clock edges at the block's clock ports.
+set ports::out [open $::env(PORT_FACTS).tmp w]
+proc ports::emit {args} { puts $ports::out [join $args \t] }
+ports::emit session $::env(FLAT_MODE) $::env(FLAT_CORNER)
+if {[info exists ::env(BLOCK_LIBERTY)]} { ports::emit model $::env(BLOCK_LIBERTY) }
+
+# {clock rf edge} -> time (s) at a pin for one side, of data (clocked 0) or clock (clocked 1) paths, the
+# worst for the side, for every clock.
+proc ports::times {pin side clocked what} {
+  set found {}
+  set vertex [lindex [$pin vertices] 0]
+  foreach rf {rise fall} {
+    set iterator [$vertex path_iterator $rf $side]
+    while {[$iterator has_next]} {
+      set path [$iterator next]
+      if {![regexp {^\S+ \S+ ([v^])(?:max|min) (\S+) ([v^])( \(clock)?} [$path tag] -> path_rf clock edge on_clock]} {
+        error "block_ports: cannot read the tag [$path tag]"
+      }
+      if {($on_clock ne "") != $clocked} continue
+      set time [expr {$what eq "arrival" ? [$path arrival] : [$path required]}]
+      # No check reaching the pin leaves an infinite required time, or none at all (0).
+      if {abs($time) > 1e-6 || ($what eq "required" && $time == 0.0)} continue
+      set key [list $clock [dict get {^ rise v fall} $path_rf] $edge]
+      set worse [expr {($side eq "max") == ($what eq "arrival") ? "max" : "min"}]
+      if {[dict exists $found $key]} { set time [tcl::mathfunc::$worse $time [dict get $found $key]] }
+      dict set found $key $time
+    }
+    $iterator finish
+  }
+  return $found
+}
+
+set ports::clock_pins {}
+foreach clock [all_clocks] {
+  foreach pin [get_property $clock sources] {
+    set early [ports::times $pin min 1 arrival]
+    set late [ports::times $pin max 1 arrival]
+    set rise [list [get_name $clock] rise ^]
+    set fall [list [get_name $clock] fall v]
+    if {![dict exists $early $rise] || ![dict exists $late $rise]} {
+      error "block_ports: no rising edge of [get_name $clock] at its port"
+    }
+    set falling [expr {[dict exists $early $fall] && [dict exists $late $fall] ?
+      [list [ports::ps [dict get $early $fall]] [ports::ps [dict get $late $fall]]] : {none none}}]
+    ports::emit tile_clock $ports::cell [ports::ps [dict get $early $rise]] [ports::ps [dict get $late $rise]] \
+      {*}$falling [format %.3f [get_property $pin slew_max_rise]] [format %.3f [get_property $pin slew_max_fall]] \
+      none [ports::name $pin]
+    lappend ports::clock_pins [ports::name $pin]
+  }
+}
+
+foreach port [get_ports *] {
+  set pin [sta::get_port_pin $port]
+  set label [ports::name $pin]
+  if {$label in $ports::clock_pins} continue
+  set direction [get_property $port direction]
+  if {$direction eq "input"} {
+    set value [sta::pin_sim_logic_value $pin]
+    if {$value in {0 1}} {
+      ports::emit constant $ports::cell $label $value
+      continue
+    }
+    foreach side {max min} check {setup hold} {
+      dict for {key required} [ports::times $pin $side 0 required] {
+        lassign $key clock rf edge
+        if {$edge ne "^"} continue
+        ports::emit in $ports::cell $label $rf $check [ports::ps $required] \
+          [format %.3f [get_property $pin slew_${side}_$rf]] $label
+      }
+    }
+  } elseif {$direction eq "output"} {
+    set load [format %.4f [expr {[sta::port_ext_pin_cap $port max] * 1e15}]]
+    foreach side {max min} {
+      dict for {key arrival} [ports::times $pin $side 0 arrival] {
+        lassign $key clock rf edge
+        ports::emit out $ports::cell $label $rf $side $edge [ports::ps $arrival] $load $label
+      }
+    }
+  }
+}
+
+ports::emit end
+close $ports::out
+file rename -force $::env(PORT_FACTS).tmp $::env(PORT_FACTS)

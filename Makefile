@@ -64,12 +64,14 @@ SIGNOFF_STEPS := signoff-tile signoff-top own-checks signoff-own
 signoff: tile top
 	@status=0; for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || status=1; done; exit $$status
 
+# SIGNOFF_FLAGS=--release holds both runs to the release bars.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 signoff-tile:
-	$(SIGNOFF) run signoff/yushan_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/yushan_tile
+	$(SIGNOFF) run signoff/yushan_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/yushan_tile
 
 signoff-top:
-	$(SIGNOFF) run signoff/yushan_dds.toml -j $(SIGNOFF_JOBS) --out build/signoff/yushan_dds
+	$(SIGNOFF) run signoff/yushan_dds.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/yushan_dds
 
 -include flow/handoff.mk
 

@@ -39,11 +39,13 @@ def pin_figures(facts):
         if key not in found or worse[kind](time, found[key][0]) != found[key][0]:
             found[key] = (time, pin)
 
-    for tile, port, rf, check, required, _, pin in (record[:7] for record in facts.records["in"]):
+    for record in facts.records["in"]:
+        tile, port, rf, check, required, _, pin = record[:7]
         time = facts.number(required, "required time")
         if time == 0.0:
             continue
-        keep((tile, port, check, rf), time, pin)
+        launch = f"{rf} from {record[7]}" if len(record) > 7 else rf
+        keep((tile, port, check, launch), time, pin)
     for tile, port, rf, side, edge, arrival, _, pin in (record[:8] for record in facts.records["out"]):
         keep((tile, port, f"clock to output {side}", f"{rf} from {edge}"), facts.number(arrival, "arrival"), pin)
     constants = {(record[0], record[1]) for record in facts.records["constant"]}
@@ -88,6 +90,15 @@ def compare(flat, model, verdicts, timed):
         for difference, model_time, flat_time, tile, port, rf, pin in over[:10]:
             print(f"      {tile} {port} {rf}: model {model_time:.1f} ps, flat {flat_time:.1f} ps,"
                   f" {difference:.1f} apart")
+    # A timed port must be compared in every tile where it is not held constant.
+    compared = {(row[3], pattern) for rows in results.values() for row in rows for pattern in timed
+                if fnmatch.fnmatchcase(row[4], pattern)}
+    held = {(tile, pattern) for tile, port in flat_constants | model_constants for pattern in timed
+            if fnmatch.fnmatchcase(port, pattern)}
+    for tile in sorted(flat_clocks):
+        for pattern in timed:
+            if (tile, pattern) not in compared and (tile, pattern) not in held:
+                missing.append(f"{tile} {pattern}: no arc compared on either side")
     for line in missing[:20]:
         verdicts.judge(False, f"{label} {line}")
     if len(missing) > 20:

@@ -366,12 +366,13 @@ proc flat::boundary {tile} {
           emit constant $tile $label $value
           continue
         }
+        # A scan input is launched by the previous tile's lock-up latch at the falling edge, so every
+        # launching edge is kept.
         foreach side {max min} check {setup hold} {
           dict for {key required} [times $pin $side 0 required] {
             lassign $key rf edge
-            if {$edge ne "^"} continue
             set slew [get_property $pin slew_${side}_$rf]
-            emit in $tile $label $rf $check [ps $required] [format %.3f $slew] [name $pin]
+            emit in $tile $label $rf $check [ps $required] [format %.3f $slew] [name $pin] $edge
           }
         }
       }

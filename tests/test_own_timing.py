@@ -197,6 +197,18 @@ def test_views_fail_a_port_without_flat_path(sessions, tmp_path):
     assert any(line.startswith("FAIL  views func SS u_tile_1 chain_in[0] setup") for line in lines)
 
 
+def test_views_fail_a_port_timed_on_neither_side(sessions, tmp_path):
+    files = []
+    for name in ("good", "model"):
+        cut = tmp_path / f"{name}.tsv"
+        cut.write_text("".join(line + "\n" for line in sessions[name].read_text().splitlines()
+                               if not line.startswith("in\tu_tile_1\tchain_in[")))
+        files.append(cut)
+    code, lines = judge("check_views.py", *files, "--expect", "func:SS", "--timed", "func=chain_in*")
+    assert code != 0
+    assert any(line.startswith("FAIL  views func SS u_tile_1 chain_in*: no arc compared") for line in lines)
+
+
 # SLVT SHARE
 def test_vt_passes_the_tiny_block():
     code, lines = judge("check_vt.py", "--tile", "tiny_tile", "--top", "tiny_top", CASES / "tiny_tile.v",

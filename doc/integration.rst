@@ -1,70 +1,314 @@
 Yushan-DDS integration notes
 ============================
 
-The block ``yushan_dds`` is one slice of four on the controller chip, one per
-deflector axis. These notes give what the chip needs to place, power, clock
-and time it. The ports and registers are in the Yushan-DDS interface
-specification, and the plan gives the floorplan and budgets behind the figures
-here.
+The block ``yushan_dds`` is one synthesizer slice of the controller chip,
+which places four of them, one per deflector axis. Each slice holds twelve
+hard tiles (``yushan_tile``) in two abutted rows and, along its west edge, a
+column of logic and three SRAMs. Its signals are routed on M1 to M7, and
+only its supply grid uses M8 and M9. Its ports and registers are given in
+the Yushan-DDS interface specification.
+
+The figures below come from commit ``7817d19``, built from a clean checkout
+by ``make signoff``: the whole sign-off runs T14 (tile) and S7 (block,
+recorded), and the project's own checks O2 on those two layouts. Each table
+names its run.
 
 Outline and pins
 ----------------
 
-=========================  ==========================================================
-Item                       Value
-=========================  ==========================================================
-outline                    345.222 x 209.520 um, origin at the south-west corner
-signal pins                all on the west edge, on M6, 117 pins
-``core_clk`` pin           west edge at y = 105.168 um, the height of the middle channel
-routing inside the block   M1 to M7; M8 and M9 carry only the block's power grid
-supply pins                the M9 straps of ``VDD`` and ``VSS``
-reserved M7 tracks         x = 0.016 + 0.192*i um over the whole outline, free of every
-                           shape of the block, for the other slices' sample buses
-=========================  ==========================================================
+The outline is 345.222 x 209.52 um, with its origin at the south-west corner.
+All 117 signal pins are on the west edge, on M6. Each pin is 0.128 um long,
+from x = 0 to 0.128 um, and 0.032 um wide, centred on the y given below. Bus
+bits rise from the south at a pitch of 0.128 um, except for two gaps of
+0.896 um, between ``reg_wdata[12]`` and ``reg_wdata[13]`` and between
+``reg_rdata[16]`` and ``reg_rdata[17]``. The positions are those of the
+routed DEF that S7 read, and the abstract gives every pin exactly.
 
-The reserved tracks are one M7 track in three. The chip's router may use them
-over the block, and the block's abstract has no obstruction on them.
+==========================  =====  =========  ===================
+Pins                        Dir    Clock      y (um)
+==========================  =====  =========  ===================
+``sync_in``                 in     core_clk   44.496
+``reg_clk``                 in     --         44.624
+``reg_rst_n``               in     async      44.752
+``reg_req``                 in     reg_clk    44.880
+``reg_we``                  in     reg_clk    45.008
+``reg_ack``                 out    reg_clk    45.136
+``reg_addr[15:0]``          in     reg_clk    45.264 to 47.184
+``reg_wdata[31:0]``         in     reg_clk    47.312 to 52.048
+``reg_rdata[31:0]``         out    reg_clk    52.176 to 56.912
+``core_clk``                in     --         105.168
+``core_rst_n``              in     async      105.296
+``dac_valid``               out    core_clk   158.032
+``dac_sample[15:0]``        out    core_clk   158.160 to 160.080
+``scan_en``                 in     --         160.208
+``test_mode``               in     --         160.336
+``scan_in[4:0]``            in     both       160.464 to 160.976
+``scan_out[4:0]``           out    both       161.104 to 161.616
+==========================  =====  =========  ===================
 
-Clocks and resets
------------------
+Supply
+------
 
-``core_clk`` (1.5 GHz) and ``reg_clk`` (200 MHz) are asynchronous. Both
-resets are asynchronous inputs, active low, synchronized inside the block,
-with the minimum lengths given in the specification. Four slices released from
-reset in the same ``core_clk`` cycle put out sample 0 in the same cycle, and a
-``sync_in`` pulse given to all four in one cycle renumbers their samples alike,
-whichever A or B slot it falls in.
+``VDD`` and ``VSS`` are the block's M9 straps, which run over the full height
+of the outline, and the chip connects to them on M9. M8 carries the block's
+horizontal straps, 1.6 um wide every 5.4 um, which the abstract gives as
+obstructions.
 
-The block's clock insertion from the ``core_clk`` pin to its registers and the
-skew between them are in the timing views. The chip's tree should drive
-``core_clk`` with the block's input transition in the views.
+=====  =====  ======  ==========  ===================================
+Pin    Layer  Straps  Width (um)  West edges (um)
+=====  =====  ======  ==========  ===================================
+VDD    M9     16      1.6         x = 3.8 + 21.6 k, k = 0 to 15
+VSS    M9     16      1.6         x = 1.2 + 21.6 k, k = 0 to 15
+=====  =====  ======  ==========  ===================================
+
+The static IR drop may reach 3% of the supply on each rail, from the chip's
+supply to any cell. The tile and the top's grid each take a share, measured
+from ideal supplies at their own supply pins (the tile's M6 straps and the
+block's M9 straps), and the rest is left for the chip's grid down to the
+block's straps. The drops are at TT (0.7 V) in the workload run, with every
+tone running.
+
+=====  ===========  ===========  ====================  =========================
+Rail   Tile (T14)   Top (S7)     Block (O2)            Left for the chip
+=====  ===========  ===========  ====================  =========================
+VDD    0.810%       1.127%       1.937%                1.063% (7.4 mV)
+VSS    0.717%       1.099%       1.815%                1.185% (8.3 mV)
+=====  ===========  ===========  ====================  =========================
+
+The block's figure is the project's own sum of the two reports (O2). The
+block draws 247.6 mW in the same run (S7), about 354 mA at 0.7 V, which is an
+estimate (see Known limits).
+
+Reserved M7 tracks
+------------------
+
+One M7 track in three is kept free over the whole outline for the chip: the
+tracks at x = 0.016 + 0.192 i um, i = 0 to 1797, that is every third track
+of the 0.064 um M7 grid, over the full height. The block's own M7 wires and
+straps use only the other two tracks of each three. The abstract leaves each
+reserved track open, with the M7 minimum spacing on both sides, and blocks
+the rest of M7.
+
+The chip routes the other slices' sample buses on these tracks (see The four
+slices). A wire on a reserved track must be a straight north-south wire of
+the minimum M7 width (0.032 um), centred on the track, that enters and leaves
+at the north and south edges. The block's wires on the neighbouring tracks
+sit at the minimum spacing from such a wire, so a wider wire, a jog or a via
+over the outline does not fit.
+
+The project's own check of the reservation (``make check-m7``) reads the
+routed DEF and the GDS. On the layout of S7 it found none of the 44,631 M7
+shapes on a reserved track, and the closest at the minimum spacing of
+0.032 um (O2).
+
+Clocks
+------
+
+``core_clk`` (1.5 GHz) enters at y = 105.168 um and ``reg_clk`` (200 MHz) at
+y = 44.624 um, both on M6 on the west edge. The two clocks are asynchronous.
+The block crosses between them by a handshake of its own, so the chip needs
+no relation between them. Inside the block ``core_clk`` runs east along the
+middle channel to the tiles' clock pins on their south edges, and the top's
+own registers are delayed to arrive with the tiles' registers.
+
+======  ======================  ======================  ======================
+Corner  ``core_clk``, block     ``core_clk``, tile      ``reg_clk``, block
+        pin to the top's        pin to the tile's       pin to its
+        registers (S7)          registers (T14)         registers (S7)
+======  ======================  ======================  ======================
+SS      377.2 ps                184.0 ps                80.6 ps
+TT      274.6 ps                133.4 ps                58.1 ps
+FF      216.9 ps                106.0 ps                46.4 ps
+======  ======================  ======================  ======================
+
+Each figure is the mean arrival at the registers, midway between the early
+and the late arrival with 5% on-chip variation, with the clock pin driven by
+``BUFx4_ASAP7_75t_R``. The sign-off gives a clock skew of 13.8 ps over the
+top's registers, and the registers at the ports lie within 4.1 ps of the
+mean (S7). In the project's flat timer sessions (O2), with both levels read
+together, the clock reaches the tiles' clock pins 187.2 to 189.8 ps after the
+block's pin at SS (141.9 to 145.3 ps at TT, 116.2 to 120.5 ps at FF), the
+skew over all 56,199 registers of the block is 36.7 ps at SS, and the latest
+register is clocked 385.6 ps after the block's pin.
+
+The port budgets below count from the mean arrival at the block's
+registers, not from the clock pin. The chip's registers that talk to a slice
+should therefore see their clock edge when the slice's registers do, and the
+chip's tree drives each slice's clock pin earlier than those registers by the
+insertion in the table. The block's Liberty views carry the same insertion as
+the minimum and maximum clock tree path of each clock pin, for the chip's
+tree builder. The block's constraints put a clock uncertainty of 20 ps for
+setup and 8 ps for hold on ``core_clk``, and 150 ps and 8 ps on ``reg_clk``.
+
+Port budgets
+------------
+
+An input delay is the time that the chip takes outside the block, from the
+clock edge at the block's registers to the data at the pin, and the block
+meets setup in the rest of the period. An output delay is the time that the
+chip needs after the pin, so ``dac_sample`` settles at the pin at least
+267 ps, plus the clock uncertainty, before the next edge at the block's
+registers. A minimum of 0 means that an input must hold until the edge
+at the block's registers, and that an output changes only after it.
+
+=======================================================  =========  ================  =================
+Ports                                                    Clock      Input max / min   Output max / min
+=======================================================  =========  ================  =================
+``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``     reg_clk    2,250 / 0 ps      --
+``reg_ack``, ``reg_rdata``                               reg_clk    --                2,250 / 0 ps
+``sync_in``                                              core_clk   333 / 0 ps        --
+``dac_sample``, ``dac_valid``                            core_clk   --                267 / 0 ps
+``scan_en``, ``test_mode``, ``scan_in[3:0]``             core_clk   T / 10, 0         --
+``scan_out[3:0]``                                        core_clk   --                T / 10, 0
+``scan_in[4]``, ``scan_out[4]``                          reg_clk    T / 10, 0         T / 10, 0
+=======================================================  =========  ================  =================
+
+The functional ports keep their budgets in both modes. The scan and test
+ports take a tenth of their clock's period T, which is 66.7 ps on
+``core_clk`` and 500 ps on ``reg_clk`` in functional mode, and 1 ns on both
+clocks in shift mode, where ``scan_en`` and ``test_mode`` are held at 1 and
+have no budget. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every
+output drives 5 fF.
+
+``core_rst_n`` and ``reg_rst_n`` have no budget of their own. The path from
+each to the synchronizers it reaches is bounded by one period of that clock,
+without a hold check (see Resets).
+
+Constraints and hand-off files
+------------------------------
+
+The block's constraints have two modes.
+
+=====  ===========  =============  ===========  =======  ==========================
+Mode   ``scan_en``  ``test_mode``  core_clk     reg_clk  Hand-off file
+=====  ===========  =============  ===========  =======  ==========================
+func   0            0              666.667 ps   5 ns     ``yushan_dds_func.sdc``
+shift  1            1              10 ns        10 ns    ``yushan_dds_shift.sdc``
+=====  ===========  =============  ===========  =======  ==========================
+
+``make handoff`` writes both into ``build/handoff/yushan_dds/``, beside the
+GDS, the abstract (LEF), the routed netlist, the extracted SPEF, the Liberty
+views at SS, TT and FF and a MANIFEST, which lists every file with its size
+and checksum. The tile's views are in ``build/handoff/yushan_tile/``, because
+the block's netlist and SPEF name the twelve tile instances. In the
+constraints each port delay refers to one register clock pin of the block,
+the one whose arrival lies nearest the mean at every corner. The files source
+nothing outside the folder, and a comment beside each delay gives the
+project's formula and the pin's arrival at each corner. A chip that times the
+block by its Liberty views has no such pin, and adds the tabled arrival at
+each corner to the port delays itself.
+
+The functional mode has one exception, a false path through the tiles' scan
+inputs. A tile's Liberty view keeps the arc from ``scan_in``, which case
+analysis on ``scan_en`` cannot reach, and the tile's equivalence check, run
+with ``scan_en`` at 0, shows that no register takes ``scan_in`` in that mode.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+two-stage synchronizer in their own domain. Their minimum lengths are given in
+the interface specification, section Resets: 32 ``core_clk`` cycles for
+``core_rst_n`` and 4 ``reg_clk`` cycles for ``reg_rst_n``. Either reset may
+come alone at any time, with the outcomes that section gives for an access in
+progress. ``dac_valid`` falls as soon as ``core_rst_n`` is asserted, without
+waiting for a clock edge, because it is masked by the output of the reset
+synchronizer, which the reset clears at once.
+
+Four slices start together only when each takes the release of
+``core_rst_n`` at the same ``core_clk`` edge. The chip therefore releases it
+from one ``core_clk`` register for all four and times that path into each
+slice. The block's views give the setup of ``core_rst_n`` against
+``core_clk``, but the block's constraints set no hold (removal) check on the
+reset pins, so the chip must add that margin itself.
 
 Scan
 ----
 
-In shift mode (``scan_en`` and ``test_mode`` high, both clocks at 100 MHz)
-the block has five chains. Chains 0 to 3 are in ``core_clk``: each runs
-from ``scan_in`` through the twelve tiles in chain order, leaving each tile
-through a lock-up latch, and then through a quarter of the top's own
-``core_clk`` flip-flops (1,021 to 1,023) to ``scan_out``, about 14,050
-flip-flops in all. Chain 4 holds the 84 ``reg_clk`` flip-flops. The flip-flops invert their data, so a chain of odd
-length returns the complement of what was shifted in. The chain lengths are in
-``build/yushan_dds/scan_chains.txt`` after a build.
+Shift runs with ``scan_en`` and ``test_mode`` at 1 and both clocks at
+100 MHz. ``scan_en`` selects each flip-flop's scan input and holds every
+clock gate open. ``test_mode`` bypasses the two reset synchronizers, so that
+``core_rst_n`` and ``reg_rst_n`` drive the block's reset logic straight from
+the pins. Both must be 0 in functional mode.
 
-The twelve stages of the block's synchronizers have an asynchronous clear and
-no scan equivalent in the kit, so they are not on a chain.
+The block has five chains, traced from the layouts that T14 and S7 read:
 
-Timing views
+=====  ========  ===================  =======  ==========  ============  ============
+Chain  Clock     Flip-flops in each   Lock-up  Top's       Length        ``scan_out``
+                 tile                 latches  flip-flops  (flip-flops)  inverted
+=====  ========  ===================  =======  ==========  ============  ============
+0      core_clk  1,085                12       1,022       14,042        no
+1      core_clk  1,086                12       1,022       14,054        no
+2      core_clk  1,085                12       1,022       14,042        no
+3      core_clk  1,086                12       1,023       14,055        yes
+4      reg_clk   --                   0        84          84            no
+=====  ========  ===================  =======  ==========  ============  ============
+
+Core chain ``c`` runs from ``scan_in[c]`` through chain ``c`` of
+``u_tile_0`` to ``u_tile_11`` in that order, then through a quarter of the
+top's own ``core_clk`` flip-flops to ``scan_out[c]``. In each tile the chain
+leaves through a lock-up latch (``scan_lockup_0`` to ``scan_lockup_3``) on the
+tile's register tree, which opens at the falling edge. The hop to the next
+tile therefore has half a period and takes no shift cycle, so a chain's
+length in shift cycles is its number of flip-flops. The top has no lock-up
+latch of its own. The kit's scan flip-flops invert their data, and a chain
+marked inverted returns the complement of what was shifted in.
+
+The order of every element is in ``build/yushan_dds/scan_chains.txt``, with
+each tile as one element, and the order inside a tile in
+``build/yushan_tile/scan_chains.txt``. Both are traced from the final
+layouts. In O2 the own scan check traced the same five chains through the
+block's netlist, with every one of its 56,277 scan flip-flops on a chain, and
+shifted data through the tile's four chains and the block's five chains in
+simulation.
+
+The twelve synchronizer flip-flops, two in each of the two reset
+synchronizers and in each of the four synchronizers of the register
+handshake, are on no chain, because they need an asynchronous clear that no
+scan flip-flop of the kit has.
+
+The four slices
+---------------
+
+Each slice puts out its samples on ``dac_sample[15:0]`` and ``dac_valid`` at
+y = 158.032 to 160.080 um on its west edge, timed on its own ``core_clk``
+with the 267 ps output budget. A sample bus that crosses another slice on its
+way to the DAC serializers runs over it on the reserved M7 tracks, north to
+south. Each bus is 17 wires, so the other three slices' buses take 51 of the
+1,798 reserved tracks.
+
+Four slices released from reset at the same ``core_clk`` edge put out sample
+0 in the same cycle, ``FIRST_SAMPLE_LATENCY`` (36) cycles later. A
+``sync_in`` pulse given to all four in one cycle renumbers their samples
+alike, whichever A or B slot it falls in, and the new sample 0 comes
+``SYNC_LATENCY`` (32) cycles after it (interface specification, sections
+Sample output and Sample count and sync_in). The four buses then change in
+the same cycle.
+
+Known limits
 ------------
 
-Liberty views are given at SS, TT and FF, each written with only its own corner
-loaded. The SRAMs' own Liberty is typical only at 0.7 V, so the block's
-timing through them rests on a 10% derate and every figure that depends on
-them is an estimate.
-
-Hand-off files
---------------
-
-``make handoff`` writes into ``build/handoff/`` the GDS, LEF, netlist,
-extracted SPEF, Liberty at SS, TT and FF and the SDC of each mode, for the
-tile and for the block.
+- The three SRAMs (``fakeram_256x128``, ``fakeram_256x64`` and
+  ``fakeregfile_128x64``) are the ASAP7 platform's, with a typical Liberty
+  view only (0.7 V, 25 C). At SS and FF the block is timed through that view
+  with a 10% derate, so every slack and every arc of the block's views that
+  passes an SRAM is an estimate. Their GDS cells are empty.
+- The power (247.6 mW, S7) counts each tile at its own run's figure and each
+  SRAM at an assumed 3 mW. It is an estimate, and so are the IR drops that
+  rest on it.
+- The tile's Liberty views lie within 7.4 ps of flat extracted timing at
+  every tile pin (O2). The scan inputs of the second to the last tile were
+  first compared only at SS in the shift mode (``runs/tile-views.rst``).
+- The block was extracted and timed with the reserved M7 tracks empty. The
+  coupling between the chip's wires on them and the block's M7 wires beside
+  them has not been analysed.
+- The block's Liberty views leave out the exceptions that name ``-through``
+  or ``-to`` points. Among them are the resets' maximum-delay bounds, so the
+  setup arcs at ``core_rst_n`` and ``reg_rst_n`` count the capture clock's
+  latency and are optimistic: the chip must bound those paths itself. The
+  hand-off MANIFEST says so, and ``make handoff`` reports the block views'
+  differences from flat timing at every port.
+- Capture (``scan_en`` at 0 and ``test_mode`` at 1) has no mode of its own.
+  Its register paths are those of the functional mode, and the reset pins'
+  paths through the synchronizer bypass are timed only in shift mode, at
+  10 ns.

@@ -225,20 +225,22 @@ pair of tiles. The column's branch is delayed until its registers arrive with
 the tiles' registers, and the SRAM clock pins hang on the column's register
 tree.
 
-=============================  ============  =========================================
-Figure, at SS                  Limit         Routed and extracted
-=============================  ============  =========================================
-insertion inside a tile        380 ps        180 to 192 ps
-skew inside a tile             60 ps         11.8 ps
-tile clock pins                              118 to 123 ps from ``core_clk``
-tile registers                               303 to 309 ps from ``core_clk``
-top's registers                              290 to 331 ps from ``core_clk``
-skew across the block          120 ps        41 ps
-root to any flip-flop          650 ps        331 ps
-=============================  ============  =========================================
+The routed tree, from the project's own clock check on the final layouts
+(run O2, every register of the block in one flat timer session for each
+corner):
 
-These figures come from the layout flow's reports of the routed levels (the
-tile's route stage and the top's final stage).
+=============================  ============  ==========  ==========  ==========
+Figure                         Limit         SS          TT          FF
+=============================  ============  ==========  ==========  ==========
+insertion inside a tile        380 ps        174.3 ps    127.5 ps    102.9 ps
+skew inside a tile             60 ps         11.1 ps     8.2 ps      8.2 ps
+skew across the block          120 ps        36.7 ps     18.5 ps     12.2 ps
+root to any flip-flop          650 ps        385.6 ps    279.6 ps    223.0 ps
+=============================  ============  ==========  ==========  ==========
+
+Each figure is the worst over the twelve tiles or the block. Insertion counts
+from the tile's clock pin to its registers, midway between the early and the
+late arrival.
 
 In the top, the tree builder makes the column's tree with the tiles and SRAMs
 taken off the clock net. A root buffer then drives the column's branch and
@@ -247,11 +249,55 @@ top's registers arrive with the tiles' registers, and each SRAM clock pin has
 its own copy of the nearest free-running leaf buffer, because a shared leaf
 made the output stage's registers late by up to 60 ps. Neighbouring tiles'
 clock pins lie within 4.6 ps of each other at SS and 2.1 ps at FF, which
-keeps the abutted chain paths inside their 40 ps neighbour budget. On
+keeps the abutted chain paths inside their 60 ps neighbour budget. On
 extracted wires the routed tree came out about 40 ps earlier at FF than
 global route had estimated, so a scripted ECO stage on the routed database
 adds delay buffers in front of every end with less than 10 ps of hold slack
 and reroutes the touched nets.
+
+Timing views
+------------
+
+The top times each tile by its Liberty views at SS, TT and FF, and chip
+integration receives the same views. We write them from the routed tile in
+one timer session per corner, since with several corners loaded the fast
+view takes the slow clock-to-output. The parasitics are OpenROAD's
+extraction from the routed DEF with the platform's via resistances, which is
+how sign-off extracts. The router's own extraction gives the tile 12.6% more
+wire capacitance, and views written from it put the row turn's clock to
+output 11 ps off flat timing. The clock is propagated from the ``core_clk``
+pin, so every arc holds the tile's own tree, and the constraints carry no
+driving cell on the clock port, which the writer would count into every arc.
+
+The writer leaves the derates out of the clock-to-output arcs and keeps them
+in the setup and hold arcs. The top derates a model's delay arcs by 5% as it
+derates its own cells, and applies no derate to a check arc, so the 5% OCV
+counts once on every path through a tile pin.
+
+We judge the views by timing the routed top twice in each mode and corner,
+flat with the tiles' netlists and parasitics and with the tiles' views as
+the top's sign-off reads them, and comparing the required and arrival times
+at every tile pin (``make signoff-views``). Chain ports and ``core_rst_n``
+are judged in the functional mode and the scan ports in the shift mode. The
+strapped index and the test controls are constant in both modes. The worst
+differences, run O2:
+
+==========================  ==========  ==========  ==========
+Worst difference            SS          TT          FF
+==========================  ==========  ==========  ==========
+setup                       2.2 ps      2.2 ps      1.9 ps
+hold                        2.3 ps      2.2 ps      2.0 ps
+clock to output, late       7.4 ps      5.6 ps      4.4 ps
+clock to output, early      6.2 ps      4.6 ps      3.6 ps
+==========================  ==========  ==========  ==========
+
+The two modes give the same figures. The largest differences are at
+``u_tile_5``'s outputs into the row turn's long wires. In O2 the scan inputs
+of ``u_tile_1`` to ``u_tile_11``, which the previous tile's lock-up latch
+launches at the falling edge, were compared on neither side; the check now
+keeps every launching edge and fails a timed port compared nowhere. At SS in
+the shift mode, a separate session with the corrected check compared them
+within the same 7.4 ps (``runs/tile-views.rst``).
 
 Scan
 ----
@@ -268,7 +314,7 @@ latch. Chain 4 holds the 84 ``reg_clk`` flip-flops.
 
 Chain paths run flop to flop between neighbours, so their hold check at the
 fast corner binds as hard as setup. The tile's chain port budgets assume a
-neighbour skew of at most 40 ps, which the channel trunk must hold between
+neighbour skew of at most 60 ps, which the channel trunk must hold between
 adjacent taps, and the tile pads its west-edge input paths for hold against
 that skew.
 
@@ -289,11 +335,9 @@ the column reach the SRAMs' M4 supply pins. The first grid, with M7 every
 of the SRAM stack; the denser grid drops 1.13%, so the sum with the tile's
 share is 1.94%. Power at the block is 247 mW in the workload run, with the
 tiles' power taken from their own run and 3 mW assumed for each SRAM, so the
-figure is an estimate. The tile's supply pins are its M6 straps. The
-top's grid runs on M7 to M9 and joins the tiles on M6. On M7 one track in
-three, at ``x = 0.016 + 0.192*i`` um, is kept free over the whole outline for
-the other slices' sample buses, so the top's M7 straps and vias sit between
-reserved tracks. Each SRAM is assumed to draw 3 mW, an estimate.
+figure is an estimate. On M7 one track in three, at ``x = 0.016 + 0.192*i``
+um, is kept free over the whole outline for the other slices' sample buses,
+so the top's M7 straps and vias sit between reserved tracks.
 
 Verification
 ------------

@@ -11,48 +11,61 @@ sign-off runs.
 Tile
 ----
 
-====  ===============================  ============  =========  ==========  =========  ========  =====  ===========
-Run   What                             Stage         WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC    Cell area
-====  ===============================  ============  =========  ==========  =========  ========  =====  ===========
-T1    first synthesis, 4 lanes         synthesis     -36 est.   -1406 est.  --         --        --     2,169 um2
-T2    five lanes, placed               placement     +2.4       0           -3.8       --        --     3,317 um2
-T3    scan chains stitched             placement     -11.4      -53.0       -5.0       --        --     3,337 um2
-T4    clock tree, scan_in max 523 ps   clock tree    +3.6       0           -37.1      --        --     3,527 um2
-T5    clock tree, scan_in max 333 ps   clock tree    +1.9       0           +8.8       --        --     3,527 um2
-T6    global route                     global route  +12.9      0           +10.0      0         --     3,538 um2
-T7    latches two levels up the tree   route         +15.0      0           +8.5       0         0      3,538 um2
-T8    latches held in a 32 ps window   route         -18.9      -79.3       +8.6       0         0      3,544 um2
-T9    whole sign-off of T7             sign-off      +18.6      0           +8.3       --        0      3,538 um2
-T10   latches on the tree, new budget  route         +15.7      0           +8.5       0         0      3,548 um2
-T11   whole sign-off of T10            sign-off      +18.7      0           +8.0       --        0      3,548 um2
-T12   whole sign-off, SIGNOFF PASS     sign-off      +18.7      0           +8.0       --        0      3,548 um2
-====  ===============================  ============  =========  ==========  =========  ========  =====  ===========
+====  ========  ===============================  ============  =========  ==========  =========  ========  =====  ===========
+Run   Commit    What                             Stage         WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC    Cell area
+====  ========  ===============================  ============  =========  ==========  =========  ========  =====  ===========
+T1    --        first synthesis, 4 lanes         synthesis     -36 est.   -1406 est.  --         --        --     2,169 um2
+T2    --        five lanes, placed               placement     +2.4       0           -3.8       --        --     3,317 um2
+T3    --        scan chains stitched             placement     -11.4      -53.0       -5.0       --        --     3,337 um2
+T4    --        clock tree, scan_in max 523 ps   clock tree    +3.6       0           -37.1      --        --     3,527 um2
+T5    --        clock tree, scan_in max 333 ps   clock tree    +1.9       0           +8.8       --        --     3,527 um2
+T6    --        global route                     global route  +12.9      0           +10.0      0         --     3,538 um2
+T7    --        latches two levels up the tree   route         +15.0      0           +8.5       0         0      3,538 um2
+T8    --        latches held in a 32 ps window   route         -18.9      -79.3       +8.6       0         0      3,544 um2
+T9    --        whole sign-off of T7             sign-off      +18.6      0           +8.3       --        0      3,538 um2
+T10   --        latches on the tree, new budget  route         +15.7      0           +8.5       0         0      3,548 um2
+T11   --        whole sign-off of T10            sign-off      +18.7      0           +8.0       --        0      3,548 um2
+T12   --        whole sign-off, SIGNOFF PASS     sign-off      +18.7      0           +8.0       --        0      3,548 um2
+T13   ce331b1   whole sign-off, clean checkout   sign-off      +18.7      0           +8.0       --        0      3,548 um2
+T14   7817d19   whole sign-off, clean checkout   sign-off      +18.7      0           +8.0       --        0      3,548 um2
+====  ========  ===============================  ============  =========  ==========  =========  ========  =====  ===========
+
+The commit is the one whose clean checkout the run was made from. Runs before
+T13 were made on working trees, and their commit was not noted; their records
+were committed in ``790a06c`` (T1 to T12, B1 to B7, O1), ``43a3277`` (B8),
+``f09b779`` (S1 to S3) and ``2d0db9d`` (S4).
 
 - T1 to T2: the size decision (plan, Size). Records: ``tile-scan-stitch.rst``
   (T3), ``tile-scan-in-hold.rst`` (T4, T5), ``tile-lockup-latch.rst`` (T7, T8,
-  T10), ``tile-first-signoff.rst`` (T9), ``tile-signoff.rst`` (T11).
+  T10), ``tile-first-signoff.rst`` (T9), ``tile-signoff.rst`` (T11), ``tile-views.rst`` (T13, T14).
 
 Top
 ---
 
-====  ===============================  ============  =========  ==========  =========  ========  =====  ===========
-Run   What                             Stage         WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC    Cell area
-====  ===============================  ============  =========  ==========  =========  ========  =====  ===========
-B1    first placement                  placement     -23.9      -34.5       +17.1      --        --     2,880 um2
-B2    placed tile views, crosstalk     global route  +28.3      0           -12.1      0         --     --
-      buffering on
-B3    crosstalk buffering off          global route  +28.9      0           -12.1      0         --     2,803 um2
-B4    routed tile views, layout SDC    global route  +38.4      0           +9.7       0         --     --
-B5    own SRAM clock buffers           route         +39.3      0           -44.6      0         0      --
-B6    new tile views, hold ECO         GDS           +55.0      0           +10.0      0         0      3,048 um2
-B7    tiles first in the chains,       GDS           +70.7      0           +3.9       0         0      3,065 um2
-      M5 every 2.7 um, M7 to edges
-B8    M7 every 1.344 um, M8 5.4 um     GDS           +83.1      0           +10.0      0         0      3,083 um2
-S1    whole sign-off of B6             sign-off      +29.7      0           +9.8       --        51     3,048 um2
-S2    whole sign-off of B7             sign-off      +41.1      0           +10.0      --        0      3,065 um2
-S3    whole sign-off of B8             sign-off      +58.1      0           +9.8       --        0      3,083 um2
-S4    recorded, SIGNOFF PASS           sign-off      +58.1      0           +9.8       --        0      3,083 um2
-====  ===============================  ============  =========  ==========  =========  ========  =====  ===========
+====  ========  ===============================  ============  =========  ==========  =========  ========  =====  ===========
+Run   Commit    What                             Stage         WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC    Cell area
+====  ========  ===============================  ============  =========  ==========  =========  ========  =====  ===========
+B1    --        first placement                  placement     -23.9      -34.5       +17.1      --        --     2,880 um2
+B2    --        placed tile views, crosstalk     global route  +28.3      0           -12.1      0         --     --
+                buffering on
+B3    --        crosstalk buffering off          global route  +28.9      0           -12.1      0         --     2,803 um2
+B4    --        routed tile views, layout SDC    global route  +38.4      0           +9.7       0         --     --
+B5    --        own SRAM clock buffers           route         +39.3      0           -44.6      0         0      --
+B6    --        new tile views, hold ECO         GDS           +55.0      0           +10.0      0         0      3,048 um2
+B7    --        tiles first in the chains,       GDS           +70.7      0           +3.9       0         0      3,065 um2
+                M5 every 2.7 um, M7 to edges
+B8    --        M7 every 1.344 um, M8 5.4 um     GDS           +83.1      0           +10.0      0         0      3,083 um2
+S1    --        whole sign-off of B6             sign-off      +29.7      0           +9.8       --        51     3,048 um2
+S2    --        whole sign-off of B7             sign-off      +41.1      0           +10.0      --        0      3,065 um2
+S3    --        whole sign-off of B8             sign-off      +58.1      0           +9.8       --        0      3,083 um2
+S4    --        recorded, SIGNOFF PASS           sign-off      +58.1      0           +9.8       --        0      3,083 um2
+B9    7817d19   views from sign-off RC, queue    GDS           +63.4      0           +10.0      0         0      3,142 um2
+                fix
+S5    ce331b1   new views, clean checkout;       sign-off      +32.6      0           +10.0      --        0      3,061 um2
+                record fails
+S6    7817d19   clean checkout; no record row    sign-off      +45.3      0           +8.2       --        0      3,142 um2
+S7    7817d19   recorded, SIGNOFF PASS           sign-off      +45.3      0           +8.2       --        0      3,142 um2
+====  ========  ===============================  ============  =========  ==========  =========  ========  =====  ===========
 
 B runs give the flow's own extraction, S runs the sign-off command's.
 
@@ -60,24 +73,41 @@ B runs give the flow's own extraction, S runs the sign-off command's.
   B3), ``top-sram-clocks.rst`` (B5), ``top-route-hold-eco.rst`` (B6),
   ``top-scan-chain-order.rst`` and ``top-grid-ir.rst`` (B7, B8),
   ``top-scan-half-cycle.rst``, ``top-stream-and-names.rst``,
-  ``top-signoff.rst`` (S1 to S4).
+  ``top-signoff.rst`` (S1 to S7), ``top-queue-full-push.rst`` (B9),
+  ``top-mutant-survivors.rst`` (the mutant draw of S4 and S6).
 
 Across the hierarchy
 --------------------
 
 O1 is the project's own checks (``make signoff-own``) on the routed layouts
 and extracted parasitics of T11 and S1, one timer session per mode and
-corner, with the abutted tile pins joined by zero-length links.
+corner, with the abutted tile pins joined by zero-length links. O2 is all of
+the project's own checks (``make own-checks signoff-own``) as ``make
+signoff`` ran them in the clean checkout of T14 and S6, on those layouts and
+the sign-off parasitics; its views check also times the top with the tiles'
+views in each mode and corner.
 
-=====  ===================================  =====================================================
-Run    Check                                Result
-=====  ===================================  =====================================================
-O1     flat timing, setup SS, hold FF       52 passed: worst setup +18.7 ps, hold +8.0 ps; chain
-                                            pairs +208 ps setup, +97 ps hold; row turn +52 and
-                                            +157 ps
-O1     clocks, SS, TT, FF                   78 passed: tile insertion 174 ps, tile skew 11.1 ps,
-                                            block skew 60.2 ps, root to flip-flop 408 ps (SS)
-O1     tile views against flat timing       8 passed, 4 failed: clock-to-output 14.7 ps off at SS
-                                            and 11.4 ps at TT; setup and hold within 10 ps
-O1     SLVT share                           3 passed: tile 16.4%, top 5.1%, block 15.6%
-=====  ===================================  =====================================================
+=====  ========  ===================================  =====================================================
+Run    Commit    Check                                Result
+=====  ========  ===================================  =====================================================
+O1     --        flat timing, setup SS, hold FF       52 passed: worst setup +18.7 ps, hold +8.0 ps; chain
+                                                      pairs +208 ps setup, +97 ps hold; row turn +52 and
+                                                      +157 ps
+O1     --        clocks, SS, TT, FF                   78 passed: tile insertion 174 ps, tile skew 11.1 ps,
+                                                      block skew 60.2 ps, root to flip-flop 408 ps (SS)
+O1     --        tile views against flat timing       8 passed, 4 failed: clock-to-output 14.7 ps off at SS
+                                                      and 11.4 ps at TT; setup and hold within 10 ps
+O1     --        SLVT share                           3 passed: tile 16.4%, top 5.1%, block 15.6%
+O2     7817d19   flat timing, setup SS, hold FF       52 passed: worst setup +18.7 ps, hold +8.0 ps; chain
+                                                      pairs +210.2 ps setup, +98.5 ps hold; row turn +60.5
+                                                      and +166.3 ps
+O2     7817d19   clocks, SS, TT, FF                   78 passed: tile insertion 174.3 ps, tile skew 11.1 ps,
+                                                      block skew 36.7 ps, root to flip-flop 385.6 ps (SS)
+O2     7817d19   tile views against flat timing       24 passed: worst 7.4 ps (clock to output, SS), setup
+                                                      and hold within 2.3 ps; scan inputs of u_tile_1 to
+                                                      u_tile_11 not compared (see tile-views.rst)
+O2     7817d19   SLVT share                           3 passed: tile 16.4%, top 3.9%, block 15.5%
+O2     7817d19   scan shift, four-state, chain        all passed: 5 block chains of up to 14,055 flip-flops
+                 latency, M7, IR sum, equivalence     shifted; chain latency 2 cycles; 0 shapes on reserved
+                                                      M7 tracks; IR sum 1.94% (VDD); both levels equivalent
+=====  ========  ===================================  =====================================================

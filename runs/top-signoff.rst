@@ -89,3 +89,40 @@ gave ``SIGNOFF PASS yushan_dds: 29 passed`` (its lines are in
 ``excerpts/yushan_dds_signoff.txt``), with the same figures as S3: setup
 +58.1 ps, hold +9.8 ps, power 247.2 mW, and the levels check reading the
 tile's passing run.
+
+Runs from one commit
+--------------------
+
+The tile's views moved to sign-off's parasitics (``tile-views.rst``), which
+changed the block's layout, so both levels were run again from clean
+checkouts with ``make signoff``, which builds every level to GDS and runs
+both whole sign-offs and the own checks.
+
+- T13 and S5, at ``ce331b1``: the tile passed (27 checks, with the die-area
+  goal judged). The block passed every check but ``record``: its setup slack
+  came to +32.6 ps, on a path inside the efficiency table's logic, against
+  the +58.1 ps recorded from S4. The recorded rows described the old layout,
+  so they were cleared (``7817d19``).
+- T14 and S6, at ``7817d19``, which also holds the queue fix
+  (``top-queue-full-push.rst``): the tile passed 28 checks, the lock check
+  now included, with every figure equal to T12's, so the tile's recorded
+  rows hold. The block passed 29 checks and stopped at ``record``, which
+  finds no row:
+
+  .. code-block:: text
+
+     ERROR record       0 of 1 items passed, 0 s
+             error run: runs/signoff.csv has no row for yushan_dds: run once with --record, and commit it
+
+- S7, at ``7817d19`` in the same checkout and on the same layout as S6, with
+  ``--record``: ``SIGNOFF PASS yushan_dds: 29 passed``, with the figures of S6 written to ``signoff.csv``. Its verdict lines are in ``excerpts/yushan_dds_signoff.txt`` and its main paths in ``excerpts/yushan_dds_paths.txt``.
+
+=====================  ===========  ===========  ===========
+Figure                 S5           S6           S7
+=====================  ===========  ===========  ===========
+setup slack            +32.6 ps     +45.3 ps     +45.3 ps
+hold slack             +10.0 ps     +8.2 ps      +8.2 ps
+IR drop, VDD           1.13 %       1.13 %       1.13 %
+power, workload, TT    247.1 mW     247.6 mW     247.6 mW
+cell area              3,061 um2    3,142 um2    3,142 um2
+=====================  ===========  ===========  ===========

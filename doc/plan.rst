@@ -19,7 +19,22 @@ survivors, check the output start after reset"), the last one that changed
 ``rtl/``. From there on the bench covered 99.1% of the top's lines and 97.8%
 of its branches, and the tile signed off on this RTL. A later RTL change needs
 a reason from a report, a review or a failing test, written in its commit
-message and in ``runs/``.
+message and in ``runs/``. One such change followed: ``c12ad66`` makes the
+queue accept a push in the cycle of a take from a full queue, as design
+review row F8 and the interface specification give, after a probe of the
+``queue_race`` run showed the push dropped (``runs/top-queue-full-push.rst``).
+
+Release
+-------
+
+Release 1.0 is commit ``7156335``. Built from a clean checkout with ``make
+signoff SIGNOFF_FLAGS=--release``, both levels passed the sign-off command
+with the release bars (runs T15 and S8) and every one of the project's own
+checks passed (run O3), so every target of the specification is met and
+closed, the tile's views within 10 ps of flat timing included. Nothing is
+open in ``signoff/pending``. Power, IR drop and the SRAM paths rest on the
+SRAMs' typical-only views and 3 mW assumed for each, so they are estimates.
+``doc/release.rst`` lists the runs and the hand-off files.
 
 Data flow
 ---------
@@ -165,6 +180,10 @@ one stack along the west edge with their M4 pins facing the logic. From the
 south, the segment queue, the efficiency table and the tone mirror sit beside
 the sequencer and refresh, which serve them and ``u_tile_0``. The return
 register and the output stage sit above them, beside ``u_tile_11``.
+
+.. image:: images/yushan_tile.png
+   :width: 200
+   :alt: The routed tile: lanes above and below the chain spine, chain pins on the west and east edges, clock and scan pins at the south edge
 
 Sizes of the floorplan
 ^^^^^^^^^^^^^^^^^^^^^^

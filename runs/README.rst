@@ -28,6 +28,7 @@ T11   --        whole sign-off of T10            sign-off      +18.7      0     
 T12   --        whole sign-off, SIGNOFF PASS     sign-off      +18.7      0           +8.0       --        0      3,548 um2
 T13   ce331b1   whole sign-off, clean checkout   sign-off      +18.7      0           +8.0       --        0      3,548 um2
 T14   7817d19   whole sign-off, clean checkout   sign-off      +18.7      0           +8.0       --        0      3,548 um2
+T15   7156335   release run (--release)          sign-off      +18.7      0           +8.0       --        0      3,548 um2
 ====  ========  ===============================  ============  =========  ==========  =========  ========  =====  ===========
 
 The commit is the one whose clean checkout the run was made from. Runs before
@@ -65,6 +66,7 @@ S5    ce331b1   new views, clean checkout;       sign-off      +32.6      0     
                 record fails
 S6    7817d19   clean checkout; no record row    sign-off      +45.3      0           +8.2       --        0      3,142 um2
 S7    7817d19   recorded, SIGNOFF PASS           sign-off      +45.3      0           +8.2       --        0      3,142 um2
+S8    7156335   release run (--release)          sign-off      +45.3      0           +8.2       --        0      3,142 um2
 ====  ========  ===============================  ============  =========  ==========  =========  ========  =====  ===========
 
 B runs give the flow's own extraction, S runs the sign-off command's.
@@ -73,7 +75,7 @@ B runs give the flow's own extraction, S runs the sign-off command's.
   B3), ``top-sram-clocks.rst`` (B5), ``top-route-hold-eco.rst`` (B6),
   ``top-scan-chain-order.rst`` and ``top-grid-ir.rst`` (B7, B8),
   ``top-scan-half-cycle.rst``, ``top-stream-and-names.rst``,
-  ``top-signoff.rst`` (S1 to S7), ``top-queue-full-push.rst`` (B9),
+  ``top-signoff.rst`` (S1 to S8), ``top-queue-full-push.rst`` (B9),
   ``top-mutant-survivors.rst`` (the mutant draw of S4 and S6).
 
 Across the hierarchy
@@ -110,4 +112,7 @@ O2     7817d19   SLVT share                           3 passed: tile 16.4%, top 
 O2     7817d19   scan shift, four-state, chain        all passed: 5 block chains of up to 14,055 flip-flops
                  latency, M7, IR sum, equivalence     shifted; chain latency 2 cycles; 0 shapes on reserved
                                                       M7 tracks; IR sum 1.94% (VDD); both levels equivalent
+O3     7156335   every own check, release build       208 passed, 0 failed: the figures of O2, and the views
+                                                      with the scan inputs of every tile compared in the
+                                                      shift mode (1,822 setup and hold arcs, within 2.3 ps)
 =====  ========  ===================================  =====================================================

@@ -24,3 +24,8 @@ run_picture = QT_QPA_PLATFORM=offscreen $(OPENROAD) $(1)
 # run_gate_bench FILE_LIST, TOP, CACHE: compiles and runs a bench at once, exit 1 on $error. Cell
 # models are read without their specify blocks, since the run has no delays.
 run_gate_bench = $(SIM) sim -f $(1) --top $(2) --seed 1 -nospecify --threads $(CHECK_THREADS) --cache $(3)
+
+# RTL UNIT BENCHES
+# run_rtl_bench FILE_LIST, TOP, CACHE, THREADS: compiles and runs an RTL bench at once, exit 1 on $error.
+# The kit's clock gate model is read without its specify block.
+run_rtl_bench = $(SIM) sim -f $(1) --top $(2) --seed 1 -nospecify --threads $(4) --cache $(3)

@@ -22,11 +22,12 @@ FORCE:
 # TESTS
 # The README's test command. Functional checks and mutants of both levels, the model's and scripts' own
 # tests, both levels at full size through detailed routing, early sign-off of each placed level, the
-# floorplan targets, the flow's routing checks, scan shift, the M7 reservation and the equivalence of
-# each level's last netlist with its RTL.
+# floorplan targets, the flow's routing checks, scan shift, the queue's unit bench, the M7 reservation
+# and the equivalence of each level's last netlist with its RTL.
 .PHONY: ci test function mutants early check-floorplan signoff
 # The flow comes first, so that the scripts' tests also run on the real layouts.
-ci: tile top test function mutants early check-floorplan check-routing check-scan check-xprop-rtl check-m7 eq-tile eq-top
+ci: tile top test function mutants early check-floorplan check-routing check-scan check-xprop-rtl check-queue check-m7 \
+  eq-tile eq-top
 
 test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests

@@ -196,9 +196,12 @@ Review of the revised specification
        outcome.
      - The push is accepted. The first RTL dropped it, because the full flag
        is the registered count; the queue now writes the freed word.
-     - run ``queue_race`` (a push swept over every cycle around 64 takes
-       from a full queue); the exact cycle is not visible at the ports, see
-       ``runs/top-queue-full-push.rst``
+     - unit bench ``make check-queue`` (a push in each cycle from three
+       before to three after a take from a full queue, the take cycle
+       included) and its test ``test_queue_bench_fails_on_the_frozen_push``,
+       which sees the bench fail on the first RTL; run ``queue_race`` at the
+       ports, which can't aim at the exact cycle (see
+       ``runs/top-queue-full-push.rst``)
    * - F9
      - low
      - Boundaries of busy, of the window and of dropped segments were not

@@ -406,3 +406,16 @@ at the top 99.1% of lines and 97.8% of branches. The misses are output
 saturation, which 120 tones within range never reach, an unused state
 encoding, a request still up as the core leaves a minimum-length reset, and
 the reset synchronizer's test-mode path.
+
+The bench at the ports can't aim a push at the exact cycle in which the
+sequencer takes from a full queue, so the queue also has a unit bench
+(``tb/queue_unit_tb.sv``, run by ``make check-queue`` in CI and with the own
+checks). It runs the queue's RTL with the SRAM model, fills the queue, and
+pushes one segment in each cycle from three before a take to three after it,
+with a push into a queue of 255 as a control. Every case is checked against
+the interface specification. A push before the take is dropped and counted,
+one from the take cycle on is accepted, the level and full flag are right in
+every cycle, and every segment is read back in push order. The test
+``tests/test_queue_unit.py`` also runs the bench on a copy of the RTL with
+the push expressions of the first RTL (``tests/cases/queue/frozen_push.patch``)
+and requires that exactly the take-cycle case fails there.

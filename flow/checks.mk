@@ -1,7 +1,8 @@
 # OWN CHECKS
-# Scan shift through every chain, the four-state run, the tile's chain latency, the M7 reservation, the
-# summed IR drop and the equivalence of each level's last netlist with its RTL. Each prints PASS or FAIL
-# lines with figures and a closing 'N passed, M failed', and fails on a missing input.
+# Scan shift through every chain, the four-state run, the tile's chain latency, the queue's unit bench,
+# the M7 reservation, the summed IR drop and the equivalence of each level's last netlist with its RTL.
+# Each prints PASS or FAIL lines with figures and a closing 'N passed, M failed', and fails on a missing
+# input.
 CHECKS_DIR ?= build/own_checks
 CHECK_THREADS ?= 4
 KIT_MODELS := $(PLATFORM_DIR)/verilog/stdcell
@@ -9,9 +10,9 @@ SRAM_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/model
 
 include tools/checks.mk
 
-.PHONY: own-checks check-scan check-xprop check-xprop-rtl check-xprop-netlist check-chain-latency check-m7 check-ir \
-  eq-tile eq-top
-own-checks: check-scan check-xprop check-chain-latency check-m7 check-ir eq-tile eq-top
+.PHONY: own-checks check-scan check-xprop check-xprop-rtl check-xprop-netlist check-chain-latency check-queue check-m7 \
+  check-ir eq-tile eq-top
+own-checks: check-scan check-xprop check-chain-latency check-queue check-m7 check-ir eq-tile eq-top
 
 # LAST NETLIST OF EACH LEVEL
 # Routing writes final.v. Until it does, the netlist is written from the DEF of the latest stage.
@@ -134,6 +135,38 @@ check-chain-latency: $(call written,$(CHAIN_LATENCY_NETLIST)) $(CHAIN_LATENCY_CE
 	if ! grep -qE "^[0-9]+ passed, [0-9]+ failed$$" $(CHAIN_LATENCY_LOG); then \
 	  echo "FAIL chain_run error the run stopped early, see $(CHAIN_LATENCY_LOG)"; echo "0 passed, 1 failed"; exit 1; fi; \
 	grep -E "^[0-9]+ passed, [0-9]+ failed$$" $(CHAIN_LATENCY_LOG) | tail -1; \
+	exit $$status
+
+# SEGMENT QUEUE
+# The queue's RTL alone, with a push at every cycle around a take from a full queue. QUEUE_PATCH names a
+# patch that is applied to a copy of rtl/ in the build folder, and the bench then runs on the copy.
+QUEUE_DIR ?= $(CHECKS_DIR)/queue
+QUEUE_PATCH ?=
+QUEUE_THREADS := 1
+QUEUE_BENCH := tb/queue_unit_tb.sv
+QUEUE_CELLS := $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+QUEUE_SOURCE := $(if $(QUEUE_PATCH),$(QUEUE_DIR)/patched/rtl,rtl)
+QUEUE_RTL := $(foreach file,yushan_pkg yushan_clock_gate sram_segment_queue yushan_queue,$(QUEUE_SOURCE)/$(file).sv)
+QUEUE_LOG := $(QUEUE_DIR)/run.log
+
+check-queue:
+	@mkdir -p $(QUEUE_DIR)
+	@rm -rf $(QUEUE_DIR)/patched
+	@if [ -n "$(QUEUE_PATCH)" ]; then \
+	  mkdir -p $(QUEUE_DIR)/patched && cp -r rtl $(QUEUE_DIR)/patched/ && \
+	  patch -p1 -d $(QUEUE_DIR)/patched < "$(QUEUE_PATCH)" > $(QUEUE_DIR)/patch.log 2>&1 \
+	  || { echo "FAIL queue_patch error $(QUEUE_PATCH) did not apply, see $(QUEUE_DIR)/patch.log"; \
+	       echo "0 passed, 1 failed"; exit 1; }; \
+	  echo "INFO queue_patch applied $(QUEUE_PATCH) to a copy of rtl/ in $(QUEUE_SOURCE)"; fi
+	@printf '%s\n' $(QUEUE_RTL) tb/models/fakeram_256x128.sv "$(call xprop_library,$(QUEUE_CELLS))" \
+	  $(QUEUE_BENCH) > $(QUEUE_DIR)/run.f
+	@status=0; \
+	$(call run_rtl_bench,$(QUEUE_DIR)/run.f,queue_unit_tb,$(QUEUE_DIR)/cache,$(QUEUE_THREADS)) \
+	  > $(QUEUE_LOG) 2>&1 || status=$$?; \
+	{ grep -E "^(PASS|FAIL|INFO) " $(QUEUE_LOG) || true; }; \
+	if ! grep -qE "^[0-9]+ passed, [0-9]+ failed$$" $(QUEUE_LOG); then \
+	  echo "FAIL queue_run error the run stopped early, see $(QUEUE_LOG)"; echo "0 passed, 1 failed"; exit 1; fi; \
+	grep -E "^[0-9]+ passed, [0-9]+ failed$$" $(QUEUE_LOG) | tail -1; \
 	exit $$status
 
 # M7 RESERVATION

@@ -31,13 +31,3 @@ set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks c
 set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk] $reg_period
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
-
-# RESETS
-# Both resets are asserted asynchronously and released through a synchronizer in each domain that they
-# reach, so a path from the port is bounded by one period of the receiving clock and has no hold check.
-set resets [get_ports {core_rst_n reg_rst_n}]
-set_input_delay 0 -clock core_clk [get_ports core_rst_n]
-set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
-set_max_delay -ignore_clock_latency -from $resets -to [get_clocks core_clk] $core_period
-set_max_delay -ignore_clock_latency -from $resets -to [get_clocks reg_clk] $reg_period
-set_false_path -hold -from $resets

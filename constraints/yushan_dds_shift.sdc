@@ -37,3 +37,5 @@ set_input_delay {*}$reg_outside -max [expr {$reg_period / 10}] [get_ports {scan_
 set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[4]}]
 set_output_delay {*}$reg_outside -max [expr {$reg_period / 10}] [get_ports {scan_out[4]}]
 set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[4]}]
+
+source constraints/yushan_dds_resets.sdc

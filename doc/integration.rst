@@ -29,7 +29,7 @@ Pins                        Dir    Clock      y (um)
 ==========================  =====  =========  ===================
 ``sync_in``                 in     core_clk   44.496
 ``reg_clk``                 in     --         44.624
-``reg_rst_n``               in     async      44.752
+``reg_rst_n``               in     reg_clk    44.752
 ``reg_req``                 in     reg_clk    44.880
 ``reg_we``                  in     reg_clk    45.008
 ``reg_ack``                 out    reg_clk    45.136
@@ -37,7 +37,7 @@ Pins                        Dir    Clock      y (um)
 ``reg_wdata[31:0]``         in     reg_clk    47.312 to 52.048
 ``reg_rdata[31:0]``         out    reg_clk    52.176 to 56.912
 ``core_clk``                in     --         105.168
-``core_rst_n``              in     async      105.296
+``core_rst_n``              in     core_clk   105.296
 ``dac_valid``               out    core_clk   158.032
 ``dac_sample[15:0]``        out    core_clk   158.160 to 160.080
 ``scan_en``                 in     --         160.208
@@ -157,6 +157,8 @@ Ports                                                    Clock      Input max / 
 ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``     reg_clk    2,250 / 0 ps      --
 ``reg_ack``, ``reg_rdata``                               reg_clk    --                2,250 / 0 ps
 ``sync_in``                                              core_clk   333 / 0 ps        --
+``core_rst_n``, release (rising)                         core_clk   333 / 0 ps        --
+``reg_rst_n``, release (rising)                          reg_clk    2,250 / 0 ps      --
 ``dac_sample``, ``dac_valid``                            core_clk   --                267 / 0 ps
 ``scan_en``, ``test_mode``, ``scan_in[3:0]``             core_clk   T / 10, 0         --
 ``scan_out[3:0]``                                        core_clk   --                T / 10, 0
@@ -170,9 +172,9 @@ clocks in shift mode, where ``scan_en`` and ``test_mode`` are held at 1 and
 have no budget. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every
 output drives 5 fF.
 
-``core_rst_n`` and ``reg_rst_n`` have no budget of their own. The path from
-each to the synchronizers it reaches is bounded by one period of that clock,
-without a hold check (see Resets).
+The release of each reset has the budget of the other inputs of its clock,
+and is checked for recovery and removal at its synchronizer (see Resets). The
+assertion has no budget.
 
 Constraints and hand-off files
 ------------------------------
@@ -217,10 +219,28 @@ synchronizer, which the reset clears at once.
 
 Four slices start together only when each takes the release of
 ``core_rst_n`` at the same ``core_clk`` edge. The chip therefore releases it
-from one ``core_clk`` register for all four and times that path into each
-slice. The block's views give the setup of ``core_rst_n`` against
-``core_clk``, but the block's constraints set no hold (removal) check on the
-reset pins, so the chip must add that margin itself.
+from one ``core_clk`` register for all four, as it drives ``sync_in``, and
+the release must reach each slice's pin between 0 and 333 ps after the
+``core_clk`` edge at that slice's registers. The block's constraints time
+the release against that window, with recovery and removal at the clear and
+set pins of the core reset synchronizer, in both modes, and the block's
+views and hand-off constraints carry the same checks. The routed block meets
+them with the delay buffers that the flow put on the reset's input. Released
+so, a slice leaves reset at a known edge, and its first ``dac_valid`` follows
+``FIRST_SAMPLE_LATENCY`` cycles later.
+
+``reg_rst_n`` is released from a ``reg_clk`` register of the host, within the
+register port's window of 0 to 2.25 ns, and is checked in the same way
+against ``reg_clk``. Its release also clears the core's copy of the register
+side's state, whose synchronizer holds its cleared value at that moment, so
+that crossing has only a loose bound.
+
+The assertion of either reset may come at any time. It reaches the
+registers and ``dac_valid`` or ``reg_ack`` through the synchronizers' clear
+and set pins, and the block bounds those paths by two periods of the
+receiving clock after the reset's budget, with no hold check. The views give
+these bounds as setup arcs at the reset pins, and the chip need not time the
+assertion against a clock.
 
 Scan
 ----

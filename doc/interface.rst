@@ -21,9 +21,9 @@ All ports are on the west edge.
 Port                          Dir    Clock      Function
 ============================  =====  =========  ===========================================
 ``core_clk``                  in     --         core clock, 1.5 GHz
-``core_rst_n``                in     async      core reset, active low
+``core_rst_n``                in     core_clk   core reset, active low, released on a clock edge
 ``reg_clk``                   in     --         register clock, 200 MHz, asynchronous to the core
-``reg_rst_n``                 in     async      register port reset, active low
+``reg_rst_n``                 in     reg_clk    register port reset, active low, released on a clock edge
 ``reg_req``                   in     reg_clk    access request
 ``reg_we``                    in     reg_clk    1 for a write
 ``reg_addr[15:0]``            in     reg_clk    register word address
@@ -351,7 +351,12 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released synchronously in its own
-domain. The registers, the queue pointers, the sequencer, the tones (all
+domain. The assertion may come at any time. The release must come with the
+window of the other inputs of its clock: ``core_rst_n`` between 0 and 333 ps
+after a rising ``core_clk`` edge at the block's registers, as ``sync_in``, and
+``reg_rst_n`` between 0 and 2.25 ns after a rising ``reg_clk`` edge, as the
+register port's inputs. A slice then leaves reset at the edge that follows
+its release, so slices that are released together start together. The registers, the queue pointers, the sequencer, the tones (all
 inactive), the busy and pending marks and the output stage are in the core
 domain. The register port's request and acknowledge logic is in the
 ``reg_clk`` domain. SRAM contents are kept by every reset, and the queue is

@@ -274,6 +274,43 @@ global route had estimated, so a scripted ECO stage on the routed database
 adds delay buffers in front of every end with less than 10 ps of hold slack
 and reroutes the touched nets.
 
+Reset release
+-------------
+
+The chip releases ``core_rst_n`` from one ``core_clk`` register to all four
+slices, so that they leave reset on one edge and their samples line up. That
+is the case that the specification models with ``sync_in``, a signal that
+must reach four slices on one edge with 333 ps of input delay. We give the
+release the same budget at the block's pin, 333 ps at most and 0 ps at least
+after the ``core_clk`` edge at the block's registers (their mean arrival, as
+for every port budget). ``reg_rst_n`` comes from the host, which is clocked
+by ``reg_clk``, and takes the register port's 2,250 ps and 0 ps. The
+assertion of either reset stays asynchronous. Its paths only need to reach
+the registers well inside the reset's minimum length, so the constraints
+bound them by two periods of the receiving clock after the budget.
+
+Inside the block the release reaches the clear and set pins of its
+synchronizer's two stages, and the timer checks recovery and removal there.
+The budget leaves recovery at SS the period less 333 ps, less the path from
+the pin and the synchronizer clock's lead over the mean arrival. Removal
+(at both corners) needs the path from the pin to be longer than that lead
+plus the removal time and the 8 ps hold uncertainty, because the release
+may come at the mean edge itself. The synchronizer's clock arrives about
+55 ps after the mean at SS, and the pin's input buffer reached it in 58 ps,
+so on the 1.0 layout removal failed by 51 ps at SS and 36 ps at FF (a timer
+session on that layout). The layout constraints now carry the checks, and
+the flow's hold repair puts delay buffers on the reset's input, which leaves
+recovery with margin. The routed block's figures are in Release.
+
+The release also clears the other clock's ready synchronizer, whose input
+is still low, so that stage keeps its value and needs no window. That path
+is bounded by one ``reg_clk`` period after the release's budget, which keeps
+it looser than the release's own recovery check. The synchronizers' scan
+bypass gives the release paths to registers and outputs that case analysis
+on ``test_mode`` does not cut, because synthesis merged the bypass into
+gates with a redundant term. They are false in the functional mode and timed
+in the shift mode at 100 MHz.
+
 Timing views
 ------------
 

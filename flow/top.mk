@@ -19,7 +19,7 @@ TOP_RTL ?= $(filter-out rtl/$(TILE).sv,$(shell $(PYTHON) -c 'import json, sys; p
 TOP_SDC_FUNC := constraints/$(TOP)_func.sdc
 TOP_SDC_SHIFT := constraints/$(TOP)_shift.sdc
 TOP_SDC_LAYOUT := constraints/$(TOP)_layout.sdc
-TOP_SDC_SHARED := constraints/$(TOP)_clocks.sdc constraints/$(TOP)_ports.sdc
+TOP_SDC_SHARED := constraints/$(TOP)_clocks.sdc constraints/$(TOP)_ports.sdc constraints/$(TOP)_resets.sdc
 TOP_SDC_DIRS := /opt/signoff
 
 # MACROS

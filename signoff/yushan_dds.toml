@@ -64,6 +64,13 @@ name = ["dac_*"]
 modes = ["shift"]
 output_ns = [0.0, 0.267]
 
+# The release of core_rst_n takes sync_in's budget in both modes (the plan, Reset release). reg_rst_n
+# falls under the register port's entries.
+[[timing.port]]
+name = ["core_rst_n"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.333]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

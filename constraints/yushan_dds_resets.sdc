@@ -1,0 +1,27 @@
+# RESETS
+# The mode's file sets core_outside and reg_outside before it sources this file. Each reset is asserted
+# at any time and released on an edge of its own clock. The chip releases core_rst_n from one core_clk
+# register to every slice, so that all of them leave reset on the same edge, and reg_rst_n from a
+# reg_clk register of the host. The release takes the budget of the other inputs of its clock, sync_in's
+# for core_rst_n and the register port's for reg_rst_n, and is checked for recovery and removal at the
+# clear and set pins of that clock's synchronizer.
+set_input_delay {*}$core_outside -max 333 [get_ports core_rst_n]
+set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
+set_input_delay {*}$reg_outside -max 2250 [get_ports reg_rst_n]
+set_input_delay {*}$reg_outside -min 0 [get_ports reg_rst_n]
+
+# The release also clears the other clock's ready synchronizer, whose input is low while the reset's
+# own side is in reset, so that stage keeps its value and the path has no hold check. It is bounded by
+# one period of the slower clock after the release's budget, which leaves the release's own recovery
+# check the tighter one.
+set_max_delay -ignore_clock_latency -rise_from [get_ports core_rst_n] -to [get_clocks reg_clk] [expr {333 + $reg_period}]
+set_max_delay -ignore_clock_latency -rise_from [get_ports reg_rst_n] -to [get_clocks core_clk] [expr {2250 + $reg_period}]
+
+# The assertion is asynchronous. It reaches the registers and outputs through the synchronizers' clear
+# and set pins, which take it at once, so its paths need no edge of their own. They are bounded by two
+# periods of the receiving clock after the reset's budget, well inside the reset's minimum length, and
+# have no hold check.
+set resets [get_ports {core_rst_n reg_rst_n}]
+set_max_delay -fall_from $resets -to [get_clocks core_clk] [expr {333 + 2 * $core_period}]
+set_max_delay -fall_from $resets -to [get_clocks reg_clk] [expr {2250 + 2 * $reg_period}]
+set_false_path -hold -fall_from $resets

@@ -158,12 +158,90 @@ $(HANDOFF_VIEW_SDC): $(wildcard constraints/$(TOP)_*.sdc) flow/handoff/copy_sdc.
 	@rm -rf $(@D)
 	@$(PYTHON) flow/handoff/copy_sdc.py --out $(@D) --drop set_driving_cell constraints/$(TOP)_layout.sdc
 
-$(HANDOFF_DIR)/$(TOP)/$(TOP)_%.lib: $(HANDOFF_TOP_STAMP) $(HANDOFF_DIR)/$(TOP)/$(TOP).spef $(HANDOFF_VIEW_SDC) \
+HANDOFF_MODEL_WORK := $(HANDOFF_WORK)/$(TOP)/model
+
+# One session for each value of test_mode, the functional mode's 0 and the shift mode's 1.
+define handoff_writer
+$(HANDOFF_MODEL_WORK)/$(TOP)_%_test$(1).lib: $(HANDOFF_TOP_STAMP) $(HANDOFF_DIR)/$(TOP)/$(TOP).spef $(HANDOFF_VIEW_SDC) \
   $(HANDOFF_DIR)/$(TILE)/$(TILE)_%.lib flow/handoff/timing_model.tcl flow/common/open.tcl
-	@echo "timing model of $(TOP) at $*"
-	@export $(HANDOFF_TOP_ENV) LIBS="$(HANDOFF_LIBS_$*) $(HANDOFF_SRAM_LIBS) $(HANDOFF_DIR)/$(TILE)/$(TILE)_$*.lib" \
-	  SPEF=$(HANDOFF_DIR)/$(TOP)/$(TOP).spef VIEW_SDC=$(HANDOFF_VIEW_SDC) CORNER=$* OUT_LIB=$@.tmp; \
-	$(call handoff_run,$(HANDOFF_LOGS)/$(TOP)_lib_$*.log,$(call run_layout,$(HANDOFF_THREADS),flow/handoff/timing_model.tcl))
+	@echo "timing model of $(TOP) at $$* with test_mode at $(1)"
+	@mkdir -p $$(@D)
+	@export $(HANDOFF_TOP_ENV) LIBS="$$(HANDOFF_LIBS_$$*) $(HANDOFF_SRAM_LIBS) $(HANDOFF_DIR)/$(TILE)/$(TILE)_$$*.lib" \
+	  SPEF=$(HANDOFF_DIR)/$(TOP)/$(TOP).spef VIEW_SDC=$(HANDOFF_VIEW_SDC) CORNER=$$* VIEW_TEST_MODE=$(1) OUT_LIB=$$@.tmp; \
+	$$(call handoff_run,$(HANDOFF_LOGS)/$(TOP)_lib_$$*_test$(1).log,$$(call run_layout,$(HANDOFF_THREADS),flow/handoff/timing_model.tcl))
+	@mv $$@.tmp $$@
+endef
+$(foreach value,0 1,$(eval $(call handoff_writer,$(value))))
+
+# TOP: ARCS OF THE TIMING MODELS
+# model_arcs.py joins the two sessions' models, with the arcs that differ under a condition on test_mode.
+# The writer leaves out the bounds that time the resets' assertion and crossings and the exceptions of
+# the synchronizers' test-mode bypass, so the arcs at core_rst_n and reg_rst_n are written from the
+# block's own timing of them in each mode: the top with the tiles' models, whose paths from the resets
+# stay in the top. The other inputs' constraint tables keep the writer's shape and move to the block's
+# own required times at the specification's port driver. The models are then judged against flat timing
+# below.
+HANDOFF_RESETS := core_rst_n=core_clk reg_rst_n=reg_clk
+HANDOFF_MODE_CONDITIONS := func=!test_mode shift=test_mode
+handoff_upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
+handoff_model_sdc = $(HANDOFF_MODEL_WORK)/$(TOP)_$(1)_model.sdc
+HANDOFF_FLAT_ENV := FLAT_TILE=$(TILE) FLAT_TOP=$(TOP) FLAT_ROOT=$(CURDIR) \
+  FLAT_TOP_NETLIST=$(HANDOFF_DIR)/$(TOP)/$(TOP).v FLAT_CHECKS= FLAT_BOUNDARY=0 FLAT_CLOCK=core_clk \
+  FLAT_CLOCK_PIN=core_clk FLAT_CHAIN_INPUTS="chain_sum_in* chain_bus_in*"
+
+# A model has no tile pins. The exceptions through them touch only paths inside the block.
+$(HANDOFF_MODEL_WORK)/$(TOP)_%_model.sdc: constraints/$(TOP)_%.sdc
+	@mkdir -p $(@D)
+	@grep -v 'u_tile_' $< > $@
+
+# handoff_model_session FACTS, CORNER, MODE, LIBERTY: one instance of a model in a netlist of the block's ports.
+handoff_model_session = mkdir -p $(dir $(1)); rm -f $(1); \
+  export $(HANDOFF_FLAT_ENV) FLAT_REPORTS=$(dir $(1)) PORT_FACTS=$(1) FLAT_LIBS="$(call handoff_libs,$(2))" \
+  FLAT_MODE=$(3) FLAT_CORNER=$(2) FLAT_SDC=$(call handoff_model_sdc,$(3)) BLOCK_CONTEXT=$(dir $(1))context.v \
+  BLOCK_LIBERTY=$(4); \
+  $(call handoff_run,$(dir $(1))sta.log,$(STA) -threads 1 flow/handoff/block_ports.tcl)
+
+HANDOFF_MODEL_ARCS = $(PYTHON) flow/handoff/model_arcs.py $(addprefix --condition ,$(HANDOFF_MODE_CONDITIONS)) --functional func
+
+define handoff_model_sessions
+$(HANDOFF_MODEL_WORK)/$(1)/block_$(2)/ports.tsv: $(HANDOFF_DIR)/$(TOP)/$(TOP).v $(HANDOFF_DIR)/$(TOP)/$(TOP).spef \
+  $(HANDOFF_DIR)/$(TILE)/$(TILE)_$(1).lib $(call handoff_seq_libs,$(call handoff_upper,$(1))) \
+  $(wildcard constraints/$(TOP)_*.sdc) flow/handoff/block_ports.tcl
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	@export $(HANDOFF_FLAT_ENV) FLAT_REPORTS=$$(@D) PORT_FACTS=$$@ FLAT_LIBS="$(call handoff_libs,$(call handoff_upper,$(1)))" \
+	  FLAT_MODE=$(2) FLAT_CORNER=$(call handoff_upper,$(1)) FLAT_SDC=constraints/$(TOP)_$(2).sdc \
+	  FLAT_TOP_SPEF=$(HANDOFF_DIR)/$(TOP)/$(TOP).spef BLOCK_TILE_LIBERTY=$(HANDOFF_DIR)/$(TILE)/$(TILE)_$(1).lib; \
+	$$(call handoff_run,$$(@D)/sta.log,$(STA) -threads 1 flow/handoff/block_ports.tcl)
+
+$(HANDOFF_MODEL_WORK)/$(1)/zero_$(2)/ports.tsv: $(HANDOFF_MODEL_WORK)/$(TOP)_$(1)_zero.lib $(HANDOFF_DIR)/$(TOP)/$(TOP).v \
+  $(call handoff_model_sdc,$(2)) $(call handoff_seq_libs,$(call handoff_upper,$(1))) flow/handoff/block_ports.tcl
+	@$$(call handoff_model_session,$$@,$(call handoff_upper,$(1)),$(2),$$<)
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_model_sessions,$(corner),$(mode)))))
+
+$(HANDOFF_MODEL_WORK)/$(TOP)_%_merged.lib: $(HANDOFF_MODEL_WORK)/$(TOP)_%_test0.lib $(HANDOFF_MODEL_WORK)/$(TOP)_%_test1.lib \
+  flow/handoff/model_arcs.py
+	@$(HANDOFF_MODEL_ARCS) merge --base $< --other $(word 2,$^) --out $@.tmp | tee $(HANDOFF_LOGS)/$(TOP)_arcs_$*.log
+	@mv $@.tmp $@
+
+$(HANDOFF_MODEL_WORK)/$(TOP)_%_zero.lib: $(HANDOFF_MODEL_WORK)/$(TOP)_%_merged.lib \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_MODEL_WORK)/%/block_$(mode)/ports.tsv) flow/handoff/model_arcs.py
+	@$(HANDOFF_MODEL_ARCS) zero --base $< $(addprefix --reset ,$(HANDOFF_RESETS)) \
+	  $(foreach mode,$(HANDOFF_MODES),--block $(mode)=$(HANDOFF_MODEL_WORK)/$*/block_$(mode)/ports.tsv) --out $@.tmp
+	@mv $@.tmp $@
+
+.PRECIOUS: $(HANDOFF_MODEL_WORK)/$(TOP)_%_test0.lib $(HANDOFF_MODEL_WORK)/$(TOP)_%_test1.lib \
+  $(HANDOFF_MODEL_WORK)/$(TOP)_%_merged.lib $(HANDOFF_MODEL_WORK)/$(TOP)_%_zero.lib
+
+$(HANDOFF_DIR)/$(TOP)/$(TOP)_%.lib: $(HANDOFF_MODEL_WORK)/$(TOP)_%_zero.lib \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_MODEL_WORK)/%/block_$(mode)/ports.tsv $(HANDOFF_MODEL_WORK)/%/zero_$(mode)/ports.tsv) \
+  flow/handoff/model_arcs.py
+	@echo "arcs of the timing model of $(TOP) at $*"
+	@mkdir -p $(@D)
+	@$(HANDOFF_MODEL_ARCS) fit --base $< $(addprefix --reset ,$(HANDOFF_RESETS)) \
+	  $(foreach mode,$(HANDOFF_MODES),--block $(mode)=$(HANDOFF_MODEL_WORK)/$*/block_$(mode)/ports.tsv \
+	  --model $(mode)=$(HANDOFF_MODEL_WORK)/$*/zero_$(mode)/ports.tsv) --out $@.tmp | tee -a $(HANDOFF_LOGS)/$(TOP)_arcs_$*.log
 	@mv $@.tmp $@
 
 # TOP: ABSTRACT
@@ -196,7 +274,7 @@ HANDOFF_GENERATORS_$(TILE) := $(TILE).gds=flow/common/stream.py $(TILE).lef=flow
   $(foreach corner,$(HANDOFF_CORNERS),$(TILE)_$(corner).lib=flow/tile/views.tcl)
 HANDOFF_GENERATORS_$(TOP) := $(TOP).gds=flow/top/stream.py $(TOP).lef=flow/handoff/abstract.tcl+flow/handoff/abstract.py \
   $(TOP).v=flow/top/final.tcl $(TOP).spef=flow/common/extract.tcl \
-  $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib=flow/handoff/timing_model.tcl)
+  $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib=flow/handoff/timing_model.tcl+flow/handoff/model_arcs.py)
 HANDOFF_COPIED_$(TILE) := $(TILE).gds=$(TILE_DIR)/final.gds $(TILE).lef=$(TILE_DIR)/$(TILE).lef $(TILE).v=$(TILE_DIR)/final.v \
   $(TILE).spef=$(TILE_DIR)/views.spef $(foreach corner,$(HANDOFF_CORNERS),$(TILE)_$(corner).lib=$(TILE_DIR)/$(TILE)_$(corner).lib)
 HANDOFF_COPIED_$(TOP) := $(TOP).gds=$(TOP_DIR)/final.gds $(TOP).v=$(TOP_DIR)/final.v
@@ -219,11 +297,11 @@ HANDOFF_NOTES_$(TOP) := --note "$(HANDOFF_SDC_NOTE) They were checked with the t
   (x = $(word 1,$(TOP_RESERVED_M7)) + $(word 2,$(TOP_RESERVED_M7)) i um) free, with the M7 spacing on both sides, \
   and blocks the rest of M1 to M7. The M8 straps are obstructions, and VDD and VSS are the M9 straps." \
   --note "The timing models come from the layout constraints, which time both modes with scan_en free, without the \
-  port drivers. Their writer leaves out exceptions with -through or -to. Among them are the resets' \
-  set_max_delay bounds with -ignore_clock_latency, so the setup arcs at core_rst_n and reg_rst_n count the \
-  capture clock's latency and are optimistic: the chip must bound those paths itself, as the block's \
-  constraints do. The clock-to-output arcs hold no derate, so the chip's derate applies to them once; the \
-  setup and hold arcs keep the block's own 5%."
+  port drivers. The arcs at core_rst_n and reg_rst_n are written from the block's own timing of the resets in \
+  each mode: recovery and removal of the release against the reset's own clock while test_mode is 0, the \
+  bypass's setup and hold while it is 1, and the assertion's bound as a setup arc. Each model lies within \
+  10 ps of flat timing at every timed port in both modes. The clock-to-output arcs hold no derate, so the \
+  chip's derate applies to them once; the setup and hold arcs keep the block's own 5%."
 
 define handoff_manifest
 $(HANDOFF_DIR)/$(1)/MANIFEST: $(call handoff_files,$(1)) flow/handoff/manifest.py FORCE
@@ -273,57 +351,68 @@ handoff-check: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/MANIFES
 	@status=0; \
 	$(call handoff_check,$(TILE)) || status=1; \
 	$(call handoff_check,$(TOP)) || status=1; \
+	$(MAKE) --no-print-directory handoff-views || status=1; \
 	exit $$status
 
 handoff-clean:
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 
 # BLOCK VIEWS AGAINST FLAT TIMING
-# The block's models are judged as the tile's are: the block is timed twice in the functional mode at each
-# corner, flat from the hand-off netlists and parasitics of both levels and as one instance of its model,
-# and the required and arrival times at its ports are compared. A flat session takes about 6 minutes and
-# 5 GB, so this target is not part of make handoff.
-HANDOFF_VIEWS_DIR := build/handoff_try/views
+# The block's models are judged as the tile's are: the block is timed in each mode at each corner, flat
+# from the hand-off netlists and parasitics of both levels and as one instance of its model, and the
+# required and arrival times at its ports, and the delays from an input to an output, are compared with
+# a bar of 10 ps. A flat session takes about 7 minutes and 5 GB, so HANDOFF_VIEW_SLOTS of them run at
+# once. The own checks of make signoff run the same comparison on their own flat sessions.
+HANDOFF_VIEWS_DIR := $(HANDOFF_WORK)/$(TOP)/views_check
 HANDOFF_VIEW_CORNERS := SS TT FF
-handoff_port_facts = $(HANDOFF_VIEWS_DIR)/$(1)_$(2)/ports.tsv
-HANDOFF_MODEL_SDC := $(HANDOFF_VIEWS_DIR)/$(TOP)_func_model.sdc
-HANDOFF_FLAT_ENV := FLAT_TILE=$(TILE) FLAT_TOP=$(TOP) FLAT_ROOT=$(CURDIR) FLAT_MODE=func \
-  FLAT_TOP_NETLIST=$(HANDOFF_DIR)/$(TOP)/$(TOP).v FLAT_CHECKS= FLAT_BOUNDARY=0 FLAT_CLOCK=core_clk \
-  FLAT_CLOCK_PIN=core_clk FLAT_CHAIN_INPUTS="chain_sum_in* chain_bus_in*"
-
-# The model has no tile pins. The false path through them only touches paths inside the block.
-$(HANDOFF_MODEL_SDC): constraints/$(TOP)_func.sdc
-	@mkdir -p $(@D)
-	@grep -v 'u_tile_' $< > $@
+HANDOFF_VIEW_SLOTS ?= 3
+handoff_port_facts = $(HANDOFF_VIEWS_DIR)/$(1)_$(2)_$(3)/ports.tsv
+HANDOFF_VIEW_SESSIONS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_VIEW_CORNERS),$(mode)_$(corner)))
+HANDOFF_FLAT_FACTS := $(foreach session,$(HANDOFF_VIEW_SESSIONS),$(HANDOFF_VIEWS_DIR)/flat_$(session)/ports.tsv)
+HANDOFF_MODEL_FACTS := $(foreach session,$(HANDOFF_VIEW_SESSIONS),$(HANDOFF_VIEWS_DIR)/model_$(session)/ports.tsv)
 
 define handoff_block_sessions
-$(call handoff_port_facts,flat,$(1)): $(addprefix $(HANDOFF_DIR)/,$(TILE)/$(TILE).v $(TILE)/$(TILE).spef $(TOP)/$(TOP).v \
-  $(TOP)/$(TOP).spef) $(call handoff_seq_libs,$(1)) $(wildcard constraints/$(TOP)_*.sdc) scripts/flat_timing.tcl \
+$(call handoff_port_facts,flat,$(1),$(2)): $(addprefix $(HANDOFF_DIR)/,$(TILE)/$(TILE).v $(TILE)/$(TILE).spef $(TOP)/$(TOP).v \
+  $(TOP)/$(TOP).spef) $(call handoff_seq_libs,$(2)) $(wildcard constraints/$(TOP)_*.sdc) scripts/flat_timing.tcl \
   flow/handoff/block_ports.tcl
-	@echo "flat block $(1)"
+	@echo "flat block $(1) $(2)"
 	@mkdir -p $$(@D)
 	@rm -f $$@
 	@export $(HANDOFF_FLAT_ENV) FLAT_FACTS=$$(@D)/facts.tsv FLAT_REPORTS=$$(@D) PORT_FACTS=$$@ \
-	  FLAT_LIBS="$(call handoff_libs,$(1))" FLAT_CORNER=$(1) FLAT_SDC=constraints/$(TOP)_func.sdc \
+	  FLAT_LIBS="$(call handoff_libs,$(2))" FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=constraints/$(TOP)_$(1).sdc \
 	  FLAT_INSTANCES="$(foreach index,0 1 2 3 4 5 6 7 8 9 10 11,u_tile_$(index))" \
 	  FLAT_TILE_NETLIST=$(HANDOFF_DIR)/$(TILE)/$(TILE).v FLAT_TILE_SPEF=$(HANDOFF_DIR)/$(TILE)/$(TILE).spef \
 	  FLAT_TOP_SPEF=$(HANDOFF_DIR)/$(TOP)/$(TOP).spef; \
 	$$(call handoff_run,$$(@D)/sta.log,$(STA) -threads 1 flow/handoff/block_ports.tcl)
 
-$(call handoff_port_facts,model,$(1)): $(HANDOFF_DIR)/$(TOP)/$(TOP)_$(call handoff_lower,$(1)).lib $(HANDOFF_DIR)/$(TOP)/$(TOP).v \
-  $(HANDOFF_MODEL_SDC) $(call handoff_seq_libs,$(1)) $(wildcard constraints/$(TOP)_*.sdc) flow/handoff/block_ports.tcl
-	@echo "block model $(1)"
-	@mkdir -p $$(@D)
-	@rm -f $$@
-	@export $(HANDOFF_FLAT_ENV) FLAT_REPORTS=$$(@D) PORT_FACTS=$$@ FLAT_LIBS="$(call handoff_libs,$(1))" \
-	  FLAT_CORNER=$(1) FLAT_SDC=$(HANDOFF_MODEL_SDC) BLOCK_CONTEXT=$$(@D)/context.v \
-	  BLOCK_LIBERTY=$(HANDOFF_DIR)/$(TOP)/$(TOP)_$(call handoff_lower,$(1)).lib; \
-	$$(call handoff_run,$$(@D)/sta.log,$(STA) -threads 1 flow/handoff/block_ports.tcl)
+$(call handoff_port_facts,model,$(1),$(2)): $(HANDOFF_DIR)/$(TOP)/$(TOP)_$(call handoff_lower,$(2)).lib $(HANDOFF_DIR)/$(TOP)/$(TOP).v \
+  $(call handoff_model_sdc,$(1)) $(call handoff_seq_libs,$(2)) flow/handoff/block_ports.tcl
+	@echo "block model $(1) $(2)"
+	@$$(call handoff_model_session,$$@,$(2),$(1),$$<)
 endef
-$(foreach corner,$(HANDOFF_VIEW_CORNERS),$(eval $(call handoff_block_sessions,$(corner))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_VIEW_CORNERS),$(eval $(call handoff_block_sessions,$(mode),$(corner)))))
 
-.PHONY: handoff-views
-handoff-views: $(foreach corner,$(HANDOFF_VIEW_CORNERS),$(call handoff_port_facts,flat,$(corner)) \
-  $(call handoff_port_facts,model,$(corner)))
-	$(PYTHON) flow/handoff/check_block_views.py $^ \
-	  $(foreach corner,$(HANDOFF_VIEW_CORNERS),--flat-facts $(dir $(call handoff_port_facts,flat,$(corner)))facts.tsv)
+# check_block_views FLAT FACTS, MODEL FACTS
+check_block_views = $(PYTHON) flow/handoff/check_block_views.py $(1) $(2) \
+  $(foreach facts,$(1),--flat-facts $(dir $(facts))facts.tsv)
+
+.PHONY: handoff-views signoff-block-views
+handoff-views:
+	@$(MAKE) --no-print-directory -j $(HANDOFF_VIEW_SLOTS) $(HANDOFF_FLAT_FACTS) $(HANDOFF_MODEL_FACTS)
+	$(call check_block_views,$(HANDOFF_FLAT_FACTS),$(HANDOFF_MODEL_FACTS))
+
+# The own checks compare the models with the own flat sessions, which also write the port records.
+OWN_BLOCK_MODEL_FACTS := $(foreach session,$(OWN_SESSIONS),$(OWN_DIR)/block_model/$(session)/ports.tsv)
+define own_block_model
+$(OWN_DIR)/block_model/$(1)/ports.tsv: $(HANDOFF_DIR)/$(TOP)/$(TOP)_$(call handoff_lower,$(call own_corner,$(1))).lib \
+  $(HANDOFF_DIR)/$(TOP)/$(TOP).v $(call handoff_model_sdc,$(call own_mode,$(1))) \
+  $(call handoff_seq_libs,$(call own_corner,$(1))) flow/handoff/block_ports.tcl
+	@echo "block model $(1)"
+	@$$(call handoff_model_session,$$@,$(call own_corner,$(1)),$(call own_mode,$(1)),$$<)
+endef
+$(foreach session,$(OWN_SESSIONS),$(eval $(call own_block_model,$(session))))
+
+signoff-block-views: $(foreach session,$(OWN_SESSIONS),$(call own_facts,$(session))) $(OWN_BLOCK_MODEL_FACTS)
+	$(call check_block_views,$(foreach session,$(OWN_SESSIONS),$(OWN_DIR)/flat/$(session)/ports.tsv),$(OWN_BLOCK_MODEL_FACTS))
+
+signoff-own: signoff-block-views

@@ -37,13 +37,14 @@ own_libs = $(patsubst $(LIB_DIR)/asap7sc7p5t_SEQ_%,$(OWN_LIB_DIR)/asap7sc7p5t_SE
 # One timer session for each mode and corner: setup is judged at SS and hold at FF, clock arrivals and the
 # tile's boundary in the functional mode at every corner, and clock-tree slew everywhere. A session holds
 # about 4 GB, so at most OWN_SLOTS of them run at once, each on OWN_THREADS threads, whatever make's -j.
+# Each also records the block's ports for the check of the block's models.
 OWN_SESSIONS := $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),$(mode)_$(corner)))
 own_facts = $(OWN_DIR)/flat/$(1)/facts.tsv
 own_mode = $(word 1,$(subst _, ,$(1)))
 own_corner = $(word 2,$(subst _, ,$(1)))
 own_checks = $(if $(filter SS,$(2)),setup,$(if $(filter FF,$(2)),hold,))
 
-OWN_INPUTS := $(OWN_TILE_RUN)/layout/final.v $(OWN_TOP_RUN)/layout/final.v scripts/flat_timing.tcl \
+OWN_INPUTS := $(OWN_TILE_RUN)/layout/final.v $(OWN_TOP_RUN)/layout/final.v scripts/flat_timing.tcl flow/handoff/block_ports.tcl \
   $(wildcard constraints/$(TOP)_*.sdc)
 
 # own_slot COMMAND: runs the command under the first free session lock, waiting for one.
@@ -61,7 +62,7 @@ $(call own_facts,$(1)): $(OWN_INPUTS) $(OWN_TILE_RUN)/parasitics/$(call own_corn
 	@mkdir -p $$(@D)
 	@rm -f $$@
 	@cp scripts/flat_timing.tcl $$(@D)/flat_timing.tcl
-	@export FLAT_FACTS=$$@ FLAT_REPORTS=$$(@D) FLAT_LIBS="$(call own_libs,$(call own_corner,$(1)))" \
+	@export FLAT_FACTS=$$@ FLAT_REPORTS=$$(@D) FLAT_LIBS="$(call own_libs,$(call own_corner,$(1)))" PORT_FACTS=$$(@D)/ports.tsv \
 	  FLAT_TILE=$(TILE) FLAT_TOP=$(TOP) FLAT_INSTANCES="$(foreach index,0 1 2 3 4 5 6 7 8 9 10 11,u_tile_$(index))" \
 	  FLAT_TILE_NETLIST=$(OWN_TILE_RUN)/layout/final.v FLAT_TOP_NETLIST=$(OWN_TOP_RUN)/layout/final.v \
 	  FLAT_TILE_SPEF=$(OWN_TILE_RUN)/parasitics/$(call own_corner,$(1)).spef \
@@ -71,8 +72,8 @@ $(call own_facts,$(1)): $(OWN_INPUTS) $(OWN_TILE_RUN)/parasitics/$(call own_corn
 	  FLAT_CHECKS="$(call own_checks,$(1),$(call own_corner,$(1)))" \
 	  FLAT_BOUNDARY=1 \
 	  FLAT_CLOCK=core_clk FLAT_CLOCK_PIN=core_clk FLAT_CHAIN_INPUTS="chain_sum_in* chain_bus_in*"; \
-	$$(call own_slot,$(STA) -threads $(OWN_THREADS) $$(@D)/flat_timing.tcl > $$(@D)/sta.log 2>&1); \
-	if [ ! -f $$@ ]; then echo "flat timing $(1) failed, see $$(@D)/sta.log"; exit 1; fi
+	$$(call own_slot,$(STA) -threads $(OWN_THREADS) flow/handoff/block_ports.tcl > $$(@D)/sta.log 2>&1); \
+	if [ ! -f $$@ ] || [ ! -f $$(@D)/ports.tsv ]; then echo "flat timing $(1) failed, see $$(@D)/sta.log"; exit 1; fi
 endef
 $(foreach session,$(OWN_SESSIONS),$(eval $(call own_session,$(session))))
 

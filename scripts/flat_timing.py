@@ -9,6 +9,7 @@ FIELDS = {
     "session": 2, "cells": 1, "unannotated": 2, "unannotated_loaded": 1, "unannotated_unknown": 1, "sdc": 1,
     "worst": 4, "tns": 2, "violators": 2, "pair": 6, "clock_slew": 3, "period": 1, "root": 1, "flop": 3,
     "tile_clock": 9, "in": 7, "out": 8, "gap": 3, "constant": 3, "abutted": 1, "macro_clock": 1, "model": 1,
+    "through": 7, "port": 3,
     "end": 0,
 }
 

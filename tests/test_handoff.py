@@ -339,15 +339,33 @@ def test_file_that_no_rule_made_fails(tmp_path):
 
 # BLOCK VIEWS
 def block_views(*facts, flat_facts=CASES / "views" / "flat_facts_SS.tsv"):
-    return subprocess.run([sys.executable, HANDOFF / "check_block_views.py", "--expect", "SS", *facts,
+    return subprocess.run([sys.executable, HANDOFF / "check_block_views.py", "--expect", "SS", "--mode", "func", *facts,
                            "--flat-facts", flat_facts], capture_output=True, text=True, cwd=REPOSITORY, timeout=60)
 
 
-def test_block_views_report_the_differences():
+def test_block_views_within_the_bar_pass():
     result = block_views(CASES / "views" / "flat_SS.tsv", CASES / "views" / "model_SS.tsv")
     assert result.returncode == 0, result.stdout
-    assert "setup: 3 arcs, worst 2.5 ps at reg_req rise" in result.stdout
-    assert "clock to output max: 2 arcs, worst 2.5 ps at dac_valid fall from ^" in result.stdout
+    assert "PASS  block views func SS setup: 3 arcs, 0 beyond 10 ps; worst 2.5 ps at reg_req rise" in result.stdout
+    assert "clock to output max: 2 arcs, 0 beyond 10 ps; worst 2.5 ps at dac_valid fall from ^" in result.stdout
+    assert "input to output max: 1 arcs, 0 beyond 10 ps; worst 4.9 ps at core_rst_n to dac_valid" in result.stdout
+
+
+def test_block_view_11_ps_off_fails():
+    result = block_views(CASES / "views" / "flat_SS.tsv", CASES / "views" / "model_SS_11ps_off.tsv")
+    assert result.returncode == 1
+    assert "FAIL  block views func SS setup: 3 arcs, 1 beyond 10 ps; worst 11.0 ps at reg_req rise" in result.stdout
+
+
+def test_block_views_port_compared_nowhere_fails(tmp_path):
+    facts = []
+    for name in ("flat_SS.tsv", "model_SS.tsv"):
+        facts.append(tmp_path / name)
+        facts[-1].write_text((CASES / "views" / name).read_text().replace(
+            "port\ttiny\treg_req\tinput\n", "port\ttiny\treg_req\tinput\nport\ttiny\tsync_in\tinput\n"))
+    result = block_views(*facts)
+    assert result.returncode == 1
+    assert "FAIL  block views: 6 ports, 4 compared in some mode, compared nowhere: sync_in" in result.stdout
 
 
 def test_block_views_without_a_timed_arc_fail(tmp_path):

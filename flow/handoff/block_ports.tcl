@@ -2,7 +2,9 @@
 # Flat: the block from the hand-off netlists and parasitics of both levels, read and constrained as the
 # project's flat sessions do it, without their slack reports and tile boundaries (FLAT_CHECKS empty,
 # FLAT_BOUNDARY 0). Model (BLOCK_LIBERTY set): one instance of the block's timing model in a netlist of
-# the block's own ports, under the same constraints, as the chip would time it.
+# the block's own ports, under the same constraints, as the chip would time it. Top (BLOCK_TILE_LIBERTY
+# set): the top's netlist and parasitics with the tiles as their models, for the ports whose paths stay
+# in the top.
 namespace eval ports {
   proc ps {seconds} { format %.3f [expr {$seconds * 1e12}] }
   proc name {object} { sta::get_full_name $object }
@@ -60,6 +62,26 @@ if {[info exists ::env(BLOCK_LIBERTY)]} {
   sta::set_recovery_removal_checks_enabled 1
   sta::set_gated_clk_checks_enabled 1
   write_sdc -no_timestamp $::env(FLAT_REPORTS)/effective.sdc
+} elseif {[info exists ::env(BLOCK_TILE_LIBERTY)]} {
+  set ports::cell $::env(FLAT_TOP)
+  catch {suppress_msg 1212}
+  foreach lib $::env(FLAT_LIBS) { read_liberty $lib }
+  read_liberty $::env(BLOCK_TILE_LIBERTY)
+  read_verilog $::env(FLAT_TOP_NETLIST)
+  link_design $ports::cell
+  read_spef $::env(FLAT_TOP_SPEF)
+  set ports::here [pwd]
+  cd $::env(FLAT_ROOT)
+  set ::clock_tree_built 1
+  source $::env(FLAT_SDC)
+  cd $ports::here
+  foreach clock [all_clocks] { if {![$clock is_virtual]} { set_propagated_clock $clock } }
+  # The constraints' loads are timed only once the parasitics are read again.
+  read_spef $::env(FLAT_TOP_SPEF)
+  set_operating_conditions -analysis_type on_chip_variation
+  sta::set_recovery_removal_checks_enabled 1
+  sta::set_gated_clk_checks_enabled 1
+  write_sdc -no_timestamp $::env(FLAT_REPORTS)/effective.sdc
 } else {
   set ports::cell $::env(FLAT_TOP)
   source scripts/flat_timing.tcl
@@ -79,30 +101,46 @@ set_cmd_units -time ps -capacitance fF
 # FACTS
 # Records as scripts/flat_timing.tcl writes them at a tile's pins, here at the block's ports, so that
 # check_views.py can read them: required times at each input for setup (max) and hold (min), early and
-# late arrivals at each output, from the clock edges at the block's clock ports.
+# late arrivals at each output from the clock edges at the block's clock ports, and the delays from an
+# input to an output of the paths that an input launches.
 set ports::out [open $::env(PORT_FACTS).tmp w]
 proc ports::emit {args} { puts $ports::out [join $args \t] }
 ports::emit session $::env(FLAT_MODE) $::env(FLAT_CORNER)
 if {[info exists ::env(BLOCK_LIBERTY)]} { ports::emit model $::env(BLOCK_LIBERTY) }
 
-# {clock rf edge} -> time (s) at a pin for one side, of data (clocked 0) or clock (clocked 1) paths, the
-# worst for the side, for every clock.
-proc ports::times {pin side clocked what} {
+# {clock rf edge} -> arrival (s) at a pin for one side, of data (clocked 0) or clock (clocked 1) paths, the
+# worst for the side, for every clock. A data path with no check at the pin, a false one among them, is
+# no timing figure and is left out. With through 1, only data paths launched at an input port are kept,
+# keyed {clock rf edge input input_rf}, and the time is the delay from that input; with through 0 those
+# paths are left out.
+proc ports::times {pin side clocked {through 0}} {
   set found {}
   set vertex [lindex [$pin vertices] 0]
   foreach rf {rise fall} {
     set iterator [$vertex path_iterator $rf $side]
     while {[$iterator has_next]} {
       set path [$iterator next]
-      if {![regexp {^\S+ \S+ ([v^])(?:max|min) (\S+) ([v^])( \(clock)?} [$path tag] -> path_rf clock edge on_clock]} {
-        error "block_ports: cannot read the tag [$path tag]"
+      set tag [$path tag]
+      if {![regexp {^\S+ \S+ ([v^])(?:max|min) (\S+) ([v^])( \(clock)?} $tag -> path_rf clock edge on_clock]} {
+        error "block_ports: cannot read the tag $tag"
       }
       if {($on_clock ne "") != $clocked} continue
-      set time [expr {$what eq "arrival" ? [$path arrival] : [$path required]}]
-      # No check reaching the pin leaves an infinite required time, or none at all (0).
-      if {abs($time) > 1e-6 || ($what eq "required" && $time == 0.0)} continue
+      set time [$path arrival]
+      if {abs($time) > 1e-6} continue
       set key [list $clock [dict get {^ rise v fall} $path_rf] $edge]
-      set worse [expr {($side eq "max") == ($what eq "arrival") ? "max" : "min"}]
+      if {!$clocked} {
+        if {abs([$path required]) > 1e-6} continue
+        set start [$path start_path]
+        set start_pin [$start pin]
+        set from_input [expr {[$start_pin is_top_level_port] && ![sta::is_clock_src $start_pin]}]
+        if {$from_input != $through} continue
+        if {$through} {
+          if {![regexp {^\S+ \S+ ([v^])} [$start tag] -> start_rf]} { error "block_ports: cannot read the tag [$start tag]" }
+          lappend key [ports::name $start_pin] [dict get {^ rise v fall} $start_rf]
+          set time [expr {$time - [$start arrival]}]
+        }
+      }
+      set worse [expr {$side eq "max" ? "max" : "min"}]
       if {[dict exists $found $key]} { set time [tcl::mathfunc::$worse $time [dict get $found $key]] }
       dict set found $key $time
     }
@@ -111,11 +149,28 @@ proc ports::times {pin side clocked what} {
   return $found
 }
 
+# The required time at an input of the paths that end at a register's or a model's check, the worst for
+# the side, or empty. A path to an output is left out: its required time counts from the output delay's
+# reference pin, which a model has no counterpart of, and the delay from input to output is compared
+# instead.
+proc ports::required {port rf side} {
+  set worst {}
+  foreach end [find_timing_paths -${rf}_from $port -path_delay $side -group_path_count 1000000 -endpoint_path_count 1] {
+    set path [$end path]
+    if {[[$path pin] is_top_level_port]} continue
+    # Slack is the required less the arrival for setup, and the reverse for hold.
+    set start_arrival [[$path start_path] arrival]
+    set required [expr {$side eq "max" ? $start_arrival + [$end slack] : $start_arrival - [$end slack]}]
+    if {$worst eq "" || ($side eq "max" ? $required < $worst : $required > $worst)} { set worst $required }
+  }
+  return $worst
+}
+
 set ports::clock_pins {}
 foreach clock [all_clocks] {
   foreach pin [get_property $clock sources] {
-    set early [ports::times $pin min 1 arrival]
-    set late [ports::times $pin max 1 arrival]
+    set early [ports::times $pin min 1]
+    set late [ports::times $pin max 1]
     set rise [list [get_name $clock] rise ^]
     set fall [list [get_name $clock] fall v]
     if {![dict exists $early $rise] || ![dict exists $late $rise]} {
@@ -130,31 +185,38 @@ foreach clock [all_clocks] {
   }
 }
 
-foreach port [get_ports *] {
-  set pin [sta::get_port_pin $port]
-  set label [ports::name $pin]
-  if {$label in $ports::clock_pins} continue
-  set direction [get_property $port direction]
-  if {$direction eq "input"} {
-    set value [sta::pin_sim_logic_value $pin]
-    if {$value in {0 1}} {
-      ports::emit constant $ports::cell $label $value
-      continue
-    }
-    foreach side {max min} check {setup hold} {
-      dict for {key required} [ports::times $pin $side 0 required] {
-        lassign $key clock rf edge
-        if {$edge ne "^"} continue
-        ports::emit in $ports::cell $label $rf $check [ports::ps $required] \
-          [format %.3f [get_property $pin slew_${side}_$rf]] $label
+# Outputs first, since a search for paths leaves the required times of the graph to be found again.
+foreach direction {output input} {
+  foreach port [get_ports *] {
+    set pin [sta::get_port_pin $port]
+    set label [ports::name $pin]
+    if {$label in $ports::clock_pins || [get_property $port direction] ne $direction} continue
+    ports::emit port $ports::cell $label $direction
+    if {$direction eq "input"} {
+      set value [sta::pin_sim_logic_value $pin]
+      if {$value in {0 1}} {
+        ports::emit constant $ports::cell $label $value
+        continue
       }
-    }
-  } elseif {$direction eq "output"} {
-    set load [format %.4f [expr {[sta::port_ext_pin_cap $port max] * 1e15}]]
-    foreach side {max min} {
-      dict for {key arrival} [ports::times $pin $side 0 arrival] {
-        lassign $key clock rf edge
-        ports::emit out $ports::cell $label $rf $side $edge [ports::ps $arrival] $load $label
+      foreach side {max min} check {setup hold} {
+        foreach rf {rise fall} {
+          set required [ports::required $port $rf $side]
+          if {$required eq ""} continue
+          ports::emit in $ports::cell $label $rf $check [ports::ps $required] \
+            [format %.3f [get_property $pin slew_${side}_$rf]] $label
+        }
+      }
+    } else {
+      set load [format %.4f [expr {[sta::port_ext_pin_cap $port max] * 1e15}]]
+      foreach side {max min} {
+        dict for {key arrival} [ports::times $pin $side 0] {
+          lassign $key clock rf edge
+          ports::emit out $ports::cell $label $rf $side $edge [ports::ps $arrival] $load $label
+        }
+        dict for {key delay} [ports::times $pin $side 0 1] {
+          lassign $key clock rf edge input input_rf
+          ports::emit through $ports::cell $input $input_rf $label $rf $side [ports::ps $delay]
+        }
       }
     }
   }

@@ -7,6 +7,10 @@ read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
+
+# The layout constraints leave test_mode free. Each session holds it at one value, so that the paths
+# through the reset synchronizers' bypass are those of one mode.
+set_case_analysis $::env(VIEW_TEST_MODE) [get_ports test_mode]
 read_spef $::env(SPEF)
 
 # TIMING MODEL

@@ -25,9 +25,13 @@ FORCE:
 # floorplan targets, the flow's routing checks, scan shift, the queue's unit bench, the M7 reservation
 # and the equivalence of each level's last netlist with its RTL.
 .PHONY: ci test function mutants early check-floorplan signoff
-# The flow comes first, so that the scripts' tests also run on the real layouts.
-ci: tile top test function mutants early check-floorplan check-routing check-scan check-xprop-rtl check-queue check-m7 \
+# The flow comes first, so that the scripts' tests also run on the real layouts. The checks then run
+# CI_JOBS at a time beside the mutant draws, which hold eight threads between them.
+CI_JOBS ?= 3
+CI_CHECKS := test function mutants early check-floorplan check-routing check-scan check-xprop-rtl check-queue check-m7 \
   eq-tile eq-top
+ci: tile top
+	$(MAKE) --no-print-directory -j $(CI_JOBS) $(CI_CHECKS)
 
 test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests

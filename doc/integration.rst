@@ -4,8 +4,8 @@ Yushan-DDS integration notes
 The block ``yushan_dds`` is one synthesizer slice of the controller chip,
 which places four of them, one per deflector axis. Each slice holds twelve
 hard tiles (``yushan_tile``) in two abutted rows and, along its west edge, a
-column of logic and three SRAMs. Its signals are routed on M1 to M7, and
-only its supply grid uses M8 and M9. Its ports and registers are given in
+column of logic and three SRAMs. Its signals are routed on M1 to M6, and
+only its supply grid uses M7 to M9. Its ports and registers are given in
 the Yushan-DDS interface specification.
 
 The figures below come from commit ``7817d19``, built from a clean checkout
@@ -85,7 +85,8 @@ Reserved M7 tracks
 One M7 track in three is kept free over the whole outline for the chip: the
 tracks at x = 0.016 + 0.192 i um, i = 0 to 1797, that is every third track
 of the 0.064 um M7 grid, over the full height. The block's own M7 wires and
-straps use only the other two tracks of each three. The abstract leaves each
+straps use only the other two tracks of each three, and the block's only M7
+shapes are its supply straps and their vias. The abstract leaves each
 reserved track open, with the M7 minimum spacing on both sides, and blocks
 the rest of M7.
 

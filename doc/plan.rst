@@ -218,6 +218,14 @@ the flow joins them by a stub on the pins' layer. All 117 block pins are on
 the west edge on M6, beside the SRAMs above their obstructions, with
 ``core_clk`` at the channel's height (y = 105.168 um).
 
+The top routes its signals and its clock on M2 to M6, and M7 carries only
+the supply grid. Every free M7 track lies beside one that the chip reserves
+for the other slices' sample buses, and with switching wires on all the
+reserved tracks the 1.0 layout's M7 nets, the column's clock tree among
+them, lost up to 54 ps of setup and 14 ps of hold
+(``runs/top-m7-coupling.rst``). Without them the column still routes clean,
+with the same setup margin.
+
 Clocks
 ------
 
@@ -393,7 +401,8 @@ share is 1.94%. Power at the block is 247 mW in the workload run, with the
 tiles' power taken from their own run and 3 mW assumed for each SRAM, so the
 figure is an estimate. On M7 one track in three, at ``x = 0.016 + 0.192*i``
 um, is kept free over the whole outline for the other slices' sample buses,
-so the top's M7 straps and vias sit between reserved tracks.
+so the top's M7 straps and vias sit between reserved tracks, and they are the
+top's only M7 shapes.
 
 Verification
 ------------

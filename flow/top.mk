@@ -172,7 +172,7 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.inputs
 
 # GLOBAL ROUTE
 # Capacity kept back on each layer range, as pairs of layers and shares.
-TOP_GRT_ADJUSTMENTS ?= M2-M7 0.2
+TOP_GRT_ADJUSTMENTS ?= M2-M6 0.2
 TOP_GRT_SETUP_MARGIN ?= 5
 TOP_GRT_HOLD_MARGIN ?= 8
 TOP_GRT_SETTINGS := GRT_ADJUSTMENTS="$(TOP_GRT_ADJUSTMENTS)" GRT_SETUP_MARGIN=$(TOP_GRT_SETUP_MARGIN) \

@@ -725,15 +725,17 @@ def check_routing_setting(report, name, flow, level, target, library):
                 and target in library.routing_layers \
                 and library.routing_layers.index(layer) > library.routing_layers.index(target):
             problems.append(f"{place} -clock reaches {layer}, over {target}")
-        elif option != "-clock" and layer != target:
-            problems.append(f"{place} {option} tops at {layer}, target {target}")
+        elif option != "-clock" and library is not None and layer in library.routing_layers \
+                and target in library.routing_layers \
+                and library.routing_layers.index(layer) > library.routing_layers.index(target):
+            problems.append(f"{place} {option} tops at {layer}, over {target}")
     tops = sorted({layer or "?" for _, option, layer, _ in settings if option != "-clock"})
     figure = "/".join(tops)
     places = listing(f"{place} {option} {text}" for place, option, _, text in settings)
     if problems:
         report.fail(name, figure, "; ".join(problems))
     else:
-        report.check(name, True, figure, f"target {target}: {places}")
+        report.check(name, True, figure, f"at most {target}: {places}")
 
 
 # SCAN

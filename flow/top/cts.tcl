@@ -1,7 +1,7 @@
 source flow/common/open.tcl
 set_dont_use $::env(DONT_USE)
 if {$::env(ROUTER_SETTINGS) ne ""} { source $::env(ROUTER_SETTINGS) }
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M6 -clock M4-M6
 
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -14,8 +14,10 @@ proc um {value} {
 }
 
 # LAYERS
-# Signals use M2 to M7 and clocks M4 to M7. M1 is left to the cells' pins.
-set_routing_layers -signal M2-M7 -clock M4-M7
+# Signals use M2 to M6 and clocks M4 to M6. M1 is left to the cells' pins. M7 carries only the grid,
+# because every free M7 track lies beside one that the chip reserves, and the chip's switching wires
+# there cost the column's clock and data nets up to 54 ps of setup (runs/top-m7-coupling.rst).
+set_routing_layers -signal M2-M6 -clock M4-M6
 foreach {layers adjustment} $::env(GRT_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layers $adjustment
 }

@@ -1,7 +1,7 @@
 source flow/common/open.tcl
 set_dont_use $::env(DONT_USE)
 if {$::env(ROUTER_SETTINGS) ne ""} { source $::env(ROUTER_SETTINGS) }
-set_routing_layers -signal M2-M7
+set_routing_layers -signal M2-M6
 
 # GLOBAL PLACEMENT
 # The column's free area is about half full, so the target leaves room for the ties, port buffers, repair

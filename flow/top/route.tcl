@@ -4,7 +4,7 @@ if {$::env(ROUTER_SETTINGS) ne ""} { source $::env(ROUTER_SETTINGS) }
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M6 -clock M4-M6
 
 set block [ord::get_db_block]
 set reports $::env(REPORTS)

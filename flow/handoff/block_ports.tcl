@@ -8,6 +8,22 @@
 namespace eval ports {
   proc ps {seconds} { format %.3f [expr {$seconds * 1e12}] }
   proc name {object} { sta::get_full_name $object }
+
+  # As scripts/flat_timing.tcl constrains the flat block. The constraints' loads are timed only once the
+  # parasitics, if any, are read again.
+  proc constrain {spef} {
+    set here [pwd]
+    cd $::env(FLAT_ROOT)
+    set ::clock_tree_built 1
+    uplevel #0 [list source $::env(FLAT_SDC)]
+    cd $here
+    foreach clock [all_clocks] { if {![$clock is_virtual]} { set_propagated_clock $clock } }
+    if {$spef ne ""} { read_spef $spef }
+    set_operating_conditions -analysis_type on_chip_variation
+    sta::set_recovery_removal_checks_enabled 1
+    sta::set_gated_clk_checks_enabled 1
+    write_sdc -no_timestamp $::env(FLAT_REPORTS)/effective.sdc
+  }
 }
 
 if {[info exists ::env(BLOCK_LIBERTY)]} {
@@ -51,17 +67,7 @@ if {[info exists ::env(BLOCK_LIBERTY)]} {
   read_verilog $::env(BLOCK_CONTEXT)
   link_design ${ports::cell}_context
 
-  # As scripts/flat_timing.tcl constrains the flat block.
-  set ports::here [pwd]
-  cd $::env(FLAT_ROOT)
-  set ::clock_tree_built 1
-  source $::env(FLAT_SDC)
-  cd $ports::here
-  foreach clock [all_clocks] { if {![$clock is_virtual]} { set_propagated_clock $clock } }
-  set_operating_conditions -analysis_type on_chip_variation
-  sta::set_recovery_removal_checks_enabled 1
-  sta::set_gated_clk_checks_enabled 1
-  write_sdc -no_timestamp $::env(FLAT_REPORTS)/effective.sdc
+  ports::constrain {}
 } elseif {[info exists ::env(BLOCK_TILE_LIBERTY)]} {
   set ports::cell $::env(FLAT_TOP)
   catch {suppress_msg 1212}
@@ -70,18 +76,7 @@ if {[info exists ::env(BLOCK_LIBERTY)]} {
   read_verilog $::env(FLAT_TOP_NETLIST)
   link_design $ports::cell
   read_spef $::env(FLAT_TOP_SPEF)
-  set ports::here [pwd]
-  cd $::env(FLAT_ROOT)
-  set ::clock_tree_built 1
-  source $::env(FLAT_SDC)
-  cd $ports::here
-  foreach clock [all_clocks] { if {![$clock is_virtual]} { set_propagated_clock $clock } }
-  # The constraints' loads are timed only once the parasitics are read again.
-  read_spef $::env(FLAT_TOP_SPEF)
-  set_operating_conditions -analysis_type on_chip_variation
-  sta::set_recovery_removal_checks_enabled 1
-  sta::set_gated_clk_checks_enabled 1
-  write_sdc -no_timestamp $::env(FLAT_REPORTS)/effective.sdc
+  ports::constrain $::env(FLAT_TOP_SPEF)
 } else {
   set ports::cell $::env(FLAT_TOP)
   source scripts/flat_timing.tcl

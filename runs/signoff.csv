@@ -5,19 +5,19 @@ yushan_dds,bench_cycles,24607
 yushan_dds,bench_cycles_per_sample,2
 yushan_dds,bench_reg_ack_cycles_max,6
 yushan_dds,bench_tones,120
-yushan_dds,cell_area_um2,3142.28
+yushan_dds,cell_area_um2,3105.28
 yushan_dds,core_area_um2,71278.7
 yushan_dds,die_area_um2,72330.9
-yushan_dds,excepted_endpoints,588
-yushan_dds,exceptions,12
-yushan_dds,hold_slack_ns,0.008249
-yushan_dds,max_delays_ns,15.6667
+yushan_dds,excepted_endpoints,602
+yushan_dds,exceptions,15
+yushan_dds,hold_slack_ns,0.009122
+yushan_dds,max_delays_ns,95.082
 yushan_dds,period_ns,0.666667
-yushan_dds,power_mw,247.559
-yushan_dds,setup_slack_ns,0.045324
-yushan_dds,synth_cells,16422
+yushan_dds,power_mw,247.271
+yushan_dds,setup_slack_ns,0.035967
+yushan_dds,synth_cells,16484
 yushan_dds,timed_endpoints,19342
-yushan_dds,wire_length_um,134959
+yushan_dds,wire_length_um,137075
 yushan_tile,bench_busy_end_ns,16388.9
 yushan_tile,bench_busy_start_ns,14811.8
 yushan_tile,bench_cycles,24607

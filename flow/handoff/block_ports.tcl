@@ -103,12 +103,8 @@ proc ports::emit {args} { puts $ports::out [join $args \t] }
 ports::emit session $::env(FLAT_MODE) $::env(FLAT_CORNER)
 if {[info exists ::env(BLOCK_LIBERTY)]} { ports::emit model $::env(BLOCK_LIBERTY) }
 
-# {clock rf edge} -> arrival (s) at a pin for one side, of data (clocked 0) or clock (clocked 1) paths, the
-# worst for the side, for every clock. A data path with no check at the pin, a false one among them, is
-# no timing figure and is left out. With through 1, only data paths launched at an input port are kept,
-# keyed {clock rf edge input input_rf}, and the time is the delay from that input; with through 0 those
-# paths are left out.
-proc ports::times {pin side clocked {through 0}} {
+# {clock rf edge} -> arrival (s) of the clock paths at a pin for one side, the worst for the side.
+proc ports::clock_times {pin side} {
   set found {}
   set vertex [lindex [$pin vertices] 0]
   foreach rf {rise fall} {
@@ -119,27 +115,44 @@ proc ports::times {pin side clocked {through 0}} {
       if {![regexp {^\S+ \S+ ([v^])(?:max|min) (\S+) ([v^])( \(clock)?} $tag -> path_rf clock edge on_clock]} {
         error "block_ports: cannot read the tag $tag"
       }
-      if {($on_clock ne "") != $clocked} continue
       set time [$path arrival]
-      if {abs($time) > 1e-6} continue
+      if {$on_clock eq "" || abs($time) > 1e-6} continue
       set key [list $clock [dict get {^ rise v fall} $path_rf] $edge]
-      if {!$clocked} {
-        if {abs([$path required]) > 1e-6} continue
-        set start [$path start_path]
-        set start_pin [$start pin]
-        set from_input [expr {[$start_pin is_top_level_port] && ![sta::is_clock_src $start_pin]}]
-        if {$from_input != $through} continue
-        if {$through} {
-          if {![regexp {^\S+ \S+ ([v^])} [$start tag] -> start_rf]} { error "block_ports: cannot read the tag [$start tag]" }
-          lappend key [ports::name $start_pin] [dict get {^ rise v fall} $start_rf]
-          set time [expr {$time - [$start arrival]}]
-        }
-      }
       set worse [expr {$side eq "max" ? "max" : "min"}]
       if {[dict exists $found $key]} { set time [tcl::mathfunc::$worse $time [dict get $found $key]] }
       dict set found $key $time
     }
     $iterator finish
+  }
+  return $found
+}
+
+# {kind key} -> time (s) of the paths that end at an output for one side, the worst of each key: kind
+# launch for those that a clock's register launches, keyed {clock rf edge} with their arrival, and kind
+# through for those that an input launches, keyed {input input_rf rf} with their delay from the input.
+# Paths of both kinds can share one arrival in the timer's graph, where the earlier one hides the
+# other, so the worst paths to the output are listed one by one.
+proc ports::output_paths {port side} {
+  set found {}
+  set worse [expr {$side eq "max" ? "max" : "min"}]
+  foreach end [find_timing_paths -to $port -path_delay $side -group_path_count 1000 -endpoint_path_count 50] {
+    set path [$end path]
+    if {![regexp {^\S+ \S+ ([v^])(?:max|min) (\S+) ([v^])} [$path tag] -> path_rf clock edge]} {
+      error "block_ports: cannot read the tag [$path tag]"
+    }
+    set rf [dict get {^ rise v fall} $path_rf]
+    set start [$path start_path]
+    set start_pin [$start pin]
+    if {[$start_pin is_top_level_port] && ![sta::is_clock_src $start_pin]} {
+      if {![regexp {^\S+ \S+ ([v^])} [$start tag] -> start_rf]} { error "block_ports: cannot read the tag [$start tag]" }
+      set key [list through [list [ports::name $start_pin] [dict get {^ rise v fall} $start_rf] $rf]]
+      set time [expr {[$path arrival] - [$start arrival]}]
+    } else {
+      set key [list launch [list $clock $rf $edge]]
+      set time [$path arrival]
+    }
+    if {[dict exists $found $key]} { set time [tcl::mathfunc::$worse $time [dict get $found $key]] }
+    dict set found $key $time
   }
   return $found
 }
@@ -164,8 +177,8 @@ proc ports::required {port rf side} {
 set ports::clock_pins {}
 foreach clock [all_clocks] {
   foreach pin [get_property $clock sources] {
-    set early [ports::times $pin min 1]
-    set late [ports::times $pin max 1]
+    set early [ports::clock_times $pin min]
+    set late [ports::clock_times $pin max]
     set rise [list [get_name $clock] rise ^]
     set fall [list [get_name $clock] fall v]
     if {![dict exists $early $rise] || ![dict exists $late $rise]} {
@@ -180,7 +193,6 @@ foreach clock [all_clocks] {
   }
 }
 
-# Outputs first, since a search for paths leaves the required times of the graph to be found again.
 foreach direction {output input} {
   foreach port [get_ports *] {
     set pin [sta::get_port_pin $port]
@@ -204,13 +216,15 @@ foreach direction {output input} {
     } else {
       set load [format %.4f [expr {[sta::port_ext_pin_cap $port max] * 1e15}]]
       foreach side {max min} {
-        dict for {key arrival} [ports::times $pin $side 0] {
-          lassign $key clock rf edge
-          ports::emit out $ports::cell $label $rf $side $edge [ports::ps $arrival] $load $label
-        }
-        dict for {key delay} [ports::times $pin $side 0 1] {
-          lassign $key clock rf edge input input_rf
-          ports::emit through $ports::cell $input $input_rf $label $rf $side [ports::ps $delay]
+        dict for {key time} [ports::output_paths $port $side] {
+          lassign $key kind values
+          if {$kind eq "launch"} {
+            lassign $values clock rf edge
+            ports::emit out $ports::cell $label $rf $side $edge [ports::ps $time] $load $label
+          } else {
+            lassign $values input input_rf rf
+            ports::emit through $ports::cell $input $input_rf $label $rf $side [ports::ps $time]
+          }
         }
       }
     }

@@ -132,20 +132,33 @@ def scalar_group(clock, kind, rf, condition, value):
             f"      }}")
 
 
-def shifted(group, rf, offset):
-    """The group with every value of its rise or fall constraint table moved by the offset."""
-    match = re.search(r"%s_constraint\s*\([^)]*\)\s*\{" % rf, group)
+def shifted(group, table_name, offset):
+    """The group with every value of one of its tables moved by the offset."""
+    match = re.search(r"\b%s\s*\([^)]*\)\s*\{" % table_name, group)
     if not match:
         return group
     end = closing_brace(group, match.end() - 1)
     table = group[match.end():end]
     values = re.search(r"values\s*\((.*?)\)\s*;", table, re.S)
     if not values:
-        raise ArcError(f"a {rf} constraint without values")
+        raise ArcError(f"a {table_name} table without values")
     moved = re.sub(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?", lambda number: f"{float(number.group(0)) + offset:.4g}",
                    values.group(1))
     table = table[:values.start(1)] + moved + table[values.end(1):]
     return group[:match.end()] + table + group[end:]
+
+
+def output_times(path):
+    """{(output, rf, side): arrival ps} of the paths that registers launch, and {(input, output, rf, side):
+    delay ps} of those that inputs launch."""
+    facts = Facts(path)
+    if facts.errors:
+        raise ArcError("; ".join(facts.errors[:3]))
+    arrivals = {(port, rf, side): float(arrival)
+                for _, port, rf, side, edge, arrival in (record[:6] for record in facts.records["out"]) if edge == "^"}
+    delays = {(source, port, rf, side): float(delay)
+              for _, source, _, port, rf, side, delay in (record[:7] for record in facts.records["through"])}
+    return arrivals, delays
 
 
 def requireds(path):
@@ -254,8 +267,42 @@ def main():
                             if key in block[mode] and key in model[mode]:
                                 found, required = model[mode][key], block[mode][key]
                                 offset = found - required if check == "setup" else required - found
-                                group = shifted(group, rf, offset)
+                                group = shifted(group, f"{rf}_constraint", offset)
                                 moved = True
+                    new.append(group)
+                if moved:
+                    text = text[:start] + replace_timing(text[start:end], new) + text[end:]
+        # OUTPUTS
+        # The writer's delay tables move in the same way, by the difference between the block's and the
+        # model's arrival at the specification's load: the clock-to-output tables by the paths that
+        # registers launch, the tables from an input by that input's delay. The early tables, which the
+        # writer marks with an sdf_cond, follow the early arrivals.
+        if options.step == "fit":
+            times = {mode: (output_times(pairs(options.block, "block")[mode]),
+                            output_times(pairs(options.model, "model")[mode])) for mode in modes}
+            clocks = set(resets.values())
+            spans = pins(text)
+            for port in sorted(spans, key=lambda name: spans[name][0], reverse=True):
+                start, end = spans[port]
+                new, moved = [], False
+                for group in timing_groups(text[start:end]):
+                    related = attribute(group, "related_pin")
+                    kind = attribute(group, "timing_type") or ""
+                    if kind.startswith(CONSTRAINT_TYPES) or related is None:
+                        new.append(group)
+                        continue
+                    when = attribute(group, "when")
+                    mode = next((mode for mode in modes if conditions[mode] == when), options.functional)
+                    (block_arrivals, block_delays), (model_arrivals, model_delays) = times[mode]
+                    side = "min" if attribute(group, "sdf_cond") == "1'b1" else "max"
+                    for rf in ("rise", "fall"):
+                        if related in clocks:
+                            key, block_found, model_found = (port, rf, side), block_arrivals, model_arrivals
+                        else:
+                            key, block_found, model_found = (related, port, rf, side), block_delays, model_delays
+                        if key in block_found and key in model_found:
+                            group = shifted(group, f"cell_{rf}", block_found[key] - model_found[key])
+                            moved = True
                     new.append(group)
                 if moved:
                     text = text[:start] + replace_timing(text[start:end], new) + text[end:]

@@ -79,6 +79,7 @@ signoff-top:
 	$(SIGNOFF) run signoff/yushan_dds.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/yushan_dds
 
 -include flow/handoff.mk
+-include flow/coupling.mk
 
 # README PICTURES
 # The routed block's and tile's pictures, scaled for the documents. The committed copies are made here.

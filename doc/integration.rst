@@ -8,9 +8,9 @@ column of logic and three SRAMs. Its signals are routed on M1 to M6, and
 only its supply grid uses M7 to M9. Its ports and registers are given in
 the Yushan-DDS interface specification.
 
-The figures below come from commit ``7817d19``, built from a clean checkout
-by ``make signoff``: the whole sign-off runs T14 (tile) and S7 (block,
-recorded), and the project's own checks O2 on those two layouts. Each table
+The figures below come from release 1.1, commit ``53c7efb``, built from a
+clean checkout by ``make signoff``: the whole sign-off runs T17 (tile) and
+S11 (block), and the project's own checks O4 on those two layouts. Each table
 names its run.
 
 Outline and pins
@@ -22,7 +22,7 @@ from x = 0 to 0.128 um, and 0.032 um wide, centred on the y given below. Bus
 bits rise from the south at a pitch of 0.128 um, except for two gaps of
 0.896 um, between ``reg_wdata[12]`` and ``reg_wdata[13]`` and between
 ``reg_rdata[16]`` and ``reg_rdata[17]``. The positions are those of the
-routed DEF that S7 read, and the abstract gives every pin exactly.
+routed DEF that S11 read, and the abstract gives every pin exactly.
 
 ==========================  =====  =========  ===================
 Pins                        Dir    Clock      y (um)
@@ -69,14 +69,14 @@ block's straps. The drops are at TT (0.7 V) in the workload run, with every
 tone running.
 
 =====  ===========  ===========  ====================  =========================
-Rail   Tile (T14)   Top (S7)     Block (O2)            Left for the chip
+Rail   Tile (T17)   Top (S11)    Block (O4)            Left for the chip
 =====  ===========  ===========  ====================  =========================
 VDD    0.810%       1.127%       1.937%                1.063% (7.4 mV)
-VSS    0.717%       1.099%       1.815%                1.185% (8.3 mV)
+VSS    0.717%       1.098%       1.815%                1.185% (8.3 mV)
 =====  ===========  ===========  ====================  =========================
 
-The block's figure is the project's own sum of the two reports (O2). The
-block draws 247.6 mW in the same run (S7), about 354 mA at 0.7 V, which is an
+The block's figure is the project's own sum of the two reports (O4). The
+block draws 247.3 mW in the same run (S11), about 353 mA at 0.7 V, which is an
 estimate (see Known limits).
 
 Reserved M7 tracks
@@ -97,6 +97,20 @@ at the north and south edges. The block's wires on the neighbouring tracks
 sit at the minimum spacing from such a wire, so a wider wire, a jog or a via
 over the outline does not fit.
 
+The chip may put switching buses on every reserved track at minimum
+spacing. The block's signals and clock stop at M6, so its only neighbours on
+M7 are its quiet supply straps, and the chip's wires couple only to block
+nets below them, mostly at the column's east edge and over the row turn. We
+extracted the final layout with a minimum-width wire on all 1,798 tracks and
+timed both levels flat with each coupling grounded at a Miller factor of 2
+for setup at SS, and of 0 and of 2 for hold at FF (``make check-coupling``,
+``runs/top-m7-coupling.rst``). The wires couple to 151 block nets with
+92.6 fF in all, none of them a clock net. No path fails, setup loses at most
+15.1 ps (the row turn's inputs of ``u_tile_6``) and hold 1.2 ps, and no
+register's clock moves by more than 3 ps. The analysis leaves out the
+switching direction along a path, glitch noise, the tiles' own wires under
+the tracks and the other slices' real drivers and timing windows.
+
 The project's own check of the reservation (``make check-m7``) reads the
 routed DEF and the GDS. On the layout of S7 it found none of the 44,631 M7
 shapes on a reserved track, and the closest at the minimum spacing of
@@ -115,18 +129,18 @@ own registers are delayed to arrive with the tiles' registers.
 ======  ======================  ======================  ======================
 Corner  ``core_clk``, block     ``core_clk``, tile      ``reg_clk``, block
         pin to the top's        pin to the tile's       pin to its
-        registers (S7)          registers (T14)         registers (S7)
+        registers (S11)         registers (T17)         registers (S11)
 ======  ======================  ======================  ======================
-SS      377.2 ps                184.0 ps                80.6 ps
-TT      274.6 ps                133.4 ps                58.1 ps
-FF      216.9 ps                106.0 ps                46.4 ps
+SS      382.3 ps                184.0 ps                85.9 ps
+TT      279.2 ps                133.4 ps                62.6 ps
+FF      221.4 ps                106.0 ps                50.0 ps
 ======  ======================  ======================  ======================
 
 Each figure is the mean arrival at the registers, midway between the early
 and the late arrival with 5% on-chip variation, with the clock pin driven by
-``BUFx4_ASAP7_75t_R``. The sign-off gives a clock skew of 13.8 ps over the
-top's registers, and the registers at the ports lie within 4.1 ps of the
-mean (S7). In the project's flat timer sessions (O2), with both levels read
+``BUFx4_ASAP7_75t_R``. The sign-off gives a clock skew of 14.9 ps over the
+top's registers, and the registers at the ports lie within 6.5 ps of the
+mean (S11). In the project's flat timer sessions (O2), with both levels read
 together, the clock reaches the tiles' clock pins 187.2 to 189.8 ps after the
 block's pin at SS (141.9 to 145.3 ps at TT, 116.2 to 120.5 ps at FF), the
 skew over all 56,199 registers of the block is 36.7 ps at SS, and the latest
@@ -252,14 +266,14 @@ clock gate open. ``test_mode`` bypasses the two reset synchronizers, so that
 ``core_rst_n`` and ``reg_rst_n`` drive the block's reset logic straight from
 the pins. Both must be 0 in functional mode.
 
-The block has five chains, traced from the layouts that T14 and S7 read:
+The block has five chains, traced from the layouts that T17 and S11 read:
 
 =====  ========  ===================  =======  ==========  ============  ============
 Chain  Clock     Flip-flops in each   Lock-up  Top's       Length        ``scan_out``
                  tile                 latches  flip-flops  (flip-flops)  inverted
 =====  ========  ===================  =======  ==========  ============  ============
-0      core_clk  1,085                12       1,022       14,042        no
-1      core_clk  1,086                12       1,022       14,054        no
+0      core_clk  1,085                12       1,021       14,041        yes
+1      core_clk  1,086                12       1,023       14,055        yes
 2      core_clk  1,085                12       1,022       14,042        no
 3      core_clk  1,086                12       1,023       14,055        yes
 4      reg_clk   --                   0        84          84            no
@@ -314,15 +328,15 @@ Known limits
   view only (0.7 V, 25 C). At SS and FF the block is timed through that view
   with a 10% derate, so every slack and every arc of the block's views that
   passes an SRAM is an estimate. Their GDS cells are empty.
-- The power (247.6 mW, S7) counts each tile at its own run's figure and each
+- The power (247.3 mW, S11) counts each tile at its own run's figure and each
   SRAM at an assumed 3 mW. It is an estimate, and so are the IR drops that
   rest on it.
 - The tile's Liberty views lie within 7.4 ps of flat extracted timing at
   every tile pin (O2). The scan inputs of the second to the last tile were
   first compared only at SS in the shift mode (``runs/tile-views.rst``).
-- The block was extracted and timed with the reserved M7 tracks empty. The
-  coupling between the chip's wires on them and the block's M7 wires beside
-  them has not been analysed.
+- The coupling from the reserved M7 tracks was timed with one Miller factor
+  for a whole path, without glitch noise and without the tiles' interior
+  (Reserved M7 tracks).
 - The block's Liberty views leave out the exceptions that name ``-through``
   or ``-to`` points. Among them are the resets' maximum-delay bounds, so the
   setup arcs at ``core_rst_n`` and ``reg_rst_n`` count the capture clock's

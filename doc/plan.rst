@@ -27,14 +27,16 @@ review row F8 and the interface specification give, after a probe of the
 Release
 -------
 
-Release 1.0 is commit ``7156335``. Built from a clean checkout with ``make
+Release 1.1 is commit ``53c7efb``. Built from a clean checkout with ``make
 signoff SIGNOFF_FLAGS=--release``, both levels passed the sign-off command
-with the release bars (runs T15 and S8) and every one of the project's own
-checks passed (run O3), so every target of the specification is met and
-closed, the tile's views within 10 ps of flat timing included. Nothing is
-open in ``signoff/pending``. Power, IR drop and the SRAM paths rest on the
-SRAMs' typical-only views and 3 mW assumed for each, so they are estimates.
-``doc/release.rst`` lists the runs and the hand-off files.
+with the release bars (runs T17 and S11) and every one of the project's own
+checks passed (run O4), the block's views within 10 ps of flat timing
+included. Nothing is open in ``signoff/pending``. Since release 1.0
+(``7156335``) the resets' release has a window at the pin, the top keeps its
+signals and clock off M7, where the chip's buses run beside them, and the
+block's views are held to the tile's bar. Power, IR drop and the SRAM paths
+rest on the SRAMs' typical-only views and 3 mW assumed for each, so they are
+estimates. ``doc/release.rst`` lists the runs and the hand-off files.
 
 Data flow
 ---------
@@ -223,8 +225,9 @@ the supply grid. Every free M7 track lies beside one that the chip reserves
 for the other slices' sample buses, and with switching wires on all the
 reserved tracks the 1.0 layout's M7 nets, the column's clock tree among
 them, lost up to 54 ps of setup and 14 ps of hold
-(``runs/top-m7-coupling.rst``). Without them the column still routes clean,
-with the same setup margin.
+(``runs/top-m7-coupling.rst``). Without them the column still routes with
+no violation, and the block's worst setup path at sign-off is +36.0 ps (S10),
+against +45.3 ps in 1.0, in the efficiency table's gain multiply.
 
 Clocks
 ------
@@ -307,8 +310,9 @@ may come at the mean edge itself. The synchronizer's clock arrives about
 55 ps after the mean at SS, and the pin's input buffer reached it in 58 ps,
 so on the 1.0 layout removal failed by 51 ps at SS and 36 ps at FF (a timer
 session on that layout). The layout constraints now carry the checks, and
-the flow's hold repair puts delay buffers on the reset's input, which leaves
-recovery with margin. The routed block's figures are in Release.
+the flow's hold repair puts delay buffers on the reset's input. At sign-off
+(S10) removal at the core synchronizer then has +67.5 ps at SS and +22.7 ps
+at FF, and recovery +60.1 ps at SS.
 
 The release also clears the other clock's ready synchronizer, whose input
 is still low, so that stage keeps its value and needs no window. That path
@@ -354,6 +358,17 @@ hold                        2.3 ps      2.2 ps      2.0 ps
 clock to output, late       7.4 ps      5.6 ps      4.4 ps
 clock to output, early      6.2 ps      4.6 ps      3.6 ps
 ==========================  ==========  ==========  ==========
+
+The block's own views are judged the same way at the block's ports, in
+both modes and at SS, TT and FF (``make handoff`` and ``make signoff``).
+They are written from the routed top in one session for each corner and
+each value of ``test_mode``, since the synchronizers' bypass changes the
+arcs at the resets, ``dac_valid`` and ``reg_ack``. The writer leaves out
+exceptions with ``-through`` or ``-to`` points, which time the resets'
+assertion and crossings, so ``flow/handoff/model_arcs.py`` writes the reset
+pins' arcs from the block's own timing in each mode and moves the writer's
+other tables to the block's own required and arrival times at the
+specification's port driver and load (``runs/top-block-views.rst``).
 
 The two modes give the same figures. The largest differences are at
 ``u_tile_5``'s outputs into the row turn's long wires. In O2 the scan inputs

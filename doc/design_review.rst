@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed three times, twice before the RTL and once while it
-was first written. Each review had only the requirements and the plan of its
+was first written, and its changes for release 1.1 once more. Each review had only the requirements and the plan of its
 time, worked concrete cases through it, and reported only faults it could
 show with a failing case. Every fault below has a fix in the
 plan or the interface specification, or says plainly why it has none, and
@@ -221,3 +221,83 @@ Review of the revised specification
      - A sync with groups staged started them early or held them for 1.3 ms.
      - Software must sync only with nothing queued or staged.
      - none: a rule for software
+
+Review of the changes for release 1.1
+-------------------------------------
+
+The reviewer had the requirements and the plan with its two changes: the
+resets' release timed in a window at the pin, and the top's signals and
+clock kept off M7. The RTL stays frozen in this release, so a fault that
+needs an RTL change is listed with its fix for the next revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - V1
+     - medium
+     - ``core_rst_n`` asserted alone clears the register side's ready
+       synchronizer at once, at any point of a ``reg_clk`` cycle. Its output
+       feeds the register side's accept logic, which is not in reset, so a
+       register there can sample the fall as it changes; ``reg_rst_n`` does
+       the same to the core's copy. The bench runs without delays and cannot
+       see it.
+     - None in this release (RTL frozen). The next revision should let the
+       other side's reset clear only the first stage, so that the second
+       resynchronizes the fall. Listed under Open items in the release notes.
+     - open
+   * - V2
+     - medium
+     - The assertion of ``core_rst_n`` drops ``dac_valid`` without regard to
+       ``core_clk``, possibly after the output budget, and the serializer
+       samples it every cycle. ``reg_ack`` falls the same way with
+       ``reg_rst_n``.
+     - The integration notes now say that both fall asynchronously on
+       assertion and that the chip must ignore them, or synchronize them,
+       while it holds the reset. A registered fall needs an RTL change.
+     - integration notes, Resets
+   * - V3
+     - low
+     - The plan said the other clock's ready synchronizer keeps its value at
+       the release because its input is still low. After ``core_rst_n``'s
+       release the core's ready flag can rise before the crossing's bound.
+     - The plan now gives the reason that holds: the first stage is itself a
+       synchronizer stage, and the bound leaves the second stage a whole
+       ``reg_clk`` period before it next samples. The constraints' comment
+       keeps the old wording until their next change.
+     - plan, Reset release
+   * - V4
+     - low
+     - The false path of the release through the bypass and the assertion's
+       two-period bound are exceptions inside one clock, and the plan named
+       no proof or assertion for them.
+     - The false path rests on the equivalence of the final netlist with the
+       RTL, in which the synchronized reset is the second stage alone when
+       ``test_mode`` is 0 (``make eq-top``). The two-period bound rests on an
+       argument only (plan, Reset release): the registers that take the
+       assertion are themselves held in reset for at least 32 cycles. No
+       bench assertion checks it.
+     - ``make eq-top``; the bound: open
+   * - V5
+     - low
+     - In the functional mode the block's views keep the arcs at
+       ``scan_in[3:0]``, which the block's constraints make false, since one
+       view serves both modes. A chip that times the views gets a check
+       that does not exist.
+     - The integration notes tell the chip to set the same false path
+       through the block's ``scan_in`` pins in its functional mode.
+     - integration notes, Constraints and hand-off files
+   * - V6
+     - low
+     - The reservation check and the reset figures quoted runs other than the
+       release's.
+     - The documents quote T17, S11 and O4, whose own checks ran the M7
+       reservation check on the release layout. The lag of the synchronizer's
+       clock (55 ps) is stated as a figure of the 1.0 layout.
+     - O4
+

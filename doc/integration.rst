@@ -215,8 +215,12 @@ project's formula and the pin's arrival at each corner. A chip that times the
 block by its Liberty views has no such pin, and adds the tabled arrival at
 each corner to the port delays itself.
 
-The functional mode has one exception, a false path through the tiles' scan
-inputs. A tile's Liberty view keeps the arc from ``scan_in``, which case
+The block's views keep the arcs at ``scan_in[3:0]`` in both modes, since one
+view serves both, so a chip that times the block by its views sets a false
+path through those pins in its functional mode, as the block's constraints
+do inside. Beside the resets' bounds (see Resets), the functional mode has
+two exceptions: a false path through the tiles' scan inputs, and one for the
+release's paths through the reset synchronizers' scan bypass. A tile's Liberty view keeps the arc from ``scan_in``, which case
 analysis on ``scan_en`` cannot reach, and the tile's equivalence check, run
 with ``scan_en`` at 0, shows that no register takes ``scan_in`` in that mode.
 
@@ -250,7 +254,9 @@ against ``reg_clk``. Its release also clears the core's copy of the register
 side's state, whose synchronizer holds its cleared value at that moment, so
 that crossing has only a loose bound.
 
-The assertion of either reset may come at any time. It reaches the
+The assertion of either reset may come at any time. ``dac_valid`` and
+``reg_ack`` then fall at once, without regard to their clocks, so the chip
+must ignore them, or synchronize them, while it holds the reset. It reaches the
 registers and ``dac_valid`` or ``reg_ack`` through the synchronizers' clear
 and set pins, and the block bounds those paths by two periods of the
 receiving clock after the reset's budget, with no hold check. The views give

@@ -221,7 +221,8 @@ the west edge on M6, beside the SRAMs above their obstructions, with
 ``core_clk`` at the channel's height (y = 105.168 um).
 
 The top routes its signals and its clock on M2 to M6, and M7 carries only
-the supply grid. Every free M7 track lies beside one that the chip reserves
+the supply grid. We read the requirements' M7 as the top's highest routing
+layer; M8 and M9 carry only the grid's straps, as in 1.0. Every free M7 track lies beside one that the chip reserves
 for the other slices' sample buses, and with switching wires on all the
 reserved tracks the 1.0 layout's M7 nets, the column's clock tree among
 them, lost up to 54 ps of setup and 14 ps of hold
@@ -314,10 +315,14 @@ the flow's hold repair puts delay buffers on the reset's input. At sign-off
 (S10) removal at the core synchronizer then has +67.5 ps at SS and +22.7 ps
 at FF, and recovery +60.1 ps at SS.
 
-The release also clears the other clock's ready synchronizer, whose input
-is still low, so that stage keeps its value and needs no window. That path
-is bounded by one ``reg_clk`` period after the release's budget, which keeps
-it looser than the release's own recovery check. The synchronizers' scan
+The release also clears the other clock's ready synchronizer. Its first
+stage may sample a changing input as the clear lets go, but it is itself a
+synchronizer stage, and the path is bounded by one ``reg_clk`` period after
+the release's budget, which leaves the second stage a whole period before it
+next samples and keeps the path looser than the release's own recovery
+check. The assertion's bound of two periods needs no more, because the
+registers that take the assertion are held in reset for at least 32 cycles
+(design review, row V4). The synchronizers' scan
 bypass gives the release paths to registers and outputs that case analysis
 on ``test_mode`` does not cut, because synthesis merged the bypass into
 gates with a redundant term. They are false in the functional mode and timed

@@ -112,9 +112,9 @@ switching direction along a path, glitch noise, the tiles' own wires under
 the tracks and the other slices' real drivers and timing windows.
 
 The project's own check of the reservation (``make check-m7``) reads the
-routed DEF and the GDS. On the layout of S7 it found none of the 44,631 M7
-shapes on a reserved track, and the closest at the minimum spacing of
-0.032 um (O2).
+routed DEF and the GDS. On the layout of S11 it found none of the 39,776 M7
+shapes on a reserved track, none of them a signal wire, and the closest at
+the minimum spacing of 0.032 um (O4).
 
 Clocks
 ------
@@ -140,11 +140,11 @@ Each figure is the mean arrival at the registers, midway between the early
 and the late arrival with 5% on-chip variation, with the clock pin driven by
 ``BUFx4_ASAP7_75t_R``. The sign-off gives a clock skew of 14.9 ps over the
 top's registers, and the registers at the ports lie within 6.5 ps of the
-mean (S11). In the project's flat timer sessions (O2), with both levels read
-together, the clock reaches the tiles' clock pins 187.2 to 189.8 ps after the
-block's pin at SS (141.9 to 145.3 ps at TT, 116.2 to 120.5 ps at FF), the
-skew over all 56,199 registers of the block is 36.7 ps at SS, and the latest
-register is clocked 385.6 ps after the block's pin.
+mean (S11). In the project's flat timer sessions (O4), with both levels read
+together, the clock reaches the tiles' clock pins 186.2 to 190.0 ps after the
+block's pin at SS (140.9 to 145.3 ps at TT, 115.4 to 120.6 ps at FF), the
+skew over all 56,199 registers of the block is 40.1 ps at SS, and the latest
+register is clocked 388.1 ps after the block's pin.
 
 The port budgets below count from the mean arrival at the block's
 registers, not from the clock pin. The chip's registers that talk to a slice
@@ -298,7 +298,7 @@ marked inverted returns the complement of what was shifted in.
 The order of every element is in ``build/yushan_dds/scan_chains.txt``, with
 each tile as one element, and the order inside a tile in
 ``build/yushan_tile/scan_chains.txt``. Both are traced from the final
-layouts. In O2 the own scan check traced the same five chains through the
+layouts. In O4 the own scan check traced the same five chains through the
 block's netlist, with every one of its 56,277 scan flip-flops on a chain, and
 shifted data through the tile's four chains and the block's five chains in
 simulation.
@@ -337,9 +337,11 @@ Known limits
 - The power (247.3 mW, S11) counts each tile at its own run's figure and each
   SRAM at an assumed 3 mW. It is an estimate, and so are the IR drops that
   rest on it.
-- The tile's Liberty views lie within 7.4 ps of flat extracted timing at
-  every tile pin (O2). The scan inputs of the second to the last tile were
-  first compared only at SS in the shift mode (``runs/tile-views.rst``).
+- The tile's Liberty views lie within 6.9 ps of flat extracted timing at
+  every tile pin, and the block's within 1.0 ps at every timed port, both in
+  both modes (O4). The block's views reach that because their tables were
+  fitted to the block's own timing at the specification's port driver and
+  load (``runs/top-block-views.rst``).
 - The coupling from the reserved M7 tracks was timed with one Miller factor
   for a whole path, without glitch noise and without the tiles' interior
   (Reserved M7 tracks).

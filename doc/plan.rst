@@ -257,7 +257,7 @@ the tiles' registers, and the SRAM clock pins hang on the column's register
 tree.
 
 The routed tree, from the project's own clock check on the final layouts
-(run O2, every register of the block in one flat timer session for each
+(run O4, every register of the block in one flat timer session for each
 corner):
 
 =============================  ============  ==========  ==========  ==========
@@ -265,8 +265,8 @@ Figure                         Limit         SS          TT          FF
 =============================  ============  ==========  ==========  ==========
 insertion inside a tile        380 ps        174.3 ps    127.5 ps    102.9 ps
 skew inside a tile             60 ps         11.1 ps     8.2 ps      8.2 ps
-skew across the block          120 ps        36.7 ps     18.5 ps     12.2 ps
-root to any flip-flop          650 ps        385.6 ps    279.6 ps    223.0 ps
+skew across the block          120 ps        40.1 ps     25.8 ps     18.6 ps
+root to any flip-flop          650 ps        388.1 ps    286.0 ps    228.5 ps
 =============================  ============  ==========  ==========  ==========
 
 Each figure is the worst over the twelve tiles or the block. Insertion counts
@@ -353,15 +353,15 @@ the top's sign-off reads them, and comparing the required and arrival times
 at every tile pin (``make signoff-views``). Chain ports and ``core_rst_n``
 are judged in the functional mode and the scan ports in the shift mode. The
 strapped index and the test controls are constant in both modes. The worst
-differences, run O2:
+differences, run O4:
 
 ==========================  ==========  ==========  ==========
 Worst difference            SS          TT          FF
 ==========================  ==========  ==========  ==========
-setup                       2.2 ps      2.2 ps      1.9 ps
-hold                        2.3 ps      2.2 ps      2.0 ps
-clock to output, late       7.4 ps      5.6 ps      4.4 ps
-clock to output, early      6.2 ps      4.6 ps      3.6 ps
+setup                       2.0 ps      2.2 ps      1.9 ps
+hold                        2.1 ps      2.2 ps      1.9 ps
+clock to output, late       6.9 ps      5.1 ps      4.4 ps
+clock to output, early      6.2 ps      4.4 ps      3.7 ps
 ==========================  ==========  ==========  ==========
 
 The block's own views are judged the same way at the block's ports, in

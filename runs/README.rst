@@ -29,6 +29,9 @@ T12   --        whole sign-off, SIGNOFF PASS     sign-off      +18.7      0     
 T13   ce331b1   whole sign-off, clean checkout   sign-off      +18.7      0           +8.0       --        0      3,548 um2
 T14   7817d19   whole sign-off, clean checkout   sign-off      +18.7      0           +8.0       --        0      3,548 um2
 T15   7156335   release run (--release)          sign-off      +18.7      0           +8.0       --        0      3,548 um2
+T16   --        whole sign-off for the block's   sign-off      +18.7      0           +8.0       --        0      3,548 um2
+                levels check
+T17   53c7efb   release run (--release)          sign-off      +18.7      0           +8.0       --        0      3,548 um2
 ====  ========  ===============================  ============  =========  ==========  =========  ========  =====  ===========
 
 The commit is the one whose clean checkout the run was made from. Runs before
@@ -39,6 +42,8 @@ were committed in ``790a06c`` (T1 to T12, B1 to B7, O1), ``43a3277`` (B8),
 - T1 to T2: the size decision (plan, Size). Records: ``tile-scan-stitch.rst``
   (T3), ``tile-scan-in-hold.rst`` (T4, T5), ``tile-lockup-latch.rst`` (T7, T8,
   T10), ``tile-first-signoff.rst`` (T9), ``tile-signoff.rst`` (T11), ``tile-views.rst`` (T13, T14).
+  T16 was made on the working tree of ``ce4f729``, whose tile is that of
+  ``7156335``.
 
 Top
 ---
@@ -67,6 +72,12 @@ S5    ce331b1   new views, clean checkout;       sign-off      +32.6      0     
 S6    7817d19   clean checkout; no record row    sign-off      +45.3      0           +8.2       --        0      3,142 um2
 S7    7817d19   recorded, SIGNOFF PASS           sign-off      +45.3      0           +8.2       --        0      3,142 um2
 S8    7156335   release run (--release)          sign-off      +45.3      0           +8.2       --        0      3,142 um2
+B10   --        reset window at the pin          GDS           +56.4      0           +10.0      0         0      3,109 um2
+S9    --        whole sign-off of B10; removal   sign-off      +32.7      0           -287.2     --        0      3,109 um2
+                fails, sdc, levels, record
+B11   89a1b65   signals and clock on M2 to M6    GDS           +68.9      0           +10.0      0         0      3,105 um2
+S10   53c7efb   layout checks of B11, recorded   sign-off      +36.0      0           +9.1       --        0      3,105 um2
+S11   53c7efb   release run (--release)          sign-off      +36.0      0           +9.1       --        0      3,105 um2
 ====  ========  ===============================  ============  =========  ==========  =========  ========  =====  ===========
 
 B runs give the flow's own extraction, S runs the sign-off command's.
@@ -76,7 +87,14 @@ B runs give the flow's own extraction, S runs the sign-off command's.
   ``top-scan-chain-order.rst`` and ``top-grid-ir.rst`` (B7, B8),
   ``top-scan-half-cycle.rst``, ``top-stream-and-names.rst``,
   ``top-signoff.rst`` (S1 to S8), ``top-queue-full-push.rst`` (B9),
-  ``top-mutant-survivors.rst`` (the mutant draw of S4 and S6).
+  ``top-mutant-survivors.rst`` (the mutant draw of S4 and S6),
+  ``top-reset-release.rst`` (B10, S9, S10), ``top-m7-coupling.rst`` (B11),
+  ``top-block-views.rst`` (the block's views of B10, B11 and S11).
+- B10 and S9 were made on working trees between ``b99151d`` and
+  ``ce4f729``. S10 ran every layout check of the sign-off command on B11's
+  layout, the function checks aside, with ``--record``, and renewed the power
+  once the tile's whole run T16 was in place; its figures are those of
+  ``runs/signoff.csv``, committed in ``53c7efb``.
 
 Across the hierarchy
 --------------------
@@ -115,4 +133,17 @@ O2     7817d19   scan shift, four-state, chain        all passed: 5 block chains
 O3     7156335   every own check, release build       208 passed, 0 failed: the figures of O2, and the views
                                                       with the scan inputs of every tile compared in the
                                                       shift mode (1,822 setup and hold arcs, within 2.3 ps)
+C1     --        coupling from the reserved M7        72 passed, 7 failed: setup -35.2 ps (loss 53.9 ps),
+                 tracks, layout of S8                 hold -6.1 ps (loss 14.1 ps)
+C2     --        coupling, layout of B11              79 passed: setup loses at most 15.1 ps, hold 1.2 ps
+O4     53c7efb   every own check, release build       256 passed, 0 failed: flat setup +18.7 ps, hold +8.0 ps;
+                                                      chain pairs +208.5 / +97.4 ps, row turn +73.6 /
+                                                      +162.6 ps; block skew 40.1 ps, root 388.1 ps (SS);
+                                                      tile views within 6.9 ps, block views within 1.0 ps,
+                                                      both modes; SLVT block 15.7%; 0 M7 shapes on the
+                                                      reserved tracks; IR sum 1.94% (VDD)
 =====  ========  ===================================  =====================================================
+
+C1 and C2 are ``make check-coupling`` (``top-m7-coupling.rst``), made on
+working trees at ``b99151d`` and ``6eb0f37`` with the scripts not yet
+committed; C2's layout is that of S10 and S11, byte for byte.

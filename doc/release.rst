@@ -4,7 +4,9 @@ Yushan-DDS releases
 Release 1.1 is commit ``53c7efb``. It holds the full-size slice, 120 tones in
 twelve tiles of five lanes and a top level with three SRAMs, routed to GDS at
 both levels, and the hand-off views of each level. The RTL is that of
-release 1.0. Later commits change only documents and records.
+release 1.0. Later commits add the coupling check (``make check-coupling``,
+its scripts and tests), which reads the routed layout, and change documents
+and records; none changes what the release builds.
 
 Changes since 1.0
 -----------------

@@ -80,6 +80,7 @@ signoff-top:
 
 -include flow/handoff.mk
 -include flow/coupling.mk
+-include flow/eco.mk
 
 # README PICTURES
 # The routed block's and tile's pictures, scaled for the documents. The committed copies are made here.

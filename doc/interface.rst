@@ -45,8 +45,8 @@ Port                          Dir    Clock      Function
 Sample output
 -------------
 
-``dac_valid`` is low during a core reset and until sample 0 reaches the
-output. The first rising ``core_clk`` edge that samples ``dac_valid`` high
+``dac_valid`` falls at the third ``core_clk`` edge after ``core_rst_n`` is
+asserted (see Resets) and stays low until sample 0 reaches the output. The first rising ``core_clk`` edge that samples ``dac_valid`` high
 comes exactly ``FIRST_SAMPLE_LATENCY`` cycles after the first rising edge at
 which ``core_rst_n`` is high, so that slices released from reset together
 start together. From then on it is high in every second cycle, except around a sync
@@ -371,29 +371,75 @@ Reset           Minimum length                    Cleared
                 ``reg_clk`` cycles
 ==============  ================================  =====================================
 
-While the core is in reset, ``reg_ack`` stays low, ``dac_valid`` stays low and
-``sync_in`` is ignored. While the register side is in reset, ``reg_ack`` stays
-low.
+Both clocks must run during either reset. ``sync_in`` is ignored while the
+core is in reset.
+
+Outputs during a reset
+~~~~~~~~~~~~~~~~~~~~~~
+
+``dac_valid``, ``dac_sample``, ``reg_ack`` and ``reg_rdata`` come straight
+from registers, so they change only on a rising edge of their own clock, also
+when a reset is asserted. A reset reaches them through its synchronizer and
+one or two register stages, so they run on for a few edges after the pin
+falls. Counted from the first rising edge of the named clock after the pin
+falls (edge 1), in the RTL:
+
+==============  ===============================  ============================  ======================
+Reset           Output                           May still change at edges     Low from edge
+==============  ===============================  ============================  ======================
+``core_rst_n``  ``dac_valid``, ``dac_sample``    1 and 2 of ``core_clk``       3 of ``core_clk``
+``core_rst_n``  ``reg_ack``                      1 and 2 of ``reg_clk``        3 of ``reg_clk``
+``reg_rst_n``   ``reg_ack``, ``reg_rdata``       1 of ``reg_clk``              2 of ``reg_clk``
+==============  ===============================  ============================  ======================
+
+They stay low until the reset is released and the logic behind them has
+left reset. In the layout the assertion reaches the synchronizers within the
+constraints' bound of two periods of the receiving clock after the pin's
+window, and the first register after a synchronizer may take one more edge
+to settle, so the chip should count on three more edges than the table
+gives: the sixth ``core_clk`` edge for ``dac_valid`` and ``dac_sample``, the
+sixth ``reg_clk`` edge for ``reg_ack`` after a core reset and the fifth after
+a register reset. The serializer must ignore ``dac_valid`` from the moment it
+asserts ``core_rst_n`` until the release, or keep ``core_clk`` running, as
+the minimum length requires anyway, until ``dac_valid`` is low. A stopped
+``reg_clk`` holds ``reg_ack`` at its last value.
+
+What each side sees of the other's reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each side learns of the other's reset through a ready flag that crosses a
+three-stage synchronizer. The other side's raw reset pin clears only the first
+stage, so the flag falls at the second rising edge of the receiving clock
+after the pin falls (RTL), and two clean stages resynchronize that fall before
+any logic sees it. The flag rises again three edges after the other side has
+left reset.
 
 A core reset alone, by the phase of a register access:
 
 - The access has not reached the core, or the core is carrying it out: the
-  register side withdraws it. Once the core is out of reset the register side
-  sends it again, and the core carries it out after its reset. A write may
-  also have taken effect before the reset.
-- The core has finished the access and the acknowledge has not reached the
-  host: as above, the access is carried out again after the reset, and
-  ``reg_ack`` comes only from that second execution.
+  register side withdraws it at the third ``reg_clk`` edge. Once the core is
+  out of reset the register side sends it again, and the core carries it out
+  after its reset. A write may also have taken effect before the reset.
+- The core finished the access and raised its acknowledge at least one
+  ``reg_clk`` edge before the pin fell: ``reg_ack`` can still come at the
+  first or second ``reg_clk`` edge. The access then took effect before the
+  reset, and the reset clears it with every other core register.
+- The core finished the access later than that: no ``reg_ack`` comes from
+  this execution. The access is carried out again after the reset, and
+  ``reg_ack`` comes from that second execution.
 - The host has seen ``reg_ack``: the reset does not touch the access.
 
 In every case ``reg_ack`` acknowledges an access that the core carried out
-after its latest reset.
+either after its latest reset or before that reset's pin fell.
 
 A register reset alone, by the phase of a register access:
 
 - The access has not reached the core: it is lost.
-- The core has seen the request: the core carries it out, and no
-  acknowledge is given.
+- The core has seen the request, up to the second ``core_clk`` edge after
+  the pin falls: the core carries it out, and no acknowledge is given, apart
+  from a ``reg_ack`` at the first ``reg_clk`` edge for an access that the core
+  had already finished. The host shares the register side's reset and must
+  ignore that pulse.
 - After the reset the register side accepts a request only once the core has
   seen the old request withdrawn, so an old acknowledge never completes a new
   request.

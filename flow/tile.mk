@@ -143,12 +143,6 @@ $(TILE_DIR)/final.png: $(TILE_DIR)/final.odb flow/common/picture.tcl
 	@export TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" IN_DEF=$(TILE_DIR)/final.def OUT_PNG=$@; \
 	$(call log_run,$(TILE_LOGS)/final_picture.log,$(call run_picture,flow/common/picture.tcl))
 
-# GDS
-$(TILE_DIR)/final.gds: $(TILE_DIR)/final.odb flow/common/stream.py
-	@echo "GDS of $(TILE)"
-	@$(call log_run,$(TILE_LOGS)/gds.log,$(PYTHON) flow/common/stream.py --tech $(KLAYOUT_TECH) \
-	  --lef $(TECH_LEF) $(CELL_LEFS) --gds $(CELL_GDS) --def $(TILE_DIR)/final.def --top $(TILE) --out $@.tmp)
-	@mv $@.tmp $@
 
 # VIEWS FOR THE TOP
 # The views come from the final layout, or from an earlier stage for the top's early work
@@ -162,36 +156,49 @@ TILE_VIEW_LIBS_ss := $(LIBS_SS)
 TILE_VIEW_LIBS_tt := $(LIBS_TT)
 TILE_VIEW_LIBS_ff := $(LIBS_FF)
 
+# tile_outputs FOLDER: the GDS and the views of the tile whose final layout is in FOLDER.
+define tile_outputs
+# GDS
+$(1)/final.gds: $(1)/final.odb flow/common/stream.py
+	@echo "GDS of $(TILE) in $(1)"
+	@$$(call log_run,$(1)/logs/gds.log,$(PYTHON) flow/common/stream.py --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) --gds $(CELL_GDS) --def $(1)/final.def --top $(TILE) --out $$@.tmp)
+	@mv $$@.tmp $$@
+
 # The views and the hand-off read parasitics extracted as sign-off extracts them: OpenROAD from the routed
 # DEF, with the platform's via resistances. The router's own extraction gives the tile 12.6% more wire
 # capacitance, and views written from it lay up to 11 ps off flat timing at SS.
-$(TILE_DIR)/views.spef: $(TILE_DIR)/final.odb flow/common/extract.tcl
+$(1)/views.spef: $(1)/final.odb flow/common/extract.tcl
 	@echo "parasitics of $(TILE) for the views"
 	@export TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" RC_SCRIPT=$(RC_SCRIPT) RCX_RULES=$(RCX_RULES) \
-	  IN_DEF=$(TILE_DIR)/final.def OUT_SPEF=$@.tmp; \
-	$(call log_run,$(TILE_LOGS)/views_spef.log,$(OPENROAD) -threads $(THREADS) flow/common/extract.tcl)
-	@mv $@.tmp $@
+	  IN_DEF=$(1)/final.def OUT_SPEF=$$@.tmp; \
+	$$(call log_run,$(1)/logs/views_spef.log,$(OPENROAD) -threads $(THREADS) flow/common/extract.tcl)
+	@mv $$@.tmp $$@
 
-$(TILE_DIR)/views.sdc: $(TILE_SDCS)
-	@mkdir -p $(@D)
-	@sed '/^set_driving_cell/d; s|source $(TILE_SDC_SHARED)|source $(TILE_DIR)/views_clocks.sdc|' $(TILE_SDC_LAYOUT) > $@
-	@sed '/^set_driving_cell/d' $(TILE_SDC_SHARED) > $(TILE_DIR)/views_clocks.sdc
+$(1)/views.sdc: $(TILE_SDCS)
+	@mkdir -p $$(@D)
+	@sed '/^set_driving_cell/d; s|source $(TILE_SDC_SHARED)|source $(1)/views_clocks.sdc|' $(TILE_SDC_LAYOUT) > $$@
+	@sed '/^set_driving_cell/d' $(TILE_SDC_SHARED) > $(1)/views_clocks.sdc
 
-$(TILE_DIR)/views.inputs: $(TILE_VIEW_DB) $(TILE_VIEW_SPEF) $(TILE_DIR)/views.sdc FORCE
-	$(call stamp,$(TILE_VIEW_DB) $(TILE_VIEW_SPEF) $(TILE_DIR)/views.sdc $(TILE_DIR)/views_clocks.sdc $(TILE_SDC_PORTS) flow/tile/views.tcl flow/tile/abstract.tcl flow/common/open.tcl,source=$(TILE_VIEW_SOURCE))
+$(1)/views.inputs: $(1)/$(TILE_VIEW_SOURCE).odb $$(if $$(filter final,$(TILE_VIEW_SOURCE)),$(1)/views.spef) $(1)/views.sdc FORCE
+	$$(call stamp,$(1)/$(TILE_VIEW_SOURCE).odb $$(if $$(filter final,$(TILE_VIEW_SOURCE)),$(1)/views.spef) $(1)/views.sdc $(1)/views_clocks.sdc $(TILE_SDC_PORTS) flow/tile/views.tcl flow/tile/abstract.tcl flow/common/open.tcl,source=$(TILE_VIEW_SOURCE))
 
-$(TILE_DIR)/$(TILE)_%.lib: $(TILE_DIR)/views.inputs
-	@echo "timing model of $(TILE) at $* from $(TILE_VIEW_SOURCE)"
-	@export $(TILE_ENV) LIBS="$(TILE_VIEW_LIBS_$*)" IN_DB=$(TILE_VIEW_DB) SPEF=$(TILE_VIEW_SPEF) SOURCE=$(TILE_VIEW_SOURCE) \
-	  VIEW_SDC=$(TILE_DIR)/views.sdc CORNER=$* OUT_LIB=$@.tmp; \
-	$(call log_run,$(TILE_LOGS)/views_$*.log,$(call run_layout,$(THREADS),flow/tile/views.tcl))
-	@mv $@.tmp $@
+$(1)/$(TILE)_%.lib: $(1)/views.inputs
+	@echo "timing model of $(TILE) at $$* from $(TILE_VIEW_SOURCE)"
+	@export $(TILE_ENV) LIBS="$$(TILE_VIEW_LIBS_$$*)" IN_DB=$(1)/$(TILE_VIEW_SOURCE).odb SPEF=$$(if $$(filter final,$(TILE_VIEW_SOURCE)),$(1)/views.spef) SOURCE=$(TILE_VIEW_SOURCE) \
+	  VIEW_SDC=$(1)/views.sdc CORNER=$$* OUT_LIB=$$@.tmp; \
+	$$(call log_run,$(1)/logs/views_$$*.log,$(call run_layout,$(THREADS),flow/tile/views.tcl))
+	@mv $$@.tmp $$@
 
-$(TILE_DIR)/$(TILE).lef: $(TILE_DIR)/views.inputs
+$(1)/$(TILE).lef: $(1)/views.inputs
 	@echo "abstract of $(TILE) from $(TILE_VIEW_SOURCE)"
-	@export $(TILE_ENV) IN_DB=$(TILE_VIEW_DB) OUT_LEF=$@.tmp; \
-	$(call log_run,$(TILE_LOGS)/views_lef.log,$(call run_layout,$(THREADS),flow/tile/abstract.tcl))
-	@mv $@.tmp $@
+	@export $(TILE_ENV) IN_DB=$(1)/$(TILE_VIEW_SOURCE).odb OUT_LEF=$$@.tmp; \
+	$$(call log_run,$(1)/logs/views_lef.log,$(call run_layout,$(THREADS),flow/tile/abstract.tcl))
+	@mv $$@.tmp $$@
+
+endef
+
+$(eval $(call tile_outputs,$(TILE_DIR)))
 
 tile-views-early:
 	$(MAKE) tile-views TILE_VIEW_SOURCE=place

@@ -1,0 +1,190 @@
+source flow/common/open.tcl
+set_dont_use $::env(DONT_USE)
+if {$::env(ROUTER_SETTINGS) ne ""} { source $::env(ROUTER_SETTINGS) }
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set reports $::env(REPORTS)
+set dbu [$block getDbUnitsPerMicron]
+
+# START
+# Every cell of release 1.1 keeps its place. Fill comes out so that new cells find free sites, and the
+# final stage puts it back.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+foreach scene {SS FF} {
+  puts [format "eco_function: before, %s worst setup slack %.1f ps, worst hold slack %.1f ps" $scene \
+    [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
+}
+remove_fillers
+set start_places {}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced]} {
+    dict set start_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    if {[$inst getPlacementStatus] ne "FIRM"} { $inst setPlacementStatus LOCKED }
+  }
+}
+puts "eco_function: [dict size $start_places] placed cells of release 1.1 locked"
+
+global_route -start_incremental
+
+# EDITS
+# The edits come from the patch of the resynthesized netlist: new cells and nets, moved pins and the
+# gates that drive nothing afterwards.
+namespace eval eco {
+  variable touched {}
+  variable added {}
+  variable removed {}
+  variable near {}
+}
+
+proc eco::touch {net} {
+  variable touched
+  if {$net ne "NULL"} { dict set touched [$net getName] 1 }
+}
+
+proc eco::add_inst {name master user} {
+  variable added
+  variable near
+  set cell [[ord::get_db] findMaster $master]
+  if {$cell eq "NULL"} { error "eco_function: no master $master" }
+  odb::dbInst_create [ord::get_db_block] $cell $name
+  lappend added $name
+  if {$user ne "-"} { dict set near $name $user }
+}
+
+proc eco::add_net {name} {
+  odb::dbNet_create [ord::get_db_block] $name
+}
+
+proc eco::connect {name pin net_name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "eco_function: no instance $name" }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} { error "eco_function: $name has no pin $pin" }
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} { error "eco_function: no net $net_name" }
+  eco::touch [$iterm getNet]
+  if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+  $iterm connect $net
+  eco::touch $net
+}
+
+proc eco::remove_inst {name} {
+  variable removed
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} { error "eco_function: no instance $name to remove" }
+  foreach iterm [$inst getITerms] { eco::touch [$iterm getNet] }
+  lappend removed $name
+  odb::dbInst_destroy $inst
+}
+
+source $::env(ECO_EDITS)
+puts "eco_function: [llength $eco::added] cells added, [llength $eco::removed] removed"
+
+# Nets that lost every pin go too.
+set empty 0
+foreach name [dict keys $eco::touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+    dict unset eco::touched $name
+    odb::dbNet_destroy $net
+    incr empty
+  }
+}
+puts "eco_function: $empty nets left without pins removed"
+
+# PLACEMENT OF THE NEW CELLS
+# Each new cell starts at the centre of the cells that it connects, in a few passes so that a chain of
+# new cells settles between its ends, and the detailed placer then finds free sites for the new cells
+# alone.
+proc centre_of_neighbours {inst} {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst || ![$neighbour isPlaced]} continue
+      lassign [$neighbour getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+      foreach pin [$bterm getBPins] {
+        set box [$pin getBBox]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+      }
+    }
+  }
+  if {![llength $xs]} { return {} }
+  list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+}
+
+for {set pass 0} {$pass < 4} {incr pass} {
+  foreach name $eco::added {
+    set inst [$block findInst $name]
+    set centre [centre_of_neighbours $inst]
+    if {![llength $centre] && [dict exists $eco::near $name]} {
+      set centre [[$block findInst [dict get $eco::near $name]] getLocation]
+    }
+    if {![llength $centre]} continue
+    $inst setLocation {*}$centre
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach name $eco::added {
+  if {![[$block findInst $name] isPlaced]} { error "eco_function: no place found for $name" }
+}
+
+# SPARE CELLS
+source flow/common/spares.tcl
+
+global_connect
+detailed_placement
+check_placement
+
+# No cell of release 1.1 may have moved.
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_places $name]} continue
+  if {[list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]] ne [dict get $start_places $name]} {
+    puts "eco_function: moved $name"
+    incr moved
+  }
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+puts "eco_function: $moved cells of release 1.1 moved or changed"
+if {$moved} { error "eco_function: cells of release 1.1 moved" }
+
+# ROUTING OF THE TOUCHED NETS
+foreach name [concat [dict keys $eco::touched] $::spare_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco_function: [dict size $eco::touched] nets of the change and [llength $::spare_nets] tie nets of the spares to route"
+global_route -end_incremental
+detailed_route -output_drc $reports/eco_function_drc.rpt -verbose 1
+puts "eco_function: [detailed_route_num_drvs] router violations"
+
+# REPORTS
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_checks -path_delay max -group_path_count 10 -scene SS -fields {slew cap input_pins fanout} -digits 1 > $reports/eco_function_setup.rpt
+report_checks -path_delay min -group_path_count 10 -scene FF -digits 1 > $reports/eco_function_hold.rpt
+foreach scene {SS FF} {
+  puts [format "eco_function: after, %s worst setup slack %.1f ps, TNS %.1f ps, worst hold slack %.1f ps, hold TNS %.1f ps" $scene \
+    [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
+    [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
+}
+
+write_db $::env(OUT_DB)
+write_def $::env(OUT_DEF)

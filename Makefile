@@ -12,6 +12,7 @@ include flow/common/asap7.mk
 include flow/common/stamps.mk
 include flow/tile.mk
 -include flow/top.mk
+-include flow/eco.mk
 
 .PHONY: FORCE
 FORCE:
@@ -29,20 +30,20 @@ FORCE:
 # CI_JOBS at a time beside the mutant draws, which hold eight threads between them.
 CI_JOBS ?= 3
 CI_CHECKS := test function mutants early check-floorplan check-routing check-scan check-xprop-rtl check-queue check-m7 \
-  eq-tile eq-top
-ci: tile top
+  check-reset-domains check-spares eco-frozen eq-tile eq-top
+ci: eco
 	$(MAKE) --no-print-directory -j $(CI_JOBS) $(CI_CHECKS)
 
 test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests
 
 # Coverage is judged from the RTL freeze on.
-function:
+function: eco-src
 	$(SIGNOFF) run signoff/yushan_dds.toml --only lock,design,bench,coverage --out build/ci/yushan_dds_function
 	$(SIGNOFF) run signoff/yushan_tile.toml --only lock,design,bench,coverage --out build/ci/yushan_tile_function
 
 # Both draws run side by side, four cores each.
-mutants:
+mutants: eco-src
 	$(SIGNOFF) run signoff/yushan_dds.toml --only mutants --out build/ci/yushan_dds_mutants -j 4 & top=$$!; \
 	$(SIGNOFF) run signoff/yushan_tile.toml --only mutants --out build/ci/yushan_tile_mutants -j 4; tile=$$?; \
 	wait $$top && exit $$tile
@@ -58,16 +59,20 @@ check-floorplan: tile-place top-place
 
 # The routed databases against signoff/pending: router violations and negative slack that no row lists.
 .PHONY: check-routing
-check-routing: tile top
-	$(PYTHON) scripts/check_routing.py
+check-routing: eco
+	$(PYTHON) scripts/check_routing.py --eco
 
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, then the sign-off command on each, tile first, then the
 # project's own checks. Every step runs even after a failure, and the target fails if any did.
 SIGNOFF_STEPS := signoff-tile signoff-top own-checks signoff-own
 .PHONY: signoff $(SIGNOFF_STEPS)
-signoff: tile top
-	@status=0; for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || status=1; done; exit $$status
+# The steps run one after the other, each with SIGNOFF_MAKE_JOBS jobs, so that the own checks' timer
+# sessions and benches run side by side.
+SIGNOFF_MAKE_JOBS ?= 3
+signoff: eco
+	@status=0; for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory -j $(SIGNOFF_MAKE_JOBS) $$step || status=1; done; \
+	exit $$status
 
 # SIGNOFF_FLAGS=--release holds both runs to the release bars.
 SIGNOFF_JOBS ?= 8
@@ -80,7 +85,6 @@ signoff-top:
 
 -include flow/handoff.mk
 -include flow/coupling.mk
--include flow/eco.mk
 
 # README PICTURES
 # The routed block's and tile's pictures, scaled for the documents. The committed copies are made here.

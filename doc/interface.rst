@@ -389,7 +389,7 @@ Reset           Output                           May still change at edges     L
 ==============  ===============================  ============================  ======================
 ``core_rst_n``  ``dac_valid``, ``dac_sample``    1 and 2 of ``core_clk``       3 of ``core_clk``
 ``core_rst_n``  ``reg_ack``                      1 and 2 of ``reg_clk``        3 of ``reg_clk``
-``reg_rst_n``   ``reg_ack``, ``reg_rdata``       1 of ``reg_clk``              2 of ``reg_clk``
+``reg_rst_n``   ``reg_ack``, ``reg_rdata``       1 and 2 of ``reg_clk``        3 of ``reg_clk``
 ==============  ===============================  ============================  ======================
 
 They stay low until the reset is released and the logic behind them has
@@ -398,8 +398,7 @@ constraints' bound of two periods of the receiving clock after the pin's
 window, and the first register after a synchronizer may take one more edge
 to settle, so the chip should count on three more edges than the table
 gives: the sixth ``core_clk`` edge for ``dac_valid`` and ``dac_sample``, the
-sixth ``reg_clk`` edge for ``reg_ack`` after a core reset and the fifth after
-a register reset. The serializer must ignore ``dac_valid`` from the moment it
+sixth ``reg_clk`` edge for ``reg_ack`` after either reset. The serializer must ignore ``dac_valid`` from the moment it
 asserts ``core_rst_n`` until the release, or keep ``core_clk`` running, as
 the minimum length requires anyway, until ``dac_valid`` is low. A stopped
 ``reg_clk`` holds ``reg_ack`` at its last value.
@@ -437,9 +436,9 @@ A register reset alone, by the phase of a register access:
 - The access has not reached the core: it is lost.
 - The core has seen the request, up to the second ``core_clk`` edge after
   the pin falls: the core carries it out, and no acknowledge is given, apart
-  from a ``reg_ack`` at the first ``reg_clk`` edge for an access that the core
-  had already finished. The host shares the register side's reset and must
-  ignore that pulse.
+  from a ``reg_ack`` at the first or second ``reg_clk`` edge for an access that
+  the core had already finished. The host shares the register side's reset and
+  must ignore that pulse.
 - After the reset the register side accepts a request only once the core has
   seen the old request withdrawn, so an old acknowledge never completes a new
   request.

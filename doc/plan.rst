@@ -24,6 +24,25 @@ queue accept a push in the cycle of a take from a full queue, as design
 review row F8 and the interface specification give, after a probe of the
 ``queue_race`` run showed the push dropped (``runs/top-queue-full-push.rst``).
 
+Release 1.2 changes the reset crossings, for the reasons that design review
+rows V1, V2 and V4 give. Release 1.1 was signed off, so the change is not
+laid out again: ``rtl/`` and ``tb/`` stay as 1.1 froze them, and the change is
+the patch ``eco/reset_crossings.patch``, which make applies to a copy of them
+(``build/eco/src``). The patch makes these changes:
+
+- Each ready synchronizer has three stages, and the other domain's raw
+  reset clears only the first (``yushan_clear_sync``). In 1.1 it cleared both
+  stages of a two-stage synchronizer, and the second stage's output, which
+  could fall at any point of its clock's cycle, fed the accept logic (V1).
+- ``dac_valid`` and ``reg_ack`` come straight from registers. In 1.1 the
+  synchronized reset gated them, so they fell at the moment a reset was
+  asserted, without regard to their clocks (V2).
+- The register port's reset comes from two register stages after the
+  ``reg_clk`` reset synchronizer, as the core's does, so that no register
+  output that a reset's assertion reaches combinationally feeds logic or a
+  port. The own reset-domain check proves that on each level's final
+  netlist, which covers the assertion's bound (V4).
+
 Release
 -------
 
@@ -297,9 +316,17 @@ release the same budget at the block's pin, 333 ps at most and 0 ps at least
 after the ``core_clk`` edge at the block's registers (their mean arrival, as
 for every port budget). ``reg_rst_n`` comes from the host, which is clocked
 by ``reg_clk``, and takes the register port's 2,250 ps and 0 ps. The
-assertion of either reset stays asynchronous. Its paths only need to reach
-the registers well inside the reset's minimum length, so the constraints
-bound them by two periods of the receiving clock after the budget.
+assertion of either reset stays asynchronous. It passes the synchronizers'
+clear and set pins at once, and every register that it then reaches is the
+first stage of a synchronizer for it: the first register of each reset tree
+(``core_reset_root_n``, ``reg_reset_root_n``) and the second stage of the
+other domain's ready synchronizer. None of them feeds logic or a port
+directly, which the own reset-domain check proves on the final netlists. An
+assertion at any point of the cycle therefore only decides at which edge
+the registers behind take it. The constraints bound these paths by two
+periods of the receiving clock after the budget, well inside the reset's
+minimum length, and the interface specification counts that bound into the
+edges at which ``dac_valid``, ``dac_sample`` and ``reg_ack`` fall.
 
 Inside the block the release reaches the clear and set pins of its
 synchronizer's two stages, and the timer checks recovery and removal there.
@@ -315,14 +342,12 @@ the flow's hold repair puts delay buffers on the reset's input. At sign-off
 (S10) removal at the core synchronizer then has +67.5 ps at SS and +22.7 ps
 at FF, and recovery +60.1 ps at SS.
 
-The release also clears the other clock's ready synchronizer. Its first
-stage may sample a changing input as the clear lets go, but it is itself a
-synchronizer stage, and the path is bounded by one ``reg_clk`` period after
-the release's budget, which leaves the second stage a whole period before it
-next samples and keeps the path looser than the release's own recovery
-check. The assertion's bound of two periods needs no more, because the
-registers that take the assertion are held in reset for at least 32 cycles
-(design review, row V4). The synchronizers' scan
+The release also frees the first stage of the other clock's ready
+synchronizer. That stage samples a flag of another clock anyway, so a
+release near its edge only adds to what the synchronizer resolves, and the
+two stages after it give the logic a settled value. The path is bounded by
+one ``reg_clk`` period after the release's budget, which keeps it looser than
+the release's own recovery check. The synchronizers' scan
 bypass gives the release paths to registers and outputs that case analysis
 on ``test_mode`` does not cut, because synthesis merged the bypass into
 gates with a redundant term. They are false in the functional mode and timed
@@ -423,6 +448,99 @@ figure is an estimate. On M7 one track in three, at ``x = 0.016 + 0.192*i``
 um, is kept free over the whole outline for the other slices' sample buses,
 so the top's M7 straps and vias sit between reserved tracks, and they are the
 top's only M7 shapes.
+
+Functional ECO
+--------------
+
+Release 1.2 starts from the routed databases of release 1.1, rebuilt by make
+from the committed 1.1 RTL, constraints and scripts. The ECO stages check the
+start DEFs against the checksums of release 1.1's build (``eco/start.sha256``)
+and stop on any difference. Every cell of 1.1 is locked in place for the
+whole change.
+
+- **Resynthesis.** The patched RTL of the top is synthesized with the 1.1
+  script and settings (``build/yushan_dds_eco/synth.v``). Sign-off's
+  equivalence check compares the final layout with this netlist, and its RTL
+  check with the patched RTL.
+- **Patch.** ``flow/common/eco_patch.py`` describes the cone in front of every
+  register input, output port and macro input of both netlists by the
+  registers, ports, macro pins and constants at its leaves. Registers, ports
+  and macro pins keep their names between the two netlists. Where the
+  leaves of an end differ, the end's cone is copied from the new netlist, its
+  leaves are joined to the routed nets, and the end moves onto the copy. New
+  registers join the clock tree at the leaf net of the register that feeds
+  them. Gates of 1.1 that drive nothing afterwards are removed. Ends whose
+  leaves agree keep their routed logic.
+- **Layout.** The top's ECO stage places each new cell at the centre of the
+  cells that it connects, lets the detailed placer find free sites for the
+  new cells alone, adds the spare cells, and routes only the nets that the
+  patch touched, the spares' tie nets and what the router must move. The 1.1
+  flow's hold repair then runs on the result, and the 1.1 final stage fills
+  the rows and writes the views.
+- **Frozen layout.** The sign-off configuration of each level has a
+  ``[frozen]`` section with the 1.1 DEF as its start. The tile keeps
+  placement, logic, pins, pin order, outline, ports and the clock tree, with
+  only the spares excepted. The top keeps placement, pins, pin order,
+  outline, ports and the clock tree. Its exceptions are the removed gates,
+  the four new registers and the spares, listed by the patch in
+  ``eco/yushan_dds.frozen.toml``, which ``make eco-frozen`` compares with a
+  fresh copy.
+
+Spare cells
+-----------
+
+Both levels carry spare cells for later metal-only fixes. They go into the
+free sites of the routed 1.1 databases, in the row's orientation, with every
+1.1 cell locked (``flow/common/spares.tcl``), and are dont_touch.
+
+==============  =======================  ============  ===========
+Function        Cell                     Tile cluster  Top cluster
+==============  =======================  ============  ===========
+scan flip-flop  ``SDFHx1_ASAP7_75t_R``   2 or 3        2
+NAND            ``NAND2x1_ASAP7_75t_R``  4             3
+NOR             ``NOR2x1_ASAP7_75t_R``   4             3
+inverter        ``INVx1_ASAP7_75t_R``    4             3
+buffer          ``BUFx2_ASAP7_75t_R``    2             2
+XOR             ``XOR2x1_ASAP7_75t_R``   2             2
+AND-OR-invert   ``AOI21x1_ASAP7_75t_R``  2             2
+OR-AND-invert   ``OAI21x1_ASAP7_75t_R``  2             1
+mux (AND-OR)    ``AO22x1_ASAP7_75t_R``   2             1
+tie low         ``TIELOx1_ASAP7_75t_R``  1             1
+tie high        ``TIEHIx1_ASAP7_75t_R``  1             1
+==============  =======================  ============  ===========
+
+- **Mix.** Every cluster holds the whole mix at regular threshold voltage.
+  The kit has no 2:1 mux outside the barred xp drives, so an AO22x1 with the
+  cluster's inverter on the select serves as one. The flip-flop is the
+  levels' scan flip-flop, which an ECO can swap for its low-threshold twin in
+  place.
+- **Count.** 1% of the level's own cells, with buffers, ties, taps and fill
+  left out, as the script counts them in the loaded database: 199 spares in
+  8 clusters in the tile (19,909 cells) and 171 in 9 clusters at the top
+  (17,114 cells).
+- **Clusters.** Every standard-cell site lies within 30 um (Manhattan) of a
+  cluster that holds the whole mix, the distance taken to the farthest type
+  that the site needs. The tile has two columns of four clusters. At the top
+  the sites are in the west column only: one cluster abreast beside the SRAM
+  stack, where the column is 20 um wide, and two abreast above it. The
+  channel between the tile rows (x 39.3 to 340.2 um, y 100.4 to 110.2 um)
+  takes no cluster: it lies under a soft placement blockage kept for the
+  row turn's repeaters and the tiles' ties, and holds no other logic. Its
+  sites reach the column's clusters only, up to 324 um away, and the check
+  holds them to 330 um.
+- **Ties.** One tie-low cell per cluster drives every input of the cluster's
+  spares, the flip-flops' CLK, D, SI and SE included, so the flip-flops are
+  never clocked. The tie-high cell has no net and waits for an ECO that needs
+  a constant one. Every spare output is open.
+- **Scan, clock and timing.** The spares come after the chains are
+  stitched, with SI and SE tied low, and the chain traces and the scan check
+  leave out cells named ``spare_*``. Their clock pins hang on a tie net, so the
+  clock tree and its figures never see them. The timer propagates the tie as
+  a constant and finds no path to, from or through a spare, and reports no
+  unconstrained endpoint.
+- **Check.** ``make check-spares`` measures the count, the mix, the reach,
+  the ties and the open outputs on each level's final DEF.
+
 
 Verification
 ------------

@@ -46,30 +46,33 @@ diff -ruN a/rtl/yushan_clear_sync.sv b/rtl/yushan_clear_sync.sv
 +endmodule
 diff -ruN a/rtl/yushan_dds.sv b/rtl/yushan_dds.sv
 --- a/rtl/yushan_dds.sv	2026-12-26 04:18:07.113612071 +0000
-+++ b/rtl/yushan_dds.sv	2026-12-26 04:18:16.131792936 +0000
-@@ -29,6 +29,7 @@
++++ b/rtl/yushan_dds.sv	2026-12-26 04:29:28.227120944 +0000
+@@ -29,6 +29,8 @@
    logic                 reg_file_rst_n;
    logic                 output_rst_n;
    logic                 reg_reset_sync_n;
++  logic                 reg_reset_root_n;
 +  logic                 reg_port_rst_n;
  
    // CHAIN
    logic [SUM_BITS-1:0]  chain_sum [TILES+1];
-@@ -97,6 +98,13 @@
+@@ -97,6 +99,15 @@
      output_rst_n <= core_reset_root_n;
    end
  
 +  // REGISTER RESET TREE
-+  // One register stage after the synchronizer, so that the port's registers
-+  // take the assertion on a reg_clk edge.
++  // Two register stages after the synchronizer, as in the core, so that the
++  // port's registers take the assertion on a reg_clk edge from a settled
++  // register.
 +  always_ff @(posedge reg_clk) begin
-+    reg_port_rst_n <= reg_reset_sync_n;
++    reg_reset_root_n <= reg_reset_sync_n;
++    reg_port_rst_n <= reg_reset_root_n;
 +  end
 +
    // SYNC INPUT
    // sync_in is timed to core_clk at the pin, so it is registered without a synchronizer
    always_ff @(posedge core_clk) begin
-@@ -324,7 +332,7 @@
+@@ -324,7 +335,7 @@
    // REGISTER PORT
    yushan_reg_port u_reg_port (
      .clk            (reg_clk),
@@ -78,7 +81,7 @@ diff -ruN a/rtl/yushan_dds.sv b/rtl/yushan_dds.sv
      .core_rst_raw_n (core_rst_n),
      .reg_req        (reg_req),
      .reg_we         (reg_we),
-@@ -377,7 +385,6 @@
+@@ -377,7 +388,6 @@
    yushan_output_stage u_output_stage (
      .clk         (core_clk),
      .rst_n       (output_rst_n),

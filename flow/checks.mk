@@ -1,6 +1,7 @@
 # OWN CHECKS
 # Scan shift through every chain, the four-state run, the tile's chain latency, the queue's unit bench,
-# the M7 reservation, the summed IR drop and the equivalence of each level's last netlist with its RTL.
+# the M7 reservation, the summed IR drop, the reset domains, the spare cells and the equivalence of each
+# level's last netlist with its RTL.
 # Each prints PASS or FAIL lines with figures and a closing 'N passed, M failed', and fails on a missing
 # input.
 CHECKS_DIR ?= build/own_checks
@@ -11,16 +12,17 @@ SRAM_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/model
 include tools/checks.mk
 
 .PHONY: own-checks check-scan check-xprop check-xprop-rtl check-xprop-netlist check-chain-latency check-queue check-m7 \
-  check-ir eq-tile eq-top
-own-checks: check-scan check-xprop check-chain-latency check-queue check-m7 check-ir eq-tile eq-top
+  check-ir check-reset-domains check-spares eq-tile eq-top
+own-checks: check-scan check-xprop check-chain-latency check-queue check-m7 check-ir check-reset-domains check-spares \
+  eq-tile eq-top
 
 # LAST NETLIST OF EACH LEVEL
 # Routing writes final.v. Until it does, the netlist is written from the DEF of the latest stage.
 LAST_DEF_STAGES := route grt groute cts scan place
 last_def = $(firstword $(foreach stage,$(LAST_DEF_STAGES),$(wildcard build/$(1)/$(stage).def)))
 last_netlist = $(or $(wildcard build/$(1)/final.v),$(patsubst build/%.def,$(CHECKS_DIR)/%.v,$(call last_def,$(1))),build/$(1)/final.v)
-TILE_LAST_NETLIST = $(call last_netlist,$(TILE))
-TOP_LAST_NETLIST = $(call last_netlist,$(TOP))
+TILE_LAST_NETLIST = $(call last_netlist,$(TILE)_eco)
+TOP_LAST_NETLIST = $(call last_netlist,$(TOP)_eco)
 
 # Only netlists that the checks write themselves are prerequisites; any other missing input is
 # reported by the check.
@@ -71,7 +73,7 @@ check-scan: $(call written,$(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST))
 # The kit's cell models come in one threshold only, so the others get renamed copies in the build folder.
 XPROP_DIR ?= $(CHECKS_DIR)/xprop
 XPROP_BENCH := scripts/xprop_bench.sv
-XPROP_RTL ?= $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_JSON))
+XPROP_RTL ?= $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_TOP_JSON))
 XPROP_RTL_CELLS ?= $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 XPROP_KIT_FILES := $(wildcard $(KIT_MODELS)/asap7sc7p5t_*_RVT_*.v) $(KIT_MODELS)/empty.v
 XPROP_CELLS := $(foreach vt,L SL,$(foreach file,$(XPROP_KIT_FILES),$(XPROP_DIR)/cells/$(vt)_$(notdir $(file))))
@@ -90,7 +92,7 @@ endef
 
 check-xprop: check-xprop-rtl check-xprop-netlist
 
-check-xprop-rtl:
+check-xprop-rtl: $(ECO_SRC)/applied
 	$(call xprop_run,rtl,$(XPROP_RTL) $(SRAM_MODELS) "$(call xprop_library,$(XPROP_RTL_CELLS))" $(XPROP_BENCH))
 
 $(XPROP_DIR)/cells/L_%.v: $(KIT_MODELS)/%.v
@@ -171,8 +173,8 @@ check-queue:
 
 # M7 RESERVATION
 # The top's final DEF, and its GDS; M7_GDS=none leaves the GDS out before one exists.
-M7_DEF ?= $(TOP_DIR)/final.def
-M7_GDS ?= $(TOP_DIR)/final.gds
+M7_DEF ?= $(TOP_ECO_DIR)/final.def
+M7_GDS ?= $(TOP_ECO_DIR)/final.gds
 
 check-m7:
 	@$(PYTHON) scripts/check_m7_tracks.py --def $(M7_DEF) --gds $(M7_GDS) --lef $(TECH_LEF)
@@ -181,6 +183,41 @@ check-m7:
 check-ir:
 	@$(PYTHON) scripts/check_ir_sum.py
 
+# RESET DOMAINS
+# Each level's last netlist in the functional mode. Release 1.1's routed top is the check's bad input: it
+# must fail there, on the ready synchronizers and the outputs that its resets gated.
+RESET_DOMAIN_ARGS := --clock core_clk reg_clk --reset core_rst_n=core_clk reg_rst_n=reg_clk \
+  --macro $(TILE) $(TOP_SRAMS) --hold test_mode=0 scan_en=0
+RESET_DOMAIN_BAD ?= $(TOP_DIR)/final.v
+
+check-reset-domains: $(call written,$(TILE_LAST_NETLIST) $(TOP_LAST_NETLIST))
+	@status=0; \
+	$(PYTHON) scripts/check_reset_domains.py --netlist $(TILE_LAST_NETLIST) --top $(TILE) --liberty $(LIBS_SS) \
+	  --clock core_clk --reset core_rst_n=core_clk --hold test_mode=0 scan_en=0 | sed 's/^\(PASS\|FAIL\) /\1 $(TILE)_/' || status=1; \
+	$(PYTHON) scripts/check_reset_domains.py --netlist $(TOP_LAST_NETLIST) --top $(TOP) --liberty $(LIBS_SS) \
+	  $(TOP_MACRO_LIBS) $(RESET_DOMAIN_ARGS) | sed 's/^\(PASS\|FAIL\) /\1 $(TOP)_/' || status=1; \
+	if $(PYTHON) scripts/check_reset_domains.py --netlist $(RESET_DOMAIN_BAD) --top $(TOP) --liberty $(LIBS_SS) \
+	  $(TOP_MACRO_LIBS) $(RESET_DOMAIN_ARGS) > $(CHECKS_DIR)/reset_domains_1_1.log 2>&1; then \
+	  echo "FAIL reset_domains_bad_input passes on $(RESET_DOMAIN_BAD), see $(CHECKS_DIR)/reset_domains_1_1.log"; status=1; \
+	elif grep -q "^FAIL r1_foreign_clear" $(CHECKS_DIR)/reset_domains_1_1.log && grep -q "^FAIL r2_assertion_reach" $(CHECKS_DIR)/reset_domains_1_1.log; then \
+	  echo "PASS reset_domains_bad_input fails on release 1.1's routed top ($(RESET_DOMAIN_BAD)), on R1 and R2"; \
+	else echo "FAIL reset_domains_bad_input failed on $(RESET_DOMAIN_BAD) for another reason, see $(CHECKS_DIR)/reset_domains_1_1.log"; status=1; fi; \
+	exit $$status
+
+# SPARE CELLS
+# Count, mix, reach, ties and open outputs of each level's spares. The top's channel between the tile rows
+# takes no cluster (the plan, Spare cells) and is held to the reach that the column's clusters give it.
+SPARE_TILE_DEF ?= $(TILE_ECO_DIR)/final.def
+SPARE_TOP_DEF ?= $(TOP_ECO_DIR)/final.def
+SPARE_CHANNEL ?= 39.312 100.44 340.2 110.16 330
+
+check-spares:
+	@status=0; \
+	$(PYTHON) scripts/check_spares.py --def $(SPARE_TILE_DEF) --lef $(TECH_LEF) $(CELL_LEFS) || status=1; \
+	$(PYTHON) scripts/check_spares.py --def $(SPARE_TOP_DEF) --lef $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS) \
+	  --exempt $(SPARE_CHANNEL) || status=1; \
+	exit $$status
+
 # EQUIVALENCE
 # The tile first, then the top with the tiles and SRAMs as boxes compared at their pins.
 EQ_TILE_TOP ?= $(TILE)
@@ -188,17 +225,17 @@ EQ_TILE_RTL ?= $(TILE_RTL)
 EQ_TILE_LIBS ?= $(LIBS_SS)
 EQ_TILE_NETLIST ?= $(TILE_LAST_NETLIST)
 EQ_TILE_STAGES ?= $(TILE_DIR)/synth_stages
-EQ_TOP_RTL ?= $(TOP_RTL)
+EQ_TOP_RTL ?= $(ECO_TOP_RTL)
 EQ_TOP_LIBS ?= $(LIBS_SS) $(TOP_MACRO_LIBS)
 EQ_TOP_NETLIST ?= $(TOP_LAST_NETLIST)
-EQ_TOP_STAGES ?= $(TOP_DIR)/synth_stages
+EQ_TOP_STAGES ?= $(TOP_ECO_DIR)/synth_stages
 
 eq-tile: $(call written,$(EQ_TILE_NETLIST))
 	@EQ_LEVEL=tile EQ_TOP=$(EQ_TILE_TOP) EQ_RTL="$(EQ_TILE_RTL)" EQ_LIBS="$(EQ_TILE_LIBS)" \
 	  EQ_NETLIST=$(EQ_TILE_NETLIST) EQ_STAGES=$(EQ_TILE_STAGES) EQ_TEMPLATE=$(EQ_TEMPLATE_TILE) \
 	  EQ_WORK=$(CHECKS_DIR)/eq $(run_equivalence)
 
-eq-top: $(call written,$(EQ_TOP_NETLIST))
+eq-top: $(call written,$(EQ_TOP_NETLIST)) $(ECO_SRC)/applied
 	@EQ_LEVEL=top EQ_TOP=$(TOP) EQ_RTL="$(EQ_TOP_RTL)" EQ_LIBS="$(EQ_TOP_LIBS)" \
 	  EQ_NETLIST=$(EQ_TOP_NETLIST) EQ_STAGES=$(EQ_TOP_STAGES) EQ_TEMPLATE=$(EQ_TEMPLATE_TOP) \
 	  EQ_BOX_PINS=$(TILE).scan_in:$(TILE_SCAN_CHAINS) EQ_WORK=$(CHECKS_DIR)/eq $(run_equivalence)

@@ -76,8 +76,15 @@ $(TOP_ECO_DIR)/edits.tcl: $(TOP_DIR)/final.v $(TOP_ECO_DIR)/synth.v flow/common/
 	$(call check_start,$(TOP_DIR)/final.def)
 	@$(PYTHON) flow/common/eco_patch.py --layout $(TOP_DIR)/final.v --new $(TOP_ECO_DIR)/synth.v \
 	  --liberty $(LIBS_SS) $(ECO_MACRO_LIBS) --macro-lef $(TOP_MACRO_LEFS) --skip-ports 'scan_out.*' \
-	  --tcl $@.tmp --summary $(TOP_ECO_REPORTS)/patch.tsv
+	  --tcl $@.tmp --summary $(TOP_ECO_REPORTS)/patch.tsv --frozen $(TOP_ECO_DIR)/frozen.toml
 	@mv $@.tmp $@
+
+# The sign-off's [frozen] exceptions are committed; this fails where the patch now gives others.
+.PHONY: eco-frozen
+eco-frozen: $(TOP_ECO_DIR)/edits.tcl
+	@cmp -s $(TOP_ECO_DIR)/frozen.toml eco/$(TOP).frozen.toml \
+	  || { echo "eco/$(TOP).frozen.toml differs from the patch's list in $(TOP_ECO_DIR)/frozen.toml"; exit 1; }
+	@echo "eco/$(TOP).frozen.toml matches the patch"
 
 SPARE_SETTINGS ?= SPARE_REACH_UM=30 SPARE_SHARE=0.01
 
@@ -164,3 +171,6 @@ $(TOP_ECO_DIR)/final.gds: $(TOP_ECO_DIR)/final.odb $(TILE_ECO_DIR)/final.gds flo
 	  --block $(TILE)=$(TILE_ECO_DIR)/final.gds --black-box '$(TOP_BLACK_BOXES)' --top $(TOP) --out $@.tmp)
 	@grep -h "^stream:" $(TOP_ECO_LOGS)/gds.log
 	@mv $@.tmp $@
+
+# The early sign-off reads the design file of the patched sources.
+tile-early top-early: $(ECO_SRC)/applied

@@ -100,40 +100,40 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call 
 # on layouts that make is told not to rebuild (make -o) still takes their current files.
 handoff_copy = mkdir -p $(@D); cmp -s $(1) $@ || cp $(1) $@
 
-$(HANDOFF_DIR)/$(TILE)/$(TILE).gds: $(TILE_DIR)/final.gds FORCE
+$(HANDOFF_DIR)/$(TILE)/$(TILE).gds: $(TILE_ECO_DIR)/final.gds FORCE
 	@$(call handoff_copy,$<)
 
-$(HANDOFF_DIR)/$(TILE)/$(TILE).lef: $(TILE_DIR)/$(TILE).lef FORCE
+$(HANDOFF_DIR)/$(TILE)/$(TILE).lef: $(TILE_ECO_DIR)/$(TILE).lef FORCE
 	@$(call handoff_copy,$<)
 
-$(HANDOFF_DIR)/$(TILE)/$(TILE)_%.lib: $(TILE_DIR)/$(TILE)_%.lib FORCE
+$(HANDOFF_DIR)/$(TILE)/$(TILE)_%.lib: $(TILE_ECO_DIR)/$(TILE)_%.lib FORCE
 	@$(call handoff_copy,$<)
 
 # The routing stage writes the netlist beside its database. The parasitics are the views' own, which
 # OpenROAD extracts from the routed layout as sign-off does.
-$(HANDOFF_DIR)/$(TILE)/$(TILE).v: $(TILE_DIR)/final.odb FORCE
-	@$(call handoff_copy,$(TILE_DIR)/final.v)
+$(HANDOFF_DIR)/$(TILE)/$(TILE).v: $(TILE_ECO_DIR)/final.odb FORCE
+	@$(call handoff_copy,$(TILE_ECO_DIR)/final.v)
 
-$(HANDOFF_DIR)/$(TILE)/$(TILE).spef: $(TILE_DIR)/views.spef FORCE
+$(HANDOFF_DIR)/$(TILE)/$(TILE).spef: $(TILE_ECO_DIR)/views.spef FORCE
 	@$(call handoff_copy,$<)
 
 # TOP: GDS AND NETLIST
-$(HANDOFF_DIR)/$(TOP)/$(TOP).gds: $(TOP_DIR)/final.gds FORCE
+$(HANDOFF_DIR)/$(TOP)/$(TOP).gds: $(TOP_ECO_DIR)/final.gds FORCE
 	@$(call handoff_copy,$<)
 
-$(HANDOFF_DIR)/$(TOP)/$(TOP).v: $(TOP_DIR)/final.odb FORCE
-	@$(call handoff_copy,$(TOP_DIR)/final.v)
+$(HANDOFF_DIR)/$(TOP)/$(TOP).v: $(TOP_ECO_DIR)/final.odb FORCE
+	@$(call handoff_copy,$(TOP_ECO_DIR)/final.v)
 
 # The views made here from the top's final layout follow its content, so that a run that make is told not
 # to rebuild the layout for (make -o) still remakes them after the layout has changed.
 HANDOFF_TOP_STAMP := $(HANDOFF_WORK)/$(TOP)/layout.inputs
 
-$(HANDOFF_TOP_STAMP): $(TOP_DIR)/final.odb FORCE
-	$(call stamp,$(TOP_DIR)/final.odb $(TOP_DIR)/final.def,)
+$(HANDOFF_TOP_STAMP): $(TOP_ECO_DIR)/final.odb FORCE
+	$(call stamp,$(TOP_ECO_DIR)/final.odb $(TOP_ECO_DIR)/final.def,)
 
 # Settings that every session on the top's final database reads.
 HANDOFF_TOP_ENV := DESIGN=$(TOP) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $(TOP_MACRO_LEFS)" \
-  RC_SCRIPT=$(RC_SCRIPT) IN_DB=$(TOP_DIR)/final.odb
+  RC_SCRIPT=$(RC_SCRIPT) IN_DB=$(TOP_ECO_DIR)/final.odb
 
 # TOP: PARASITICS
 # OpenROAD extracts the routed top as sign-off does, like the tile's views.
@@ -141,7 +141,7 @@ $(HANDOFF_DIR)/$(TOP)/$(TOP).spef: $(HANDOFF_TOP_STAMP) flow/common/extract.tcl
 	@echo "parasitics of $(TOP)"
 	@mkdir -p $(@D)
 	@export TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $(TOP_MACRO_LEFS)" RC_SCRIPT=$(RC_SCRIPT) RCX_RULES=$(RCX_RULES) \
-	  IN_DEF=$(TOP_DIR)/final.def OUT_SPEF=$@.tmp; \
+	  IN_DEF=$(TOP_ECO_DIR)/final.def OUT_SPEF=$@.tmp; \
 	$(call handoff_run,$(HANDOFF_LOGS)/$(TOP)_spef.log,$(OPENROAD) -threads $(HANDOFF_THREADS) flow/common/extract.tcl)
 	@mv $@.tmp $@
 
@@ -275,9 +275,9 @@ HANDOFF_GENERATORS_$(TILE) := $(TILE).gds=flow/common/stream.py $(TILE).lef=flow
 HANDOFF_GENERATORS_$(TOP) := $(TOP).gds=flow/top/stream.py $(TOP).lef=flow/handoff/abstract.tcl+flow/handoff/abstract.py \
   $(TOP).v=flow/top/final.tcl $(TOP).spef=flow/common/extract.tcl \
   $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib=flow/handoff/timing_model.tcl+flow/handoff/model_arcs.py)
-HANDOFF_COPIED_$(TILE) := $(TILE).gds=$(TILE_DIR)/final.gds $(TILE).lef=$(TILE_DIR)/$(TILE).lef $(TILE).v=$(TILE_DIR)/final.v \
-  $(TILE).spef=$(TILE_DIR)/views.spef $(foreach corner,$(HANDOFF_CORNERS),$(TILE)_$(corner).lib=$(TILE_DIR)/$(TILE)_$(corner).lib)
-HANDOFF_COPIED_$(TOP) := $(TOP).gds=$(TOP_DIR)/final.gds $(TOP).v=$(TOP_DIR)/final.v
+HANDOFF_COPIED_$(TILE) := $(TILE).gds=$(TILE_ECO_DIR)/final.gds $(TILE).lef=$(TILE_ECO_DIR)/$(TILE).lef $(TILE).v=$(TILE_ECO_DIR)/final.v \
+  $(TILE).spef=$(TILE_ECO_DIR)/views.spef $(foreach corner,$(HANDOFF_CORNERS),$(TILE)_$(corner).lib=$(TILE_ECO_DIR)/$(TILE)_$(corner).lib)
+HANDOFF_COPIED_$(TOP) := $(TOP).gds=$(TOP_ECO_DIR)/final.gds $(TOP).v=$(TOP_ECO_DIR)/final.v
 
 HANDOFF_SDC_NOTE := The constraints of each mode are self-contained. The port budgets that the project's \
   constraints take from the sign-off helper (at_mean_arrival) are written out as the helper resolved them on \
@@ -328,12 +328,12 @@ HANDOFF_LEF_$(TOP) := --pins '*=west:M6' --pin-y core_clk 105.168 --supply-layer
 HANDOFF_SLACK_TOLERANCE := 0.01
 
 # Views copied from each level's build, which must still equal their source when checked.
-HANDOFF_COPIES_$(TILE) := --copy $(TILE_DIR)/final.gds $(HANDOFF_DIR)/$(TILE)/$(TILE).gds \
-  --copy $(TILE_DIR)/final.v $(HANDOFF_DIR)/$(TILE)/$(TILE).v --copy $(TILE_DIR)/views.spef $(HANDOFF_DIR)/$(TILE)/$(TILE).spef \
-  --copy $(TILE_DIR)/$(TILE).lef $(HANDOFF_DIR)/$(TILE)/$(TILE).lef \
-  $(foreach corner,$(HANDOFF_CORNERS),--copy $(TILE_DIR)/$(TILE)_$(corner).lib $(HANDOFF_DIR)/$(TILE)/$(TILE)_$(corner).lib)
-HANDOFF_COPIES_$(TOP) := --copy $(TOP_DIR)/final.gds $(HANDOFF_DIR)/$(TOP)/$(TOP).gds \
-  --copy $(TOP_DIR)/final.v $(HANDOFF_DIR)/$(TOP)/$(TOP).v
+HANDOFF_COPIES_$(TILE) := --copy $(TILE_ECO_DIR)/final.gds $(HANDOFF_DIR)/$(TILE)/$(TILE).gds \
+  --copy $(TILE_ECO_DIR)/final.v $(HANDOFF_DIR)/$(TILE)/$(TILE).v --copy $(TILE_ECO_DIR)/views.spef $(HANDOFF_DIR)/$(TILE)/$(TILE).spef \
+  --copy $(TILE_ECO_DIR)/$(TILE).lef $(HANDOFF_DIR)/$(TILE)/$(TILE).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),--copy $(TILE_ECO_DIR)/$(TILE)_$(corner).lib $(HANDOFF_DIR)/$(TILE)/$(TILE)_$(corner).lib)
+HANDOFF_COPIES_$(TOP) := --copy $(TOP_ECO_DIR)/final.gds $(HANDOFF_DIR)/$(TOP)/$(TOP).gds \
+  --copy $(TOP_ECO_DIR)/final.v $(HANDOFF_DIR)/$(TOP)/$(TOP).v
 
 # handoff_timing_files LEVEL
 handoff_timing_files = $(foreach mode,$(HANDOFF_MODES),$(addprefix $(call handoff_mode_dir,$(1),$(mode))/,project.tsv handoff.tsv))

@@ -62,6 +62,25 @@ LEVELS = {
     ),
 }
 
+# Release 1.2's layouts come from ECO stages on the routed 1.1 databases, in folders of their own: the
+# tile's spares are routed by the tile's route stage, and the top's change by the functional ECO, its
+# hold repair and the final stage.
+ECO_LEVELS = {
+    TILE: LEVELS[TILE],
+    TOP: LevelFlow(
+        name=TOP,
+        stages=("function", "hold", "final"),
+        writer="final",
+        violations={"function": (re.compile(r"^eco_function: .*router violations"),
+                                 re.compile(r"^eco_function: (\d+) router violations\s*$")),
+                    "hold": (re.compile(r"^eco: .*router violations"),
+                             re.compile(r"^eco: round \d+, .*, (\d+) router violations\s*$"))},
+        slack_prefix=LEVELS[TOP].slack_prefix,
+        slack=LEVELS[TOP].slack,
+        macro_lefs=LEVELS[TOP].macro_lefs,
+    ),
+}
+
 # TIMER WARNINGS
 # Message numbers of the timer's warnings for SDC objects that match nothing, and the same in words
 # for a timer that numbers them otherwise.
@@ -687,13 +706,13 @@ def check_timer_warnings(report, flow, logs):
 
 
 # MAIN
-def check_level(report, flow, build, platform):
-    level_dir = build / flow.name
+def check_level(report, flow, build, platform, suffix=""):
+    level_dir = build / (flow.name + suffix)
     def_path = level_dir / "final.def"
     lefs = [platform / "lef" / TECH_LEF] + [platform / "lef" / name for name in CELL_LEFS]
     lefs += [platform / "lef" / name for name in flow.macro_lefs]
     if flow.name == TOP:
-        lefs.append(build / TILE / f"{TILE}.lef")
+        lefs.append(build / (TILE + suffix) / f"{TILE}.lef")
 
     if not def_path.is_file():
         report.fail(f"{flow.name}_def", "missing", f"{shown(def_path)} does not exist")
@@ -725,6 +744,7 @@ def arguments():
     parser.add_argument("--level", choices=[TILE, TOP, "both"], default="both")
     parser.add_argument("--build", type=Path, default=REPOSITORY / "build", help="folder of the levels' builds")
     parser.add_argument("--pending", type=Path, default=REPOSITORY / "signoff" / "pending")
+    parser.add_argument("--eco", action="store_true", help="the ECO stages' layouts, in build/LEVEL_eco")
     parser.add_argument("--platform", type=Path, default=flow_home / "platforms" / "asap7",
                         help="the kit's platform folder, whose lef/ has the technology, cell and SRAM LEFs")
     return parser.parse_args()
@@ -743,7 +763,10 @@ def main():
         report.fail("pending", "unreadable", f"{broken}; no row is applied")
     for name in (TILE, TOP):
         if args.level in (name, "both"):
-            check_level(report, LEVELS[name], args.build, args.platform)
+            if args.eco:
+                check_level(report, ECO_LEVELS[name], args.build, args.platform, "_eco")
+            else:
+                check_level(report, LEVELS[name], args.build, args.platform)
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0
 

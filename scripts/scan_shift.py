@@ -503,7 +503,8 @@ class Tracer:
         return "/".join(path + [name])
 
     def scan_flops(self):
-        """Every scan and plain flip-flop below the top, by hierarchical name."""
+        """Every scan and plain flip-flop below the top, by hierarchical name. Spare flip-flops stay off
+        the chains and are left out."""
         scan, plain_flops = [], []
 
         def walk(module, prefix):
@@ -511,6 +512,8 @@ class Tracer:
                 name = prefix + instance.name
                 if instance.master in self.modules:
                     walk(self.modules[instance.master], name + "/")
+                elif instance.name.startswith("spare_"):
+                    continue
                 elif SCAN_FLOP.match(instance.master):
                     scan.append(name)
                 elif PLAIN_FLOP.match(instance.master):

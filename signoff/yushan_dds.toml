@@ -1,11 +1,22 @@
-include = "signoff/yushan_dds.limits.toml"
-design = "designs/yushan_dds.json"
+include = ["signoff/yushan_dds.limits.toml", "eco/yushan_dds.frozen.toml"]
+design = "eco/yushan_dds.json"
 patience = 4
 
+# Release 1.2 is release 1.1's routed layout with the reset crossings changed by a functional ECO and
+# spare cells added. The synthesized netlist is that of the patched RTL, which the ECO took its logic from.
 [files]
-synth = "build/yushan_dds/synth.v"
-def = "build/yushan_dds/final.def"
-gds = "build/yushan_dds/final.gds"
+synth = "build/yushan_dds_eco/synth.v"
+def = "build/yushan_dds_eco/final.def"
+gds = "build/yushan_dds_eco/final.gds"
+
+# FROZEN LAYOUT
+# Every placed cell of 1.1 keeps its place, and pins, outline, ports and the clock tree stay. The list of
+# cells that the change removes or adds to the clock tree is written by the ECO's patch, in the included
+# file.
+[frozen]
+start = "build/yushan_dds/final.def"
+keep = ["placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
+reason = "the gates that drove only the changed ends are removed, the three new registers join the clock tree, and the spare flip-flops have no clock"
 
 [[mode]]
 name = "func"
@@ -29,9 +40,9 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "yushan_tile"
-lef = "build/yushan_tile/yushan_tile.lef"
-gds = "build/yushan_tile/final.gds"
-lib = { slow = "build/yushan_tile/yushan_tile_ss.lib", typical = "build/yushan_tile/yushan_tile_tt.lib", fast = "build/yushan_tile/yushan_tile_ff.lib" }
+lef = "build/yushan_tile_eco/yushan_tile.lef"
+gds = "build/yushan_tile_eco/final.gds"
+lib = { slow = "build/yushan_tile_eco/yushan_tile_ss.lib", typical = "build/yushan_tile_eco/yushan_tile_tt.lib", fast = "build/yushan_tile_eco/yushan_tile_ff.lib" }
 
 # PORT BUDGETS
 # The specification gives the functional ports' budgets in the locked limits. Scan and test ports take a
@@ -89,25 +100,26 @@ reason = "request and acknowledge levels of the four-phase handshake"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_file.core_alive", "u_reg_port.reg_alive"]
-reason = "each side's out-of-reset flag; the other side's synchronizer is cleared by this side's raw reset, so a reset of either domain is seen at once"
+stages = 3
+reason = "each side's out-of-reset flag; the other side's raw reset clears only the first of three stages, so its fall is resynchronized by two clean stages"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_reset_sync.u_first", "u_core_reset_sync.u_second", "u_reg_port.u_core_ready_sync.u_first", "u_reg_port.u_core_ready_sync.u_second"]
-reason = "asserted asynchronously, released through the core domain's reset synchronizer; it also clears the register side's view of the core"
+to = ["u_core_reset_sync.u_first", "u_core_reset_sync.u_second", "u_reg_port.u_core_ready_sync.u_first"]
+reason = "asserted asynchronously, released through the core domain's reset synchronizer; it also clears the first stage of the register side's view of the core"
 
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
-to = ["u_reg_reset_sync.u_first", "u_reg_reset_sync.u_second", "u_reg_file.u_reg_ready_sync.u_first", "u_reg_file.u_reg_ready_sync.u_second"]
-reason = "asserted asynchronously, released through the register domain's reset synchronizer; it also clears the core's view of the register side"
+to = ["u_reg_reset_sync.u_first", "u_reg_reset_sync.u_second", "u_reg_file.u_reg_ready_sync.u_first"]
+reason = "asserted asynchronously, released through the register domain's reset synchronizer; it also clears the first stage of the core's view of the register side"
 
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "reg_rst_n"]
-to = ["core_reset_root_n", "u_reg_port.ack_pulse", "u_reg_port.cross_req", "u_reg_port.reg_alive", "u_reg_port.reg_rdata"]
-reason = "the synchronized reset asserts at once through the synchronizer's clear and releases on a clock edge; these registers take it synchronously, so an assertion between edges only decides in which of two cycles they take their reset value"
+to = ["core_reset_root_n", "reg_reset_root_n"]
+reason = "the synchronized reset asserts at once through the synchronizer's clear and releases on a clock edge; the first register of each reset tree takes it as the first stage of a synchronizer for the assertion, and only registers follow it (own reset-domain check)"
 
 [[crossing]]
 scheme = "qualified"

@@ -1,11 +1,20 @@
 include = "signoff/yushan_tile.limits.toml"
-design = "designs/yushan_tile.json"
+design = "eco/yushan_tile.json"
 patience = 3
 
+# Release 1.2 is release 1.1's routed tile with spare cells in its free sites. The tile's logic did not
+# change, so its synthesized netlist is still that of 1.1.
 [files]
 synth = "build/yushan_tile/synth.v"
-def = "build/yushan_tile/final.def"
-gds = "build/yushan_tile/final.gds"
+def = "build/yushan_tile_eco/final.def"
+gds = "build/yushan_tile_eco/final.gds"
+
+# FROZEN LAYOUT
+[frozen]
+start = "build/yushan_tile/final.def"
+keep = ["placement", "logic", "pins", "pin_order", "outline", "ports", "clock_tree"]
+except = ["spare_*"]
+reason = "the spare cells and their tie cells are the only new cells; nothing of 1.1 moves or changes"
 
 [[mode]]
 name = "func"

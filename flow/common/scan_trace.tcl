@@ -70,9 +70,10 @@ foreach chain $::scan_chains {
   incr index
 }
 
+# Spare flip-flops stay off the chains.
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} { incr scan_flops }
+  if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} { incr scan_flops }
 }
 set on_chains [llength [lsearch -all -not -glob $lines "#*"]]
 if {$on_chains != $scan_flops} { error "scan_trace: $on_chains of $scan_flops scan flops are on the chains" }

@@ -143,12 +143,18 @@ foreach name $eco::added {
   if {![[$block findInst $name] isPlaced]} { error "eco_function: no place found for $name" }
 }
 
-# SPARE CELLS
-source flow/common/spares.tcl
-
 global_connect
 detailed_placement
 check_placement
+
+# SPARE CELLS
+# The spares take free sites once the new cells have theirs, and the new cells keep them.
+foreach name $eco::added { [$block findInst $name] setPlacementStatus LOCKED }
+source flow/common/spares.tcl
+global_connect
+detailed_placement
+check_placement
+foreach name $eco::added { [$block findInst $name] setPlacementStatus PLACED }
 
 # No cell of release 1.1 may have moved.
 set moved 0

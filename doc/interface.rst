@@ -393,12 +393,13 @@ Reset           Output                           May still change at edges     L
 ==============  ===============================  ============================  ======================
 
 They stay low until the reset is released and the logic behind them has
-left reset. In the layout the assertion reaches the synchronizers within the
-constraints' bound of two periods of the receiving clock after the pin's
-window, and the first register after a synchronizer may take one more edge
-to settle, so the chip should count on three more edges than the table
-gives: the sixth ``core_clk`` edge for ``dac_valid`` and ``dac_sample``, the
-sixth ``reg_clk`` edge for ``reg_ack`` after either reset. The serializer must ignore ``dac_valid`` from the moment it
+left reset. In the layout the assertion reaches the synchronizers less than
+one ``core_clk`` period after the pin (the release notes give the figure of
+each release), and the first register that samples it may take one more
+edge to settle. A pin that falls just before an edge loses that edge, and
+one that falls on it may lose it to the settling, never both, so the chip
+should count on one edge more than the table gives: the fourth edge of the
+named clock. The serializer must ignore ``dac_valid`` from the moment it
 asserts ``core_rst_n`` until the release, or keep ``core_clk`` running, as
 the minimum length requires anyway, until ``dac_valid`` is low. A stopped
 ``reg_clk`` holds ``reg_ack`` at its last value.
@@ -428,8 +429,11 @@ A core reset alone, by the phase of a register access:
   ``reg_ack`` comes from that second execution.
 - The host has seen ``reg_ack``: the reset does not touch the access.
 
-In every case ``reg_ack`` acknowledges an access that the core carried out
-either after its latest reset or before that reset's pin fell.
+After its reset the core takes a request only once it has seen the request
+low, so a request that stayed out through the reset is carried out once,
+after the register side has withdrawn it and sent it again. In every case
+``reg_ack`` acknowledges an access that the core carried out either after its
+latest reset or before that reset's pin fell.
 
 A register reset alone, by the phase of a register access:
 

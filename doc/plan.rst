@@ -14,12 +14,13 @@ power plans, and the budgets behind them.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``ec3f0e8`` ("Bench: answer the mutant
-survivors, check the output start after reset"), the last one that changed
-``rtl/``. From there on the bench covered 99.1% of the top's lines and 97.8%
-of its branches, and the tile signed off on this RTL. A later RTL change needs
-a reason from a report, a review or a failing test, written in its commit
-message and in ``runs/``. One such change followed: ``c12ad66`` makes the
+The RTL was frozen at commit ``ec3f0e8`` ("Bench: answer the mutant
+survivors, check the output start after reset"). From there on the bench
+covered 99.1% of the top's lines and 97.8% of its branches, and the tile
+signed off on this RTL. A later RTL change needs a reason from a report, a
+review or a failing test, written in its commit message and in ``runs/``. One
+such change followed before release 1.1, whose ``rtl/`` is that of ``c12ad66``.
+``c12ad66`` makes the
 queue accept a push in the cycle of a take from a full queue, as design
 review row F8 and the interface specification give, after a probe of the
 ``queue_race`` run showed the push dropped (``runs/top-queue-full-push.rst``).
@@ -323,10 +324,19 @@ first stage of a synchronizer for it: the first register of each reset tree
 other domain's ready synchronizer. None of them feeds logic or a port
 directly, which the own reset-domain check proves on the final netlists. An
 assertion at any point of the cycle therefore only decides at which edge
-the registers behind take it. The constraints bound these paths by two
-periods of the receiving clock after the budget, well inside the reset's
-minimum length, and the interface specification counts that bound into the
-edges at which ``dac_valid``, ``dac_sample`` and ``reg_ack`` fall.
+the registers behind take it. The edges at which ``dac_valid``,
+``dac_sample`` and ``reg_ack`` fall (interface specification, Outputs during a
+reset) count one edge beyond the RTL's for the assertion's arrival and the
+first register's settling, which holds while the arrival stays under one
+``core_clk`` period. The layout's arrival is far shorter (release notes). The
+constraints bound the paths more loosely, by two periods of the receiving
+clock after the budget: a bound of one period fails, since the timer counts
+the launching clock's insertion into the path, and the bound of 1.1 keeps
+its layout rebuilding bit for bit. With one edge beyond the RTL's, the
+register port's registers take a register reset by the fourth ``reg_clk``
+edge, inside the minimum length of four cycles, and the core side, which
+waits for the request to fall after its own reset, never takes a request
+twice.
 
 Inside the block the release reaches the clear and set pins of its
 synchronizer's two stages, and the timer checks recovery and removal there.
@@ -512,8 +522,7 @@ tie high        ``TIEHIx1_ASAP7_75t_R``  1             1
 - **Mix.** Every cluster holds the whole mix at regular threshold voltage.
   The kit has no 2:1 mux outside the barred xp drives, so an AO22x1 with the
   cluster's inverter on the select serves as one. The flip-flop is the
-  levels' scan flip-flop, which an ECO can swap for its low-threshold twin in
-  place.
+  levels' scan flip-flop.
 - **Count.** 1% of the level's own cells, with buffers, ties, taps and fill
   left out, as the script counts them in the loaded database: 199 spares in
   8 clusters in the tile (19,909 cells) and 171 in 9 clusters at the top
@@ -525,9 +534,10 @@ tie high        ``TIEHIx1_ASAP7_75t_R``  1             1
   stack, where the column is 20 um wide, and two abreast above it. The
   channel between the tile rows (x 39.3 to 340.2 um, y 100.4 to 110.2 um)
   takes no cluster: it lies under a soft placement blockage kept for the
-  row turn's repeaters and the tiles' ties, and holds no other logic. Its
+  row turn's repeaters, the clock trunk's taps and the tiles' ties. Its
   sites reach the column's clusters only, up to 324 um away, and the check
-  holds them to 330 um.
+  holds them to 330 um. A fix on a channel net takes a spare in the column
+  and a longer wire.
 - **Ties.** One tie-low cell per cluster drives every input of the cluster's
   spares, the flip-flops' CLK, D, SI and SE included, so the flip-flops are
   never clocked. The tie-high cell has no net and waits for an ECO that needs

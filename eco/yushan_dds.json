@@ -59,7 +59,7 @@
     "data": [
       "tests/cases/*.hex"
     ],
-    "seconds": 40,
+    "seconds": 70,
     "plusargs": [
       "+test=workload",
       "+test=start",
@@ -71,7 +71,8 @@
       "+test=reset_traffic",
       "+test=reset_sweep",
       "+test=queue_race",
-      "+test=marks"
+      "+test=marks",
+      "+test=reset_phases"
     ]
   },
   "spec": "doc/interface.rst",

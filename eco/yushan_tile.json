@@ -47,7 +47,7 @@
     "data": [
       "tests/cases/*.hex"
     ],
-    "seconds": 40,
+    "seconds": 70,
     "instance": "dut.u_tile_0",
     "plusargs": [
       "+test=workload",
@@ -60,7 +60,8 @@
       "+test=reset_traffic",
       "+test=reset_sweep",
       "+test=queue_race",
-      "+test=marks"
+      "+test=marks",
+      "+test=reset_phases"
     ]
   },
   "spec": "doc/interface.rst",

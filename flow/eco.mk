@@ -76,6 +76,7 @@ $(TOP_ECO_DIR)/edits.tcl: $(TOP_DIR)/final.v $(TOP_ECO_DIR)/synth.v flow/common/
 	$(call check_start,$(TOP_DIR)/final.def)
 	@$(PYTHON) flow/common/eco_patch.py --layout $(TOP_DIR)/final.v --new $(TOP_ECO_DIR)/synth.v \
 	  --liberty $(LIBS_SS) $(ECO_MACRO_LIBS) --macro-lef $(TOP_MACRO_LEFS) --skip-ports 'scan_out.*' \
+	  --scan-flops $(foreach edge,H L,DFF$(edge)QNx1_ASAP7_75t_$(VT_FIRST)=SDF$(edge)x1_ASAP7_75t_$(VT_FIRST)) \
 	  --tcl $@.tmp --summary $(TOP_ECO_REPORTS)/patch.tsv --frozen $(TOP_ECO_DIR)/frozen.toml
 	@mv $@.tmp $@
 
@@ -102,11 +103,11 @@ $(TOP_ECO_DIR)/function.odb: $(TOP_ECO_DIR)/function.inputs
 
 # Hold and setup repair on the changed nets, as the 1.1 flow's ECO does on its routed database.
 $(TOP_ECO_DIR)/hold.inputs: $(TOP_ECO_DIR)/function.odb FORCE
-	$(call stamp,$(TOP_ECO_DIR)/function.odb flow/top/eco.tcl flow/common/open.tcl $(TOP_SDC_LAYOUT) $(TOP_SDC_SHARED) $(ECO_TILE_LIB_SS) $(ECO_TILE_LIB_FF) $(ROUTER_SETTINGS),$(TOP_ECO_SETTINGS))
+	$(call stamp,$(TOP_ECO_DIR)/function.odb flow/top/eco.tcl flow/common/open.tcl $(TOP_SDC_LAYOUT) $(TOP_SDC_SHARED) $(ECO_TILE_LIB_SS) $(ECO_TILE_LIB_FF) $(ROUTER_SETTINGS),$(TOP_ECO_SETTINGS) lock_placed=1)
 
 $(TOP_ECO_DIR)/hold.odb: $(TOP_ECO_DIR)/hold.inputs
 	@echo "hold ECO of $(TOP) after the functional change"
-	@export $(TOP_ECO_ENV) $(TOP_ECO_SETTINGS) IN_DB=$(TOP_ECO_DIR)/function.odb SDC=$(TOP_SDC_LAYOUT) \
+	@export $(TOP_ECO_ENV) $(TOP_ECO_SETTINGS) ECO_LOCK_PLACED=1 IN_DB=$(TOP_ECO_DIR)/function.odb SDC=$(TOP_SDC_LAYOUT) \
 	  OUT_DB=$@.tmp OUT_DEF=$(TOP_ECO_DIR)/hold.def; \
 	$(call eco_run,$(TOP_ECO_LOGS)/hold.log,$(call run_layout,$(TOP_THREADS),flow/top/eco.tcl))
 	@grep -h "^eco:" $(TOP_ECO_LOGS)/hold.log

@@ -66,13 +66,17 @@ OP_WINDOW = 0x0F
 OP_SAMPLE_READ = 0x10
 OP_RACE = 0x11
 OP_RACE_END = 0x12
+OP_PHASES = 0x13
 
 RESET_CORE = 1
 RESET_REG = 2
 RESET_BOTH = 3
 
+EPOCH_UNCHECKED = 2   # the bench counts and times the epoch's samples but compares none
+
 READ_EQUAL = 0
-READ_BY_OUTCOME = 2   # first value if the host saw reg_ack before the reset, else the second
+READ_BY_OUTCOME = 2   # first value if the access was carried out before the reset (reg_ack before it or in
+                      # its first reg_clk edges), else the second
 READ_PLUS_RACE_DROPS = 3   # the value plus the race pushes that the bench saw dropped
 
 # TIMING
@@ -1276,6 +1280,34 @@ def run_reset_sweep():
     return case
 
 
+PHASE_POINTS = 72            # offsets per reset, enough to reach past the end of an access
+PHASE_STEPS = 8              # offsets step by 7/8 of a core_clk period
+PHASE_TONE = 9
+
+
+def run_reset_phases():
+    """Each reset alone and both together at their minimum lengths, at offsets across an access and
+    both clocks' periods, with a tone running and an access in the first cycle after each reset."""
+    case = Case("reset_phases", seed=10, watchdog_us=400)
+    case.init(core_cycles=CORE_RESET_CYCLES, reg_cycles=REG_RESET_CYCLES, access_at_release=True, silent=True)
+    case.read(ID, ID_VALUE, note="first cycle after both resets")
+    tone_frequency = frequency(0x44, 0.5)
+    case.write_gain_word(0x44 // 4)
+
+    # The bench re-arms the tone after every core reset, at a start sample that it reads, so from here
+    # on the samples are counted and timed but not compared.
+    case.close_epoch(0)
+    case.epoch = None
+    case.emit(OP_EPOCH, EPOCH_UNCHECKED, 0, 0, note="unchecked epochs")
+    case.emit(OP_RESET, RESET_CORE, CORE_RESET_CYCLES, REG_RESET_CYCLES, 1 << 1, note="reset 1")
+    for which in (RESET_CORE, RESET_REG, RESET_BOTH):
+        case.emit(OP_PHASES, which, PHASE_POINTS, PHASE_STEPS, tone_frequency, (PHASE_TONE << 16) | 30000,
+                  note=f"phase sweep reset {which}")
+    case.read(ID, ID_VALUE)
+    case.finish()
+    return case
+
+
 RUNS = {
     "workload": run_workload,
     "start": run_start,
@@ -1288,6 +1320,7 @@ RUNS = {
     "reset_sweep": run_reset_sweep,
     "queue_race": run_queue_race,
     "marks": run_marks,
+    "reset_phases": run_reset_phases,
 }
 
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import gzip
+import random
 import re
 import sys
 from pathlib import Path
@@ -15,10 +16,70 @@ def fail(message):
     sys.exit(1)
 
 
+def compile_function(text):
+    """A Liberty function as Python over bit-parallel integers; ~ is masked by the caller's MASK."""
+    tokens = re.findall(r"[A-Za-z_]\w*|[01]|[()!'&|^*+]", text)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def primary():
+        token = take()
+        if token == "!":
+            result = f"(MASK & ~{primary()})"
+        elif token == "(":
+            result = expression()
+            if take() != ")":
+                raise ValueError(f"unbalanced function {text}")
+        elif token in ("0", "1"):
+            result = "0" if token == "0" else "MASK"
+        else:
+            result = f"v[{token!r}]"
+        while peek() == "'":
+            take()
+            result = f"(MASK & ~{result})"
+        return result
+
+    def product():
+        terms = [primary()]
+        while peek() in ("&", "*") or (peek() not in (None, ")", "|", "+", "^") and peek() != "'"):
+            if peek() in ("&", "*"):
+                take()
+            terms.append(primary())
+        return "(" + " & ".join(terms) + ")"
+
+    def xor():
+        terms = [product()]
+        while peek() == "^":
+            take()
+            terms.append(product())
+        return "(" + " ^ ".join(terms) + ")"
+
+    def expression():
+        terms = [xor()]
+        while peek() in ("|", "+"):
+            take()
+            terms.append(xor())
+        return "(" + " | ".join(terms) + ")"
+
+    body = expression()
+    if position != len(tokens):
+        raise ValueError(f"unread tokens in function {text}")
+    return eval(f"lambda v, MASK: {body}")
+
+
 def read_liberty(paths):
-    """{cell: {pin: direction}} and the set of sequential cells (those with an ff or latch group)."""
+    """{cell: {pin: direction}}, the set of sequential cells (those with an ff, latch or clock-gate group)
+    and {cell: {output pin: function}}."""
     directions = {}
     sequential = set()
+    functions = {}
     for path in paths:
         opener = gzip.open if path.endswith(".gz") else open
         with opener(path, "rt") as handle:
@@ -37,9 +98,13 @@ def read_liberty(paths):
                 if match and cell and pin:
                     directions[cell][pin] = match.group(1)
                     continue
+                match = re.match(r"\s*function\s*:\s*\"([^\"]*)\"", line)
+                if match and cell and pin:
+                    functions.setdefault(cell, {})[pin] = match.group(1)
+                    continue
                 if cell and re.match(r"\s*(ff|latch|ff_bank|latch_bank|clock_gating_integrated_cell)\b", line):
                     sequential.add(cell)
-    return directions, sequential
+    return directions, sequential, functions
 
 
 class Netlist:
@@ -159,6 +224,27 @@ class Netlist:
                     stack.append(source)
         return gates, leaves
 
+    def value(self, net, leaves, functions, memo, mask):
+        """The net's value as a bit-parallel integer, from random values at the leaves."""
+        if net in memo:
+            return memo[net]
+        leaf = self.leaf(net)
+        if leaf:
+            if leaf[0] == "const":
+                result = mask if leaf[1] == "1" else 0
+            else:
+                result = leaves(leaf)
+        else:
+            gate, pin = self.drivers[net]
+            cell, connections = self.cells[gate]
+            if cell not in functions or pin not in functions[cell]:
+                fail(f"cell {cell} has no function for {pin}")
+            inputs = {p: self.value(n, leaves, functions, memo, mask) for p, n in connections.items()
+                      if self.direction(cell, p, self.directions, self.macros) != "output"}
+            result = functions[cell][pin](inputs, mask)
+        memo[net] = result
+        return result
+
     def ends(self, skip_ports, data_pins):
         """{end: net}: register and macro inputs and output ports, with the net that drives each."""
         ends = {}
@@ -207,13 +293,23 @@ def main():
                         help="register inputs compared; scan pins are left out since the new netlist has no scan")
     parser.add_argument("--skip-ports", nargs="*", default=[], help="regular expressions of outputs not compared")
     parser.add_argument("--prefix", default="eco_", help="prefix of every new instance and net")
+    parser.add_argument("--scan-flops", nargs="*", default=[], metavar="PLAIN=SCAN",
+                        help="masters of new registers to take as their scan twins, which the layout stitches")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--summary", required=True)
     parser.add_argument("--frozen", help="sign-off include with the [frozen] exceptions of the change")
     parser.add_argument("--spares", default="spare_*", help="name pattern of the spare cells")
     args = parser.parse_args()
 
-    directions, sequential = read_liberty(args.liberty)
+    directions, sequential, texts = read_liberty(args.liberty)
+    functions = {}
+    for cell, pins in texts.items():
+        if cell in sequential:
+            continue
+        try:
+            functions[cell] = {pin: compile_function(text) for pin, text in pins.items()}
+        except (ValueError, SyntaxError) as error:
+            fail(f"cell {cell}: {error}")
     macros = macro_pins(args.macro_lef)
     layout = Netlist(args.layout, directions, sequential, macros)
     new = Netlist(args.new, directions, sequential, macros)
@@ -233,7 +329,20 @@ def main():
     # routed logic, and sign-off's equivalence check with the new netlist stands behind both.
     new_ends = new.ends(args.skip_ports, args.data_pins)
     layout_ends = layout.ends(args.skip_ports, args.data_pins)
+    # Ends whose leaves agree are also compared by function, on random values of the leaves (bit-parallel,
+    # the same values in both netlists).
+    random_source = random.Random(1)
+    leaf_values = {}
+    MASK = (1 << 256) - 1
+
+    def leaf_value(leaf):
+        if leaf not in leaf_values:
+            leaf_values[leaf] = random_source.getrandbits(256)
+        return leaf_values[leaf]
+
+    new_memo, layout_memo = {}, {}
     changed = []
+    differing = []
     for end, net in sorted(new_ends.items()):
         if end[0] == "pin" and end[1] in added_registers:
             changed.append(end)
@@ -245,6 +354,11 @@ def main():
             fail(f"end {end} of the new netlist has no partner in the layout")
         if new.cone(net)[1] != layout.cone(layout_ends[end])[1]:
             changed.append(end)
+        elif new.value(net, leaf_value, functions, new_memo, MASK) != \
+                layout.value(layout_ends[end], leaf_value, functions, layout_memo, MASK):
+            # Same leaves, another function: an inverted term, say.
+            changed.append(end)
+            differing.append(end)
 
     # COPY
     names = {}
@@ -311,8 +425,10 @@ def main():
             edits.append(f"eco::connect {instance} {pin} {copy_cone(source, instance)}")
         return target
 
+    scan_twins = dict(pair.split("=", 1) for pair in args.scan_flops)
     for register in added_registers:
         cell, connections = new.cells[register]
+        cell = scan_twins.get(cell, cell)
         edits.append(f"eco::add_inst {register} {cell} -")
         copied.append((register, cell))
         for pin, net in connections.items():
@@ -421,6 +537,7 @@ def main():
             for gate in sorted(removed):
                 out.write(f'  "{gate}",\n')
             out.write("]\n")
+    print(f"eco_patch: {len(differing)} ends with the same leaves but another function")
     print(f"eco_patch: {len(changed)} ends changed, {len(added_registers)} registers added, "
           f"{len(copied)} cells added, {len(removed)} cells removed")
 

@@ -55,6 +55,8 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 
   global_route -start_incremental
   set touched {}
+  set before {}
+  foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
   dict for {name miss} $misses {
     lassign $miss slack pin
     set cells [expr {int(ceil(($margin - $slack) / $unit))}]
@@ -91,7 +93,24 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       incr added
     }
   }
-  detailed_placement
+  set new_buffers {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} { dict set new_buffers [$inst getName] 1 }
+  }
+  if {[info exists ::env(ECO_LOCK_PLACED)] && $::env(ECO_LOCK_PLACED)} {
+    # After a change on a frozen layout only the new delay buffers may move.
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_buffers [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+  } else {
+    detailed_placement
+  }
   foreach net [lsort -unique $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }

@@ -98,6 +98,63 @@ foreach name [dict keys $eco::touched] {
 }
 puts "eco_function: $empty nets left without pins removed"
 
+# SCAN
+# A new scan flip-flop joins the chain in front of the nearest chained flip-flop on its clock net, and
+# takes that flip-flop's scan enable.
+proc eco::chain_in {inst} {
+  set block [ord::get_db_block]
+  set clock [[$inst findITerm CLK] getNet]
+  set best ""
+  set best_distance 0
+  foreach iterm [$clock getITerms] {
+    set other [$iterm getInst]
+    if {$other eq $inst || ![string match SDF* [[$other getMaster] getName]] || ![$other isPlaced]} continue
+    if {[[$other findITerm SI] getNet] eq "NULL"} continue
+    lassign [$other getLocation] x y
+    set distance [expr {abs($x - [lindex $::eco::anchor 0]) + abs($y - [lindex $::eco::anchor 1])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "eco_function: no chained flip-flop on the clock net of [$inst getName]" }
+  set output [[$inst findITerm QN] getNet]
+  eco::touch [[$best findITerm SI] getNet]
+  [$inst findITerm SI] connect [[$best findITerm SI] getNet]
+  [$inst findITerm SE] connect [[$best findITerm SE] getNet]
+  [$best findITerm SI] disconnect
+  [$best findITerm SI] connect $output
+  eco::touch $output
+  eco::touch [[$best findITerm SE] getNet]
+  puts "eco_function: [$inst getName] joins the scan chain in front of [$best getName]"
+  return $best
+}
+
+# The first placed cell behind a pin, through new cells.
+proc eco::placed_source {iterm depth} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || $depth > 6} { return {} }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return {} }
+  set inst [$driver getInst]
+  if {[$inst isPlaced]} { return [$inst getLocation] }
+  foreach input [$inst getITerms] {
+    if {[$input isOutputSignal] || [$input getSigType] in {POWER GROUND}} continue
+    set found [eco::placed_source $input [expr {$depth + 1}]]
+    if {[llength $found]} { return $found }
+  }
+  return {}
+}
+
+foreach name $eco::added {
+  set inst [$block findInst $name]
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  # The chain is cut near the flip-flop's data source.
+  set ::eco::anchor [eco::placed_source [$inst findITerm D] 0]
+  if {![llength $::eco::anchor]} { error "eco_function: no placed source behind $name" }
+  eco::chain_in $inst
+}
+
 # PLACEMENT OF THE NEW CELLS
 # Each new cell starts at the centre of the cells that it connects, in a few passes so that a chain of
 # new cells settles between its ends, and the detailed placer then finds free sites for the new cells

@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed three times, twice before the RTL and once while it
-was first written, and its changes for release 1.1 once more. Each review had only the requirements and the plan of its
+was first written, and its changes for releases 1.1 and 1.2 once more each. Each review had only the requirements and the plan of its
 time, worked concrete cases through it, and reported only faults it could
 show with a failing case. Every fault below has a fix in the
 plan or the interface specification, or says plainly why it has none, and
@@ -247,20 +247,22 @@ needs an RTL change is listed with its fix for the next revision.
        register there can sample the fall as it changes; ``reg_rst_n`` does
        the same to the core's copy. The bench runs without delays and cannot
        see it.
-     - None in this release (RTL frozen). The next revision should let the
-       other side's reset clear only the first stage, so that the second
-       resynchronizes the fall. Listed under Open items in the release notes.
-     - open
+     - Fixed in 1.2: each ready synchronizer has three stages, and the other
+       side's reset clears only the first.
+     - ``make check-reset-domains``, rule R1: fails on the routed 1.1 top,
+       passes on both 1.2 levels
    * - V2
      - medium
      - The assertion of ``core_rst_n`` drops ``dac_valid`` without regard to
        ``core_clk``, possibly after the output budget, and the serializer
        samples it every cycle. ``reg_ack`` falls the same way with
        ``reg_rst_n``.
-     - The integration notes now say that both fall asynchronously on
-       assertion and that the chip must ignore them, or synchronize them,
-       while it holds the reset. A registered fall needs an RTL change.
-     - integration notes, Resets
+     - Fixed in 1.2: both come straight from registers, which take the
+       reset on their own clock's edges. The interface specification gives
+       the edges (Outputs during a reset).
+     - bench, every run: a change away from a rising edge of the output's
+       own clock fails; ``make check-reset-bench`` runs it on the 1.1 RTL,
+       where it fails
    * - V3
      - low
      - The plan said the other clock's ready synchronizer keeps its value at
@@ -278,11 +280,12 @@ needs an RTL change is listed with its fix for the next revision.
        no proof or assertion for them.
      - The false path rests on the equivalence of the final netlist with the
        RTL, in which the synchronized reset is the second stage alone when
-       ``test_mode`` is 0 (``make eq-top``). The two-period bound rests on an
-       argument only (plan, Reset release): the registers that take the
-       assertion are themselves held in reset for at least 32 cycles. No
-       bench assertion checks it.
-     - ``make eq-top``; the bound: open
+       ``test_mode`` is 0 (``make eq-top``). In 1.2 the bound rests on a
+       proof: every register that the assertion reaches is the first stage
+       of a synchronizer and feeds only registers, so its arrival only
+       decides the edge at which the registers behind take the reset.
+     - ``make eq-top``; the bound: ``make check-reset-domains``, rule R2,
+       which fails on the routed 1.1 top
    * - V5
      - low
      - In the functional mode the block's views keep the arcs at
@@ -301,3 +304,95 @@ needs an RTL change is listed with its fix for the next revision.
        clock (55 ps) is stated as a figure of the 1.0 layout.
      - O4
 
+Review of the changes for release 1.2
+-------------------------------------
+
+The reviewer had the requirements, the plan with its sections on the RTL
+change, the reset release, the functional ECO and the spare cells, and the
+interface specification's new reset sections. Rows W7 and W8 come from the
+project's own checks and bench work on the change rather than from the
+review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - W1
+     - medium
+     - Counting the constraints' bound of two periods as the assertion's
+       arrival, a register reset of four cycles (20 ns) could end before the
+       register port's registers take it (sixth ``reg_clk`` edge), so the
+       core could take a request raised before the reset. A core reset of
+       32 cycles could end before the register side withdraws its request.
+     - The specification counts one edge beyond the RTL's, which holds while
+       the assertion arrives within one period; the layout's arrival is
+       given with each release. The port then takes a register reset by the
+       fourth edge. After its own reset the core waits for the request to
+       fall, so a request that stayed out is carried out once; the
+       specification now says so. The bound itself stays at two periods (one
+       period fails on the clock's insertion, and 1.1 must rebuild).
+     - ``reset_phases`` (RTL, minimum lengths at every phase); the arrival
+       in the release record. Not covered: a bench with the clears delayed.
+   * - W2
+     - medium
+     - The plan kept ``tb/`` as 1.1 froze it, so the new edge counts, the
+       late acknowledge and the single execution after a core reset had no
+       test.
+     - The change's patch carries the bench: the table's edges, the output
+       edge check and the outcome of each access in each phase.
+     - every bench run; ``reset_phases``; ``make check-reset-bench``
+   * - W3
+     - medium
+     - The two new reset registers of the register port came from the
+       resynthesized netlist as plain flip-flops on no scan chain.
+     - The ECO takes them as scan flip-flops and splices each into the
+       ``reg_clk`` chain in front of the nearest chained flip-flop on its
+       clock net (86 flip-flops on chain 4).
+     - ``make check-scan``
+   * - W4
+     - medium
+     - The patch compared ends by their leaves only, so a change from
+       ``a & b`` to ``a & !b`` would keep the old gate.
+     - Ends whose leaves agree are compared by function on 256 random values
+       of the leaves, and a differing end is copied. New registers behind new
+       registers find their clock through them.
+     - ``tests/test_eco_patch.py`` (an inverted input is copied); sign-off
+       ``equiv`` and ``make eq-top``
+   * - W5
+     - low
+     - The plan said every site lies within 30 um of a spare cluster and
+       that the channel holds no other logic, while the channel's sites are
+       up to 324 um away and it holds the clock trunk's taps; it offered a
+       threshold swap of a spare as a metal-only change.
+     - The plan states the channel's exception and reach and what it holds,
+       and drops the swap.
+     - ``make check-spares`` (the channel held to 330 um)
+   * - W6
+     - low
+     - The plan called ``ec3f0e8`` the last change to ``rtl/`` and then named
+       a later one.
+     - Reworded: ``rtl/`` of release 1.1 is that of ``c12ad66``.
+     - none: wording
+   * - W7
+     - medium
+     - The first 1.2 RTL had one register after the ``reg_clk`` reset
+       synchronizer, and that register fed the register port's logic, so an
+       assertion near an edge could reach the logic unsettled.
+     - A second register stage, as the core has.
+     - ``make check-reset-domains``, rule R2, on the first netlist
+   * - W8
+     - medium
+     - The specification called the staging registers (``SEG_WORD0`` to
+       ``SEG_WORD3``, ``GAIN_INDEX``, ``GAIN_WDATA_LO/HI``) kept through every
+       reset, but the RTL clears them on a core reset. A ``SEG_PUSH`` that a
+       core reset makes the port send again pushes an all-zero segment.
+     - The specification now gives their reset value 0 and the consequence
+       for software. Keeping them needs an RTL change outside this release's
+       scope: open for the next revision.
+     - ``registers``, ``reset_sweep``: the cleared values; the RTL change:
+       open

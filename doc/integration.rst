@@ -232,9 +232,15 @@ two-stage synchronizer in their own domain. Their minimum lengths are given in
 the interface specification, section Resets: 32 ``core_clk`` cycles for
 ``core_rst_n`` and 4 ``reg_clk`` cycles for ``reg_rst_n``. Either reset may
 come alone at any time, with the outcomes that section gives for an access in
-progress. ``dac_valid`` falls as soon as ``core_rst_n`` is asserted, without
-waiting for a clock edge, because it is masked by the output of the reset
-synchronizer, which the reset clears at once.
+progress. ``dac_valid``, ``dac_sample``, ``reg_ack`` and ``reg_rdata`` come
+straight from registers and change only on a rising edge of their own clock,
+also when a reset is asserted. They run on for a few edges after the pin
+falls and are low from the edge that the interface specification gives
+(Outputs during a reset), counting one edge more than its table for the
+layout: the fourth ``core_clk`` edge for ``dac_valid`` and ``dac_sample``, the
+fourth ``reg_clk`` edge for ``reg_ack``. Both clocks must therefore run during
+either reset. A serializer that stops ``core_clk`` as it asserts the reset
+must ignore ``dac_valid`` until the release.
 
 Four slices start together only when each takes the release of
 ``core_rst_n`` at the same ``core_clk`` edge. The chip therefore releases it
@@ -250,18 +256,17 @@ so, a slice leaves reset at a known edge, and its first ``dac_valid`` follows
 
 ``reg_rst_n`` is released from a ``reg_clk`` register of the host, within the
 register port's window of 0 to 2.25 ns, and is checked in the same way
-against ``reg_clk``. Its release also clears the core's copy of the register
-side's state, whose synchronizer holds its cleared value at that moment, so
-that crossing has only a loose bound.
+against ``reg_clk``. Each reset also clears the first stage of the other
+domain's three-stage ready synchronizer, and its release frees that stage,
+so that crossing has only a loose bound.
 
-The assertion of either reset may come at any time. ``dac_valid`` and
-``reg_ack`` then fall at once, without regard to their clocks, so the chip
-must ignore them, or synchronize them, while it holds the reset. It reaches the
-registers and ``dac_valid`` or ``reg_ack`` through the synchronizers' clear
-and set pins, and the block bounds those paths by two periods of the
-receiving clock after the reset's budget, with no hold check. The views give
-these bounds as setup arcs at the reset pins, and the chip need not time the
-assertion against a clock.
+The assertion of either reset may come at any time. It passes the
+synchronizers' clear and set pins at once and reaches only registers that
+take it as the first stage of a synchronizer, so the block bounds those
+paths by two periods of the receiving clock after the reset's budget, with
+no hold check. The views give these bounds as setup arcs at the reset pins,
+and the chip need not time the assertion against a clock. The reset windows
+of release 1.1 are unchanged in 1.2.
 
 Scan
 ----
@@ -303,10 +308,12 @@ block's netlist, with every one of its 56,277 scan flip-flops on a chain, and
 shifted data through the tile's four chains and the block's five chains in
 simulation.
 
-The twelve synchronizer flip-flops, two in each of the two reset
-synchronizers and in each of the four synchronizers of the register
-handshake, are on no chain, because they need an asynchronous clear that no
-scan flip-flop of the kit has.
+The fourteen synchronizer flip-flops, two in each of the two reset
+synchronizers and of the request and acknowledge synchronizers, and three in
+each of the two ready synchronizers, are on no chain, because they are the
+kit's flip-flop with an asynchronous clear, which has no scan twin. The
+spare flip-flops are on no chain either: their scan enable and scan input
+are tied low.
 
 The four slices
 ---------------

@@ -290,14 +290,14 @@ Addr     Name               Access  Reset        Function
 0x0002   SAMPLE             RO      0            20:0 sample count when the read is carried out
 0x0003   LATE_COUNT         RW      0            15:0 late segments, saturating; any write clears it
 0x0004   DROP_COUNT         RW      0            15:0 dropped segments, saturating; any write clears it
-0x0008   SEG_WORD0          RW      kept         segment bits 31:0
-0x0009   SEG_WORD1          RW      kept         segment bits 63:32
-0x000A   SEG_WORD2          RW      kept         segment bits 95:64
-0x000B   SEG_WORD3          RW      kept         segment bits 127:96
+0x0008   SEG_WORD0          RW      0            segment bits 31:0
+0x0009   SEG_WORD1          RW      0            segment bits 63:32
+0x000A   SEG_WORD2          RW      0            segment bits 95:64
+0x000B   SEG_WORD3          RW      0            segment bits 127:96
 0x000C   SEG_PUSH           WO      --           pushes SEG_WORD3..0 as one segment
-0x0010   GAIN_INDEX         RW      kept         7:0 table word address
-0x0011   GAIN_WDATA_LO      RW      kept         table write data 31:0
-0x0012   GAIN_WDATA_HI      RW      kept         table write data 63:32
+0x0010   GAIN_INDEX         RW      0            7:0 table word address
+0x0011   GAIN_WDATA_LO      RW      0            table write data 31:0
+0x0012   GAIN_WDATA_HI      RW      0            table write data 63:32
 0x0013   GAIN_WRITE         WO      --           writes {GAIN_WDATA_HI, GAIN_WDATA_LO} to word GAIN_INDEX
 0x0014   GAIN_RDATA_LO      RO      0            reads word GAIN_INDEX, returns bits 31:0, holds 63:32
 0x0015   GAIN_RDATA_HI      RO      0            bits 63:32 held by the last GAIN_RDATA_LO read
@@ -307,10 +307,12 @@ Addr     Name               Access  Reset        Function
 0x0023   ACTIVE3            RO      0            active bits of tones 127:96 (0 above ``NUM_TONES``)
 =======  =================  ======  ===========  =================================================
 
-The registers marked "kept" have no reset value. They hold what software last
-wrote through every reset, so an access that a core reset makes the register
-port send again does the same thing the second time (see Resets). Software
-writes them before their first use. The queue level counts segments pushed
+A core reset clears the staging registers SEG_WORD0 to SEG_WORD3, GAIN_INDEX
+and GAIN_WDATA_LO/HI with every other core register. A SEG_PUSH or GAIN_WRITE
+that a core reset makes the register port send again (see Resets) therefore
+pushes or writes the cleared words: an all-zero segment for tone 0, which is
+late and counts in LATE_COUNT, or a zero gain word at index 0. Software that sees a core reset during such an access
+writes the registers again and repeats it. The queue level counts segments pushed
 and not yet taken. A push into a full
 queue is dropped and counted in ``DROP_COUNT``. Staging busy is 1 while the
 sequencer has staged segments whose APPLY has not been sent.

@@ -12,9 +12,9 @@ SRAM_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/model
 include tools/checks.mk
 
 .PHONY: own-checks check-scan check-xprop check-xprop-rtl check-xprop-netlist check-chain-latency check-queue check-m7 \
-  check-ir check-reset-domains check-spares eq-tile eq-top
+  check-ir check-reset-domains check-spares check-reset-bench eq-tile eq-top
 own-checks: check-scan check-xprop check-chain-latency check-queue check-m7 check-ir check-reset-domains check-spares \
-  eq-tile eq-top
+  check-reset-bench eq-tile eq-top
 
 # LAST NETLIST OF EACH LEVEL
 # Routing writes final.v. Until it does, the netlist is written from the DEF of the latest stage.
@@ -203,6 +203,30 @@ check-reset-domains: $(call written,$(TILE_LAST_NETLIST) $(TOP_LAST_NETLIST))
 	  echo "PASS reset_domains_bad_input fails on release 1.1's routed top ($(RESET_DOMAIN_BAD)), on R1 and R2"; \
 	else echo "FAIL reset_domains_bad_input failed on $(RESET_DOMAIN_BAD) for another reason, see $(CHECKS_DIR)/reset_domains_1_1.log"; status=1; fi; \
 	exit $$status
+
+# RESET OUTPUTS ON THE 1.1 RTL
+# The bench of 1.2 checks that dac_valid, dac_sample, reg_ack and reg_rdata change only on an edge of their
+# own clock. Run on release 1.1's RTL, which rtl/ still holds, it must fail there, where the synchronized
+# resets gated dac_valid and reg_ack.
+RESET_BENCH_DIR ?= $(CHECKS_DIR)/reset_bench
+RESET_BENCH_TEST ?= reset_traffic
+RESET_BENCH_RTL ?= $(filter-out rtl/$(TILE).sv,$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_JSON))) rtl/$(TILE).sv
+RESET_BENCH_LOG := $(RESET_BENCH_DIR)/run.log
+
+check-reset-bench: $(ECO_SRC)/applied
+	@mkdir -p $(RESET_BENCH_DIR)
+	@printf '%s\n' $(RESET_BENCH_RTL) $(SRAM_MODELS) "$(call xprop_library,$(QUEUE_CELLS))" $(ECO_SRC)/tb/yushan_tb.sv \
+	  > $(RESET_BENCH_DIR)/run.f
+	@status=0; \
+	$(call run_rtl_bench,$(RESET_BENCH_DIR)/run.f,yushan_tb,$(RESET_BENCH_DIR)/cache,$(CHECK_THREADS)) +test=$(RESET_BENCH_TEST) \
+	  > $(RESET_BENCH_LOG) 2>&1 || status=$$?; \
+	if ! grep -q "^\[[0-9]*\] run $(RESET_BENCH_TEST)" $(RESET_BENCH_LOG); then \
+	  echo "FAIL reset_bench_bad_input error the bench did not start, see $(RESET_BENCH_LOG)"; echo "0 passed, 1 failed"; exit 1; \
+	elif [ $$status -ne 0 ] && grep -qE "ERROR (dac_valid|reg_ack) changed at .* after the latest rising edge" $(RESET_BENCH_LOG); then \
+	  echo "PASS reset_bench_bad_input $$(grep -cE 'ERROR (dac_valid|dac_sample|reg_ack|reg_rdata) changed at' $(RESET_BENCH_LOG)) changes away from a clock edge on release 1.1's RTL, test $(RESET_BENCH_TEST)"; \
+	  echo "1 passed, 0 failed"; \
+	else echo "FAIL reset_bench_bad_input the bench of 1.2 did not fail on release 1.1's RTL as it should, see $(RESET_BENCH_LOG)"; \
+	  echo "0 passed, 1 failed"; exit 1; fi
 
 # SPARE CELLS
 # Count, mix, reach, ties and open outputs of each level's spares. The top's channel between the tile rows

@@ -70,7 +70,7 @@ $(call own_facts,$(1)): $(OWN_INPUTS) $(OWN_TILE_RUN)/parasitics/$(call own_corn
 	  FLAT_ROOT=$(CURDIR) FLAT_SDC=constraints/$(TOP)_$(call own_mode,$(1)).sdc \
 	  FLAT_MODE=$(call own_mode,$(1)) FLAT_CORNER=$(call own_corner,$(1)) \
 	  FLAT_CHECKS="$(call own_checks,$(1),$(call own_corner,$(1)))" \
-	  FLAT_BOUNDARY=1 \
+	  FLAT_BOUNDARY=1 FLAT_RESETS="$(OWN_RESETS)" \
 	  FLAT_CLOCK=core_clk FLAT_CLOCK_PIN=core_clk FLAT_CHAIN_INPUTS="chain_sum_in* chain_bus_in*"; \
 	$$(call own_slot,$(STA) -threads $(OWN_THREADS) flow/handoff/block_ports.tcl > $$(@D)/sta.log 2>&1); \
 	if [ ! -f $$@ ] || [ ! -f $$(@D)/ports.tsv ]; then echo "flat timing $(1) failed, see $$(@D)/sta.log"; exit 1; fi
@@ -104,8 +104,12 @@ endef
 $(foreach session,$(OWN_SESSIONS),$(eval $(call own_model_session,$(session))))
 
 # CHECKS
+# The resets' assertion must reach every register that samples it within one core_clk period, on which the
+# interface specification's edge counts rest.
+OWN_RESETS := core_rst_n reg_rst_n
+
 signoff-flat: $(foreach session,func_SS shift_SS func_FF shift_FF,$(call own_facts,$(session)))
-	$(PYTHON) scripts/flat_timing.py $^
+	$(PYTHON) scripts/flat_timing.py $^ --resets $(OWN_RESETS) --reset-session func:SS --reset-limit 666.667
 
 signoff-clocks: $(foreach session,$(OWN_SESSIONS),$(call own_facts,$(session)))
 	$(PYTHON) scripts/check_clocks.py $^

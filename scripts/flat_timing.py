@@ -9,7 +9,7 @@ FIELDS = {
     "session": 2, "cells": 1, "unannotated": 2, "unannotated_loaded": 1, "unannotated_unknown": 1, "sdc": 1,
     "worst": 4, "tns": 2, "violators": 2, "pair": 6, "clock_slew": 3, "period": 1, "root": 1, "flop": 3,
     "tile_clock": 9, "in": 7, "out": 8, "gap": 3, "constant": 3, "abutted": 1, "macro_clock": 1, "model": 1,
-    "through": 7, "port": 3,
+    "through": 7, "port": 3, "reset_arrival": 3,
     "end": 0,
 }
 
@@ -132,12 +132,34 @@ def slacks(facts, check, turn, verdicts):
         print(f"INFO  {label}: worst abutted chain slack {value:+.1f} ps, {source} -> {target}")
 
 
+def resets(facts, ports, limit, verdicts):
+    """Time from each reset pin's fall to the last register that samples it, against one core_clk period."""
+    label = f"reset assertion {facts.mode} {facts.corner}"
+    found = {record[0]: record[1:] for record in facts.records["reset_arrival"]}
+    for port in ports:
+        if port not in found:
+            verdicts.judge(False, f"{label}: no arrival of {port} in {facts.path}")
+            continue
+        delay, end = found[port][:2]
+        if delay == "none":
+            verdicts.judge(False, f"{label}: no timed path from the fall of {port}")
+            continue
+        value = facts.number(delay, "arrival")
+        verdicts.judge(value is not None and value < limit,
+                       f"{label}: {port} reaches {end} {value:.1f} ps after its fall at the pin"
+                       f" (under {limit:.1f} ps)")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Judges flat setup and hold of both levels from the timer's facts.")
     parser.add_argument("facts", nargs="+", help="facts files of flat_timing.tcl")
     parser.add_argument("--expect", action="append", metavar="MODE:CORNER:CHECK",
                         help="a check that must be judged (default: setup at SS and hold at FF in func and shift)")
     parser.add_argument("--turn", default="u_tile_5:u_tile_6", help="the chain pair that is the row turn")
+    parser.add_argument("--resets", nargs="*", default=[], metavar="PORT",
+                        help="reset pins whose assertion must reach its registers within --reset-limit")
+    parser.add_argument("--reset-session", default="func:SS", help="MODE:CORNER whose facts give the arrivals")
+    parser.add_argument("--reset-limit", type=float, default=666.667, help="ps")
     args = parser.parse_args()
 
     verdicts = Verdicts()
@@ -153,6 +175,12 @@ def main():
             verdicts.judge(False, f"{check} {mode} {corner}: no facts file for this session")
             continue
         slacks(facts, check, turn, verdicts)
+    if args.resets:
+        facts = sessions.get(tuple(args.reset_session.split(":")))
+        if facts is None:
+            verdicts.judge(False, f"reset assertion: no facts file for {args.reset_session}")
+        else:
+            resets(facts, args.resets, args.reset_limit, verdicts)
     return verdicts.close()
 
 

@@ -219,6 +219,28 @@ foreach flat::check [flat::optional FLAT_CHECKS] {
   }
 }
 
+# RESET ASSERTION
+# From each reset pin's fall to the registers that sample it. The interface specification's edge counts
+# hold while this stays under one core_clk period.
+if {"setup" in [flat::optional FLAT_CHECKS]} {
+  foreach port [flat::optional FLAT_RESETS] {
+    set worst ""
+    foreach end [find_timing_paths -fall_from [get_ports $port] -path_delay max -group_path_count 1000 \
+      -endpoint_path_count 1] {
+      set points [get_property $end points]
+      set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+      if {$worst eq "" || $delay > [lindex $worst 0]} {
+        set worst [list $delay [flat::name [get_property $end endpoint]]]
+      }
+    }
+    if {$worst eq ""} {
+      flat::emit reset_arrival $port none -
+    } else {
+      flat::emit reset_arrival $port [format %.3f [lindex $worst 0]] [lindex $worst 1]
+    }
+  }
+}
+
 # CLOCK TREE SLEW
 # Every pin that carries a clock: port, buffers, gates, muxes and register clock pins.
 proc flat::clock_slews {} {

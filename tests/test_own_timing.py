@@ -116,6 +116,28 @@ def test_flat_timing_fails_an_unparsed_line(sessions, tmp_path):
     assert any("unparsed line" in line for line in failures(lines))
 
 
+def with_reset_arrival(facts, folder, delay):
+    lines = facts.read_text().splitlines()
+    lines.insert(-1, f"reset_arrival\tcore_rst_n\t{delay}\tcore_reset_root_n/D")
+    folder.mkdir()
+    copy = folder / facts.name
+    copy.write_text("\n".join(lines) + "\n")
+    return copy
+
+
+# The reset's assertion must reach its registers within one core_clk period, and must be measured.
+def test_flat_timing_judges_the_reset_arrival(sessions, tmp_path):
+    resets = ["--resets", "core_rst_n", "--reset-session", "func:SS"]
+    code, lines = judge("flat_timing.py", with_reset_arrival(sessions["good"], tmp_path / "good", "212.4"),
+                        *FLAT_EXPECT, *resets)
+    assert code == 0, lines
+    code, lines = judge("flat_timing.py", with_reset_arrival(sessions["good"], tmp_path / "slow", "701.0"),
+                        *FLAT_EXPECT, *resets)
+    assert any("core_rst_n reaches" in line and "701.0 ps" in line for line in failures(lines)), lines
+    code, lines = judge("flat_timing.py", sessions["good"], *FLAT_EXPECT, *resets)
+    assert any("no arrival of core_rst_n" in line for line in failures(lines)), lines
+
+
 def test_flat_timing_fails_a_chain_pair_from_elsewhere(sessions, tmp_path):
     moved = tmp_path / "moved.tsv"
     moved.write_text(sessions["good"].read_text().replace("\tu_tile_0/east_", "\thead_"))

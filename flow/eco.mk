@@ -34,7 +34,7 @@ $(ECO_SRC)/applied: $(ECO_SRC)/inputs
 # netlist, and sign-off's equivalence check compares the final layout with it.
 ECO_TOP_RTL = $(filter-out $(ECO_SRC)/rtl/$(TILE).sv,$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_TOP_JSON)))
 
-$(TOP_ECO_DIR)/synth.inputs: $(ECO_SRC)/applied $(TOP_MACRO_LIBS) FORCE
+$(TOP_ECO_DIR)/synth.inputs: $(ECO_SRC)/applied $(TOP_MACRO_LIBS) $(TOP_MACRO_LEFS) FORCE
 	$(call stamp,$(ECO_TOP_RTL) $(TOP_SDC_LAYOUT) $(TOP_SDC_SHARED) $(SYNTH_SCRIPT) $(TOP_MACRO_LIBS),$(LIBS_SS) $(TOP_DONT_USE) threads=$(TOP_THREADS) leak_price=$(TOP_LEAK_PRICE))
 
 $(TOP_ECO_DIR)/synth.v: $(TOP_ECO_DIR)/synth.inputs
@@ -71,7 +71,7 @@ define check_start
 	  || { echo "$(1) is not release 1.1's routed layout (eco/start.sha256)"; exit 1; }
 endef
 
-$(TOP_ECO_DIR)/edits.tcl: $(TOP_DIR)/final.v $(TOP_ECO_DIR)/synth.v flow/common/eco_patch.py
+$(TOP_ECO_DIR)/edits.tcl: $(TOP_DIR)/final.odb $(TOP_ECO_DIR)/synth.v flow/common/eco_patch.py
 	@echo "functional patch of $(TOP)"
 	$(call check_start,$(TOP_DIR)/final.def)
 	@$(PYTHON) flow/common/eco_patch.py --layout $(TOP_DIR)/final.v --new $(TOP_ECO_DIR)/synth.v \
@@ -89,7 +89,7 @@ eco-frozen: $(TOP_ECO_DIR)/edits.tcl
 
 SPARE_SETTINGS ?= SPARE_REACH_UM=30 SPARE_SHARE=0.01
 
-$(TOP_ECO_DIR)/function.inputs: $(TOP_DIR)/final.odb $(TOP_ECO_DIR)/edits.tcl $(ECO_TILE_LIB_FF) FORCE
+$(TOP_ECO_DIR)/function.inputs: $(TOP_DIR)/final.odb $(TOP_ECO_DIR)/edits.tcl $(ECO_TILE_LIB_SS) $(ECO_TILE_LIB_FF) FORCE
 	$(call stamp,$(TOP_DIR)/final.odb $(TOP_ECO_DIR)/edits.tcl flow/top/eco_function.tcl flow/common/spares.tcl flow/common/open.tcl $(TOP_SDC_LAYOUT) $(TOP_SDC_SHARED) $(ECO_TILE_LIB_SS) $(ECO_TILE_LIB_FF) $(ROUTER_SETTINGS),$(SPARE_SETTINGS))
 
 $(TOP_ECO_DIR)/function.odb: $(TOP_ECO_DIR)/function.inputs

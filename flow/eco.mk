@@ -16,7 +16,7 @@ ECO_START_SUMS := eco/start.sha256
 .PHONY: eco-src eco-synth tile-eco top-eco eco
 eco-src: $(ECO_SRC)/applied
 eco-synth: $(TOP_ECO_DIR)/synth.v
-eco: tile-eco top-eco
+eco: tile top tile-eco top-eco
 
 # PATCHED SOURCES
 $(ECO_SRC)/inputs: FORCE

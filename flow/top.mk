@@ -58,7 +58,7 @@ top-gds: $(TOP_DIR)/final.gds
 
 # SYNTHESIS
 # The tile and the SRAMs are macros, known by their Liberty.
-$(TOP_DIR)/synth.inputs: $(TOP_MACRO_LIBS) FORCE
+$(TOP_DIR)/synth.inputs: $(TOP_MACRO_LIBS) $(TOP_MACRO_LEFS) FORCE
 	$(call stamp,$(TOP_RTL) $(TOP_SDC_LAYOUT) $(TOP_SDC_SHARED) $(SYNTH_SCRIPT) $(TOP_MACRO_LIBS),$(LIBS_SS) $(TOP_DONT_USE) threads=$(TOP_THREADS) leak_price=$(TOP_LEAK_PRICE))
 
 $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.inputs

@@ -9,6 +9,8 @@ from collections import defaultdict, deque
 from dataclasses import dataclass, field
 from pathlib import Path
 
+from verilog_netlist import InputError, Parser, net_bits
+
 REPOSITORY = Path(__file__).resolve().parent.parent
 
 # Scan pins of flip-flops, dead in the functional mode.
@@ -43,10 +45,6 @@ Example, the top in the functional mode:
     --clock core_clk reg_clk --reset core_rst_n=core_clk reg_rst_n=reg_clk \\
     --macro yushan_tile fakeram_256x128 fakeram_256x64 fakeregfile_128x64 --hold test_mode=0 scan_en=0
 """
-
-
-class InputError(Exception):
-    pass
 
 
 # REPORT
@@ -335,230 +333,6 @@ def read_liberty(paths, wanted):
     return cells
 
 
-# STRUCTURAL VERILOG
-VERILOG_TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d*'[sS]?[bBhHdDoO][0-9a-fA-FxXzZ_?]+|\d+|\S")
-CONSTANT = re.compile(r"(\d*)'[sS]?([bBhHdDoO])([0-9a-fA-FxXzZ_?]+)")
-
-
-def constant_bits(token):
-    match = CONSTANT.fullmatch(token)
-    if not match:
-        return [f"'{int(token) & 1}"]
-    width = int(match.group(1) or 32)
-    base = match.group(2).lower()
-    digits = match.group(3).replace("_", "").lower()
-    if base == "b":
-        bits = digits
-    elif base == "h":
-        bits = "".join("xxxx" if digit in "xz?" else f"{int(digit, 16):04b}" for digit in digits)
-    elif base == "o":
-        bits = "".join("xxx" if digit in "xz?" else f"{int(digit, 8):03b}" for digit in digits)
-    else:
-        bits = f"{int(digits):b}"
-    bits = bits.replace("z", "x").replace("?", "x")[-width:].rjust(width, "0")
-    return [f"'{bit}" for bit in bits]
-
-
-@dataclass
-class Instance:
-    name: str
-    master: str
-    pins: dict                                        # pin: [net, ...], most significant first
-
-
-@dataclass
-class Module:
-    name: str
-    ports: list = field(default_factory=list)
-    directions: dict = field(default_factory=dict)
-    ranges: dict = field(default_factory=dict)
-    instances: list = field(default_factory=list)
-    assigns: list = field(default_factory=list)       # (target bit, source bit)
-
-
-class VerilogParser:
-    def __init__(self, text):
-        text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
-        text = re.sub(r"\(\*.*?\*\)", " ", text, flags=re.S)
-        text = re.sub(r"//[^\n]*", " ", text)
-        self.tokens = VERILOG_TOKEN.findall(text)
-        self.index = 0
-
-    def peek(self, offset=0):
-        position = self.index + offset
-        return self.tokens[position] if position < len(self.tokens) else None
-
-    def take(self, expected=None):
-        token = self.peek()
-        if token is None or (expected is not None and token != expected):
-            found = "the end of the file" if token is None else repr(token)
-            raise InputError(f"expected {expected or 'more'}, found {found} "
-                             f"after {' '.join(self.tokens[max(0, self.index - 6):self.index])!r}")
-        self.index += 1
-        return token
-
-    @staticmethod
-    def plain(token):
-        return token[1:] if token.startswith("\\") else token
-
-    def modules(self):
-        found = {}
-        while self.peek() is not None:
-            token = self.take()
-            if token == "module":
-                module = self.module()
-                if module.name in found:
-                    raise InputError(f"module {module.name} is defined twice")
-                found[module.name] = module
-            elif token == "`":
-                while self.peek() is not None and self.peek() != "module":
-                    self.take()
-            else:
-                raise InputError(f"unexpected {token!r} outside a module")
-        return found
-
-    def module(self):
-        module = Module(self.plain(self.take()))
-        if self.peek() == "#":
-            self.skip_group()
-        if self.peek() == "(":
-            self.take("(")
-            while self.peek() != ")":
-                token = self.take()
-                if token in ("input", "output", "inout"):
-                    self.declaration(module, token, header=True)
-                elif token != ",":
-                    module.ports.append(self.plain(token))
-            self.take(")")
-        self.take(";")
-        while True:
-            token = self.take()
-            if token == "endmodule":
-                return module
-            if token in ("input", "output", "inout"):
-                self.declaration(module, token)
-                self.take(";")
-            elif token in ("wire", "tri", "supply0", "supply1", "wand", "wor", "reg", "logic"):
-                self.declaration(module, None)
-                self.take(";")
-            elif token == "assign":
-                while True:
-                    left = self.expression(module)
-                    self.take("=")
-                    right = self.expression(module)
-                    if len(right) < len(left):
-                        right = ["'0"] * (len(left) - len(right)) + right
-                    module.assigns += zip(left, right[len(right) - len(left):])
-                    if self.peek() != ",":
-                        break
-                    self.take(",")
-                self.take(";")
-            elif token in ("always", "initial", "function", "task", "generate", "specify", "parameter",
-                           "localparam"):
-                raise InputError(f"module {module.name} is not a gate-level netlist ({token})")
-            else:
-                self.instance(module, self.plain(token))
-
-    def declaration(self, module, direction, header=False):
-        while self.peek() in ("wire", "reg", "logic", "signed", "tri"):
-            self.take()
-        bounds = None
-        if self.peek() == "[":
-            self.take("[")
-            msb = int(self.take())
-            self.take(":")
-            lsb = int(self.take())
-            self.take("]")
-            bounds = (msb, lsb)
-        while True:
-            name = self.plain(self.take())
-            if bounds:
-                module.ranges[name] = bounds
-            if direction:
-                module.directions[name] = direction
-                if header:
-                    module.ports.append(name)
-            if self.peek() == "," and self.peek(1) not in ("input", "output", "inout"):
-                self.take(",")
-                continue
-            return
-
-    def skip_group(self):
-        self.take("#")
-        depth = 0
-        while True:
-            token = self.take()
-            depth += token == "("
-            depth -= token == ")"
-            if depth == 0:
-                return
-
-    def instance(self, module, master):
-        if self.peek() == "#":
-            self.skip_group()
-        name = self.plain(self.take())
-        self.take("(")
-        pins = {}
-        while self.peek() != ")":
-            if self.peek() == ",":
-                self.take(",")
-                continue
-            if self.peek() != ".":
-                raise InputError(f"{name} connects by position, which is not read")
-            self.take(".")
-            pin = self.plain(self.take())
-            self.take("(")
-            pins[pin] = self.expression(module) if self.peek() != ")" else []
-            self.take(")")
-        self.take(")")
-        self.take(";")
-        module.instances.append(Instance(name, master, pins))
-
-    def expression(self, module):
-        token = self.peek()
-        if token == "{":
-            self.take("{")
-            if (self.peek() or "").isdigit() and self.peek(1) == "{":
-                count = int(self.take())
-                inner = self.expression(module)
-                self.take("}")
-                return inner * count
-            bits = []
-            while True:
-                bits += self.expression(module)
-                if self.peek() != ",":
-                    break
-                self.take(",")
-            self.take("}")
-            return bits
-        token = self.take()
-        if token[0].isdigit() or token[0] == "'":
-            return constant_bits(token)
-        if not (token[0].isalpha() or token[0] in "_\\"):
-            raise InputError(f"unexpected {token!r} in a connection")
-        name = self.plain(token)
-        if self.peek() == "[":
-            self.take("[")
-            first = int(self.take())
-            if self.peek() == ":":
-                self.take(":")
-                second = int(self.take())
-                self.take("]")
-                step = -1 if first >= second else 1
-                return [f"{name}[{index}]" for index in range(first, second + step, step)]
-            self.take("]")
-            return [f"{name}[{first}]"]
-        return self.bits(module, name)
-
-    @staticmethod
-    def bits(module, name):
-        if name in module.ranges:
-            msb, lsb = module.ranges[name]
-            step = -1 if msb >= lsb else 1
-            return [f"{name}[{index}]" for index in range(msb, lsb + step, step)]
-        return [name]
-
-
 # CONNECTIVITY
 @dataclass
 class Load:
@@ -616,7 +390,7 @@ class Design:
             if direction is None:
                 self.problems.append((port, "port without a direction"))
                 continue
-            for bit in VerilogParser.bits(module, port):
+            for bit in net_bits(module, port):
                 net = self.root(self.net(bit))
                 self.port_bits[bit] = (port, net)
                 if direction in ("input", "inout"):
@@ -920,7 +694,7 @@ def run(args, report):
         report.check("netlist", False, shown(netlist), "missing")
         return
     try:
-        modules = VerilogParser(netlist.read_text(errors="replace")).modules()
+        modules = Parser(netlist.read_text(errors="replace"), strict=True).modules()
     except (InputError, ValueError) as error:
         report.check("netlist", False, shown(netlist), str(error))
         return

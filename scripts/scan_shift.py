@@ -11,6 +11,8 @@ import time
 from dataclasses import dataclass, field
 from pathlib import Path
 
+from verilog_netlist import InputError, Parser, net_bits
+
 REPOSITORY = Path(__file__).resolve().parent.parent
 CLOCK_GATE_MODEL = REPOSITORY / "scripts" / "scan_clock_gate.sv"
 
@@ -30,10 +32,6 @@ PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 # Bits shifted after the longest chain has filled; each compared bit is random, so a chain one flop
 # longer or shorter than traced can't match by chance.
 TAIL_BITS = 256
-
-
-class InputError(Exception):
-    pass
 
 
 # REPORT
@@ -68,248 +66,17 @@ def listing(names, limit=4):
 
 
 # STRUCTURAL VERILOG
-TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d*'[sS]?[bBhHdDoO][0-9a-fA-FxXzZ_?]+|\d+|[()\[\]{},;.:=#]")
-
-
-@dataclass
-class Instance:
-    name: str
-    master: str
-    pins: dict = field(default_factory=dict)      # pin: [bit, ...], most significant first
-
-
-@dataclass
-class Module:
-    name: str
-    ports: list = field(default_factory=list)
-    directions: dict = field(default_factory=dict)  # port: input, output or inout
-    ranges: dict = field(default_factory=dict)      # vector: (msb, lsb)
-    nets: set = field(default_factory=set)          # every declared port and wire
-    instances: list = field(default_factory=list)
-    aliases: dict = field(default_factory=dict)     # bit: bit it is assigned from
-
-
-def tokens_of(text):
-    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
-    text = re.sub(r"\(\*.*?\*\)", " ", text, flags=re.S)
-    text = re.sub(r"//[^\n]*", " ", text)
-    return TOKEN.findall(text)
-
-
-def plain(token):
-    return token[1:] if token.startswith("\\") else token
-
-
-def constant_bits(token):
-    match = re.fullmatch(r"(\d*)'[sS]?([bBhHdDoO])([0-9a-fA-FxXzZ_?]+)", token)
-    if not match:
-        return [f"'{int(token) & 1}"] if token.isdigit() else None
-    width = int(match.group(1) or 32)
-    base = match.group(2).lower()
-    digits = match.group(3).replace("_", "").lower()
-    if base == "b":
-        bits = digits
-    elif base == "h":
-        bits = "".join("xxxx" if digit == "x" else "zzzz" if digit in "z?" else f"{int(digit, 16):04b}"
-                       for digit in digits)
-    elif base == "o":
-        bits = "".join("xxx" if digit == "x" else f"{int(digit, 8):03b}" for digit in digits)
-    else:
-        bits = f"{int(digits):b}"
-    bits = bits[-width:].rjust(width, bits[0] if bits[0] in "xz" else "0")
-    return [f"'{bit}" for bit in bits]
-
-
-class Parser:
-    def __init__(self, tokens, source):
-        self.tokens = tokens
-        self.index = 0
-        self.source = source
-
-    def peek(self, offset=0):
-        position = self.index + offset
-        return self.tokens[position] if position < len(self.tokens) else None
-
-    def take(self, expected=None):
-        token = self.peek()
-        if token is None or (expected is not None and token != expected):
-            raise InputError(f"{self.source}: expected {expected!r}, found {token!r} near token {self.index}")
-        self.index += 1
-        return token
-
-    def modules(self):
-        found = {}
-        while self.peek() is not None:
-            if self.take() == "module":
-                module = self.module()
-                found[module.name] = module
-        return found
-
-    def module(self):
-        module = Module(plain(self.take()))
-        if self.peek() == "#":
-            self.skip_group()
-        if self.peek() == "(":
-            self.take("(")
-            while self.peek() != ")":
-                token = self.take()
-                if token in ("input", "output", "inout"):
-                    direction = token
-                    self.declaration(module, direction, header=True)
-                elif token != ",":
-                    module.ports.append(plain(token))
-            self.take(")")
-        self.take(";")
-        while True:
-            token = self.take()
-            if token == "endmodule":
-                return module
-            if token in ("input", "output", "inout"):
-                self.declaration(module, token)
-                self.take(";")
-            elif token in ("wire", "tri", "supply0", "supply1", "reg", "wand", "wor"):
-                self.declaration(module, None)
-                self.take(";")
-            elif token == "assign":
-                while True:
-                    left = self.expression(module)
-                    self.take("=")
-                    right = self.expression(module)
-                    if len(left) != len(right):
-                        right = (["'0"] * len(left) + right)[-len(left):]
-                    for target, value in zip(left, right):
-                        module.aliases[target] = value
-                    if self.peek() == ",":
-                        self.take(",")
-                        continue
-                    break
-                self.take(";")
-            elif token in ("specify", "function", "task", "initial", "always"):
-                raise InputError(f"{self.source}: module {module.name} is not a structural netlist ({token})")
-            else:
-                self.instance(module, plain(token))
-
-    def declaration(self, module, direction, header=False):
-        range_ = None
-        while self.peek() in ("wire", "reg", "logic", "signed"):
-            self.take()
-        if self.peek() == "[":
-            self.take("[")
-            msb = int(self.take())
-            self.take(":")
-            lsb = int(self.take())
-            self.take("]")
-            range_ = (msb, lsb)
-        while True:
-            name = plain(self.take())
-            module.nets.add(name)
-            if range_:
-                module.ranges[name] = range_
-            if direction:
-                module.directions[name] = direction
-                if header:
-                    module.ports.append(name)
-            if self.peek() == "," and self.peek(1) not in ("input", "output", "inout"):
-                self.take(",")
-                continue
-            return
-
-    def skip_group(self):
-        self.take("#")
-        depth = 0
-        while True:
-            token = self.take()
-            depth += token == "("
-            depth -= token == ")"
-            if depth == 0:
-                return
-
-    def instance(self, module, master):
-        if self.peek() == "#":
-            self.skip_group()
-        name = plain(self.take())
-        instance = Instance(name, master)
-        self.take("(")
-        position = 0
-        while self.peek() != ")":
-            if self.peek() == ",":
-                self.take(",")
-                continue
-            if self.peek() == ".":
-                self.take(".")
-                pin = plain(self.take())
-                self.take("(")
-                bits = self.expression(module) if self.peek() != ")" else []
-                self.take(")")
-            else:
-                pin = position
-                bits = self.expression(module)
-            instance.pins[pin] = bits
-            position += 1
-        self.take(")")
-        self.take(";")
-        module.instances.append(instance)
-
-    def expression(self, module):
-        """Bits of a net, a bit or part select, a constant or a concatenation, most significant first."""
-        token = self.peek()
-        if token == "{":
-            self.take("{")
-            if re.fullmatch(r"\d+", self.peek() or "") and self.peek(1) == "{":
-                count = int(self.take())
-                inner = self.expression(module)
-                self.take("}")
-                return inner * count
-            bits = []
-            while True:
-                bits += self.expression(module)
-                if self.peek() == ",":
-                    self.take(",")
-                    continue
-                self.take("}")
-                return bits
-        token = self.take()
-        constant = constant_bits(token) if token[0].isdigit() or token[0] == "'" else None
-        if constant is not None:
-            return constant
-        name = plain(token)
-        if self.peek() == "[":
-            self.take("[")
-            first = int(self.take())
-            if self.peek() == ":":
-                self.take(":")
-                second = int(self.take())
-                self.take("]")
-                step = -1 if first >= second else 1
-                return [f"{name}[{index}]" for index in range(first, second + step, step)]
-            self.take("]")
-            return [f"{name}[{first}]"]
-        if name in module.ranges:
-            msb, lsb = module.ranges[name]
-            step = -1 if msb >= lsb else 1
-            return [f"{name}[{index}]" for index in range(msb, lsb + step, step)]
-        return [name]
-
-
 def read_netlists(paths):
     modules = {}
     for path in paths:
         if not Path(path).is_file():
             raise InputError(f"no netlist {shown(path)}")
-        found = Parser(tokens_of(Path(path).read_text()), shown(path)).modules()
+        found = Parser(Path(path).read_text(), shown(path)).modules()
         for name in found:
             if name in modules:
                 raise InputError(f"module {name} is defined twice ({shown(path)})")
         modules.update(found)
     return modules
-
-
-def port_bits(module, port):
-    if port in module.ranges:
-        msb, lsb = module.ranges[port]
-        step = -1 if msb >= lsb else 1
-        return [f"{port}[{index}]" for index in range(msb, lsb + step, step)]
-    return [port]
 
 
 # CELL LIBRARY
@@ -394,7 +161,7 @@ class Tracer:
         drivers = {}
         for port in module.ports:
             if module.directions.get(port) == "input":
-                for position, bit in enumerate(port_bits(module, port)):
+                for position, bit in enumerate(net_bits(module, port)):
                     drivers[bit] = ("port", port, bit)
         for target, value in module.aliases.items():
             drivers[target] = ("alias", value)
@@ -446,7 +213,7 @@ class Tracer:
                         break
                     chain.head = bit
                     break
-                position = port_bits(module, driver[1]).index(bit)
+                position = net_bits(module, driver[1]).index(bit)
                 holder = stack.pop()[1]
                 elements.append(("block", None, self.where(stack, holder.name), chain.inversions))
                 connected = holder.pins.get(driver[1])
@@ -460,7 +227,7 @@ class Tracer:
             if master in self.modules:
                 inner = self.modules[master]
                 stack.append((inner, instance))
-                bits = port_bits(inner, pin)
+                bits = net_bits(inner, pin)
                 bit = bits[len(bits) - 1 - pin_bit]
                 continue
             name = self.where(stack, instance.name)
@@ -634,8 +401,8 @@ def bench_text(top, chains, cycles, clocks, held, others):
 def simulate(options, tracer, chains, cells, work, seed):
     top = tracer.top
     width = len(chains)
-    if port_bits(top, "scan_in") and len(port_bits(top, "scan_in")) != width:
-        raise InputError(f"scan_in has {len(port_bits(top, 'scan_in'))} bits for {width} chains")
+    if net_bits(top, "scan_in") and len(net_bits(top, "scan_in")) != width:
+        raise InputError(f"scan_in has {len(net_bits(top, 'scan_in'))} bits for {width} chains")
     longest = max(chain.delay() for chain in chains)
     cycles = longest + TAIL_BITS
     generator = random.Random(seed)
@@ -777,8 +544,8 @@ def main():
 
     # Chains in the netlist
     top = tracer.top
-    width = len(port_bits(top, "scan_in")) if "scan_in" in top.ports else 0
-    outputs = len(port_bits(top, "scan_out")) if "scan_out" in top.ports else 0
+    width = len(net_bits(top, "scan_in")) if "scan_in" in top.ports else 0
+    outputs = len(net_bits(top, "scan_out")) if "scan_out" in top.ports else 0
     report.check("scan_ports", width == options.chains and outputs == options.chains, str(width),
                  f"scan_in and scan_out have {width} and {outputs} bits for {options.chains} chains")
     chains = [tracer.trace(index, limit=200000) for index in range(outputs)]

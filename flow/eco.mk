@@ -80,6 +80,25 @@ $(TOP_ECO_DIR)/edits.tcl: $(TOP_DIR)/final.odb $(TOP_ECO_DIR)/synth.v flow/commo
 	  --tcl $@.tmp --summary $(TOP_ECO_REPORTS)/patch.tsv --frozen $(TOP_ECO_DIR)/frozen.toml
 	@mv $@.tmp $@
 
+# SYNTHESIZED NETLIST OF 1.2
+# Sign-off's equivalence check needs a synthesized netlist whose logic outside the change has the structure
+# of the layout's: the full resynthesis rebuilt the table's multipliers in another form, which the check
+# could not prove equal in its limits. The same patch on release 1.1's synthesized netlist gives it.
+$(TOP_ECO_DIR)/synth_edits.tcl: $(TOP_DIR)/synth.v $(TOP_ECO_DIR)/synth.v flow/common/eco_patch.py
+	@echo "functional patch of $(TOP)'s synthesized netlist"
+	@$(PYTHON) flow/common/eco_patch.py --layout $(TOP_DIR)/synth.v --new $(TOP_ECO_DIR)/synth.v \
+	  --liberty $(LIBS_SS) $(ECO_MACRO_LIBS) --macro-lef $(TOP_MACRO_LEFS) --skip-ports 'scan_out.*' \
+	  --tcl $@.tmp --summary $(TOP_ECO_REPORTS)/synth_patch.tsv
+	@mv $@.tmp $@
+
+$(TOP_ECO_DIR)/synth_patched.v: $(TOP_ECO_DIR)/synth_edits.tcl $(TOP_DIR)/synth.v flow/top/eco_synth.tcl flow/common/eco_edits.tcl
+	@export DESIGN=$(TOP) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $(TOP_MACRO_LEFS)" \
+	  LIBS="$(LIBS_SS) $(ECO_MACRO_LIBS) $(ECO_TILE_LIB_SS)" RC_SCRIPT=$(RC_SCRIPT) IN_NETLIST=$(TOP_DIR)/synth.v \
+	  ECO_EDITS=$(TOP_ECO_DIR)/synth_edits.tcl OUT_NETLIST=$@.tmp; \
+	$(call eco_run,$(TOP_ECO_LOGS)/synth_patch.log,$(call run_layout,$(TOP_THREADS),flow/top/eco_synth.tcl))
+	@grep -h "^eco_synth:" $(TOP_ECO_LOGS)/synth_patch.log
+	@mv $@.tmp $@
+
 # The sign-off's [frozen] exceptions are committed; this fails where the patch now gives others.
 .PHONY: eco-frozen
 eco-frozen: $(TOP_ECO_DIR)/edits.tcl
@@ -90,7 +109,7 @@ eco-frozen: $(TOP_ECO_DIR)/edits.tcl
 SPARE_SETTINGS ?= SPARE_REACH_UM=30 SPARE_SHARE=0.01
 
 $(TOP_ECO_DIR)/function.inputs: $(TOP_DIR)/final.odb $(TOP_ECO_DIR)/edits.tcl $(ECO_TILE_LIB_SS) $(ECO_TILE_LIB_FF) FORCE
-	$(call stamp,$(TOP_DIR)/final.odb $(TOP_ECO_DIR)/edits.tcl flow/top/eco_function.tcl flow/common/spares.tcl flow/common/open.tcl $(TOP_SDC_LAYOUT) $(TOP_SDC_SHARED) $(ECO_TILE_LIB_SS) $(ECO_TILE_LIB_FF) $(ROUTER_SETTINGS),$(SPARE_SETTINGS))
+	$(call stamp,$(TOP_DIR)/final.odb $(TOP_ECO_DIR)/edits.tcl flow/top/eco_function.tcl flow/common/eco_edits.tcl flow/common/spares.tcl flow/common/freeze.tcl flow/common/open.tcl $(TOP_SDC_LAYOUT) $(TOP_SDC_SHARED) $(ECO_TILE_LIB_SS) $(ECO_TILE_LIB_FF) $(ROUTER_SETTINGS),$(SPARE_SETTINGS))
 
 $(TOP_ECO_DIR)/function.odb: $(TOP_ECO_DIR)/function.inputs
 	@echo "functional ECO of $(TOP) on the routed 1.1 database"
@@ -135,10 +154,10 @@ TILE_ECO_REPORTS := $(TILE_ECO_DIR)/reports
 tile-eco: $(TILE_ECO_DIR)/final.gds $(TILE_ECO_DIR)/$(TILE).lef $(TILE_ECO_DIR)/$(TILE)_ss.lib $(TILE_ECO_DIR)/$(TILE)_tt.lib \
   $(TILE_ECO_DIR)/$(TILE)_ff.lib
 tile-eco-route: $(TILE_ECO_DIR)/final.odb
-top-eco: $(TOP_ECO_DIR)/final.gds
+top-eco: $(TOP_ECO_DIR)/final.gds $(TOP_ECO_DIR)/synth_patched.v
 
 $(TILE_ECO_DIR)/spares.inputs: $(TILE_DIR)/final.odb FORCE
-	$(call stamp,$(TILE_DIR)/final.odb flow/tile/eco_spares.tcl flow/common/spares.tcl flow/common/open.tcl,$(SPARE_SETTINGS))
+	$(call stamp,$(TILE_DIR)/final.odb flow/tile/eco_spares.tcl flow/common/spares.tcl flow/common/freeze.tcl flow/common/open.tcl,$(SPARE_SETTINGS))
 
 $(TILE_ECO_DIR)/spares.odb: $(TILE_ECO_DIR)/spares.inputs
 	@echo "spare cells of $(TILE) on the routed 1.1 database"
@@ -175,3 +194,12 @@ $(TOP_ECO_DIR)/final.gds: $(TOP_ECO_DIR)/final.odb $(TILE_ECO_DIR)/final.gds flo
 
 # The early sign-off reads the design file of the patched sources.
 tile-early top-early: $(ECO_SRC)/applied
+
+# PICTURES
+$(TOP_ECO_DIR)/final.png: $(TOP_ECO_DIR)/final.odb flow/top/picture.tcl
+	@export TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $(TOP_MACRO_LEFS)" IN_DEF=$(TOP_ECO_DIR)/final.def OUT_PNG=$@; \
+	$(call eco_run,$(TOP_ECO_LOGS)/final_picture.log,$(call run_picture,flow/top/picture.tcl))
+
+$(TILE_ECO_DIR)/final.png: $(TILE_ECO_DIR)/final.odb flow/common/picture.tcl
+	@export TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" IN_DEF=$(TILE_ECO_DIR)/final.def OUT_PNG=$@; \
+	$(call eco_run,$(TILE_ECO_LOGS)/final_picture.log,$(call run_picture,flow/common/picture.tcl))

@@ -3,9 +3,10 @@ design = "eco/yushan_dds.json"
 patience = 4
 
 # Release 1.2 is release 1.1's routed layout with the reset crossings changed by a functional ECO and
-# spare cells added. The synthesized netlist is that of the patched RTL, which the ECO took its logic from.
+# spare cells added. The synthesized netlist is release 1.1's with the same change, whose new logic comes
+# from the resynthesis of the patched RTL (the plan, Functional ECO); rtl compares the layout with that RTL.
 [files]
-synth = "build/yushan_dds_eco/synth.v"
+synth = "build/yushan_dds_eco/synth_patched.v"
 def = "build/yushan_dds_eco/final.def"
 gds = "build/yushan_dds_eco/final.gds"
 

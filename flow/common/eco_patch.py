@@ -377,6 +377,11 @@ def main():
     def layout_net(leaf, user):
         """The routed netlist's net for a leaf, or a new one for a new register or a constant."""
         if leaf[0] == "port":
+            # An input keeps its one input buffer: the copy reads the buffer's output, as the routed
+            # logic does.
+            loads = layout.loads.get(leaf[1], [])
+            if len(loads) == 1 and layout.cells[loads[0][0]][0].startswith("BUF"):
+                return layout.cells[loads[0][0]][1]["Y"]
             return leaf[1]
         if leaf[0] == "const":
             tie = new_name("tie")
@@ -461,22 +466,36 @@ def main():
         edits.append(f"eco::connect {register} CLK {layout.cells[sorted(partners)[0]][1]['CLK']}")
 
     moved = []
+    freed = []
+    buffer_cell = next(c for c in directions if c.startswith("BUFx2_") and c.endswith("_R"))
     for end in changed:
         source = copy_cone(new_ends[end], end[1] if end[0] == "pin" else "-")
         if end[0] == "pin":
             edits.append(f"eco::connect {end[1]} {end[2]} {source}")
             moved.append(f"{end[1]}/{end[2]}")
         else:
-            # The port keeps its output buffers: the copy drives the first of them.
+            # The port keeps its output buffers: the copy drives the first of them. A netlist without
+            # them (a synthesized one) gets a buffer of its own, and the old driver lets go of the port.
             net = end[1]
+            last = None
             while net in layout.drivers and layout.cells[layout.drivers[net][0]][0].startswith("BUF"):
                 buffer = layout.drivers[net][0]
                 net = layout.cells[buffer][1]["A"]
                 last = buffer
-            if net == end[1]:
-                fail(f"output {end[1]} has no output buffer in the layout")
-            edits.append(f"eco::connect {last} A {source}")
-            moved.append(f"{end[1]} (through {last})")
+            if last is not None:
+                edits.append(f"eco::connect {last} A {source}")
+                moved.append(f"{end[1]} (through {last})")
+                continue
+            buffer = new_name("buffer")
+            edits.append(f"eco::add_inst {buffer} {buffer_cell} -")
+            edits.append(f"eco::connect {buffer} A {source}")
+            if net in layout.drivers:
+                gate, pin = layout.drivers[net]
+                edits.append(f"eco::disconnect {gate} {pin}")
+                freed.append(gate)
+            edits.append(f"eco::connect {buffer} Y {net}")
+            copied.append((buffer, buffer_cell))
+            moved.append(f"{end[1]} (through the new {buffer})")
 
     # SWEEP
     # Gates of the layout that drive nothing once the ends have moved.
@@ -491,6 +510,18 @@ def main():
              for net in set(layout.loads) | set(removed_loads)}
     removed = []
     queue = list(removed_loads)
+    for gate in freed:
+        if layout.kind(gate) != "gate" or gate in removed:
+            continue
+        cell, connections = layout.cells[gate]
+        outputs = [n for p, n in connections.items() if Netlist.direction(cell, p, directions, macros) == "output"]
+        if any(loads.get(n) for n in outputs):
+            continue
+        removed.append(gate)
+        for pin, source in connections.items():
+            if Netlist.direction(cell, pin, directions, macros) != "output":
+                loads.setdefault(source, set()).discard((gate, pin))
+                queue.append(source)
     while queue:
         net = queue.pop()
         if loads.get(net) or net in layout.ports or net not in layout.drivers:

@@ -9,14 +9,8 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 # Every cell of release 1.1 keeps its place. Fill comes out so that the spares find free sites, and the
 # route stage puts it back.
 remove_fillers
-set start_places {}
-foreach inst [$block getInsts] {
-  if {[$inst isPlaced]} {
-    dict set start_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-    if {[$inst getPlacementStatus] ne "FIRM"} { $inst setPlacementStatus LOCKED }
-  }
-}
-puts "eco_spares: [dict size $start_places] placed cells of release 1.1 locked"
+source flow/common/freeze.tcl
+puts "eco_spares: [freeze::lock $block] placed cells of release 1.1 locked"
 
 # SPARE CELLS
 global_route -start_incremental
@@ -25,16 +19,7 @@ global_connect
 detailed_placement
 check_placement
 
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $start_places $name]} continue
-  if {[list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]] ne [dict get $start_places $name]} {
-    puts "eco_spares: moved $name"
-    incr moved
-  }
-  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
+set moved [freeze::release $block eco_spares]
 puts "eco_spares: $moved cells of release 1.1 moved or changed"
 if {$moved} { error "eco_spares: cells of release 1.1 moved" }
 

@@ -20,83 +20,19 @@ foreach scene {SS FF} {
     [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
 }
 remove_fillers
-set start_places {}
-foreach inst [$block getInsts] {
-  if {[$inst isPlaced]} {
-    dict set start_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-    if {[$inst getPlacementStatus] ne "FIRM"} { $inst setPlacementStatus LOCKED }
-  }
-}
-puts "eco_function: [dict size $start_places] placed cells of release 1.1 locked"
+source flow/common/freeze.tcl
+puts "eco_function: [freeze::lock $block] placed cells of release 1.1 locked"
 
 global_route -start_incremental
 
 # EDITS
 # The edits come from the patch of the resynthesized netlist: new cells and nets, moved pins and the
 # gates that drive nothing afterwards.
-namespace eval eco {
-  variable touched {}
-  variable added {}
-  variable removed {}
-  variable near {}
-}
-
-proc eco::touch {net} {
-  variable touched
-  if {$net ne "NULL"} { dict set touched [$net getName] 1 }
-}
-
-proc eco::add_inst {name master user} {
-  variable added
-  variable near
-  set cell [[ord::get_db] findMaster $master]
-  if {$cell eq "NULL"} { error "eco_function: no master $master" }
-  odb::dbInst_create [ord::get_db_block] $cell $name
-  lappend added $name
-  if {$user ne "-"} { dict set near $name $user }
-}
-
-proc eco::add_net {name} {
-  odb::dbNet_create [ord::get_db_block] $name
-}
-
-proc eco::connect {name pin net_name} {
-  set block [ord::get_db_block]
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} { error "eco_function: no instance $name" }
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL"} { error "eco_function: $name has no pin $pin" }
-  set net [$block findNet $net_name]
-  if {$net eq "NULL"} { error "eco_function: no net $net_name" }
-  eco::touch [$iterm getNet]
-  if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
-  $iterm connect $net
-  eco::touch $net
-}
-
-proc eco::remove_inst {name} {
-  variable removed
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} { error "eco_function: no instance $name to remove" }
-  foreach iterm [$inst getITerms] { eco::touch [$iterm getNet] }
-  lappend removed $name
-  odb::dbInst_destroy $inst
-}
-
+source flow/common/eco_edits.tcl
 source $::env(ECO_EDITS)
 puts "eco_function: [llength $eco::added] cells added, [llength $eco::removed] removed"
 
-# Nets that lost every pin go too.
-set empty 0
-foreach name [dict keys $eco::touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
-    dict unset eco::touched $name
-    odb::dbNet_destroy $net
-    incr empty
-  }
-}
-puts "eco_function: $empty nets left without pins removed"
+puts "eco_function: [eco::sweep_nets] nets left without pins removed"
 
 # SCAN
 # A new scan flip-flop joins the chain in front of the nearest chained flip-flop on its clock net, and
@@ -214,16 +150,7 @@ check_placement
 foreach name $eco::added { [$block findInst $name] setPlacementStatus PLACED }
 
 # No cell of release 1.1 may have moved.
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $start_places $name]} continue
-  if {[list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]] ne [dict get $start_places $name]} {
-    puts "eco_function: moved $name"
-    incr moved
-  }
-  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
+set moved [freeze::release $block eco_function]
 puts "eco_function: $moved cells of release 1.1 moved or changed"
 if {$moved} { error "eco_function: cells of release 1.1 moved" }
 

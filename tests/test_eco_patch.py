@@ -41,3 +41,16 @@ def test_equal_function_is_kept(tmp_path):
 def test_missing_netlist_fails(tmp_path):
     result, _ = patch("absent.v", tmp_path)
     assert result.returncode != 0
+
+
+# A copied cone reads an input through the input's buffer, which must stay although the old cone and its
+# hold buffer go.
+def test_input_buffer_stays(tmp_path):
+    command = [sys.executable, SCRIPT, "--layout", CASES / "buffered.v", "--new", CASES / "inverted.v",
+               "--liberty", *CELL_LIBS, "--tcl", tmp_path / "edits.tcl", "--summary", tmp_path / "summary.tsv"]
+    result = subprocess.run([str(word) for word in command], capture_output=True, text=True, timeout=120)
+    assert result.returncode == 0, result.stderr
+    edits = (tmp_path / "edits.tcl").read_text()
+    assert "{a_in}" in edits
+    assert "eco::remove_inst {input1}" not in edits
+    assert "eco::remove_inst {hold1}" in edits and "eco::remove_inst {g1}" in edits

@@ -508,6 +508,11 @@ def main():
                 removed_loads.setdefault(old, set()).add((words[1], words[2]))
     loads = {net: {tuple(load) for load in layout.loads.get(net, [])} - removed_loads.get(net, set())
              for net in set(layout.loads) | set(removed_loads)}
+    # The copies' own reads of the layout's nets (an input buffer's output, say) keep their drivers.
+    for line in edits:
+        words = line.split()
+        if words[0] == "eco::connect" and words[1] not in layout.cells and words[3] in layout.drivers:
+            loads.setdefault(words[3], set()).add((words[1], words[2]))
     removed = []
     queue = list(removed_loads)
     for gate in freed:

@@ -421,7 +421,7 @@ within the same 7.4 ps (``runs/tile-views.rst``).
 Scan
 ----
 
-Every flip-flop but the twelve synchronizer stages, which need an
+Every flip-flop but the synchronizer stages (fourteen in 1.2), which need an
 asynchronous clear that no ASAP7 scan flip-flop has, is swapped for a scan
 flip-flop after the floorplan and stitched by location after global
 placement. The tile has four chains of 1,085 and 1,086 flip-flops, each
@@ -429,7 +429,9 @@ leaving through a lock-up latch on the registers' clock tree. At the top,
 each core chain runs from ``scan_in`` through the twelve tiles in series and
 then through a quarter of the top's own flip-flops to ``scan_out``, so the
 tiles' scan inputs are wired as in the RTL and the top needs no lock-up
-latch. Chain 4 holds the 84 ``reg_clk`` flip-flops.
+latch. Chain 4 holds the ``reg_clk`` flip-flops: 84 in 1.1, and 86 in 1.2,
+whose ECO splices the two new reset registers of the register port into it.
+The spare flip-flops of both levels stay off the chains.
 
 Chain paths run flop to flop between neighbours, so their hold check at the
 fast corner binds as hard as setup. The tile's chain port budgets assume a

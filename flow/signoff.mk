@@ -44,6 +44,10 @@ own_mode = $(word 1,$(subst _, ,$(1)))
 own_corner = $(word 2,$(subst _, ,$(1)))
 own_checks = $(if $(filter SS,$(2)),setup,$(if $(filter FF,$(2)),hold,))
 
+# The resets' assertion must reach every register that samples it within one core_clk period, on which the
+# interface specification's edge counts rest.
+OWN_RESETS := core_rst_n reg_rst_n
+
 OWN_INPUTS := $(OWN_TILE_RUN)/layout/final.v $(OWN_TOP_RUN)/layout/final.v scripts/flat_timing.tcl flow/handoff/block_ports.tcl \
   $(wildcard constraints/$(TOP)_*.sdc)
 
@@ -104,10 +108,6 @@ endef
 $(foreach session,$(OWN_SESSIONS),$(eval $(call own_model_session,$(session))))
 
 # CHECKS
-# The resets' assertion must reach every register that samples it within one core_clk period, on which the
-# interface specification's edge counts rest.
-OWN_RESETS := core_rst_n reg_rst_n
-
 signoff-flat: $(foreach session,func_SS shift_SS func_FF shift_FF,$(call own_facts,$(session)))
 	$(PYTHON) scripts/flat_timing.py $^ --resets $(OWN_RESETS) --reset-session func:SS --reset-limit 666.667
 

@@ -271,7 +271,8 @@ needs an RTL change is listed with its fix for the next revision.
      - The plan now gives the reason that holds: the first stage is itself a
        synchronizer stage, and the bound leaves the second stage a whole
        ``reg_clk`` period before it next samples. The constraints' comment
-       keeps the old wording until their next change.
+       kept the old wording in 1.1 and gives this reason from 1.2 on, where
+       two clean stages follow the first.
      - plan, Reset release
    * - V4
      - low

@@ -8,10 +8,13 @@ column of logic and three SRAMs. Its signals are routed on M1 to M6, and
 only its supply grid uses M7 to M9. Its ports and registers are given in
 the Yushan-DDS interface specification.
 
-The figures below come from release 1.1, commit ``53c7efb``, built from a
-clean checkout by ``make signoff``: the whole sign-off runs T17 (tile) and
-S11 (block), and the project's own checks O4 on those two layouts. Each table
-names its run.
+The figures below come from release 1.2, commit ``4adf0e3``, built from
+a clean checkout by ``make signoff``: the whole sign-off runs T20 (tile) and
+S14 (block), and the project's own checks O5 on those two layouts. Each table
+names its run. Release 1.2 changed the layout of 1.1 by an ECO that kept
+every placed cell, the outline, the pins and the clock tree, so the outline,
+pins, supply and port windows below are those of release 1.1 (T17, S11,
+O4), where a table names those runs.
 
 Outline and pins
 ----------------

@@ -377,7 +377,7 @@ Both clocks must run during either reset. ``sync_in`` is ignored while the
 core is in reset.
 
 Outputs during a reset
-~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^
 
 ``dac_valid``, ``dac_sample``, ``reg_ack`` and ``reg_rdata`` come straight
 from registers, so they change only on a rising edge of their own clock, also
@@ -407,7 +407,7 @@ the minimum length requires anyway, until ``dac_valid`` is low. A stopped
 ``reg_clk`` holds ``reg_ack`` at its last value.
 
 What each side sees of the other's reset
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Each side learns of the other's reset through a ready flag that crosses a
 three-stage synchronizer. The other side's raw reset pin clears only the first

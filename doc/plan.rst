@@ -47,16 +47,17 @@ the patch ``eco/reset_crossings.patch``, which make applies to a copy of them
 Release
 -------
 
-Release 1.1 is commit ``53c7efb``. Built from a clean checkout with ``make
-signoff SIGNOFF_FLAGS=--release``, both levels passed the sign-off command
-with the release bars (runs T17 and S11) and every one of the project's own
-checks passed (run O4), the block's views within 10 ps of flat timing
-included. Nothing is open in ``signoff/pending``. Since release 1.0
-(``7156335``) the resets' release has a window at the pin, the top keeps its
-signals and clock off M7, where the chip's buses run beside them, and the
-block's views are held to the tile's bar. Power, IR drop and the SRAM paths
+Release 1.2 is commit ``4adf0e3``: release 1.1's routed layout with the reset
+crossings changed by a functional ECO and spare cells added at both levels
+(Functional ECO, Spare cells). Built from a clean checkout with ``make
+signoff SIGNOFF_FLAGS=--release``, which rebuilds 1.1 bit for bit first, both
+levels passed the sign-off command with the release bars and their
+``[frozen]`` sections (runs T20 and S14), and all 276 items of the project's
+own checks passed (run O5). Nothing is open in ``signoff/pending``. Release
+1.1 is commit ``53c7efb`` (T17, S11, O4). Power, IR drop and the SRAM paths
 rest on the SRAMs' typical-only views and 3 mW assumed for each, so they are
-estimates. ``doc/release.rst`` lists the runs and the hand-off files.
+estimates. ``doc/release.rst`` lists the runs, the ECO's figures and the
+hand-off files.
 
 Data flow
 ---------
@@ -277,8 +278,8 @@ the tiles' registers, and the SRAM clock pins hang on the column's register
 tree.
 
 The routed tree, from the project's own clock check on the final layouts
-(run O4, every register of the block in one flat timer session for each
-corner):
+(run O5 on release 1.2, every register of the block in one flat timer
+session for each corner; the ECO kept the tree of 1.1):
 
 =============================  ============  ==========  ==========  ==========
 Figure                         Limit         SS          TT          FF
@@ -286,7 +287,7 @@ Figure                         Limit         SS          TT          FF
 insertion inside a tile        380 ps        174.3 ps    127.5 ps    102.9 ps
 skew inside a tile             60 ps         11.1 ps     8.2 ps      8.2 ps
 skew across the block          120 ps        40.1 ps     25.8 ps     18.6 ps
-root to any flip-flop          650 ps        388.1 ps    286.0 ps    228.5 ps
+root to any flip-flop          650 ps        388.2 ps    286.0 ps    228.5 ps
 =============================  ============  ==========  ==========  ==========
 
 Each figure is the worst over the twelve tiles or the block. Insertion counts

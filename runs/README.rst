@@ -32,6 +32,11 @@ T15   7156335   release run (--release)          sign-off      +18.7      0     
 T16   --        whole sign-off for the block's   sign-off      +18.7      0           +8.0       --        0      3,548 um2
                 levels check
 T17   53c7efb   release run (--release)          sign-off      +18.7      0           +8.0       --        0      3,548 um2
+T18   --        spares, whole sign-off; record   sign-off      +18.7      0           +8.0       --        0      3,574 um2
+                fails on the new bench figures
+T19   --        T18 again with --record,         sign-off      +18.7      0           +8.0       --        0      3,574 um2
+                SIGNOFF PASS
+T20   4adf0e3   release 1.2 (--release)          sign-off      +18.7      0           +8.0       --        0      3,574 um2
 ====  ========  ===============================  ============  =========  ==========  =========  ========  =====  ===========
 
 The commit is the one whose clean checkout the run was made from. Runs before
@@ -43,7 +48,8 @@ were committed in ``790a06c`` (T1 to T12, B1 to B7, O1), ``43a3277`` (B8),
   (T3), ``tile-scan-in-hold.rst`` (T4, T5), ``tile-lockup-latch.rst`` (T7, T8,
   T10), ``tile-first-signoff.rst`` (T9), ``tile-signoff.rst`` (T11), ``tile-views.rst`` (T13, T14).
   T16 was made on the working tree of ``ce4f729``, whose tile is that of
-  ``7156335``.
+  ``7156335``. ``top-functional-eco.rst`` (T18 to T20, release 1.2's spare
+  cells); T18 and T19 were made on the working tree at ``ffcae50``.
 
 Top
 ---
@@ -78,6 +84,15 @@ S9    --        whole sign-off of B10; removal   sign-off      +32.7      0     
 B11   89a1b65   signals and clock on M2 to M6    GDS           +68.9      0           +10.0      0         0      3,105 um2
 S10   53c7efb   layout checks of B11, recorded   sign-off      +36.0      0           +9.1       --        0      3,105 um2
 S11   53c7efb   release run (--release)          sign-off      +36.0      0           +9.1       --        0      3,105 um2
+B12   ffcae50   1.2 ECO on the routed 1.1 top    GDS           +68.9      0           +10.0      0         0      3,126 um2
+S12   --        logic checks of B12; frozen      sign-off      --         --          --         --        --     3,126 um2
+                fails (hold repair moved cells)
+S13   --        whole sign-off of B12 with the   sign-off      +35.9      0           +9.1       --        0      3,126 um2
+                hold repair locked; equiv,
+                electrical fail
+B13   9646a46   ECO copies read the input        GDS           +68.9      0           +10.0      0         0      3,126 um2
+                buffers
+S14   4adf0e3   release 1.2 (--release)          sign-off      +36.0      0           +9.1       --        0      3,126 um2
 ====  ========  ===============================  ============  =========  ==========  =========  ========  =====  ===========
 
 B runs give the flow's own extraction, S runs the sign-off command's.
@@ -89,7 +104,11 @@ B runs give the flow's own extraction, S runs the sign-off command's.
   ``top-signoff.rst`` (S1 to S8), ``top-queue-full-push.rst`` (B9),
   ``top-mutant-survivors.rst`` (the mutant draw of S4 and S6),
   ``top-reset-release.rst`` (B10, S9, S10), ``top-m7-coupling.rst`` (B11),
-  ``top-block-views.rst`` (the block's views of B10, B11 and S11).
+  ``top-block-views.rst`` (the block's views of B10, B11 and S11),
+  ``top-functional-eco.rst`` (B12, B13, S12 to S14).
+- S12 and S13 were made on working trees between ``ffcae50`` and
+  ``08405ed``; S13 wrote the block's figures into ``signoff.csv`` with
+  ``--record``.
 - B10 and S9 were made on working trees between ``b99151d`` and
   ``ce4f729``. S10 ran every layout check of the sign-off command on B11's
   layout, the function checks aside, with ``--record``, and renewed the power
@@ -142,6 +161,15 @@ O4     53c7efb   every own check, release build       256 passed, 0 failed: flat
                                                       tile views within 6.9 ps, block views within 1.0 ps,
                                                       both modes; SLVT block 15.7%; 0 M7 shapes on the
                                                       reserved tracks; IR sum 1.94% (VDD)
+O5     4adf0e3   every own check, release 1.2 build   276 passed, 0 failed: flat setup +18.7 ps, hold +8.0 ps;
+                                                      chain pairs +208.5 / +97.4 ps, row turn +73.6 /
+                                                      +162.6 ps; resets reach their registers in 344.9 /
+                                                      125.3 ps; block skew 40.1 ps, root 388.2 ps (SS);
+                                                      tile views within 6.9 ps (1.1's views, see the
+                                                      release notes), block views within 1.0 ps; SLVT
+                                                      block 15.6%; 0 M7 shapes on the reserved tracks;
+                                                      IR sum 1.94% (VDD); reset domains pass, and fail on
+                                                      1.1; spares 1.00% at both levels
 =====  ========  ===================================  =====================================================
 
 C1 and C2 are ``make check-coupling`` (``top-m7-coupling.rst``), made on

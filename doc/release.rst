@@ -111,7 +111,9 @@ timing in the form that 1.1 wrote them, because the own-check rule still
 named the 1.1 folder: the 1.2 views, written from the tile with its spares,
 differ from those by at most 0.021 ps in any table value and in the area.
 The worst difference was 6.9 ps (clock to output at SS). The rule names the
-1.2 views from the commit after the release.
+1.2 views from ``314e9ca`` on, and the check run again in the release
+checkout with the 1.2 views (O6) gave the same: 24 items passed, 6.9 ps
+worst, setup and hold within 2.2 ps.
 
 Open items
 ----------

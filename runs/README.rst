@@ -170,7 +170,13 @@ O5     4adf0e3   every own check, release 1.2 build   276 passed, 0 failed: flat
                                                       block 15.6%; 0 M7 shapes on the reserved tracks;
                                                       IR sum 1.94% (VDD); reset domains pass, and fail on
                                                       1.1; spares 1.00% at both levels
+O6     4adf0e3   tile views against flat timing,      24 passed: worst 6.9 ps (clock to output, SS), setup
+                 with the 1.2 views                   and hold within 2.2 ps
 =====  ========  ===================================  =====================================================
+
+O6 is ``make signoff-views`` in the release checkout, with the rule of
+``314e9ca`` (the 1.2 tile views) given on make's command line, on the flat
+sessions of O5.
 
 C1 and C2 are ``make check-coupling`` (``top-m7-coupling.rst``), made on
 working trees at ``b99151d`` and ``6eb0f37`` with the scripts not yet

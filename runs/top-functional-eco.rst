@@ -166,5 +166,5 @@ Not checked
   the measured arrival of each reset's assertion (flat timing, own checks).
 - O5 compared the tile's views as 1.1 wrote them, which differ from 1.2's by
   at most 0.021 ps in any table value; the rule reads the 1.2 views since
-  ``314e9ca``.
+  ``314e9ca``, and O6 repeated the check with them (6.9 ps worst, as in O5).
 - The coupling from the reserved M7 tracks was not analysed again on 1.2.

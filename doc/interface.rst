@@ -290,14 +290,14 @@ Addr     Name               Access  Reset        Function
 0x0002   SAMPLE             RO      0            20:0 sample count when the read is carried out
 0x0003   LATE_COUNT         RW      0            15:0 late segments, saturating; any write clears it
 0x0004   DROP_COUNT         RW      0            15:0 dropped segments, saturating; any write clears it
-0x0008   SEG_WORD0          RW      0            segment bits 31:0
-0x0009   SEG_WORD1          RW      0            segment bits 63:32
-0x000A   SEG_WORD2          RW      0            segment bits 95:64
-0x000B   SEG_WORD3          RW      0            segment bits 127:96
+0x0008   SEG_WORD0          RW      kept         segment bits 31:0
+0x0009   SEG_WORD1          RW      kept         segment bits 63:32
+0x000A   SEG_WORD2          RW      kept         segment bits 95:64
+0x000B   SEG_WORD3          RW      kept         segment bits 127:96
 0x000C   SEG_PUSH           WO      --           pushes SEG_WORD3..0 as one segment
-0x0010   GAIN_INDEX         RW      0            7:0 table word address
-0x0011   GAIN_WDATA_LO      RW      0            table write data 31:0
-0x0012   GAIN_WDATA_HI      RW      0            table write data 63:32
+0x0010   GAIN_INDEX         RW      kept         7:0 table word address
+0x0011   GAIN_WDATA_LO      RW      kept         table write data 31:0
+0x0012   GAIN_WDATA_HI      RW      kept         table write data 63:32
 0x0013   GAIN_WRITE         WO      --           writes {GAIN_WDATA_HI, GAIN_WDATA_LO} to word GAIN_INDEX
 0x0014   GAIN_RDATA_LO      RO      0            reads word GAIN_INDEX, returns bits 31:0, holds 63:32
 0x0015   GAIN_RDATA_HI      RO      0            bits 63:32 held by the last GAIN_RDATA_LO read
@@ -307,13 +307,19 @@ Addr     Name               Access  Reset        Function
 0x0023   ACTIVE3            RO      0            active bits of tones 127:96 (0 above ``NUM_TONES``)
 =======  =================  ======  ===========  =================================================
 
-A core reset clears the staging registers SEG_WORD0 to SEG_WORD3, GAIN_INDEX
-and GAIN_WDATA_LO/HI with every other core register. A SEG_PUSH or GAIN_WRITE
-that a core reset makes the register port send again (see Resets) therefore
-pushes or writes the cleared words: an all-zero segment for tone 0, which is
-late and counts in LATE_COUNT, or a zero gain word at index 0. Software that sees a core reset during such an access
-writes the registers again and repeats it. The queue level counts segments pushed
-and not yet taken. A push into a full
+The staging registers SEG_WORD0 to SEG_WORD3, GAIN_INDEX and GAIN_WDATA_LO/HI
+have no reset. They keep what software last wrote through a core reset, a
+register reset and both together, and change only when they are written.
+After power-up they hold unknown values until their first write, and a read
+returns those values (X in simulation). A SEG_PUSH or GAIN_WRITE that is
+carried out after a core reset, including one that the register port sends
+again because a core reset met it (see Resets), pushes the segment or writes
+the gain word that software wrote before the reset. A push that is sent again
+leaves that segment in the queue once, since the reset empties the queue.
+Software must write every staging register after power-up before its first
+SEG_PUSH or GAIN_WRITE.
+
+The queue level counts segments pushed and not yet taken. A push into a full
 queue is dropped and counted in ``DROP_COUNT``. Staging busy is 1 while the
 sequencer has staged segments whose APPLY has not been sent.
 
@@ -367,8 +373,9 @@ empty after a core reset.
 ==============  ================================  =====================================
 Reset           Minimum length                    Cleared
 ==============  ================================  =====================================
-``core_rst_n``  ``CORE_RESET_CYCLES`` (32)        every core register, queue emptied,
-                ``core_clk`` cycles               all tones inactive, counts 0
+``core_rst_n``  ``CORE_RESET_CYCLES`` (32)        every core register but the staging
+                ``core_clk`` cycles               registers, queue emptied, all tones
+                                                  inactive, counts 0
 ``reg_rst_n``   ``REG_RESET_CYCLES`` (4)          the request and acknowledge logic
                 ``reg_clk`` cycles
 ==============  ================================  =====================================
@@ -425,7 +432,8 @@ A core reset alone, by the phase of a register access:
 - The core finished the access and raised its acknowledge at least one
   ``reg_clk`` edge before the pin fell: ``reg_ack`` can still come at the
   first or second ``reg_clk`` edge. The access then took effect before the
-  reset, and the reset clears it with every other core register.
+  reset. The reset clears what it wrote unless it wrote a staging register,
+  which keeps the value.
 - The core finished the access later than that: no ``reg_ack`` comes from
   this execution. The access is carried out again after the reset, and
   ``reg_ack`` comes from that second execution.

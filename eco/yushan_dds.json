@@ -1,102 +1,0 @@
-{
-  "top": "yushan_dds",
-  "files": [
-    "build/eco/src/rtl/yushan_pkg.sv",
-    "build/eco/src/rtl/yushan_coef_pkg.sv",
-    "build/eco/src/rtl/yushan_clock_gate.sv",
-    "build/eco/src/rtl/yushan_lane_tone.sv",
-    "build/eco/src/rtl/yushan_lane.sv",
-    "build/eco/src/rtl/yushan_tile.sv",
-    "build/eco/src/rtl/yushan_sync.sv",
-    "build/eco/src/rtl/yushan_reset_sync.sv",
-    "build/eco/src/rtl/sram_segment_queue.sv",
-    "build/eco/src/rtl/sram_efficiency_table.sv",
-    "build/eco/src/rtl/sram_tone_mirror.sv",
-    "build/eco/src/rtl/yushan_queue.sv",
-    "build/eco/src/rtl/yushan_sched_marks.sv",
-    "build/eco/src/rtl/yushan_sched_table.sv",
-    "build/eco/src/rtl/yushan_sched_sequencer.sv",
-    "build/eco/src/rtl/yushan_sched_inject.sv",
-    "build/eco/src/rtl/yushan_refresh.sv",
-    "build/eco/src/rtl/yushan_scheduler.sv",
-    "build/eco/src/rtl/yushan_clear_sync.sv",
-    "build/eco/src/rtl/yushan_reg_port.sv",
-    "build/eco/src/rtl/yushan_reg_file.sv",
-    "build/eco/src/rtl/yushan_output_stage.sv",
-    "build/eco/src/rtl/yushan_dds.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "core_clk",
-      "period_ns": 0.666667,
-      "target_ns": 0.666667
-    },
-    {
-      "port": "reg_clk",
-      "period_ns": 5.0,
-      "target_ns": 5.0
-    }
-  ],
-  "reset": {
-    "port": "core_rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "reg_rst_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "yushan_tb",
-    "files": [
-      "build/eco/src/tb/yushan_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases/*.hex"
-    ],
-    "seconds": 70,
-    "plusargs": [
-      "+test=workload",
-      "+test=start",
-      "+test=refresh_race",
-      "+test=tones",
-      "+test=sync",
-      "+test=late",
-      "+test=registers",
-      "+test=reset_traffic",
-      "+test=reset_sweep",
-      "+test=queue_race",
-      "+test=marks",
-      "+test=reset_phases"
-    ]
-  },
-  "spec": "doc/interface.rst",
-  "model": "model/yushan_model.py",
-  "macros": [
-    "fakeram_256x128",
-    "fakeram_256x64",
-    "fakeregfile_128x64",
-    "yushan_tile"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "Makefile",
-    "sdc": [
-      "constraints/yushan_dds_func.sdc",
-      "constraints/yushan_dds_shift.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_tones",
-    "claimed": 120
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}

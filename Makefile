@@ -10,6 +10,7 @@ THREADS ?= 8
 include tools/tools.mk
 include flow/common/asap7.mk
 include flow/common/stamps.mk
+include flow/sources.mk
 include flow/tile.mk
 -include flow/top.mk
 -include flow/eco.mk
@@ -38,14 +39,14 @@ test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests
 
 # Coverage is judged from the RTL freeze on.
-function: eco-src
+function:
 	$(SIGNOFF) run signoff/yushan_dds.toml --only lock,design,bench,coverage --out build/ci/yushan_dds_function
 	$(SIGNOFF) run signoff/yushan_tile.toml --only lock,design,bench,coverage --out build/ci/yushan_tile_function
 
 # Both draws run side by side, MUTANT_JOBS cores each. They take most of CI's time, since each mutant
 # runs the whole bench.
 MUTANT_JOBS ?= 6
-mutants: eco-src
+mutants:
 	$(SIGNOFF) run signoff/yushan_dds.toml --only mutants --out build/ci/yushan_dds_mutants -j $(MUTANT_JOBS) & top=$$!; \
 	$(SIGNOFF) run signoff/yushan_tile.toml --only mutants --out build/ci/yushan_tile_mutants -j $(MUTANT_JOBS); tile=$$?; \
 	wait $$top && exit $$tile

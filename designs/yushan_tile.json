@@ -36,6 +36,7 @@
       "rtl/yushan_sched_inject.sv",
       "rtl/yushan_refresh.sv",
       "rtl/yushan_scheduler.sv",
+      "rtl/yushan_clear_sync.sv",
       "rtl/yushan_reg_port.sv",
       "rtl/yushan_reg_file.sv",
       "rtl/yushan_output_stage.sv",
@@ -46,7 +47,7 @@
     "data": [
       "tests/cases/*.hex"
     ],
-    "seconds": 40,
+    "seconds": 70,
     "instance": "dut.u_tile_0",
     "plusargs": [
       "+test=workload",
@@ -59,7 +60,8 @@
       "+test=reset_traffic",
       "+test=reset_sweep",
       "+test=queue_race",
-      "+test=marks"
+      "+test=marks",
+      "+test=reset_phases"
     ]
   },
   "spec": "doc/interface.rst",

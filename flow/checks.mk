@@ -73,7 +73,7 @@ check-scan: $(call written,$(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST))
 # The kit's cell models come in one threshold only, so the others get renamed copies in the build folder.
 XPROP_DIR ?= $(CHECKS_DIR)/xprop
 XPROP_BENCH := scripts/xprop_bench.sv
-XPROP_RTL ?= $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_TOP_JSON))
+XPROP_RTL ?= $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_JSON))
 XPROP_RTL_CELLS ?= $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 XPROP_KIT_FILES := $(wildcard $(KIT_MODELS)/asap7sc7p5t_*_RVT_*.v) $(KIT_MODELS)/empty.v
 XPROP_CELLS := $(foreach vt,L SL,$(foreach file,$(XPROP_KIT_FILES),$(XPROP_DIR)/cells/$(vt)_$(notdir $(file))))
@@ -92,7 +92,7 @@ endef
 
 check-xprop: check-xprop-rtl check-xprop-netlist
 
-check-xprop-rtl: $(ECO_SRC)/applied
+check-xprop-rtl:
 	$(call xprop_run,rtl,$(XPROP_RTL) $(SRAM_MODELS) "$(call xprop_library,$(XPROP_RTL_CELLS))" $(XPROP_BENCH))
 
 $(XPROP_DIR)/cells/L_%.v: $(KIT_MODELS)/%.v
@@ -205,17 +205,17 @@ check-reset-domains: $(call written,$(TILE_LAST_NETLIST) $(TOP_LAST_NETLIST))
 	exit $$status
 
 # RESET OUTPUTS ON THE 1.1 RTL
-# The bench of 1.2 checks that dac_valid, dac_sample, reg_ack and reg_rdata change only on an edge of their
-# own clock. Run on release 1.1's RTL, which rtl/ still holds, it must fail there, where the synchronized
-# resets gated dac_valid and reg_ack.
+# The bench checks that dac_valid, dac_sample, reg_ack and reg_rdata change only on an edge of their own
+# clock. Run on release 1.1's RTL it must fail, since the synchronized resets gated dac_valid and reg_ack
+# there.
 RESET_BENCH_DIR ?= $(CHECKS_DIR)/reset_bench
 RESET_BENCH_TEST ?= reset_traffic
-RESET_BENCH_RTL ?= $(filter-out rtl/$(TILE).sv,$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_JSON))) rtl/$(TILE).sv
+RESET_BENCH_RTL ?= $(call release_rtl,$(SRC_1_1),$(ADDED_SINCE_1_1),$(TOP_RTL) rtl/$(TILE).sv)
 RESET_BENCH_LOG := $(RESET_BENCH_DIR)/run.log
 
-check-reset-bench: $(ECO_SRC)/applied
+check-reset-bench: $(SRC_1_1)/applied
 	@mkdir -p $(RESET_BENCH_DIR)
-	@printf '%s\n' $(RESET_BENCH_RTL) $(SRAM_MODELS) "$(call xprop_library,$(QUEUE_CELLS))" $(ECO_SRC)/tb/yushan_tb.sv \
+	@printf '%s\n' $(RESET_BENCH_RTL) $(SRAM_MODELS) "$(call xprop_library,$(QUEUE_CELLS))" tb/yushan_tb.sv \
 	  > $(RESET_BENCH_DIR)/run.f
 	@status=0; \
 	$(call run_rtl_bench,$(RESET_BENCH_DIR)/run.f,yushan_tb,$(RESET_BENCH_DIR)/cache,$(CHECK_THREADS)) +test=$(RESET_BENCH_TEST) \
@@ -225,7 +225,7 @@ check-reset-bench: $(ECO_SRC)/applied
 	elif [ $$status -ne 0 ] && grep -qE "ERROR (dac_valid|reg_ack) changed at .* after the latest rising edge" $(RESET_BENCH_LOG); then \
 	  echo "PASS reset_bench_bad_input $$(grep -cE 'ERROR (dac_valid|dac_sample|reg_ack|reg_rdata) changed at' $(RESET_BENCH_LOG)) changes away from a clock edge on release 1.1's RTL, test $(RESET_BENCH_TEST)"; \
 	  echo "1 passed, 0 failed"; \
-	else echo "FAIL reset_bench_bad_input the bench of 1.2 did not fail on release 1.1's RTL as it should, see $(RESET_BENCH_LOG)"; \
+	else echo "FAIL reset_bench_bad_input the bench did not fail on release 1.1's RTL as it should, see $(RESET_BENCH_LOG)"; \
 	  echo "0 passed, 1 failed"; exit 1; fi
 
 # SPARE CELLS
@@ -249,7 +249,7 @@ EQ_TILE_RTL ?= $(TILE_RTL)
 EQ_TILE_LIBS ?= $(LIBS_SS)
 EQ_TILE_NETLIST ?= $(TILE_LAST_NETLIST)
 EQ_TILE_STAGES ?= $(TILE_DIR)/synth_stages
-EQ_TOP_RTL ?= $(ECO_TOP_RTL)
+EQ_TOP_RTL ?= $(TOP_RTL)
 EQ_TOP_LIBS ?= $(LIBS_SS) $(TOP_MACRO_LIBS)
 EQ_TOP_NETLIST ?= $(TOP_LAST_NETLIST)
 EQ_TOP_STAGES ?= $(TOP_ECO_DIR)/synth_stages
@@ -259,7 +259,7 @@ eq-tile: $(call written,$(EQ_TILE_NETLIST))
 	  EQ_NETLIST=$(EQ_TILE_NETLIST) EQ_STAGES=$(EQ_TILE_STAGES) EQ_TEMPLATE=$(EQ_TEMPLATE_TILE) \
 	  EQ_WORK=$(CHECKS_DIR)/eq $(run_equivalence)
 
-eq-top: $(call written,$(EQ_TOP_NETLIST)) $(ECO_SRC)/applied
+eq-top: $(call written,$(EQ_TOP_NETLIST))
 	@EQ_LEVEL=top EQ_TOP=$(TOP) EQ_RTL="$(EQ_TOP_RTL)" EQ_LIBS="$(EQ_TOP_LIBS)" \
 	  EQ_NETLIST=$(EQ_TOP_NETLIST) EQ_STAGES=$(EQ_TOP_STAGES) EQ_TEMPLATE=$(EQ_TEMPLATE_TOP) \
 	  EQ_BOX_PINS=$(TILE).scan_in:$(TILE_SCAN_CHAINS) EQ_WORK=$(CHECKS_DIR)/eq $(run_equivalence)

@@ -1,40 +1,23 @@
 # RELEASE 1.2 BY ECO
-# Release 1.1's RTL, scripts and constraints stay as they are, so that make rebuilds its routed databases
-# bit for bit. The change of 1.2 is a patch in eco/ that is applied to a copy of rtl/ and tb/, and two
-# scripted stages on the routed 1.1 databases: spare cells in the tile, and the functional change with
-# spare cells at the top.
-ECO_SRC := build/eco/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_TOP_JSON := eco/$(TOP).json
-ECO_TILE_JSON := eco/$(TILE).json
+# Release 1.2 is release 1.1's routed layout with two scripted stages: spare cells in the tile, and the
+# functional change of the reset crossings with spare cells at the top. The change's new logic comes
+# from a synthesis of release 1.2's RTL (flow/sources.mk).
 TILE_ECO_DIR := build/$(TILE)_eco
 TOP_ECO_DIR := build/$(TOP)_eco
 
 # Checksums of the routed 1.1 DEFs as release 1.1 built them. Each ECO stage checks its start against them.
 ECO_START_SUMS := eco/start.sha256
 
-.PHONY: eco-src eco-synth tile-eco top-eco eco
-eco-src: $(ECO_SRC)/applied
+.PHONY: eco-synth tile-eco top-eco eco
 eco-synth: $(TOP_ECO_DIR)/synth.v
 eco: tile top tile-eco top-eco
 
-# PATCHED SOURCES
-$(ECO_SRC)/inputs: FORCE
-	$(call stamp,$(wildcard rtl/*.sv tb/*.sv) $(ECO_PATCHES),)
-
-$(ECO_SRC)/applied: $(ECO_SRC)/inputs
-	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
-	@cp -r rtl tb $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
-	@echo "applied $(ECO_PATCHES) to a copy of rtl/ and tb/ in $(ECO_SRC)"
-	@touch $@
-
 # RESYNTHESIS OF THE TOP
-# The same script and settings as the 1.1 top, on the patched RTL. The ECO takes its new logic from this
-# netlist, and sign-off's equivalence check compares the final layout with it.
-ECO_TOP_RTL = $(filter-out $(ECO_SRC)/rtl/$(TILE).sv,$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_TOP_JSON)))
+# The same script and settings as the 1.1 top, on release 1.2's RTL. The ECO takes its new logic from
+# this netlist.
+ECO_TOP_RTL = $(call release_rtl,$(SRC_1_2),$(ADDED_SINCE_1_2),$(TOP_RTL))
 
-$(TOP_ECO_DIR)/synth.inputs: $(ECO_SRC)/applied $(TOP_MACRO_LIBS) $(TOP_MACRO_LEFS) FORCE
+$(TOP_ECO_DIR)/synth.inputs: $(SRC_1_2)/applied $(TOP_MACRO_LIBS) $(TOP_MACRO_LEFS) FORCE
 	$(call stamp,$(ECO_TOP_RTL) $(TOP_SDC_LAYOUT) $(TOP_SDC_SHARED) $(SYNTH_SCRIPT) $(TOP_MACRO_LIBS),$(LIBS_SS) $(TOP_DONT_USE) threads=$(TOP_THREADS) leak_price=$(TOP_LEAK_PRICE))
 
 $(TOP_ECO_DIR)/synth.v: $(TOP_ECO_DIR)/synth.inputs
@@ -191,9 +174,6 @@ $(TOP_ECO_DIR)/final.gds: $(TOP_ECO_DIR)/final.odb $(TILE_ECO_DIR)/final.gds flo
 	  --block $(TILE)=$(TILE_ECO_DIR)/final.gds --black-box '$(TOP_BLACK_BOXES)' --top $(TOP) --out $@.tmp)
 	@grep -h "^stream:" $(TOP_ECO_LOGS)/gds.log
 	@mv $@.tmp $@
-
-# The early sign-off reads the design file of the patched sources.
-tile-early top-early: $(ECO_SRC)/applied
 
 # PICTURES
 $(TOP_ECO_DIR)/final.png: $(TOP_ECO_DIR)/final.odb flow/top/picture.tcl

@@ -16,6 +16,9 @@ else
 TILE_RTL ?= rtl/yushan_pkg.sv rtl/yushan_coef_pkg.sv $(filter-out rtl/yushan_pkg.sv rtl/yushan_coef_pkg.sv,$(wildcard rtl/*.sv))
 endif
 
+# The tile's layout is release 1.1's, rebuilt from release 1.1's RTL.
+TILE_BASE_RTL = $(call release_rtl,$(SRC_1_1),$(ADDED_SINCE_1_1),$(TILE_RTL))
+
 TILE_SDC_FUNC := constraints/$(TILE)_func.sdc
 TILE_SDC_SHARED := constraints/$(TILE)_clocks.sdc
 TILE_SDC_PORTS := constraints/$(TILE)_ports.sdc
@@ -49,12 +52,12 @@ tile-gds: $(TILE_DIR)/final.gds
 tile-views: $(TILE_DIR)/$(TILE).lef $(TILE_DIR)/$(TILE)_ss.lib $(TILE_DIR)/$(TILE)_tt.lib $(TILE_DIR)/$(TILE)_ff.lib
 
 # SYNTHESIS
-$(TILE_DIR)/synth.inputs: FORCE
-	$(call stamp,$(TILE_RTL) $(TILE_SDC_FUNC) $(TILE_SDC_SHARED) $(TILE_SDC_PORTS) $(SYNTH_SCRIPT),$(LIBS_SS) $(DONT_USE) threads=$(THREADS) leak_price=$(TILE_LEAK_PRICE))
+$(TILE_DIR)/synth.inputs: $(SRC_1_1)/applied FORCE
+	$(call stamp,$(TILE_BASE_RTL) $(TILE_SDC_FUNC) $(TILE_SDC_SHARED) $(TILE_SDC_PORTS) $(SYNTH_SCRIPT),$(LIBS_SS) $(DONT_USE) threads=$(THREADS) leak_price=$(TILE_LEAK_PRICE))
 
 $(TILE_DIR)/synth.v: $(TILE_DIR)/synth.inputs
 	@echo "synthesis of $(TILE)"
-	@export SYNTH_TOP=$(TILE) SYNTH_FILES="$(TILE_RTL)" SYNTH_SDC=$(TILE_SDC_FUNC) SYNTH_SDC_DIRS="$(TILE_SDC_DIRS)" \
+	@export SYNTH_TOP=$(TILE) SYNTH_FILES="$(TILE_BASE_RTL)" SYNTH_SDC=$(TILE_SDC_FUNC) SYNTH_SDC_DIRS="$(TILE_SDC_DIRS)" \
 	  SYNTH_LIBS="$(LIBS_SS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS)" SYNTH_RC=$(RC_SCRIPT) SYNTH_DONT_USE="$(DONT_USE)" \
 	  SYNTH_TIE_LOW="$(TIE_LOW)" SYNTH_TIE_HIGH="$(TIE_HIGH)" SYNTH_THREADS=$(THREADS) SYNTH_LEAK_PRICE=$(TILE_LEAK_PRICE) SYNTH_NETLIST=$@.tmp \
 	  SYNTH_REPORTS=$(TILE_REPORTS) SYNTH_STAGES=$(TILE_DIR)/synth_stages; \

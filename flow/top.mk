@@ -16,6 +16,9 @@ TOP_LEAK_PRICE ?= 0.1
 # its Liberty. The modules that only the tile uses are read but left out by elaboration from the top.
 TOP_RTL ?= $(filter-out rtl/$(TILE).sv,$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_JSON)))
 
+# The base layout is release 1.1's, rebuilt from release 1.1's RTL.
+TOP_BASE_RTL = $(call release_rtl,$(SRC_1_1),$(ADDED_SINCE_1_1),$(TOP_RTL))
+
 TOP_SDC_FUNC := constraints/$(TOP)_func.sdc
 TOP_SDC_SHIFT := constraints/$(TOP)_shift.sdc
 TOP_SDC_LAYOUT := constraints/$(TOP)_layout.sdc
@@ -58,12 +61,12 @@ top-gds: $(TOP_DIR)/final.gds
 
 # SYNTHESIS
 # The tile and the SRAMs are macros, known by their Liberty.
-$(TOP_DIR)/synth.inputs: $(TOP_MACRO_LIBS) $(TOP_MACRO_LEFS) FORCE
-	$(call stamp,$(TOP_RTL) $(TOP_SDC_LAYOUT) $(TOP_SDC_SHARED) $(SYNTH_SCRIPT) $(TOP_MACRO_LIBS),$(LIBS_SS) $(TOP_DONT_USE) threads=$(TOP_THREADS) leak_price=$(TOP_LEAK_PRICE))
+$(TOP_DIR)/synth.inputs: $(SRC_1_1)/applied $(TOP_MACRO_LIBS) $(TOP_MACRO_LEFS) FORCE
+	$(call stamp,$(TOP_BASE_RTL) $(TOP_SDC_LAYOUT) $(TOP_SDC_SHARED) $(SYNTH_SCRIPT) $(TOP_MACRO_LIBS),$(LIBS_SS) $(TOP_DONT_USE) threads=$(TOP_THREADS) leak_price=$(TOP_LEAK_PRICE))
 
 $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.inputs
 	@echo "synthesis of $(TOP)"
-	@export SYNTH_TOP=$(TOP) SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC_LAYOUT) SYNTH_SDC_DIRS="$(TOP_SDC_DIRS)" \
+	@export SYNTH_TOP=$(TOP) SYNTH_FILES="$(TOP_BASE_RTL)" SYNTH_SDC=$(TOP_SDC_LAYOUT) SYNTH_SDC_DIRS="$(TOP_SDC_DIRS)" \
 	  SYNTH_LIBS="$(LIBS_SS) $(TOP_MACRO_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)" \
 	  SYNTH_RC=$(RC_SCRIPT) SYNTH_DONT_USE="$(TOP_DONT_USE)" SYNTH_TIE_LOW="$(TIE_LOW)" SYNTH_TIE_HIGH="$(TIE_HIGH)" \
 	  SYNTH_THREADS=$(TOP_THREADS) SYNTH_LEAK_PRICE=$(TOP_LEAK_PRICE) SYNTH_NETLIST=$@.tmp \

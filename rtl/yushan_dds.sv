@@ -29,6 +29,8 @@ module yushan_dds
   logic                 reg_file_rst_n;
   logic                 output_rst_n;
   logic                 reg_reset_sync_n;
+  logic                 reg_reset_root_n;
+  logic                 reg_port_rst_n;
 
   // CHAIN
   logic [SUM_BITS-1:0]  chain_sum [TILES+1];
@@ -95,6 +97,15 @@ module yushan_dds
     scheduler_rst_n <= core_reset_root_n;
     reg_file_rst_n <= core_reset_root_n;
     output_rst_n <= core_reset_root_n;
+  end
+
+  // REGISTER RESET TREE
+  // Two register stages after the synchronizer, as in the core, so that the
+  // port's registers take the assertion on a reg_clk edge from a settled
+  // register.
+  always_ff @(posedge reg_clk) begin
+    reg_reset_root_n <= reg_reset_sync_n;
+    reg_port_rst_n <= reg_reset_root_n;
   end
 
   // SYNC INPUT
@@ -324,7 +335,7 @@ module yushan_dds
   // REGISTER PORT
   yushan_reg_port u_reg_port (
     .clk            (reg_clk),
-    .rst_n          (reg_reset_sync_n),
+    .rst_n          (reg_port_rst_n),
     .core_rst_raw_n (core_rst_n),
     .reg_req        (reg_req),
     .reg_we         (reg_we),
@@ -377,7 +388,6 @@ module yushan_dds
   yushan_output_stage u_output_stage (
     .clk         (core_clk),
     .rst_n       (output_rst_n),
-    .reset_now_n (core_reset_sync_n),
     .sync_pulse  (sync_pulse),
     .inject_half (inject_half),
     .inject_run  (inject_run),

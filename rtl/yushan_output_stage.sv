@@ -4,7 +4,6 @@ module yushan_output_stage
 (
   input  logic                clk,
   input  logic                rst_n,
-  input  logic                reset_now_n,      // core reset, asserted without delay
 
   // INJECTION SIDE
   input  logic                sync_pulse,
@@ -151,8 +150,6 @@ module yushan_output_stage
     end
   end
 
-  // rst_n arrives three cycles after the reset through its pipeline, so the
-  // synchronizer output masks the valid from the first moment of a reset
-  assign dac_valid = valid_out && reset_now_n;
+  assign dac_valid = valid_out;
 
 endmodule

@@ -5,7 +5,7 @@ module yushan_reg_file
   input  logic          clk,
   input  logic          rst_n,            // core reset, synchronous
   input  logic          scan_en,
-  input  logic          reg_rst_raw_n,    // register reset pin, clears the register ready synchronizer
+  input  logic          reg_rst_raw_n,    // register reset pin, clears the register ready synchronizer's first stage
 
   // CROSSING FROM THE REGISTER PORT
   input  logic          cross_req,
@@ -130,8 +130,8 @@ module yushan_reg_file
     .q       (request_seen)
   );
 
-  // A register reset clears this at once, so the core never takes a request raised before it
-  yushan_sync u_reg_ready_sync (
+  // A register reset clears the first stage at once, so the core never takes a request raised before it
+  yushan_clear_sync u_reg_ready_sync (
     .clk     (clk),
     .clear_n (reg_rst_raw_n),
     .d       (reg_alive),
@@ -263,22 +263,20 @@ module yushan_reg_file
   assign gain_wdata = {gain_wdata_hi, gain_wdata_lo};
 
   // SEGMENT AND TABLE STAGING WORDS
+  // No reset here: the words keep what software wrote through a core reset, so a push or table write
+  // that follows a reset sends those values and never zeros.
   for (genvar i = 0; i < 4; i++) begin : gen_seg_word
     logic [31:0] word;
 
     yushan_clock_gate u_seg_gate (
       .clk     (clk),
-      .enable  (!rst_n || (executing && write_seg[i])),
+      .enable  (executing && write_seg[i]),
       .scan_en (scan_en),
       .gclk    (seg_clock[i])
     );
 
     always_ff @(posedge seg_clock[i]) begin
-      if (!rst_n) begin
-        word <= '0;
-      end else begin
-        word <= access_wdata;
-      end
+      word <= access_wdata;
     end
 
     assign seg_word[i] = word;
@@ -286,32 +284,24 @@ module yushan_reg_file
 
   yushan_clock_gate u_gain_lo_gate (
     .clk     (clk),
-    .enable  (!rst_n || (executing && write_gain_wdata_lo)),
+    .enable  (executing && write_gain_wdata_lo),
     .scan_en (scan_en),
     .gclk    (gain_lo_clock)
   );
 
   always_ff @(posedge gain_lo_clock) begin
-    if (!rst_n) begin
-      gain_wdata_lo <= '0;
-    end else begin
-      gain_wdata_lo <= access_wdata;
-    end
+    gain_wdata_lo <= access_wdata;
   end
 
   yushan_clock_gate u_gain_hi_gate (
     .clk     (clk),
-    .enable  (!rst_n || (executing && write_gain_wdata_hi)),
+    .enable  (executing && write_gain_wdata_hi),
     .scan_en (scan_en),
     .gclk    (gain_hi_clock)
   );
 
   always_ff @(posedge gain_hi_clock) begin
-    if (!rst_n) begin
-      gain_wdata_hi <= '0;
-    end else begin
-      gain_wdata_hi <= access_wdata;
-    end
+    gain_wdata_hi <= access_wdata;
   end
 
   yushan_clock_gate u_rdata_hi_gate (
@@ -330,9 +320,7 @@ module yushan_reg_file
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      gain_index <= '0;
-    end else if (executing && write_gain_index) begin
+    if (executing && write_gain_index) begin
       gain_index <= access_wdata[7:0];
     end
   end

@@ -1,8 +1,8 @@
 // Register port on reg_clk: takes host accesses and passes them to the core by a four-phase handshake.
 module yushan_reg_port (
   input  logic        clk,
-  input  logic        rst_n,            // synchronized register reset
-  input  logic        core_rst_raw_n,   // core reset pin, clears the core ready synchronizer
+  input  logic        rst_n,            // register reset, synchronous
+  input  logic        core_rst_raw_n,   // core reset pin, clears the core ready synchronizer's first stage
 
   // HOST
   input  logic        reg_req,
@@ -36,8 +36,8 @@ module yushan_reg_port (
     .q       (ack_seen)
   );
 
-  // A core reset clears this at once, so even a short one withdraws the access
-  yushan_sync u_core_ready_sync (
+  // A core reset clears the first stage at once, so even a short one withdraws the access
+  yushan_clear_sync u_core_ready_sync (
     .clk     (clk),
     .clear_n (core_rst_raw_n),
     .d       (core_alive),
@@ -69,9 +69,10 @@ module yushan_reg_port (
     end
   end
 
-  // A reset of either domain hides the acknowledge at once. After a core
-  // reset the host still holds its request, and the port sends it again.
-  assign reg_ack = ack_pulse && core_ready && rst_n;
+  // The acknowledge comes straight from its register, so it changes only on
+  // a reg_clk edge. After a core reset the host still holds its request,
+  // and the port sends it again.
+  assign reg_ack = ack_pulse;
 
   // HELD REQUEST
   always_ff @(posedge clk) begin

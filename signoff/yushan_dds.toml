@@ -1,5 +1,5 @@
 include = ["signoff/yushan_dds.limits.toml", "eco/yushan_dds.frozen.toml"]
-design = "eco/yushan_dds.json"
+design = "designs/yushan_dds.json"
 patience = 4
 
 # Release 1.2 is release 1.1's routed layout with the reset crossings changed by a functional ECO and

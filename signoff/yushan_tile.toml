@@ -1,5 +1,5 @@
 include = "signoff/yushan_tile.limits.toml"
-design = "eco/yushan_tile.json"
+design = "designs/yushan_tile.json"
 patience = 3
 
 # Release 1.2 is release 1.1's routed tile with spare cells in its free sites. The tile's logic did not

@@ -22,7 +22,7 @@ LAST_DEF_STAGES := route grt groute cts scan place
 last_def = $(firstword $(foreach stage,$(LAST_DEF_STAGES),$(wildcard build/$(1)/$(stage).def)))
 last_netlist = $(or $(wildcard build/$(1)/final.v),$(patsubst build/%.def,$(CHECKS_DIR)/%.v,$(call last_def,$(1))),build/$(1)/final.v)
 TILE_LAST_NETLIST = $(call last_netlist,$(TILE)_eco)
-TOP_LAST_NETLIST = $(call last_netlist,$(TOP)_eco)
+TOP_LAST_NETLIST = $(call last_netlist,$(TOP)_metal)
 
 # Only netlists that the checks write themselves are prerequisites; any other missing input is
 # reported by the check.
@@ -173,8 +173,8 @@ check-queue:
 
 # M7 RESERVATION
 # The top's final DEF, and its GDS; M7_GDS=none leaves the GDS out before one exists.
-M7_DEF ?= $(TOP_ECO_DIR)/final.def
-M7_GDS ?= $(TOP_ECO_DIR)/final.gds
+M7_DEF ?= $(TOP_RELEASE_DIR)/final.def
+M7_GDS ?= $(TOP_RELEASE_DIR)/final.gds
 
 check-m7:
 	@$(PYTHON) scripts/check_m7_tracks.py --def $(M7_DEF) --gds $(M7_GDS) --lef $(TECH_LEF)
@@ -232,14 +232,17 @@ check-reset-bench: $(SRC_1_1)/applied
 # Count, mix, reach, ties and open outputs of each level's spares. The top's channel between the tile rows
 # takes no cluster (the plan, Spare cells) and is held to the reach that the column's clusters give it.
 SPARE_TILE_DEF ?= $(TILE_ECO_DIR)/final.def
-SPARE_TOP_DEF ?= $(TOP_ECO_DIR)/final.def
+SPARE_TOP_DEF ?= $(TOP_RELEASE_DIR)/final.def
 SPARE_CHANNEL ?= 39.312 100.44 340.2 110.16 330
+# Release 1.3's metal-only ECO ties seven gate inputs low on the tie nets of two clusters (the plan,
+# Metal-only ECO). The tie cells keep tying their clusters' spares, so every cluster keeps its whole mix.
+SPARE_TOP_USED ?= spare_tie_c2_lo spare_tie_c3_lo
 
 check-spares:
 	@status=0; \
 	$(PYTHON) scripts/check_spares.py --def $(SPARE_TILE_DEF) --lef $(TECH_LEF) $(CELL_LEFS) || status=1; \
 	$(PYTHON) scripts/check_spares.py --def $(SPARE_TOP_DEF) --lef $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS) \
-	  --exempt $(SPARE_CHANNEL) || status=1; \
+	  --exempt $(SPARE_CHANNEL) --used $(SPARE_TOP_USED) || status=1; \
 	exit $$status
 
 # EQUIVALENCE
@@ -252,7 +255,7 @@ EQ_TILE_STAGES ?= $(TILE_DIR)/synth_stages
 EQ_TOP_RTL ?= $(TOP_RTL)
 EQ_TOP_LIBS ?= $(LIBS_SS) $(TOP_MACRO_LIBS)
 EQ_TOP_NETLIST ?= $(TOP_LAST_NETLIST)
-EQ_TOP_STAGES ?= $(TOP_ECO_DIR)/synth_stages
+EQ_TOP_STAGES ?= $(METAL_DIR)/synth_stages
 
 eq-tile: $(call written,$(EQ_TILE_NETLIST))
 	@EQ_LEVEL=tile EQ_TOP=$(EQ_TILE_TOP) EQ_RTL="$(EQ_TILE_RTL)" EQ_LIBS="$(EQ_TILE_LIBS)" \

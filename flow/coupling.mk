@@ -30,7 +30,7 @@ COUPLING_ENV := TECH_LEF=$(TECH_LEF) CELL_LEFS="$(COUPLING_LEFS)" RC_SCRIPT=$(RC
 
 $(COUPLING_STAMP): FORCE
 	@mkdir -p $(dir $(COUPLING_DEF))
-	@cmp -s $(TOP_ECO_DIR)/final.def $(COUPLING_DEF) || cp $(TOP_ECO_DIR)/final.def $(COUPLING_DEF)
+	@cmp -s $(TOP_RELEASE_DIR)/final.def $(COUPLING_DEF) || cp $(TOP_RELEASE_DIR)/final.def $(COUPLING_DEF)
 	$(call stamp,$(COUPLING_DEF) $(TECH_LEF) $(COUPLING_LEFS) $(RC_SCRIPT) $(RCX_RULES),\
 	  reserved=$(TOP_RESERVED_M7) skip=$(COUPLING_SKIP))
 

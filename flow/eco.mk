@@ -48,10 +48,10 @@ eco_run = mkdir -p $(dir $(1)); start=$$(date +%s); \
   if ! $(2) > $(1) 2>&1; then echo "failed, see $(1)"; exit 1; fi; \
   echo "runtime_s $$(( $$(date +%s) - start ))" | tee -a $(1)
 
-# The start must be release 1.1's database bit for bit.
+# The start must be the earlier release's database bit for bit.
 define check_start
 	@grep ' $(1)$$' $(ECO_START_SUMS) | sha256sum --quiet -c - \
-	  || { echo "$(1) is not release 1.1's routed layout (eco/start.sha256)"; exit 1; }
+	  || { echo "$(1) is not the routed layout that eco/start.sha256 gives for it"; exit 1; }
 endef
 
 $(TOP_ECO_DIR)/edits.tcl: $(TOP_DIR)/final.odb $(TOP_ECO_DIR)/synth.v flow/common/eco_patch.py

@@ -118,22 +118,22 @@ $(HANDOFF_DIR)/$(TILE)/$(TILE).spef: $(TILE_ECO_DIR)/views.spef FORCE
 	@$(call handoff_copy,$<)
 
 # TOP: GDS AND NETLIST
-$(HANDOFF_DIR)/$(TOP)/$(TOP).gds: $(TOP_ECO_DIR)/final.gds FORCE
+$(HANDOFF_DIR)/$(TOP)/$(TOP).gds: $(TOP_RELEASE_DIR)/final.gds FORCE
 	@$(call handoff_copy,$<)
 
-$(HANDOFF_DIR)/$(TOP)/$(TOP).v: $(TOP_ECO_DIR)/final.odb FORCE
-	@$(call handoff_copy,$(TOP_ECO_DIR)/final.v)
+$(HANDOFF_DIR)/$(TOP)/$(TOP).v: $(TOP_RELEASE_DIR)/final.odb FORCE
+	@$(call handoff_copy,$(TOP_RELEASE_DIR)/final.v)
 
 # The views made here from the top's final layout follow its content, so that a run that make is told not
 # to rebuild the layout for (make -o) still remakes them after the layout has changed.
 HANDOFF_TOP_STAMP := $(HANDOFF_WORK)/$(TOP)/layout.inputs
 
-$(HANDOFF_TOP_STAMP): $(TOP_ECO_DIR)/final.odb FORCE
-	$(call stamp,$(TOP_ECO_DIR)/final.odb $(TOP_ECO_DIR)/final.def,)
+$(HANDOFF_TOP_STAMP): $(TOP_RELEASE_DIR)/final.odb FORCE
+	$(call stamp,$(TOP_RELEASE_DIR)/final.odb $(TOP_RELEASE_DIR)/final.def,)
 
 # Settings that every session on the top's final database reads.
 HANDOFF_TOP_ENV := DESIGN=$(TOP) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $(TOP_MACRO_LEFS)" \
-  RC_SCRIPT=$(RC_SCRIPT) IN_DB=$(TOP_ECO_DIR)/final.odb
+  RC_SCRIPT=$(RC_SCRIPT) IN_DB=$(TOP_RELEASE_DIR)/final.odb
 
 # TOP: PARASITICS
 # OpenROAD extracts the routed top as sign-off does, like the tile's views.
@@ -141,7 +141,7 @@ $(HANDOFF_DIR)/$(TOP)/$(TOP).spef: $(HANDOFF_TOP_STAMP) flow/common/extract.tcl
 	@echo "parasitics of $(TOP)"
 	@mkdir -p $(@D)
 	@export TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $(TOP_MACRO_LEFS)" RC_SCRIPT=$(RC_SCRIPT) RCX_RULES=$(RCX_RULES) \
-	  IN_DEF=$(TOP_ECO_DIR)/final.def OUT_SPEF=$@.tmp; \
+	  IN_DEF=$(TOP_RELEASE_DIR)/final.def OUT_SPEF=$@.tmp; \
 	$(call handoff_run,$(HANDOFF_LOGS)/$(TOP)_spef.log,$(OPENROAD) -threads $(HANDOFF_THREADS) flow/common/extract.tcl)
 	@mv $@.tmp $@
 
@@ -277,7 +277,7 @@ HANDOFF_GENERATORS_$(TOP) := $(TOP).gds=flow/top/stream.py $(TOP).lef=flow/hando
   $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib=flow/handoff/timing_model.tcl+flow/handoff/model_arcs.py)
 HANDOFF_COPIED_$(TILE) := $(TILE).gds=$(TILE_ECO_DIR)/final.gds $(TILE).lef=$(TILE_ECO_DIR)/$(TILE).lef $(TILE).v=$(TILE_ECO_DIR)/final.v \
   $(TILE).spef=$(TILE_ECO_DIR)/views.spef $(foreach corner,$(HANDOFF_CORNERS),$(TILE)_$(corner).lib=$(TILE_ECO_DIR)/$(TILE)_$(corner).lib)
-HANDOFF_COPIED_$(TOP) := $(TOP).gds=$(TOP_ECO_DIR)/final.gds $(TOP).v=$(TOP_ECO_DIR)/final.v
+HANDOFF_COPIED_$(TOP) := $(TOP).gds=$(TOP_RELEASE_DIR)/final.gds $(TOP).v=$(TOP_RELEASE_DIR)/final.v
 
 HANDOFF_SDC_NOTE := The constraints of each mode are self-contained. The port budgets that the project's \
   constraints take from the sign-off helper (at_mean_arrival) are written out as the helper resolved them on \
@@ -332,8 +332,8 @@ HANDOFF_COPIES_$(TILE) := --copy $(TILE_ECO_DIR)/final.gds $(HANDOFF_DIR)/$(TILE
   --copy $(TILE_ECO_DIR)/final.v $(HANDOFF_DIR)/$(TILE)/$(TILE).v --copy $(TILE_ECO_DIR)/views.spef $(HANDOFF_DIR)/$(TILE)/$(TILE).spef \
   --copy $(TILE_ECO_DIR)/$(TILE).lef $(HANDOFF_DIR)/$(TILE)/$(TILE).lef \
   $(foreach corner,$(HANDOFF_CORNERS),--copy $(TILE_ECO_DIR)/$(TILE)_$(corner).lib $(HANDOFF_DIR)/$(TILE)/$(TILE)_$(corner).lib)
-HANDOFF_COPIES_$(TOP) := --copy $(TOP_ECO_DIR)/final.gds $(HANDOFF_DIR)/$(TOP)/$(TOP).gds \
-  --copy $(TOP_ECO_DIR)/final.v $(HANDOFF_DIR)/$(TOP)/$(TOP).v
+HANDOFF_COPIES_$(TOP) := --copy $(TOP_RELEASE_DIR)/final.gds $(HANDOFF_DIR)/$(TOP)/$(TOP).gds \
+  --copy $(TOP_RELEASE_DIR)/final.v $(HANDOFF_DIR)/$(TOP)/$(TOP).v
 
 # handoff_timing_files LEVEL
 handoff_timing_files = $(foreach mode,$(HANDOFF_MODES),$(addprefix $(call handoff_mode_dir,$(1),$(mode))/,project.tsv handoff.tsv))

@@ -81,6 +81,20 @@ ECO_LEVELS = {
     ),
 }
 
+# Release 1.3's top comes from the metal-only ECO on release 1.2's routed top, which routes and reports in
+# one stage; the tile is release 1.2's.
+METAL_TOP = LevelFlow(
+    name=TOP,
+    stages=("metal",),
+    writer="metal",
+    violations={"metal": (re.compile(r"^eco_metal: .*router violations"),
+                          re.compile(r"^eco_metal: (\d+) router violations\s*$"))},
+    slack_prefix=re.compile(r"^eco_metal: after, \w+ worst setup slack"),
+    slack=re.compile(r"^eco_metal: after, (\w+) worst setup slack (\S+) ps, TNS (\S+) ps, "
+                     r"worst hold slack (\S+) ps, hold TNS (\S+) ps\s*$"),
+    macro_lefs=LEVELS[TOP].macro_lefs,
+)
+
 # TIMER WARNINGS
 # Message numbers of the timer's warnings for SDC objects that match nothing, and the same in words
 # for a timer that numbers them otherwise.
@@ -706,13 +720,13 @@ def check_timer_warnings(report, flow, logs):
 
 
 # MAIN
-def check_level(report, flow, build, platform, suffix=""):
+def check_level(report, flow, build, platform, suffix="", tile_suffix=None):
     level_dir = build / (flow.name + suffix)
     def_path = level_dir / "final.def"
     lefs = [platform / "lef" / TECH_LEF] + [platform / "lef" / name for name in CELL_LEFS]
     lefs += [platform / "lef" / name for name in flow.macro_lefs]
     if flow.name == TOP:
-        lefs.append(build / (TILE + suffix) / f"{TILE}.lef")
+        lefs.append(build / (TILE + (suffix if tile_suffix is None else tile_suffix)) / f"{TILE}.lef")
 
     if not def_path.is_file():
         report.fail(f"{flow.name}_def", "missing", f"{shown(def_path)} does not exist")
@@ -745,6 +759,8 @@ def arguments():
     parser.add_argument("--build", type=Path, default=REPOSITORY / "build", help="folder of the levels' builds")
     parser.add_argument("--pending", type=Path, default=REPOSITORY / "signoff" / "pending")
     parser.add_argument("--eco", action="store_true", help="the ECO stages' layouts, in build/LEVEL_eco")
+    parser.add_argument("--release", action="store_true",
+                        help="the released layouts: the tile in build/LEVEL_eco, the top in build/LEVEL_metal")
     parser.add_argument("--platform", type=Path, default=flow_home / "platforms" / "asap7",
                         help="the kit's platform folder, whose lef/ has the technology, cell and SRAM LEFs")
     return parser.parse_args()
@@ -763,7 +779,9 @@ def main():
         report.fail("pending", "unreadable", f"{broken}; no row is applied")
     for name in (TILE, TOP):
         if args.level in (name, "both"):
-            if args.eco:
+            if args.release and name == TOP:
+                check_level(report, METAL_TOP, args.build, args.platform, "_metal", tile_suffix="_eco")
+            elif args.eco or args.release:
                 check_level(report, ECO_LEVELS[name], args.build, args.platform, "_eco")
             else:
                 check_level(report, LEVELS[name], args.build, args.platform)

@@ -10,7 +10,7 @@ import numpy as np
 DEFAULT_MIX = ("SDFHx1_ASAP7_75t_R", "NAND2x1_ASAP7_75t_R", "NOR2x1_ASAP7_75t_R", "INVx1_ASAP7_75t_R",
                "BUFx2_ASAP7_75t_R", "XOR2x1_ASAP7_75t_R", "AOI21x1_ASAP7_75t_R", "OAI21x1_ASAP7_75t_R",
                "AO22x1_ASAP7_75t_R")
-ITEMS = ("inputs", "count", "mix", "reach", "ties", "outputs")
+ITEMS = ("inputs", "count", "mix", "reach", "ties", "outputs", "used")
 NOT_LOGIC = re.compile(r"^(FILLER|TAPCELL|BUF|TIE)")
 TIE = re.compile(r"^TIE(LO|HI)")
 TIE_LOW = re.compile(r"^TIELO")
@@ -230,6 +230,8 @@ def main():
                         metavar=("X0", "Y0", "X1", "Y1", "REACH"),
                         help="a region in um held to its own reach instead")
     parser.add_argument("--prefix", default="spare_")
+    parser.add_argument("--used", nargs="*", default=[],
+                        help="spare cells that an ECO took; a used tie cell may drive other inputs too")
     args = parser.parse_args()
 
     results = []
@@ -367,6 +369,7 @@ def main():
     # OUTPUTS
     # A spare's output may have no net or a net of its own. A spare tie cell may drive spare inputs only.
     driving = []
+    taken = {}
     outputs = 0
     for n, c in sorted(spares.items()):
         for pin, (direction, use) in masters[c.master].pins.items():
@@ -378,11 +381,26 @@ def main():
             if n in ties:
                 loads = [(other, other_pin) for other, other_pin in loads
                          if other == "PIN" or other not in logic_spares]
-            if loads:
+            if loads and n in args.used:
+                taken.setdefault(n, []).extend(loads)
+            elif loads:
                 driving.append(f"{n}/{pin}->{loads[0][0]}/{loads[0][1]}")
     report("outputs", outputs > 0 and not driving,
            f"{outputs - len(driving)}/{outputs} spare outputs drive nothing outside the spares"
            + (f"; {' '.join(driving[:5])}" if driving else ""))
+
+    # USED
+    # Every spare that an ECO names as taken drives logic of the level, and no other does (see outputs).
+    unknown = sorted(set(args.used) - set(spares))
+    idle = sorted(n for n in set(args.used) & set(spares) if n not in taken)
+    listing = "; ".join(f"{n} ({design.components[n].master}) drives {len(loads)} pins: "
+                        + " ".join(f"{other}/{other_pin}" for other, other_pin in sorted(loads)[:8])
+                        + (" ..." if len(loads) > 8 else "")
+                        for n, loads in sorted(taken.items()))
+    detail = (f"; named but not in the design: {' '.join(unknown)}" if unknown else "") + \
+             (f"; named but driving nothing outside the spares: {' '.join(idle)}" if idle else "")
+    report("used", not unknown and not idle,
+           f"{len(taken)} spare cells taken by an ECO" + (f": {listing}" if listing else "") + detail)
 
     print(f"{results.count(True)} passed, {results.count(False)} failed")
     return 0 if all(results) else 1

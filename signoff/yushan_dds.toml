@@ -1,23 +1,25 @@
-include = ["signoff/yushan_dds.limits.toml", "eco/yushan_dds.frozen.toml"]
+include = ["signoff/yushan_dds.limits.toml"]
 design = "designs/yushan_dds.json"
 patience = 4
 
-# Release 1.2 is release 1.1's routed layout with the reset crossings changed by a functional ECO and
-# spare cells added. The synthesized netlist is release 1.1's with the same change, whose new logic comes
-# from the resynthesis of the patched RTL (the plan, Functional ECO); rtl compares the layout with that RTL.
+# Release 1.3 is release 1.2's routed top with the core reset taken off the staging registers by a
+# metal-only ECO: placed gates and the spare clusters' tie cells are rewired, and no cell is added,
+# removed, moved or resized (the plan, Metal-only ECO). The synthesized netlist is release 1.2's with the
+# same rewiring, since the full resynthesis of the table's multipliers is not proved equal in the check's
+# limits; rtl compares the layout with the RTL.
 [files]
-synth = "build/yushan_dds_eco/synth_patched.v"
-def = "build/yushan_dds_eco/final.def"
-gds = "build/yushan_dds_eco/final.gds"
+synth = "build/yushan_dds_metal/synth_patched.v"
+def = "build/yushan_dds_metal/final.def"
+gds = "build/yushan_dds_metal/final.gds"
 
 # FROZEN LAYOUT
-# Every placed cell of 1.1 keeps its place, and pins, outline, ports and the clock tree stay. The list of
-# cells that the change removes or adds to the clock tree is written by the ECO's patch, in the included
-# file.
+# Release 1.2's cells, fill included, stay in their places, and M7 to M9 with their vias keep every wire.
+# The rerouted nets and the neighbours that the router moved stay on M1 to M6.
 [frozen]
-start = "build/yushan_dds/final.def"
-keep = ["placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
-reason = "the gates that drove only the changed ends are removed, the three new registers join the clock tree, and the spare flip-flops have no clock"
+start = "build/yushan_dds_eco/final.def"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
+layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
+reason = "a metal-only change: only connections of placed gates and spare tie cells change"
 
 [[mode]]
 name = "func"

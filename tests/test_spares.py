@@ -10,7 +10,7 @@ SCRIPT = REPOSITORY / "scripts" / "check_spares.py"
 CASES = REPOSITORY / "tests" / "cases" / "spares"
 LINE = re.compile(r"^(PASS|FAIL) (\w+) (\S+)( .*)?$")
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")
-ITEMS = ["inputs", "count", "mix", "reach", "ties", "outputs"]
+ITEMS = ["inputs", "count", "mix", "reach", "ties", "outputs", "used"]
 
 # The cases hold one cluster of three spares among ten cells of logic.
 MIX = "SDFHx1_ASAP7_75t_R,NAND2x1_ASAP7_75t_R,INVx1_ASAP7_75t_R"
@@ -79,6 +79,30 @@ def test_exempt_region_is_held_to_its_own_reach():
     assert "(limit 85um)" in checks["reach"]
     code, checks = run(CASES / "far.def", "--exempt", "35", "0", "90", "1.62", "60")
     assert failed(checks) == ["reach"]
+
+
+# SPARES TAKEN BY AN ECO
+# In tie_taken.def an ECO has moved a gate input from the level's own tie cell to the cluster's tie net.
+def test_taken_tie_fails_unless_named():
+    code, checks = run(CASES / "tie_taken.def")
+    assert failed(checks) == ["outputs"]
+    assert "spare_tie_c0_lo/L->u_inv_1/A" in checks["outputs"]
+
+
+def test_taken_tie_named_passes():
+    code, checks = run(CASES / "tie_taken.def", "--used", "spare_tie_c0_lo")
+    assert code == 0, checks
+    assert "1 spare cells taken by an ECO: spare_tie_c0_lo (TIELOx1_ASAP7_75t_R) drives 1 pins: u_inv_1/A" in checks["used"]
+
+
+@pytest.mark.parametrize("name, text", [
+    ("spare_tie_c0_lo", "named but driving nothing outside the spares: spare_tie_c0_lo"),
+    ("spare_c9_nand2_1", "named but not in the design: spare_c9_nand2_1"),
+])
+def test_named_spare_that_was_not_taken_fails(name, text):
+    code, checks = run(CASES / "good.def", "--used", name)
+    assert failed(checks) == ["used"]
+    assert text in checks["used"]
 
 
 # INPUTS

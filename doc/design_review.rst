@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed three times, twice before the RTL and once while it
-was first written, and its changes for releases 1.1 and 1.2 once more each. Each review had only the requirements and the plan of its
+was first written, and its changes for releases 1.1, 1.2 and 1.3 once more each. Each review had only the requirements and the plan of its
 time, worked concrete cases through it, and reported only faults it could
 show with a failing case. Every fault below has a fix in the
 plan or the interface specification, or says plainly why it has none, and
@@ -392,8 +392,101 @@ review.
        ``SEG_WORD3``, ``GAIN_INDEX``, ``GAIN_WDATA_LO/HI``) kept through every
        reset, but the RTL clears them on a core reset. A ``SEG_PUSH`` that a
        core reset makes the port send again pushes an all-zero segment.
-     - The specification now gives their reset value 0 and the consequence
-       for software. Keeping them needs an RTL change outside this release's
-       scope: open for the next revision.
-     - ``registers``, ``reset_sweep``: the cleared values; the RTL change:
-       open
+     - Closed in release 1.3: the staging registers have no reset, and the
+       specification and plan say so (rows X1 to X9 review the change).
+     - ``staging_reset``; ``make check-staging-bench``, which fails on
+       release 1.2's RTL
+
+Review of the changes for release 1.3
+-------------------------------------
+
+The reviewer had the requirements, the plan with its sections on the RTL
+change of 1.3, the metal-only ECO and the spare cells, and the interface
+specification's sections on the registers and resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - X1
+     - medium
+     - A core reset meets a SEG_PUSH whose start lies 600,000 samples
+       ahead. The count restarts at 0, the port pushes the kept segment
+       again, and it waits at the head of the queue for about 0.8 ms, with
+       every later push behind it. Release 1.2 pushed a late zero segment
+       instead, and software cannot flush the queue.
+     - Pushing the written segment is what release 1.3 is for, so the
+       behaviour stays. The specification states how the restarted count
+       reads the kept start sample, and that a second core reset after the
+       push's acknowledge empties the queue with nothing sent again; the
+       integration notes repeat it. Reviewer's alternative (keep the reset on
+       the SEG_WORD registers) rejected for that reason.
+     - ``staging_reset`` (the pushed segment against the model)
+   * - X2
+     - medium
+     - No bench run pushed after a core reset without writing the staging
+       registers again, so a mutant that put the reset back would survive.
+     - A bench run of its own for the change.
+     - ``staging_reset``; ``make check-staging-bench`` (fails on the 1.2
+       RTL, which is that mutant)
+   * - X3
+     - medium
+     - ``rtl/`` and ``tb/`` no longer hold release 1.1's RTL, against the
+       rule that a frozen design's RTL stays as it is and an ECO's change is
+       a patch applied to a copy.
+     - None: release 1.3 asks for ``rtl/`` to hold the released RTL, so that
+       a chip team simulates what is in the layout. Releases 1.2 and 1.1 are
+       derived by the reverse patches in ``eco/``, and their base layouts
+       must still match ``eco/start.sha256``.
+     - ``make eco`` (the start checksums), in every CI run and the release
+   * - X4
+     - medium
+     - The plan's timing figures for the ECO came from the stage's own
+       extraction, not from sign-off, and no sign-off run of 1.3 was named.
+       The router may move clock wires.
+     - The release record gives the sign-off runs of 1.3. The frozen check
+       holds the clock tree's cells and sinks, the stage reroutes no clock
+       net (46 signal nets), and the own clock and views checks run on the
+       1.3 layout.
+     - the 1.3 release runs (``doc/release.rst``)
+   * - X5
+     - low
+     - A GAIN_WRITE acknowledged before a core reset's pin fell: the
+       specification said that the reset clears what it wrote, though the
+       efficiency table keeps its words through every reset.
+     - Reworded: a staging register and a table word keep the write, a
+       pushed segment is lost with the queue.
+     - ``staging_reset``
+   * - X6
+     - low
+     - The plan's count of rewired pins did not add up (39 against 40).
+     - Corrected from the stage's log: 29 AND2, 3 NOR2, one AO32 and seven
+       AO21.
+     - none: wording
+   * - X7
+     - low
+     - A GAIN_RDATA_LO read after power-up and before any GAIN_INDEX write
+       reads an unknown word, which the specification did not say.
+     - The specification says so, and asks software to write GAIN_INDEX
+       first.
+     - none: a power-up read of an unknown value is not compared
+   * - X8
+     - low
+     - A register reset meets a staging write: the host cannot tell whether
+       the core carried it out, while the specification said the registers
+       keep what software last wrote.
+     - They hold the last write that the core carried out; after a register
+       reset software writes the register again before the next push.
+     - ``staging_reset`` (a register reset over a staging write)
+   * - X9
+     - low
+     - The tie-low nets of two top clusters now drive seven functional gate
+       inputs, while the plan still described them as tying spares only.
+     - The plan lists those loads, and ``make check-spares`` takes the used
+       tie cells by name and fails on any other spare that drives logic.
+     - ``make check-spares``; ``tests/test_spares.py``

@@ -308,16 +308,26 @@ Addr     Name               Access  Reset        Function
 =======  =================  ======  ===========  =================================================
 
 The staging registers SEG_WORD0 to SEG_WORD3, GAIN_INDEX and GAIN_WDATA_LO/HI
-have no reset. They keep what software last wrote through a core reset, a
-register reset and both together, and change only when they are written.
-After power-up they hold unknown values until their first write, and a read
-returns those values (X in simulation). A SEG_PUSH or GAIN_WRITE that is
-carried out after a core reset, including one that the register port sends
-again because a core reset met it (see Resets), pushes the segment or writes
-the gain word that software wrote before the reset. A push that is sent again
-leaves that segment in the queue once, since the reset empties the queue.
+have no reset. They hold the last write that the core carried out, through a
+core reset, a register reset and both together, and change only when they
+are written. After power-up they hold unknown values until their first
+write, and a read returns those values (X in simulation), as does a
+GAIN_RDATA_LO read before GAIN_INDEX is written. A SEG_PUSH or GAIN_WRITE
+that is carried out after a core reset, including one that the register port
+sends again because a core reset met it (see Resets), pushes the segment or
+writes the gain word that software wrote before the reset. A push that is
+sent again leaves that segment in the queue once, since the reset empties
+the queue. Its start sample was written for the count before the reset and
+is read against the count that restarts at 0, by the rules of Sequencer: it
+is taken in time if it lies up to ``LEAD_WINDOW`` ahead, waits at the head of
+the queue if it lies further ahead, and is late otherwise. Software that
+cannot use it asserts the core reset once more after the push's
+``reg_ack``, which empties the queue and sends nothing again.
+
 Software must write every staging register after power-up before its first
-SEG_PUSH or GAIN_WRITE.
+SEG_PUSH, GAIN_WRITE or GAIN_RDATA_LO. After a register reset it cannot tell
+whether a staging write in progress was carried out, so it writes the
+register again before the next SEG_PUSH or GAIN_WRITE.
 
 The queue level counts segments pushed and not yet taken. A push into a full
 queue is dropped and counted in ``DROP_COUNT``. Staging busy is 1 while the
@@ -432,8 +442,9 @@ A core reset alone, by the phase of a register access:
 - The core finished the access and raised its acknowledge at least one
   ``reg_clk`` edge before the pin fell: ``reg_ack`` can still come at the
   first or second ``reg_clk`` edge. The access then took effect before the
-  reset. The reset clears what it wrote unless it wrote a staging register,
-  which keeps the value.
+  reset. A staging register and a word of the efficiency table keep what it
+  wrote, a segment that it pushed is lost with the queue, and any other
+  register that it wrote is cleared.
 - The core finished the access later than that: no ``reg_ack`` comes from
   this execution. The access is carried out again after the reset, and
   ``reg_ack`` comes from that second execution.

@@ -26,10 +26,14 @@ review row F8 and the interface specification give, after a probe of the
 ``queue_race`` run showed the push dropped (``runs/top-queue-full-push.rst``).
 
 Release 1.2 changes the reset crossings, for the reasons that design review
-rows V1, V2 and V4 give. Release 1.1 was signed off, so the change is not
-laid out again: ``rtl/`` and ``tb/`` stay as 1.1 froze them, and the change is
-the patch ``eco/reset_crossings.patch``, which make applies to a copy of them
-(``build/eco/src``). The patch makes these changes:
+rows V1, V2 and V4 give, and release 1.3 keeps the staging registers through
+a core reset (row W8). Both changes are made on the routed layout of the
+release before them, so ``rtl/`` and ``tb/`` hold the RTL and bench of the
+newest release, the one that the released layout implements. The RTL of an
+earlier release, from which make rebuilds that release's base layout, is
+derived from ``rtl/`` by the patches ``eco/to_release_1_2.patch`` and then
+``eco/to_release_1_1.patch`` (``make release-src`` writes both copies under
+``build/src``). Release 1.2 made these changes to the RTL of 1.1:
 
 - Each ready synchronizer has three stages, and the other domain's raw
   reset clears only the first (``yushan_clear_sync``). In 1.1 it cleared both
@@ -43,6 +47,12 @@ the patch ``eco/reset_crossings.patch``, which make applies to a copy of them
   output that a reset's assertion reaches combinationally feeds logic or a
   port. The own reset-domain check proves that on each level's final
   netlist, which covers the assertion's bound (V4).
+
+Release 1.3 takes the core reset off the staging registers (SEG_WORD0 to
+SEG_WORD3, GAIN_INDEX and GAIN_WDATA_LO/HI), which 1.2 cleared. A SEG_PUSH or
+GAIN_WRITE that the register port sent again after a core reset then pushed
+an all-zero segment or wrote a zero gain word (W8). Their clock gates no
+longer open in reset, and their data no longer passes through the reset.
 
 Release
 -------
@@ -544,7 +554,10 @@ tie high        ``TIEHIx1_ASAP7_75t_R``  1             1
 - **Ties.** One tie-low cell per cluster drives every input of the cluster's
   spares, the flip-flops' CLK, D, SI and SE included, so the flip-flops are
   never clocked. The tie-high cell has no net and waits for an ECO that needs
-  a constant one. Every spare output is open.
+  a constant one. Every spare output is open. Since release 1.3 the tie-low
+  nets of top clusters 2 and 3 also drive the B inputs of seven AO21 gates
+  (Metal-only ECO), and a later ECO that takes a spare of those clusters
+  must leave those loads on a tie-low net.
 - **Scan, clock and timing.** The spares come after the chains are
   stitched, with SI and SE tied low, and the chain traces and the scan check
   leave out cells named ``spare_*``. Their clock pins hang on a tie net, so the
@@ -552,8 +565,56 @@ tie high        ``TIEHIx1_ASAP7_75t_R``  1             1
   a constant and finds no path to, from or through a spare, and reports no
   unconstrained endpoint.
 - **Check.** ``make check-spares`` measures the count, the mix, the reach,
-  the ties and the open outputs on each level's final DEF.
+  the ties and the open outputs on each level's final DEF. The spares that
+  an ECO took are named to it (``SPARE_TOP_USED``): each must drive logic of
+  the level, and no other spare may.
 
+Metal-only ECO
+--------------
+
+Release 1.3 is release 1.2's routed top with its base layers unchanged: no
+cell is added, removed, moved or resized, and the fill stays. The tile is
+release 1.2's. The ECO stage (``flow/top/eco_metal.tcl``) starts from release
+1.2's top as make rebuilds it, checked against its checksum in
+``eco/start.sha256``.
+
+- **Finding the gates.** ``flow/common/metal_edits.tcl`` walks back from the
+  D pins of the staging registers and the enables of their clock gates,
+  through logic gates up to the first register, and lists each gate input
+  whose net comes from the core's reset register (``reg_file_rst_n``)
+  through buffers and inverters. Each such gate must drive only those ends,
+  or the stage stops. The queries find the same gates in the layout and in
+  release 1.2's synthesized netlist, which keeps the gate names.
+- **Rewiring.** Each input found is set to its value while the core runs.
+  Where the gate has another input in the same AND or OR group (an AND2's
+  other input, the other A input of an AO32, the other input of a NOR2), the
+  pin joins that input's net, which gives the same function with a short
+  wire. Otherwise it goes to the tie-low net of the nearest spare cluster.
+  On release 1.2's top that rewires 40 pins: 29 AND2, 3 NOR2 and one AO32 on
+  the data side, and seven AO21 whose B input ORed the reset into the clock
+  gates' enables and the GAIN_INDEX load, tied low by the tie cells of
+  clusters 2 (the six clock gates) and 3 (the GAIN_INDEX load). No spare gate is needed, so every cluster keeps its
+  whole mix and every site its reach.
+- **Routing.** Only the nets whose pins changed lose their wires. Global
+  routing is incremental, with the capacity of M5 and M6 taken away, and the
+  detailed router then routes those nets and moves what it must. It needs
+  every layer to reach the other nets' pins, so the changed nets are not
+  held below M5 in all cases. M7 to M9 and their vias keep release 1.2's
+  wiring, which the ``[frozen]`` section holds (``layers``). The router
+  rerouted 46 nets.
+- **Timing.** Worst setup and hold slack are unchanged (+68.9 and +13.8 ps
+  at SS, +208.1 and +10.0 ps at FF, the stage's own extraction). The
+  staging registers' worst hold slack falls from 30.7 to 25.8 ps at FF,
+  since the joined inputs load the data nets. A hold or setup miss would be
+  repaired in the same stage with spare buffers; none was needed.
+- **Frozen layout.** The top's ``[frozen]`` section has release 1.2's DEF as
+  its start and keeps the base layers, placement, pins, pin order, outline,
+  ports, the clock tree and M7 to M9 with their vias. No cell needs an
+  exception.
+- **Equivalence.** Sign-off's equivalence check compares the layout with
+  release 1.2's synthesized netlist rewired by the same script
+  (``build/yushan_dds_metal/synth_patched.v``), and its RTL check compares it
+  with ``rtl/``. ``make eq-top`` proves the layout against ``rtl/`` as well.
 
 Verification
 ------------

@@ -11,10 +11,11 @@ SRAM_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/model
 
 include tools/checks.mk
 
+# The coupling check reads the tile's sign-off run, so it runs after both levels' sign-off.
 .PHONY: own-checks check-scan check-xprop check-xprop-rtl check-xprop-netlist check-chain-latency check-queue check-m7 \
   check-ir check-reset-domains check-spares check-reset-bench eq-tile eq-top
 own-checks: check-scan check-xprop check-chain-latency check-queue check-m7 check-ir check-reset-domains check-spares \
-  check-reset-bench eq-tile eq-top
+  check-reset-bench eq-tile eq-top check-coupling
 
 # LAST NETLIST OF EACH LEVEL
 # Routing writes final.v. Until it does, the netlist is written from the DEF of the latest stage.

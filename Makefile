@@ -32,7 +32,7 @@ FORCE:
 # CI_JOBS at a time beside the mutant draws.
 CI_JOBS ?= 3
 CI_CHECKS := test function mutants early check-floorplan check-routing check-scan check-xprop-rtl check-queue check-m7 \
-  check-reset-domains check-spares check-reset-bench eco-frozen eq-tile eq-top
+  check-reset-domains check-spares check-reset-bench check-staging-bench eco-frozen eq-tile eq-top
 ci: metal
 	$(MAKE) --no-print-directory -j $(CI_JOBS) $(CI_CHECKS)
 

@@ -271,6 +271,27 @@ no hold check. The views give these bounds as setup arcs at the reset pins,
 and the chip need not time the assertion against a clock. The reset windows
 of release 1.1 are unchanged in 1.2.
 
+Software sees the resets through the register port. The staging registers
+(``SEG_WORD0`` to ``SEG_WORD3``, ``GAIN_INDEX``, ``GAIN_WDATA_LO`` and
+``GAIN_WDATA_HI``) have no reset and keep what software last wrote through
+either reset or both, so a ``SEG_PUSH`` or ``GAIN_WRITE`` that the register
+port sends again after a core reset pushes the same segment or writes the same
+table word. They are unknown after power-up, and software must write all seven
+before its first ``SEG_PUSH`` or ``GAIN_WRITE``. A core reset empties the
+segment queue and stops every tone, while the efficiency table keeps its
+words. After a core reset software reads STATUS and pushes again the segments
+that are missing, because a push carried out before the reset was lost with
+the queue, and one that the port sent again is in the queue once. A register
+reset alone may drop an access that the core had not seen, which software
+finds in the same way or by reading the table word back (interface
+specification, section Registers).
+
+This holds for the RTL in ``rtl/``. Release 1.2, whose layout the figures
+above describe, cleared the staging registers on a core reset, so an access
+sent again after the reset carried zeros. The bench run ``reset_sweep`` pushes
+and writes the table across each reset at 28 points, and
+``make check-staging-bench`` shows that the run fails on the RTL of 1.2.
+
 Scan
 ----
 

@@ -649,7 +649,9 @@ Run                What it checks
 ``reset_traffic``  each reset alone in mid-traffic and both together, at
                    their minimum lengths, with an access right after each
 ``reset_sweep``    each reset started in every core cycle of an access, with
-                   the outcomes the specification allows
+                   the outcomes the specification allows, then a push and
+                   a table write across each reset, the staging registers
+                   read back and the pushed tone against the model
 ``queue_race``     a push swept one core cycle at a time around 64 takes
                    from a full queue, each outcome read from STATUS, the
                    counts and the samples against the model

@@ -13,9 +13,9 @@ include tools/checks.mk
 
 # The coupling check reads the tile's sign-off run, so it runs after both levels' sign-off.
 .PHONY: own-checks check-scan check-xprop check-xprop-rtl check-xprop-netlist check-chain-latency check-queue check-m7 \
-  check-ir check-reset-domains check-spares check-reset-bench eq-tile eq-top
+  check-ir check-reset-domains check-spares check-reset-bench check-staging-bench eq-tile eq-top
 own-checks: check-scan check-xprop check-chain-latency check-queue check-m7 check-ir check-reset-domains check-spares \
-  check-reset-bench eq-tile eq-top check-coupling
+  check-reset-bench check-staging-bench eq-tile eq-top check-coupling
 
 # LAST NETLIST OF EACH LEVEL
 # Routing writes final.v. Until it does, the netlist is written from the DEF of the latest stage.
@@ -227,6 +227,36 @@ check-reset-bench: $(SRC_1_1)/applied
 	  echo "PASS reset_bench_bad_input $$(grep -cE 'ERROR (dac_valid|dac_sample|reg_ack|reg_rdata) changed at' $(RESET_BENCH_LOG)) changes away from a clock edge on release 1.1's RTL, test $(RESET_BENCH_TEST)"; \
 	  echo "1 passed, 0 failed"; \
 	else echo "FAIL reset_bench_bad_input the bench did not fail on release 1.1's RTL as it should, see $(RESET_BENCH_LOG)"; \
+	  echo "0 passed, 1 failed"; exit 1; fi
+
+# STAGING REGISTERS ON THE 1.2 RTL
+# The reset_sweep run pushes and writes the table across each reset, and checks the queue, the table and
+# the staging registers afterwards. Release 1.2's RTL cleared the staging registers on a core reset, so the
+# push that the port sent again carried an all-zero segment, whose start sample 0 lies in the past and makes
+# it late, and the table write put a zero word at index 0. The bench must fail there on one of the two.
+# Every error is reported, so that both can be counted.
+STAGING_BENCH_DIR ?= $(CHECKS_DIR)/staging_bench
+STAGING_BENCH_TEST ?= reset_sweep
+STAGING_BENCH_RTL ?= $(call release_rtl,$(SRC_1_2),$(ADDED_SINCE_1_2),$(TOP_RTL) rtl/$(TILE).sv)
+STAGING_BENCH_LOG := $(STAGING_BENCH_DIR)/run.log
+STAGING_PUSH_ERROR := ERROR SEG_PUSH across .*: LATE_COUNT [0-9]+, a late segment was pushed
+STAGING_GAIN_ERROR := ERROR GAIN_WRITE across .*: word 0x00 reads 0x0{16},
+
+check-staging-bench: $(SRC_1_2)/applied
+	@mkdir -p $(STAGING_BENCH_DIR)
+	@printf '%s\n' $(STAGING_BENCH_RTL) $(SRAM_MODELS) "$(call xprop_library,$(QUEUE_CELLS))" tb/yushan_tb.sv \
+	  > $(STAGING_BENCH_DIR)/run.f
+	@status=0; \
+	$(call run_rtl_bench,$(STAGING_BENCH_DIR)/run.f,yushan_tb,$(STAGING_BENCH_DIR)/cache,$(CHECK_THREADS)) \
+	  +test=$(STAGING_BENCH_TEST) +reports=1000000 > $(STAGING_BENCH_LOG) 2>&1 || status=$$?; \
+	pushes=$$(grep -cE "$(STAGING_PUSH_ERROR)" $(STAGING_BENCH_LOG) || true); \
+	zeros=$$(grep -cE "$(STAGING_GAIN_ERROR)" $(STAGING_BENCH_LOG) || true); \
+	if ! grep -q "^\[[0-9]*\] run $(STAGING_BENCH_TEST)" $(STAGING_BENCH_LOG); then \
+	  echo "FAIL staging_bench_bad_input error the bench did not start, see $(STAGING_BENCH_LOG)"; echo "0 passed, 1 failed"; exit 1; \
+	elif [ $$status -ne 0 ] && [ $$((pushes + zeros)) -gt 0 ]; then \
+	  echo "PASS staging_bench_bad_input on release 1.2's RTL, test $(STAGING_BENCH_TEST): $$pushes pushes across a reset left a late segment in place of the written one, word 0 read as zero after $$zeros table writes"; \
+	  echo "1 passed, 0 failed"; \
+	else echo "FAIL staging_bench_bad_input the bench did not fail on release 1.2's RTL for its cleared staging registers, see $(STAGING_BENCH_LOG)"; \
 	  echo "0 passed, 1 failed"; exit 1; fi
 
 # SPARE CELLS

@@ -45,6 +45,11 @@ Modelling choices:
   samples of tones whose amplitude changes.
 - Slice.beats lists the sequencer's beats (APPLY and staging) by sample and
   half. Refresh AMP beats, REPORT beats and idle beats are not listed.
+- The staging registers (StagingRegisters) have no reset. They hold None from
+  power-up until written, and no reset changes them, so a SEG_PUSH or
+  GAIN_WRITE after a core reset sends what software wrote before it. Which
+  accesses a reset loses or repeats is left to the bench, which knows their
+  outcome.
 - Everything else in a sample (phase, frequency, sine, product, sum, output
   rounding) is exact integer arithmetic.
 """
@@ -174,6 +179,43 @@ class Segment:
     @classmethod
     def from_word(cls, word):
         return cls(word >> 107, word >> 100, word >> 68, word >> 48, word >> 16, word & 0xFFFF)
+
+
+# STAGING REGISTERS
+SEG_WORD0 = 0x0008
+GAIN_INDEX = 0x0010
+GAIN_WDATA_LO = 0x0011
+GAIN_WDATA_HI = 0x0012
+STAGING_ADDRESSES = (SEG_WORD0, SEG_WORD0 + 1, SEG_WORD0 + 2, SEG_WORD0 + 3, GAIN_INDEX, GAIN_WDATA_LO, GAIN_WDATA_HI)
+
+
+class StagingRegisters:
+    """SEG_WORD0 to SEG_WORD3, GAIN_INDEX and GAIN_WDATA_LO/HI as software sees them."""
+
+    def __init__(self):
+        self.values = dict.fromkeys(STAGING_ADDRESSES)
+
+    def write(self, address, data):
+        if address in self.values:
+            self.values[address] = data & (0xFF if address == GAIN_INDEX else MASK32)
+
+    def read(self, address):
+        return self.values[address]
+
+    def _written(self, access):
+        unknown = [f"0x{address:04x}" for address, value in self.values.items() if value is None]
+        if unknown:
+            raise ValueError(f"{access} before the first write of staging registers {', '.join(unknown)}")
+
+    def segment(self):
+        """The segment that a SEG_PUSH sends."""
+        self._written("SEG_PUSH")
+        return Segment.from_word(sum(self.values[SEG_WORD0 + number] << (32 * number) for number in range(4)))
+
+    def gain_write(self):
+        """(word address, 64-bit word) that a GAIN_WRITE writes."""
+        self._written("GAIN_WRITE")
+        return self.values[GAIN_INDEX], self.values[GAIN_WDATA_HI] << 32 | self.values[GAIN_WDATA_LO]
 
 
 Beat = namedtuple("Beat", "index half kind tone data")

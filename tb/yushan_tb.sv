@@ -16,6 +16,12 @@ module yushan_tb;
   localparam logic [15:0] ADDR_SEG_WORD2 = 16'h000A;
   localparam logic [15:0] ADDR_SEG_WORD3 = 16'h000B;
   localparam logic [15:0] ADDR_SEG_PUSH = 16'h000C;
+  localparam logic [15:0] ADDR_GAIN_INDEX = 16'h0010;
+  localparam logic [15:0] ADDR_GAIN_WDATA_LO = 16'h0011;
+  localparam logic [15:0] ADDR_GAIN_WDATA_HI = 16'h0012;
+  localparam logic [15:0] ADDR_GAIN_WRITE = 16'h0013;
+  localparam logic [15:0] ADDR_GAIN_RDATA_LO = 16'h0014;
+  localparam logic [15:0] ADDR_GAIN_RDATA_HI = 16'h0015;
   localparam logic [15:0] ADDR_ACTIVE0 = 16'h0020;
   localparam logic [31:0] ID_VALUE = 32'h5944_0000 | LANES;
 
@@ -40,6 +46,8 @@ module yushan_tb;
   localparam int OP_RACE = 'h11;
   localparam int OP_RACE_END = 'h12;
   localparam int OP_PHASES = 'h13;
+  localparam int OP_STAGING = 'h14;
+  localparam int OP_STAGING_END = 'h15;
 
   // RESET SELECTION
   localparam int RESET_CORE = 1;
@@ -51,6 +59,12 @@ module yushan_tb;
   localparam int OUTCOME_AFTER_CORE_RESET = 1;
   localparam int OUTCOME_ABANDONED = 2;      // the host dropped it in its own reset
   localparam int OUTCOME_ACKED_IN_RESET = 3; // acknowledged in the first reg_clk edges of a core reset
+
+  // READ AND WRITE MODES
+  localparam int READ_UNLESS_DROPPED = 1;    // the first value, or the second if the host dropped the access
+  localparam int READ_BY_OUTCOME = 2;        // the first if carried out before the reset, else the second
+  localparam int READ_PLUS_RACE_DROPS = 3;
+  localparam int WRITE_IF_DONE_BEFORE = 2;   // only if the access across the reset was carried out before it
 
   // SIZES AND TIMING
   localparam int PROGRAM_WORDS = 1 << 16;
@@ -662,11 +676,17 @@ module yushan_tb;
     return outcome == OUTCOME_ACKED || outcome == OUTCOME_ACKED_IN_RESET;
   endfunction
 
-  // Mode 3 adds the pushes that the race run saw dropped.
   function automatic logic [31:0] pick(input int mode, input logic [31:0] first, input logic [31:0] second);
-    if (mode == 3)
+    if (mode == READ_PLUS_RACE_DROPS)
       return first + 32'(race_drops);
-    return (mode == 2 && !done_before(last_outcome)) ? second : first;
+    return (mode == READ_BY_OUTCOME && !done_before(last_outcome)) ? second : first;
+  endfunction
+
+  function automatic bit read_matches(input int mode, input logic [31:0] value, input logic [31:0] first,
+                                      input logic [31:0] second);
+    if (mode == READ_UNLESS_DROPPED && last_outcome == OUTCOME_ABANDONED && value === second)
+      return 1'b1;
+    return value === pick(mode, first, second);
   endfunction
 
   task automatic check_sample_read(input int base);
@@ -803,10 +823,12 @@ module yushan_tb;
     end
 
     case (kind)
+      // The push sends the kept staging words, a segment for a tone beyond the slice, which is dropped when
+      // taken. A core reset clears DROP_COUNT, so it counts the push only if the port sent it again.
       0: begin
         if (which == RESET_CORE) begin
-          check_read(ADDR_LATE_COUNT, done_before(outcome) ? 32'd0 : 32'd1, "push across a core reset");
-          check_read(ADDR_DROP_COUNT, 32'd0, "push across a core reset");
+          check_read(ADDR_LATE_COUNT, 32'd0, "push across a core reset");
+          check_read(ADDR_DROP_COUNT, done_before(outcome) ? 32'd0 : 32'd1, "push across a core reset");
         end else if (which == RESET_REG) begin
           reg_read(ADDR_DROP_COUNT, data);
           if (data > 1 || (outcome == OUTCOME_ACKED && data != 1))
@@ -818,10 +840,8 @@ module yushan_tb;
         end
       end
       1: begin
-        if (done_before(outcome) && data != mark)
-          fail($sformatf("read before a reset returned 0x%08h, outcome %0d", data, outcome));
-        if (outcome == OUTCOME_AFTER_CORE_RESET && data != 0)
-          fail($sformatf("read completed after a core reset returned 0x%08h, not the reset value", data));
+        if (outcome != OUTCOME_ABANDONED && data !== mark)
+          fail($sformatf("read of a staging word across a reset returned 0x%08h, outcome %0d", data, outcome));
       end
       2: begin
         if (outcome == OUTCOME_AFTER_CORE_RESET && int'(data) > ack_pulse + SYNC_LATENCY / 2 + 1)
@@ -835,13 +855,10 @@ module yushan_tb;
       default: begin
         reg_read(ADDR_SEG_WORD1, data);
         if (which == RESET_CORE) begin
-          if (data != (done_before(outcome) ? 32'h0 : mark))
+          if (data !== mark)
             fail($sformatf("write across a core reset left 0x%08h, outcome %0d", data, outcome));
-        end else if (which == RESET_REG) begin
-          if (data != mark && (outcome == OUTCOME_ACKED || data != ~mark))
-            fail($sformatf("write across a register reset left 0x%08h, outcome %0d", data, outcome));
-        end else if (data != 0) begin
-          fail($sformatf("write across both resets left 0x%08h", data));
+        end else if (data !== mark && (outcome == OUTCOME_ACKED || data !== ~mark)) begin
+          fail($sformatf("write across reset %0d left 0x%08h, outcome %0d", which, data, outcome));
         end
       end
     endcase
@@ -961,6 +978,147 @@ module yushan_tb;
                      core_hit, PHASE_BINS_CORE, reg_hit, PHASE_BINS_REG));
     if (step_ns * real'(points - 1) < real'(length) * rise_period_ns)
       fail($sformatf("reset %0d offsets end before the access does", which));
+  endtask
+
+  // STAGING REGISTERS ACROSS A RESET
+  // A SEG_PUSH or GAIN_WRITE with a minimum-length reset at an offset from its request. The program gives
+  // the staging registers as it wrote them, the table word that the write replaces and word 0. Where the
+  // specification lets the reset lose the push (a core reset empties the queue) or the write (a register
+  // reset drops the request), the bench sends it again, so that the segment is queued once and the word
+  // written whichever way the reset fell, as the program's samples expect.
+  localparam logic [15:0] STAGING_ADDRESS [7] = '{ADDR_SEG_WORD0, ADDR_SEG_WORD1, ADDR_SEG_WORD2, ADDR_SEG_WORD3,
+                                                   ADDR_GAIN_INDEX, ADDR_GAIN_WDATA_LO, ADDR_GAIN_WDATA_HI};
+  localparam int STAGING_PHASE_BINS = 4;
+  int staging_outcomes [2][4];                    // by access (push, table write) and outcome
+  int staging_sent_again [2];
+  int staging_core_bins [STAGING_PHASE_BINS];
+  int staging_reg_bins [STAGING_PHASE_BINS];
+  int staging_points = 0;
+
+  function automatic string access_name(input int access);
+    if (access == 0)
+      return "SEG_PUSH";
+    return "GAIN_WRITE";
+  endfunction
+
+  task automatic read_gain_word(output logic [63:0] word);
+    logic [31:0] low;
+    logic [31:0] high;
+    reg_read(ADDR_GAIN_RDATA_LO, low);
+    reg_read(ADDR_GAIN_RDATA_HI, high);
+    word = {high, low};
+  endtask
+
+  // Segments queued or staged, while no APPLY is due
+  task automatic read_queued(output int queued, output logic [31:0] late);
+    logic [31:0] status;
+    reg_read(ADDR_STATUS, status);
+    reg_read(ADDR_LATE_COUNT, late);
+    queued = int'(status[9:0]) + int'(status[11]);
+  endtask
+
+  task automatic staging_point(input int which, input int access, input real offset_ns, input logic [31:0] staged [7],
+                               input logic [63:0] held, input logic [63:0] first_word);
+    logic [31:0] data;
+    logic [31:0] late;
+    logic [63:0] word;
+    logic [63:0] written;
+    int outcome;
+    int serial;
+    int queued;
+    int expected;
+    string point;
+
+    serial = drive_serial;
+    reset_busy = 1'b1;
+    fork
+      reset_at_offset(which, offset_ns, serial);
+    join_none
+    host_access(1'b1, access == 0 ? ADDR_SEG_PUSH : ADDR_GAIN_WRITE, 32'h0, data, outcome);
+    host_idle();
+    wait (!reset_busy);
+    last_outcome = outcome;
+    staging_points++;
+    staging_outcomes[access][outcome]++;
+    if ((which & RESET_CORE) != 0) begin
+      staging_core_bins[int'($floor(fall_core_phase_ns / rise_period_ns * STAGING_PHASE_BINS)) % STAGING_PHASE_BINS]++;
+      staging_reg_bins[int'($floor(fall_reg_phase_ns / REG_PERIOD_NS * STAGING_PHASE_BINS)) % STAGING_PHASE_BINS]++;
+    end
+    point = $sformatf("%s across reset %0d at +%0.3f ns (outcome %0d)", access_name(access), which, offset_ns, outcome);
+
+    // Every staging register, from the first cycle after the reset
+    drive_now = 1'b1;
+    foreach (STAGING_ADDRESS[i]) begin
+      reg_read(STAGING_ADDRESS[i], data);
+      if (data !== staged[i])
+        fail($sformatf("%s: staging register 0x%04h reads 0x%08h, written 0x%08h before the reset", point,
+                       STAGING_ADDRESS[i], data, staged[i]));
+    end
+
+    if (access == 0) begin
+      if ((which & RESET_CORE) != 0)
+        expected = (which == RESET_CORE && !done_before(outcome)) ? 1 : 0;
+      else
+        expected = (outcome == OUTCOME_ACKED) ? 1 : -1;
+      read_queued(queued, late);
+      if (queued > 1 || (expected >= 0 && queued != expected))
+        fail($sformatf("%s: %0d segments queued or staged after the reset, expected %0d", point, queued, expected));
+      if (queued == 0) begin
+        reg_write(ADDR_SEG_PUSH, 32'h0);
+        staging_sent_again[access]++;
+        read_queued(queued, late);
+      end
+      if (late != 0)
+        fail($sformatf("%s: LATE_COUNT %0d, a late segment was pushed, not the written one for tone %0d at sample %0d",
+                       point, late, staged[3][10:4], staged[3][31:11]));
+      else if (queued != 1)
+        fail($sformatf("%s: %0d segments queued or staged, expected the written one once", point, queued));
+    end else begin
+      written = {staged[6], staged[5]};
+      reg_write(ADDR_GAIN_INDEX, staged[4]);
+      read_gain_word(word);
+      if (word !== written && word === held && (which & RESET_REG) != 0 && outcome == OUTCOME_ABANDONED) begin
+        reg_write(ADDR_GAIN_WRITE, 32'h0);
+        staging_sent_again[access]++;
+        read_gain_word(word);
+      end
+      if (word !== written)
+        fail($sformatf("%s: word 0x%02h reads 0x%016h, written 0x%016h over 0x%016h", point, staged[4][7:0], word,
+                       written, held));
+      reg_write(ADDR_GAIN_INDEX, 32'h0);
+      read_gain_word(word);
+      if (word !== first_word)
+        fail($sformatf("%s: word 0x00 reads 0x%016h, held 0x%016h before the reset", point, word, first_word));
+      reg_write(ADDR_GAIN_INDEX, staged[4]);
+    end
+    host_idle();
+  endtask
+
+  // Each kind of access must have met a core reset both before it was carried out and after, at every
+  // phase of both clocks.
+  task automatic staging_summary();
+    int core_hit;
+    int reg_hit;
+    core_hit = 0;
+    reg_hit = 0;
+    foreach (staging_core_bins[bin]) begin
+      core_hit += int'(staging_core_bins[bin] > 0);
+      reg_hit += int'(staging_reg_bins[bin] > 0);
+    end
+    for (int access = 0; access < 2; access++) begin
+      $display("[%0t] %s across resets: %0d acknowledged before the reset, %0d in its first edges, %0d sent again after a core reset, %0d dropped, %0d sent again by the bench",
+               $time, access_name(access), staging_outcomes[access][OUTCOME_ACKED],
+               staging_outcomes[access][OUTCOME_ACKED_IN_RESET], staging_outcomes[access][OUTCOME_AFTER_CORE_RESET],
+               staging_outcomes[access][OUTCOME_ABANDONED], staging_sent_again[access]);
+      if (staging_outcomes[access][OUTCOME_AFTER_CORE_RESET] == 0
+          || staging_outcomes[access][OUTCOME_ACKED] + staging_outcomes[access][OUTCOME_ACKED_IN_RESET] == 0)
+        fail($sformatf("the core resets fell only before or only after the %s accesses were carried out",
+                       access_name(access)));
+    end
+    $display("[%0t] %0d staging points; core resets fell in %0d of %0d core_clk phases and %0d of %0d reg_clk phases",
+             $time, staging_points, core_hit, STAGING_PHASE_BINS, reg_hit, STAGING_PHASE_BINS);
+    if (core_hit < STAGING_PHASE_BINS || reg_hit < STAGING_PHASE_BINS)
+      fail("the core resets of the staging points missed a phase of a clock");
   endtask
 
   // QUEUE RACE
@@ -1161,6 +1319,10 @@ module yushan_tb;
     int core_cycles;
     int reg_cycles;
     int flags;
+    real offset_ns;
+    logic [31:0] staged [7];
+    logic [63:0] held;
+    logic [63:0] first_word;
 
     forever begin
       word = next_word();
@@ -1214,7 +1376,8 @@ module yushan_tb;
 
         OP_WRITE: begin
           data = next_word();
-          reg_write(16'(argument), data);
+          if (int'(argument[17:16]) != WRITE_IF_DONE_BEFORE || done_before(last_outcome))
+            reg_write(16'(argument), data);
           if (!register_op(program_words[program_counter]))
             host_idle();
         end
@@ -1226,7 +1389,7 @@ module yushan_tb;
           reg_read(16'(argument), data);
           if (!register_op(program_words[program_counter]))
             host_idle();
-          if ((data & mask) != pick(int'(argument[17:16]), first, second))
+          if (!read_matches(int'(argument[17:16]), data & mask, first, second))
             fail($sformatf("0x%04h reads 0x%08h, expected 0x%08h under mask 0x%08h (outcome %0d)",
                            16'(argument), data, pick(int'(argument[17:16]), first, second), mask, last_outcome));
         end
@@ -1340,6 +1503,25 @@ module yushan_tb;
           tone_number = int'(data[22:16]);
           tone_amplitude = data[15:0];
           phase_sweep(int'(argument[3:0]), index, delay);
+        end
+
+        OP_STAGING: begin
+          offset_ns = real'(next_word()) / 1000.0;
+          foreach (staged[i])
+            staged[i] = next_word();
+          held = '0;
+          first_word = '0;
+          if (argument[4]) begin
+            held[31:0] = next_word();
+            held[63:32] = next_word();
+            first_word[31:0] = next_word();
+            first_word[63:32] = next_word();
+          end
+          staging_point(int'(argument[3:0]), int'(argument[4]), offset_ns, staged, held, first_word);
+        end
+
+        OP_STAGING_END: begin
+          staging_summary();
         end
 
         OP_WINDOW: begin

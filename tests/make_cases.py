@@ -9,7 +9,7 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
 import yushan_model as model  # noqa: E402
-from yushan_model import Segment, Slice  # noqa: E402
+from yushan_model import Segment, Slice, StagingRegisters  # noqa: E402
 
 PACKAGE = model.PACKAGE
 NUM_TONES = PACKAGE["NUM_TONES"]
@@ -44,6 +44,7 @@ GAIN_RDATA_HI = 0x0015
 ACTIVE0 = 0x0020
 ACTIVE_WORDS = 4
 ACTIVE_ADDRESSES = tuple(ACTIVE0 + word for word in range(ACTIVE_WORDS))
+STAGING_ADDRESSES = model.STAGING_ADDRESSES
 ID_VALUE = 0x5944_0000 | LANES
 
 # OPCODES, as tb/yushan_tb.sv decodes them
@@ -67,6 +68,8 @@ OP_SAMPLE_READ = 0x10
 OP_RACE = 0x11
 OP_RACE_END = 0x12
 OP_PHASES = 0x13
+OP_STAGING = 0x14
+OP_STAGING_END = 0x15
 
 RESET_CORE = 1
 RESET_REG = 2
@@ -75,9 +78,13 @@ RESET_BOTH = 3
 EPOCH_UNCHECKED = 2   # the bench counts and times the epoch's samples but compares none
 
 READ_EQUAL = 0
+READ_UNLESS_DROPPED = 1   # the first value, or the second where the host dropped the access in its own reset
 READ_BY_OUTCOME = 2   # first value if the access was carried out before the reset (reg_ack before it or in
                       # its first reg_clk edges), else the second
 READ_PLUS_RACE_DROPS = 3   # the value plus the race pushes that the bench saw dropped
+
+WRITE_ALWAYS = 0
+WRITE_IF_DONE_BEFORE = 2   # only if the access across the last reset was carried out before it
 
 # TIMING
 CORE_PERIOD_NS = 0.666667
@@ -137,7 +144,7 @@ class Case:
         self.words = []
         self.samples = []
         self.plan = 0.0
-        self.shadow = {}
+        self.staging = StagingRegisters()
         self.gains = {}
         self.marks = 0
         self.epoch = None
@@ -199,10 +206,24 @@ class Case:
                                  f"sample {taken[id(segment)]}, not after its push ({by_index})")
 
     # REGISTER ACCESSES
-    def write(self, address, data, note=""):
-        self.emit(OP_WRITE, address, data & 0xFFFFFFFF, note=note or f"write 0x{address:04x}")
+    def write(self, address, data, note="", mode=WRITE_ALWAYS):
+        if mode != WRITE_ALWAYS and address in STAGING_ADDRESSES:
+            raise SystemExit(f"{self.name}: a conditional write of staging register 0x{address:04x}")
+        self.emit(OP_WRITE, address | (mode << 16), data & 0xFFFFFFFF, note=note or f"write 0x{address:04x}")
         self.plan += ACCESS_SAMPLES
-        self.shadow[address] = data & 0xFFFFFFFF
+        self.staging.write(address, data)
+        try:
+            if address == SEG_PUSH:
+                self.staging.segment()
+            elif address == GAIN_WRITE:
+                self.staging.gain_write()
+        except ValueError as error:
+            raise SystemExit(f"{self.name}: {error}")
+
+    def write_staging(self):
+        """Software's first write of every staging register after power-up, before any push or table write."""
+        for address in STAGING_ADDRESSES:
+            self.write(address, 0, note=f"staging register 0x{address:04x} after power-up")
 
     def read(self, address, expect, mask=0xFFFFFFFF, alternative=None, mode=READ_EQUAL, note=""):
         if alternative is None:
@@ -224,6 +245,8 @@ class Case:
         self.write(GAIN_WDATA_LO, data & 0xFFFFFFFF)
         self.write(GAIN_WDATA_HI, data >> 32)
         self.write(GAIN_WRITE, 0, note=f"gain word 0x{word:02x}")
+        if self.staging.gain_write() != (word, data):
+            raise SystemExit(f"{self.name}: the staging registers write {self.staging.gain_write()}, not word {word}")
         for slot, value in enumerate(values):
             self.gains[4 * word + slot] = value
             self.epoch.slice.set_gain(4 * word + slot, value)
@@ -239,21 +262,23 @@ class Case:
         words = segment.words()
         if not only_push:
             for number in (3, 2, 1, 0):
-                if self.shadow.get(SEG_WORD0 + number) != words[number]:
+                if self.staging.read(SEG_WORD0 + number) != words[number]:
                     self.write(SEG_WORD0 + number, words[number])
         self.write(SEG_PUSH, 0, note=f"push tone {segment.tone} at {segment.start}")
+        if self.staging.segment() != segment:
+            raise SystemExit(f"{self.name}: the staging registers push {self.staging.segment()}, not {segment}")
         self.epoch.pending.append((segment, free))
         return segment
 
     def cost(self, segments):
         """Register accesses that pushing these segments takes, from the current staging words."""
-        shadow = {number: self.shadow.get(SEG_WORD0 + number) for number in range(4)}
+        held = {number: self.staging.read(SEG_WORD0 + number) for number in range(4)}
         accesses = 0
         for segment in segments:
             words = segment.words()
             for number in range(4):
-                if shadow[number] != words[number]:
-                    shadow[number] = words[number]
+                if held[number] != words[number]:
+                    held[number] = words[number]
                     accesses += 1
             accesses += 1
         return accesses
@@ -371,7 +396,7 @@ class Case:
         epoch = self.epoch
         words = segment.words()
         for number in (3, 2, 1, 0):
-            if self.shadow.get(SEG_WORD0 + number) != words[number]:
+            if self.staging.read(SEG_WORD0 + number) != words[number]:
                 self.write(SEG_WORD0 + number, words[number])
         self.deadline(slack=SLACK)
         index = math.ceil(self.plan) + 10
@@ -451,6 +476,33 @@ class Case:
             self.last_wait = 0
         self.plan += ACCESS_SAMPLES
 
+    def staging_access(self, which, access, offset_ns, checks):
+        """A SEG_PUSH (access 0) or GAIN_WRITE (access 1) with a minimum-length reset offset_ns after its request.
+
+        The bench reads the staging registers back and sends the access again where the reset lost it, so
+        the segment is queued once, or the table word written, before the next deadline. checks counts the
+        bench's accesses after the reset.
+        """
+        values = [self.staging.read(address) for address in STAGING_ADDRESSES]
+        words = []
+        if access:
+            index, word = self.staging.gain_write()
+            held = model.gain_word(self.gains, index)
+            first = model.gain_word(self.gains, 0)
+            words = [held & 0xFFFFFFFF, held >> 32, first & 0xFFFFFFFF, first >> 32]
+            for slot in range(4):
+                self.gains[4 * index + slot] = (word >> (16 * slot)) & 0xFFFF
+                self.epoch.slice.set_gain(4 * index + slot, self.gains[4 * index + slot])
+        if which & RESET_CORE:
+            self.close_epoch(math.ceil(self.plan) + 400)
+            self.new_epoch()
+        self.emit(OP_STAGING, which | (access << 4), round(offset_ns * 1000), *values, *words,
+                  note=f"{'GAIN_WRITE' if access else 'SEG_PUSH'} across reset {which} at +{offset_ns:.3f} ns")
+        if which & RESET_CORE:
+            self.plan = 0.0
+            self.last_wait = 0
+        self.plan += (1 + checks) * ACCESS_SAMPLES
+
     # SYNC
     def sync(self, after, cycle):
         """Raise sync_in in the given cycle (0 or 1) after the cycle that follows output sample 'after'."""
@@ -478,10 +530,11 @@ class Case:
             self.close_epoch(length if length is not None else math.ceil(self.plan) + 50)
         self.emit(OP_END, note="end")
 
-        # Watchdog: three times the planned run, since a stuck run should end soon
+        # Watchdog: three times the planned run, since a stuck run should end soon, and the time given
+        # for the bench's own sweeps
         planned_us = self.planned_samples * 2 * CORE_PERIOD_NS / 1000
         if self.planned_samples:
-            self.words[self.init_at + 1][0] = math.ceil(3 * planned_us) + 20
+            self.words[self.init_at + 1][0] = self.watchdog_us + math.ceil(3 * planned_us) + 20
 
     def write_files(self, folder):
         """NAME.program.hex holds the words that tb/yushan_tb.sv runs, NAME.samples.hex the expected
@@ -516,6 +569,7 @@ def run_workload():
     """All tones start on one sample; then segments and gain accesses go on while every tone runs."""
     case = Case("workload", seed=1)
     case.init()
+    case.write_staging()
 
     # Tones of a tile share every staging word but the first, so a push costs two accesses. Their
     # frequencies differ in bits 31:28, and the tiles' frequencies by less than one gain index.
@@ -720,6 +774,7 @@ def run_start():
     """Every tone in waves one sample apart, starts 1,000 and 1,024 samples apart, and a segment far ahead."""
     case = Case("start", seed=2)
     case.init()
+    case.write_staging()
     for word in (0x20, 0x21, 0x22):
         case.write_gain_word(word)
     waves_end = every_tone_waves(case)
@@ -754,6 +809,7 @@ def run_start():
 def refresh_race_case(assignment):
     case = Case("refresh_race", seed=3)
     case.init()
+    case.write_staging()
     low, high = 0x12, 0x22              # two gain words, so the two frequencies differ only in bits 31:28
     case.write_gain_word(low)
     case.write_gain_word(high)
@@ -837,6 +893,7 @@ def run_tones():
     """Tones never started, one tone of a lane stopped, lanes and tiles gated and woken, gains followed."""
     case = Case("tones", seed=4)
     case.init()
+    case.write_staging()
     words = (0x00, 0x10, 0x11, 0x1F, 0x20, 0x21, 0xFF)
     for word in words:
         case.write_gain_word(word)
@@ -879,6 +936,7 @@ def run_sync():
     """Syncs in A and B slots while tones run, each followed by a segment that starts in the new count."""
     case = Case("sync", seed=5)
     case.init()
+    case.write_staging()
     case.write_gain_word(0x30)
     tones = list(range(32, 40))
     start = case.schedule([case.segment(0, tone, frequency(0xC0 + tone % 4, 0.3 + 0.05 * (tone % 8)),
@@ -908,6 +966,7 @@ def run_late():
     """Dropped, late and blocked segments, and a push into a full queue."""
     case = Case("late", seed=6)
     case.init()
+    case.write_staging()
     case.write_gain_word(0x28)
     freq = [frequency(0xA0 + slot, 0.5) for slot in range(4)]
 
@@ -971,6 +1030,7 @@ def run_queue_race():
     """Pushes swept over every cycle of a take from a full queue; each dropped one is pushed again."""
     case = Case("queue_race", seed=10)
     case.init()
+    case.write_staging()
     case.write_gain_word(0x28)
     points = RACE_POINTS
     spacing = RACE_SPACING
@@ -1012,7 +1072,7 @@ def run_queue_race():
     for number, (race, take) in enumerate(zip(races, takes)):
         words = race.words()
         for word in (3, 2, 1, 0):
-            if case.shadow.get(SEG_WORD0 + word) != words[word]:
+            if case.staging.read(SEG_WORD0 + word) != words[word]:
                 case.write(SEG_WORD0 + word, words[word])
         if case.plan > take - RACE_AIM_SAMPLES:
             raise SystemExit(f"queue_race: point {number} is planned too late")
@@ -1057,6 +1117,7 @@ def run_marks():
     """
     case = Case("marks", seed=11)
     case.init()
+    case.write_staging()
     case.write_gain_word(0x28)
     tone = 45
     freq = frequency(0xA1, 0.5)
@@ -1116,11 +1177,11 @@ def run_registers():
     case.init(access_at_release=True)
 
     # Reset values
+    # The staging registers have none and are unknown until written, so they are read only after a write.
     case.read(ID, ID_VALUE, note="ID in the first cycle after reset")
     case.read(STATUS, 0)
     case.sample_read()
-    for address in (LATE_COUNT, DROP_COUNT, SEG_WORD0, SEG_WORD0 + 1, SEG_WORD0 + 2, SEG_WORD0 + 3,
-                    GAIN_INDEX, GAIN_WDATA_LO, GAIN_WDATA_HI, GAIN_RDATA_HI) + ACTIVE_ADDRESSES:
+    for address in (LATE_COUNT, DROP_COUNT, GAIN_RDATA_HI) + ACTIVE_ADDRESSES:
         case.read(address, 0, note=f"reset value 0x{address:04x}")
 
     # Read and write
@@ -1215,6 +1276,7 @@ def run_reset_traffic():
     case = Case("reset_traffic", seed=8)
     case.init(core_cycles=CORE_RESET_CYCLES, reg_cycles=REG_RESET_CYCLES, access_at_release=True)
     case.read(ID, ID_VALUE, note="first cycle after both resets")
+    case.write_staging()
     case.write_gain_word(0x38)
     case.write_gain_word(0x39)
 
@@ -1239,24 +1301,40 @@ def run_reset_traffic():
     case.reset(RESET_REG, access_at_release=True)
     case.read(SEG_WORD0, 0x0BAD_F00D, note="first cycle after the register reset")
 
-    # Core reset alone while the sequencer stages, across a push
+    # Core reset alone while the sequencer stages, across a push of a segment that starts in the new count.
+    # The reset empties the queue, so the segment is queued once only if the port sent the push again, and
+    # is otherwise pushed again from the kept staging words.
+    kept = case.segment(0, 64, frequency(0xE0, 0.3), 25000, 0, 0x2468_0000)
+    checks = 5
+    kept.start = (1 + checks) * ACCESS_SAMPLES + 2 * SLACK + DEADLINE_TO_QUEUE + LEAD_WINDOW
+    for number in (3, 2, 1, 0):
+        case.write(SEG_WORD0 + number, kept.words()[number])
     case.pause(later - LEAD_WINDOW - COUNT_LEAD)
     case.reset_access(RESET_CORE, 12, True, SEG_PUSH, 0, length=later - LEAD_WINDOW + 40)
-    case.read(LATE_COUNT, 0, alternative=1, mode=READ_BY_OUTCOME, note="push carried out after the core reset")
-    case.read(SEG_WORD0 + 1, 0)
-    start = traffic([64, 65, 66])
+    case.read(STATUS, 0, alternative=1, mode=READ_BY_OUTCOME, note="push sent again after the core reset")
+    case.write(SEG_PUSH, 0, mode=WRITE_IF_DONE_BEFORE, note="push again if the reset emptied the queue")
+    case.epoch.pending.append((kept, False))
+    case.read(STATUS, 1)
+    case.read(LATE_COUNT, 0)
+    case.read(SEG_WORD0 + 1, kept.words()[1], note="kept through the core reset")
+    case.deadline(kept.start - LEAD_WINDOW - DEADLINE_TO_QUEUE - SLACK)
+    start = traffic([65, 66])
+    if start < kept.start:
+        raise SystemExit("reset_traffic: the traffic starts before the segment pushed across the core reset")
 
     # Core reset alone while idle, with a sync pulse inside it and an access right after
     case.pause(start + 300)
     case.reset(RESET_CORE, sync_pulse=True, access_at_release=True, length=start + 300 + 60)
-    case.read(SEG_WORD0, 0, note="first cycle after the core reset")
+    case.read(SEG_WORD0, case.staging.read(SEG_WORD0), note="first cycle after the core reset")
     start = traffic([67, 68])
 
     # Both resets together across an access, and an access right after
     case.pause(start + 200)
     case.reset_access(RESET_BOTH, 6, True, SEG_WORD0 + 2, 0x5555_AAAA, access_at_release=True,
                       length=start + 200 + 60)
-    case.read(SEG_WORD0 + 2, 0, note="first cycle after both resets")
+    case.read(SEG_WORD0 + 2, 0x5555_AAAA, alternative=case.staging.read(SEG_WORD0 + 2), mode=READ_UNLESS_DROPPED,
+              note="first cycle after both resets")
+    case.write(SEG_WORD0 + 2, 0x5555_AAAA, note="again, since the register reset may have lost it")
     case.read(LATE_COUNT, 0)
     start = traffic([69, 70, 71], start_gap=37)
     end = start + 200
@@ -1265,16 +1343,71 @@ def run_reset_traffic():
     return case
 
 
+# STAGING REGISTERS ACROSS RESETS
+STAGING_CORE_OFFSETS = [0.3 + 2.8 * number for number in range(7)] + [29.7]    # ns from the request to the reset
+STAGING_REG_OFFSETS = [1.1, 12.9, 31.9]
+STAGING_BOTH_OFFSETS = [0.7, 8.9, 32.9]
+STAGING_FIRST_WORD = 0x60
+PUSH_CHECKS = 12              # the bench's accesses after a push across a reset, at most
+GAIN_CHECKS = 17              # and after a table write
+STAGING_SLACK = 40
+STAGING_TONE_SAMPLES = 64     # exact samples of each pushed tone before the next point
+
+
+def staging_points(case):
+    """A SEG_PUSH and a GAIN_WRITE across each reset alone and both together, at offsets across the access and
+    both clocks' periods. The staging registers read back as written, the written segment is queued once and
+    plays, and its tone takes its amplitude from the table word written across the reset."""
+    case.write_gain_word(0)
+    points = ([(RESET_CORE, offset) for offset in STAGING_CORE_OFFSETS]
+              + [(RESET_REG, offset) for offset in STAGING_REG_OFFSETS]
+              + [(RESET_BOTH, offset) for offset in STAGING_BOTH_OFFSETS])
+
+    for number, (which, offset) in enumerate(points):
+        # A word that no tone has used, first at its old gains, then the new ones written across the reset
+        word = STAGING_FIRST_WORD + number
+        case.write_gain_word(word)
+        data = sum((0x4000 + ((4 * word + slot) * 0x3F1 + 0x777) % 0x4000) << (16 * slot) for slot in range(4))
+        case.write(GAIN_WDATA_LO, data & 0xFFFFFFFF)
+        case.write(GAIN_WDATA_HI, data >> 32)
+        case.staging_access(which, 1, offset, GAIN_CHECKS)
+
+        # A tone at a frequency in that word, pushed across the same kind of reset, starting soon after
+        segment = case.segment(0, (37 * number + 5) % NUM_TONES, frequency(4 * word + number % 4, 0.5),
+                               30000 + 997 * number, 0, 0x0123_4567 * number)
+        after = 0 if which & RESET_CORE else case.plan + case.cost([segment]) * ACCESS_SAMPLES
+        due = math.ceil(after + (1 + PUSH_CHECKS) * ACCESS_SAMPLES) + STAGING_SLACK
+        segment.start = due + DEADLINE_TO_QUEUE + LATE_LEAD + 10
+        words = segment.words()
+        for slot in (3, 2, 1, 0):
+            if case.staging.read(SEG_WORD0 + slot) != words[slot]:
+                case.write(SEG_WORD0 + slot, words[slot])
+        if case.staging.segment() != segment:
+            raise SystemExit(f"{case.name}: the staging registers hold another segment")
+        case.staging_access(which, 0, offset, PUSH_CHECKS)
+        case.epoch.pending.append((segment, True))
+        case.deadline(due)
+        case.wait(segment.start + STAGING_TONE_SAMPLES)
+
+    case.emit(OP_STAGING_END, note="staging summary")
+
+
 def run_reset_sweep():
-    """Each reset, alone and with the other, in every core_clk cycle of a register access."""
+    """Each reset, alone and with the other, in every core_clk cycle of a register access, then pushes and
+    table writes across each reset at offsets across the access."""
     case = Case("reset_sweep", seed=9, watchdog_us=120)
     case.init(core_cycles=CORE_RESET_CYCLES, reg_cycles=REG_RESET_CYCLES, access_at_release=True, silent=True)
     case.read(ID, ID_VALUE, note="first cycle after both resets")
+    case.write_staging()
     # Kinds of access: 0 push, 1 read of a staging word, 2 read of SAMPLE, 3 write of a staging word.
     # Each delay gets the kinds of the first mask, and one of the second mask's in turn.
     for which, every, rotated in ((RESET_CORE, 0b0001, 0b1110), (RESET_REG, 0b0000, 0b1111),
                                   (RESET_BOTH, 0b0000, 0b1001)):
         case.emit(OP_SWEEP, which | (every << 8) | (rotated << 12), 6, note=f"sweep reset {which}")
+
+    # The sweeps leave staging words of their own, which the program does not follow
+    case.write_staging()
+    staging_points(case)
     case.read(ID, ID_VALUE)
     case.finish()
     return case
@@ -1291,6 +1424,7 @@ def run_reset_phases():
     case = Case("reset_phases", seed=10, watchdog_us=400)
     case.init(core_cycles=CORE_RESET_CYCLES, reg_cycles=REG_RESET_CYCLES, access_at_release=True, silent=True)
     case.read(ID, ID_VALUE, note="first cycle after both resets")
+    case.write_staging()
     tone_frequency = frequency(0x44, 0.5)
     case.write_gain_word(0x44 // 4)
 

@@ -9,7 +9,7 @@ sys.path.insert(0, str(REPOSITORY / "model"))
 import coefficients  # noqa: E402
 import rtl_constants  # noqa: E402
 import yushan_model as model  # noqa: E402
-from yushan_model import Segment, Slice  # noqa: E402
+from yushan_model import Segment, Slice, StagingRegisters  # noqa: E402
 
 # Expected values follow the specification's formulas on the package
 # constants, read here once so that a patched model constant cannot move them.
@@ -504,6 +504,48 @@ def test_segment_words():
     assert Segment.from_word(segment.word) == segment
     assert segment.words()[3] >> 11 == 0x1ABCDE
     assert segment.chirp == -(1 << 19) and segment.frequency == MASK32 - 4
+
+
+# STAGING REGISTERS
+SEG_WORD0 = 0x0008
+GAIN_INDEX = 0x0010
+GAIN_WDATA_LO = 0x0011
+GAIN_WDATA_HI = 0x0012
+
+
+def written_registers(segment=None):
+    staging = StagingRegisters()
+    segment = segment or Segment(900, 12, 0x4567_89AB, -3, 0x1357_9BDF, 30000)
+    for number, word in enumerate(segment.words()):
+        staging.write(SEG_WORD0 + number, word)
+    staging.write(GAIN_INDEX, 0x1_0061)
+    staging.write(GAIN_WDATA_LO, 0x7777_6666)
+    staging.write(GAIN_WDATA_HI, 0x9999_8888)
+    return staging
+
+
+def test_staging_registers_send_what_was_written():
+    segment = Segment(900, 12, 0x4567_89AB, -3, 0x1357_9BDF, 30000)
+    staging = written_registers(segment)
+    assert staging.segment() == segment
+    assert staging.gain_write() == (0x61, 0x9999_8888_7777_6666)
+    assert staging.read(GAIN_INDEX) == 0x61
+
+
+def test_staging_registers_unknown_until_written():
+    staging = written_registers()
+    staging.values[GAIN_WDATA_HI] = None
+    with pytest.raises(ValueError, match="0x0012"):
+        staging.gain_write()
+    with pytest.raises(ValueError, match="SEG_PUSH"):
+        staging.segment()
+    assert StagingRegisters().read(SEG_WORD0) is None
+
+
+def test_staging_check_reports_a_wrong_word():
+    staging = written_registers()
+    staging.write(SEG_WORD0 + 3, 0)
+    assert staging.segment() != Segment(900, 12, 0x4567_89AB, -3, 0x1357_9BDF, 30000)
 
 
 # PACKAGE IN SYSTEMVERILOG

@@ -151,7 +151,8 @@ Review of the revised specification
        and the register port's replay wrote zeros into table word 0.
      - SEG_WORD, GAIN_INDEX and GAIN_WDATA registers have no reset, so a
        replayed access repeats exactly.
-     - run ``reset_sweep``
+     - run ``reset_sweep``; the RTL kept the reset on these registers until
+       release 1.3 (row W8)
    * - F2
      - medium
      - A lane gated when both state active bits fell froze the last products
@@ -394,8 +395,8 @@ review.
        core reset makes the port send again pushes an all-zero segment.
      - Closed in release 1.3: the staging registers have no reset, and the
        specification and plan say so (rows X1 to X9 review the change).
-     - ``staging_reset``; ``make check-staging-bench``, which fails on
-       release 1.2's RTL
+     - ``reset_sweep`` (its staging points); ``make check-staging-bench``,
+       which fails on release 1.2's RTL
 
 Review of the changes for release 1.3
 -------------------------------------
@@ -426,14 +427,16 @@ specification's sections on the registers and resets.
        push's acknowledge empties the queue with nothing sent again; the
        integration notes repeat it. Reviewer's alternative (keep the reset on
        the SEG_WORD registers) rejected for that reason.
-     - ``staging_reset`` (the pushed segment against the model)
+     - ``reset_sweep``: a push across each reset, the segment against the
+       model, with a start in reach of the restarted count. A start far
+       ahead, which waits at the head: open, no run.
    * - X2
      - medium
      - No bench run pushed after a core reset without writing the staging
        registers again, so a mutant that put the reset back would survive.
      - A bench run of its own for the change.
-     - ``staging_reset``; ``make check-staging-bench`` (fails on the 1.2
-       RTL, which is that mutant)
+     - ``reset_sweep`` (its staging points); ``make check-staging-bench``
+       (fails on the 1.2 RTL, which is that mutant)
    * - X3
      - medium
      - ``rtl/`` and ``tb/`` no longer hold release 1.1's RTL, against the
@@ -461,7 +464,7 @@ specification's sections on the registers and resets.
        efficiency table keeps its words through every reset.
      - Reworded: a staging register and a table word keep the write, a
        pushed segment is lost with the queue.
-     - ``staging_reset``
+     - ``reset_sweep`` (a table write across each reset, read back)
    * - X6
      - low
      - The plan's count of rewired pins did not add up (39 against 40).
@@ -482,7 +485,8 @@ specification's sections on the registers and resets.
        keep what software last wrote.
      - They hold the last write that the core carried out; after a register
        reset software writes the register again before the next push.
-     - ``staging_reset`` (a register reset over a staging write)
+     - ``reset_sweep`` (register resets over pushes and table writes, the
+       staging registers read back)
    * - X9
      - low
      - The tie-low nets of two top clusters now drive seven functional gate

@@ -286,11 +286,17 @@ reset alone may drop an access that the core had not seen, which software
 finds in the same way or by reading the table word back (interface
 specification, section Registers).
 
-This holds for the RTL in ``rtl/``. Release 1.2, whose layout the figures
-above describe, cleared the staging registers on a core reset, so an access
-sent again after the reset carried zeros. The bench run ``reset_sweep`` pushes
-and writes the table across each reset at 28 points, and
-``make check-staging-bench`` shows that the run fails on the RTL of 1.2.
+A segment that the port pushes again keeps the start sample that software
+wrote for the count before the reset, while the count restarts at 0. Software
+that pushes far ahead across a possible core reset reads STATUS after it: a
+start far ahead of the new count waits at the head of the queue, and a second
+core reset after the push's acknowledge empties the queue with nothing sent
+again.
+
+Release 1.2 cleared the staging registers on a core reset, so an access sent
+again after the reset carried zeros. The bench run ``reset_sweep`` pushes and
+writes the table across each reset at 28 points, and ``make
+check-staging-bench`` shows that the run fails on the RTL of 1.2.
 
 Scan
 ----

@@ -130,3 +130,7 @@ excerpts:
 	  --out runs/excerpts/$(TILE)_paths.txt
 	$(PYTHON) scripts/excerpts.py $(OWN_TOP_RUN) --label "$(TOP) in $(EXCERPT_LABEL)" --flat $(OWN_DIR)/flat \
 	  --out runs/excerpts/$(TOP)_paths.txt
+	$(PYTHON) scripts/excerpts.py $(OWN_TILE_RUN) --label "$(TILE) in $(EXCERPT_LABEL)" --survivors \
+	  --out runs/excerpts/$(TILE)_mutants.txt
+	$(PYTHON) scripts/excerpts.py $(OWN_TOP_RUN) --label "$(TOP) in $(EXCERPT_LABEL)" --survivors \
+	  --out runs/excerpts/$(TOP)_mutants.txt

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import json
 import re
 import sys
@@ -54,32 +55,18 @@ def main():
     parser.add_argument("--label", required=True, help="the run's name and commit, for the heading")
     parser.add_argument("--flat", help="the flat timing folder of the project's own checks (top level)")
     parser.add_argument("--turn", default="u_tile_5:u_tile_6", help="the chain pair that is the row turn")
+    parser.add_argument("--survivors", action="store_true",
+                        help="the mutant draw's figures and every mutant that was not caught, in place of the paths")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     run = Path(args.run)
     sections = []
     try:
-        report = json.loads((run / "report.json").read_text())
-        sections.append(("Worst setup path, SS, functional mode (sign-off, ns)",
-                         worst(run / "timing/func/SS/setup.rpt")[1]))
-        for mode, name in (("func", "functional"), ("shift", "scan shift")):
-            sections.append((f"Worst hold path, FF, {name} mode (sign-off, ns)",
-                             worst(run / f"timing/{mode}/FF/hold.rpt")[1]))
-        if args.flat:
-            turn = tuple(args.turn.split(":"))
-            for session, side, check in (("func_SS", "max", "setup at SS"), ("func_FF", "min", "hold at FF")):
-                found = paths(Path(args.flat) / session / f"pairs_{side}.rpt")
-                chain = [item for item in found if pair(item[1]) and pair(item[1]) != turn]
-                turned = [item for item in found if pair(item[1]) == turn]
-                if not chain or not turned:
-                    raise ValueError(f"{args.flat}/{session}: no chain pair or no row turn")
-                sections.append((f"Worst path between abutted tiles, {check} (flat timing, ps)", min(chain)[1]))
-                sections.append((f"Row turn {turn[0]} -> {turn[1]}, {check} (flat timing, ps)", turned[0][1]))
-        figures = report["figures"]
-        lines = [f"{text:50s} {figures[key]:.4g}" for key, text in FIGURES if key in figures]
-        lines += [f"{'verdict':50s} {report['verdict']}"]
-        sections.append(("Clock and IR figures (sign-off report)", lines))
+        if args.survivors:
+            sections = survivors(run)
+        else:
+            sections = main_paths(run, args)
     except (OSError, ValueError, KeyError) as error:
         print(f"excerpts: {error}", file=sys.stderr)
         return 1
@@ -89,6 +76,55 @@ def main():
         out += [title.upper(), ""] + [line.rstrip() for line in lines] + [""]
     Path(args.out).write_text("\n".join(out))
     return 0
+
+
+# MUTANTS
+# A mutant's place names the RTL as the run found it, with the build folder's path in front.
+def shorter(change):
+    return re.sub(r"^[^ ]*?/(rtl/)", r"\1", change)
+
+
+def survivors(run):
+    report = json.loads((run / "report.json").read_text())
+    check = report["checks"]["mutants"]
+    with open(run / "mutants" / "mutants.csv", newline="") as handle:
+        rows = list(csv.DictReader(handle))
+    if not rows:
+        raise ValueError(f"{run}/mutants/mutants.csv: no mutant")
+    counts = {}
+    for row in rows:
+        counts[row["verdict"]] = counts.get(row["verdict"], 0) + 1
+    lines = [f"{item['name']:10s} {item['status']:6s} {item['text']}" for item in check["items"]]
+    lines += ["", "verdicts: " + ", ".join(f"{count} {verdict}" for verdict, count in sorted(counts.items()))]
+    left = [f"{row['number']:>4s} {row['draw']:8s} {row['verdict']:10s} {row['run']:22s} {shorter(row['change'])}"
+            for row in rows if row["verdict"] != "caught"]
+    return [("Mutant draw (sign-off report)", lines),
+            ("Mutants not caught (mutants.csv)", left or ["none"])]
+
+
+def main_paths(run, args):
+    sections = []
+    report = json.loads((run / "report.json").read_text())
+    sections.append(("Worst setup path, SS, functional mode (sign-off, ns)",
+                     worst(run / "timing/func/SS/setup.rpt")[1]))
+    for mode, name in (("func", "functional"), ("shift", "scan shift")):
+        sections.append((f"Worst hold path, FF, {name} mode (sign-off, ns)",
+                         worst(run / f"timing/{mode}/FF/hold.rpt")[1]))
+    if args.flat:
+        turn = tuple(args.turn.split(":"))
+        for session, side, check in (("func_SS", "max", "setup at SS"), ("func_FF", "min", "hold at FF")):
+            found = paths(Path(args.flat) / session / f"pairs_{side}.rpt")
+            chain = [item for item in found if pair(item[1]) and pair(item[1]) != turn]
+            turned = [item for item in found if pair(item[1]) == turn]
+            if not chain or not turned:
+                raise ValueError(f"{args.flat}/{session}: no chain pair or no row turn")
+            sections.append((f"Worst path between abutted tiles, {check} (flat timing, ps)", min(chain)[1]))
+            sections.append((f"Row turn {turn[0]} -> {turn[1]}, {check} (flat timing, ps)", turned[0][1]))
+    figures = report["figures"]
+    lines = [f"{text:50s} {figures[key]:.4g}" for key, text in FIGURES if key in figures]
+    lines += [f"{'verdict':50s} {report['verdict']}"]
+    sections.append(("Clock and IR figures (sign-off report)", lines))
+    return sections
 
 
 if __name__ == "__main__":

@@ -48,6 +48,10 @@ own_checks = $(if $(filter SS,$(2)),setup,$(if $(filter FF,$(2)),hold,))
 # interface specification's edge counts rest.
 OWN_RESETS := core_rst_n reg_rst_n
 
+# The staging registers and their clock gates, which release 1.3's metal-only ECO rewired.
+OWN_ENDS := staging {u_reg_file.gen_seg_word*/D u_reg_file.gain_wdata_*/D u_reg_file.gain_index*/D \
+  u_reg_file.gen_seg_word*.u_seg_gate.u_icg/ENA u_reg_file.u_gain_*_gate.u_icg/ENA}
+
 OWN_INPUTS := $(OWN_TILE_RUN)/layout/final.v $(OWN_TOP_RUN)/layout/final.v scripts/flat_timing.tcl flow/handoff/block_ports.tcl \
   $(wildcard constraints/$(TOP)_*.sdc)
 
@@ -74,7 +78,7 @@ $(call own_facts,$(1)): $(OWN_INPUTS) $(OWN_TILE_RUN)/parasitics/$(call own_corn
 	  FLAT_ROOT=$(CURDIR) FLAT_SDC=constraints/$(TOP)_$(call own_mode,$(1)).sdc \
 	  FLAT_MODE=$(call own_mode,$(1)) FLAT_CORNER=$(call own_corner,$(1)) \
 	  FLAT_CHECKS="$(call own_checks,$(1),$(call own_corner,$(1)))" \
-	  FLAT_BOUNDARY=1 FLAT_RESETS="$(OWN_RESETS)" \
+	  FLAT_BOUNDARY=1 FLAT_RESETS="$(OWN_RESETS)" FLAT_ENDS="$(OWN_ENDS)" \
 	  FLAT_CLOCK=core_clk FLAT_CLOCK_PIN=core_clk FLAT_CHAIN_INPUTS="chain_sum_in* chain_bus_in*"; \
 	$$(call own_slot,$(STA) -threads $(OWN_THREADS) flow/handoff/block_ports.tcl > $$(@D)/sta.log 2>&1); \
 	if [ ! -f $$@ ] || [ ! -f $$(@D)/ports.tsv ]; then echo "flat timing $(1) failed, see $$(@D)/sta.log"; exit 1; fi
@@ -109,7 +113,8 @@ $(foreach session,$(OWN_SESSIONS),$(eval $(call own_model_session,$(session))))
 
 # CHECKS
 signoff-flat: $(foreach session,func_SS shift_SS func_FF shift_FF,$(call own_facts,$(session)))
-	$(PYTHON) scripts/flat_timing.py $^ --resets $(OWN_RESETS) --reset-session func:SS --reset-limit 666.667
+	$(PYTHON) scripts/flat_timing.py $^ --resets $(OWN_RESETS) --reset-session func:SS --reset-limit 666.667 \
+	  --ends $(firstword $(OWN_ENDS))
 
 signoff-clocks: $(foreach session,$(OWN_SESSIONS),$(call own_facts,$(session)))
 	$(PYTHON) scripts/check_clocks.py $^

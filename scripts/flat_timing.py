@@ -9,7 +9,7 @@ FIELDS = {
     "session": 2, "cells": 1, "unannotated": 2, "unannotated_loaded": 1, "unannotated_unknown": 1, "sdc": 1,
     "worst": 4, "tns": 2, "violators": 2, "pair": 6, "clock_slew": 3, "period": 1, "root": 1, "flop": 3,
     "tile_clock": 9, "in": 7, "out": 8, "gap": 3, "constant": 3, "abutted": 1, "macro_clock": 1, "model": 1,
-    "through": 7, "port": 3, "reset_arrival": 3,
+    "through": 7, "port": 3, "reset_arrival": 3, "ends": 6,
     "end": 0,
 }
 
@@ -150,6 +150,23 @@ def resets(facts, ports, limit, verdicts):
                        f" (under {limit:.1f} ps)")
 
 
+def ends(facts, check, names, verdicts):
+    """The worst path of the check to each named group of ends."""
+    found = {(record[0], record[1]): record[2:] for record in facts.records["ends"]}
+    for name in names:
+        label = f"{name} {check} {facts.mode} {facts.corner}"
+        if (name, check) not in found:
+            verdicts.judge(False, f"{label}: no figure in {facts.path}")
+            continue
+        slack, start, end, count = found[(name, check)][:4]
+        if slack == "none":
+            verdicts.judge(False, f"{label}: no timed path to its {count} pins")
+            continue
+        value = facts.number(slack, "slack")
+        verdicts.judge(value is not None and value >= 0,
+                       f"{label}: worst slack {value:+.1f} ps over {count} pins ({start} -> {end})")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Judges flat setup and hold of both levels from the timer's facts.")
     parser.add_argument("facts", nargs="+", help="facts files of flat_timing.tcl")
@@ -160,6 +177,8 @@ def main():
                         help="reset pins whose assertion must reach its registers within --reset-limit")
     parser.add_argument("--reset-session", default="func:SS", help="MODE:CORNER whose facts give the arrivals")
     parser.add_argument("--reset-limit", type=float, default=666.667, help="ps")
+    parser.add_argument("--ends", nargs="*", default=[], metavar="NAME",
+                        help="groups of ends (FLAT_ENDS) whose worst slack is judged in every expected session")
     args = parser.parse_args()
 
     verdicts = Verdicts()
@@ -175,6 +194,7 @@ def main():
             verdicts.judge(False, f"{check} {mode} {corner}: no facts file for this session")
             continue
         slacks(facts, check, turn, verdicts)
+        ends(facts, check, args.ends, verdicts)
     if args.resets:
         facts = sessions.get(tuple(args.reset_session.split(":")))
         if facts is None:

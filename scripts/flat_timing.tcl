@@ -219,6 +219,27 @@ foreach flat::check [flat::optional FLAT_CHECKS] {
   }
 }
 
+# NAMED ENDS
+# FLAT_ENDS lists groups as NAME {PIN PATTERN ...}: the worst path of each check to the group's pins, with its
+# report, for the registers that a change touched.
+foreach {flat::group flat::patterns} [flat::optional FLAT_ENDS] {
+  set flat::pins [get_pins -quiet $flat::patterns]
+  if {![llength $flat::pins]} { error "flat_timing: no pin matches the group $flat::group" }
+  foreach flat::check [flat::optional FLAT_CHECKS] {
+    set flat::side [dict get {setup max hold min} $flat::check]
+    set flat::ends [find_timing_paths -to $flat::pins -path_delay $flat::side -group_path_count 1 -sort_by_slack]
+    if {![llength $flat::ends]} {
+      flat::emit ends $flat::group $flat::check none - - [llength $flat::pins]
+      continue
+    }
+    set flat::end [lindex $flat::ends 0]
+    flat::emit ends $flat::group $flat::check [flat::ps [$flat::end slack]] \
+      [flat::name [get_property $flat::end startpoint]] [flat::name [$flat::end pin]] [llength $flat::pins]
+    report_checks -to $flat::pins -path_delay $flat::side -group_path_count 1 -format full_clock_expanded \
+      -fields {slew cap fanout} -digits 1 > $flat::reports/${flat::group}_$flat::check.rpt
+  }
+}
+
 # RESET ASSERTION
 # From each reset pin's fall to the registers that sample it. The interface specification's edge counts
 # hold while this stays under one core_clk period.

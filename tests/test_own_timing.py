@@ -33,7 +33,7 @@ def failures(lines):
     return [line for line in lines if line.startswith("FAIL")]
 
 
-def flat_session(folder, top_spef="tiny_top.spef", sdc="tiny.sdc", checks="setup hold", model=None):
+def flat_session(folder, top_spef="tiny_top.spef", sdc="tiny.sdc", checks="setup hold", model=None, ends=""):
     """Runs the flat timer script on the two-tile case and returns the facts file; with a model, the tiles
     are read from that Liberty in place of their netlist and parasitics."""
     facts = folder / "facts.tsv"
@@ -46,7 +46,7 @@ def flat_session(folder, top_spef="tiny_top.spef", sdc="tiny.sdc", checks="setup
                        FLAT_TILE_SPEF=str(CASES / "tiny_tile.spef"), FLAT_TOP_SPEF=str(CASES / top_spef),
                        FLAT_ROOT=str(REPOSITORY), FLAT_SDC=str(CASES / sdc), FLAT_MODE="func", FLAT_CORNER="SS",
                        FLAT_CHECKS=checks, FLAT_BOUNDARY="1", FLAT_CLOCK="clk", FLAT_CLOCK_PIN="core_clk",
-                       FLAT_CHAIN_INPUTS="chain_in*")
+                       FLAT_CHAIN_INPUTS="chain_in*", FLAT_ENDS=ends)
     if model:
         environment["FLAT_TILE_LIBERTY"] = str(CASES / model)
     result = subprocess.run([*STA, str(SCRIPTS / "flat_timing.tcl")], capture_output=True, text=True,
@@ -60,6 +60,7 @@ def flat_session(folder, top_spef="tiny_top.spef", sdc="tiny.sdc", checks="setup
 def sessions(tmp_path_factory):
     runs = {}
     for name, options in {"good": {}, "slow_link": {"top_spef": "tiny_top_slow_link.spef"},
+                          "ends": {"ends": "tails {tail_*/D}"},
                           "abutted": {"top_spef": "tiny_top_abutted.spef"},
                           "slew_limit": {"sdc": "tiny_clock_slew.sdc"},
                           "model": {"checks": "", "model": "tiny_tile_ss.lib"},
@@ -136,6 +137,23 @@ def test_flat_timing_judges_the_reset_arrival(sessions, tmp_path):
     assert any("core_rst_n reaches" in line and "701.0 ps" in line for line in failures(lines)), lines
     code, lines = judge("flat_timing.py", sessions["good"], *FLAT_EXPECT, *resets)
     assert any("no arrival of core_rst_n" in line for line in failures(lines)), lines
+
+
+# A named group of ends is timed in every judged session, and a miss there fails like any other.
+def test_flat_timing_judges_a_group_of_ends(sessions, tmp_path):
+    code, lines = judge("flat_timing.py", sessions["ends"], *FLAT_EXPECT, "--ends", "tails")
+    assert code == 0, lines
+    assert any(line.startswith("PASS") and "tails setup func SS: worst slack" in line and "over 2 pins" in line
+               for line in lines), lines
+    lines_in = sessions["ends"].read_text().splitlines()
+    failing = [re.sub(r"^(ends\ttails\tsetup\t)[^\t]+", r"\g<1>-3.500", line) for line in lines_in]
+    folder = tmp_path / "failing"
+    folder.mkdir()
+    (folder / "facts.tsv").write_text("\n".join(failing) + "\n")
+    code, lines = judge("flat_timing.py", folder / "facts.tsv", *FLAT_EXPECT, "--ends", "tails")
+    assert any("tails setup func SS: worst slack -3.5 ps" in line for line in failures(lines)), lines
+    code, lines = judge("flat_timing.py", sessions["good"], *FLAT_EXPECT, "--ends", "tails")
+    assert any("tails setup func SS: no figure" in line for line in failures(lines)), lines
 
 
 def test_flat_timing_fails_a_chain_pair_from_elsewhere(sessions, tmp_path):

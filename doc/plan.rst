@@ -612,9 +612,12 @@ release 1.2's. The ECO stage (``flow/top/eco_metal.tcl``) starts from release
   ports, the clock tree and M7 to M9 with their vias. No cell needs an
   exception.
 - **Equivalence.** Sign-off's equivalence check compares the layout with
-  release 1.2's synthesized netlist rewired by the same script
-  (``build/yushan_dds_metal/synth_patched.v``), and its RTL check compares it
-  with ``rtl/``. ``make eq-top`` proves the layout against ``rtl/`` as well.
+  the resynthesis of ``rtl/`` by release 1.1's script and settings
+  (``build/yushan_dds_metal/synth.v``), and its RTL check compares it with
+  ``rtl/``. ``make eq-top`` proves the layout against ``rtl/`` as well. In
+  release 1.2 one multiplier register was left undecided against the full
+  resynthesis, so 1.2 compared with its own patched synthesized netlist;
+  against the 1.3 resynthesis every point is proved.
 
 Verification
 ------------

@@ -13,11 +13,11 @@ METAL_ECO_ABOVE ?= M5
 
 .PHONY: metal top-metal
 metal: eco top-metal
-top-metal: $(METAL_DIR)/final.gds $(METAL_DIR)/synth_patched.v $(METAL_DIR)/synth.v
+top-metal: $(METAL_DIR)/final.gds $(METAL_DIR)/synth.v
 
 # RESYNTHESIS OF THE TOP
-# The 1.1 script and settings on release 1.3's RTL. The layout does not use it: its stages are the
-# equivalence check's way from the RTL to the netlist.
+# The 1.1 script and settings on release 1.3's RTL. The layout does not use it. Sign-off's equivalence
+# check compares the layout with it, and its stages are the own equivalence check's way from the RTL.
 $(METAL_DIR)/synth.inputs: $(TOP_MACRO_LIBS) $(TOP_MACRO_LEFS) FORCE
 	$(call stamp,$(TOP_RTL) $(TOP_SDC_LAYOUT) $(TOP_SDC_SHARED) $(SYNTH_SCRIPT) $(TOP_MACRO_LIBS),$(LIBS_SS) $(TOP_DONT_USE) threads=$(TOP_THREADS) leak_price=$(TOP_LEAK_PRICE))
 
@@ -44,16 +44,6 @@ $(METAL_DIR)/final.odb: $(METAL_DIR)/metal.inputs
 	mkdir -p $(METAL_REPORTS); \
 	$(call eco_run,$(METAL_LOGS)/metal.log,$(call run_layout,$(TOP_THREADS),flow/top/eco_metal.tcl))
 	@grep -h "^eco_metal:\|^clocks:\|^scan_trace:" $(METAL_LOGS)/metal.log | cut -c1-400
-	@mv $@.tmp $@
-
-# SYNTHESIZED NETLIST OF 1.3
-# Release 1.2's synthesized netlist with the same rewiring, found by the same queries, for sign-off's
-# equivalence check.
-$(METAL_DIR)/synth_patched.v: $(TOP_ECO_DIR)/synth_patched.v flow/top/metal_synth.tcl flow/common/metal_edits.tcl
-	@export DESIGN=$(TOP) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $(TOP_MACRO_LEFS)" \
-	  LIBS="$(LIBS_SS) $(ECO_MACRO_LIBS) $(ECO_TILE_LIB_SS)" RC_SCRIPT=$(RC_SCRIPT) IN_NETLIST=$< OUT_NETLIST=$@.tmp; \
-	$(call eco_run,$(METAL_LOGS)/synth_patch.log,$(call run_layout,$(TOP_THREADS),flow/top/metal_synth.tcl))
-	@grep -h "^metal_synth:" $(METAL_LOGS)/synth_patch.log
 	@mv $@.tmp $@
 
 $(METAL_DIR)/final.gds: $(METAL_DIR)/final.odb $(TILE_ECO_DIR)/final.gds flow/top/stream.py

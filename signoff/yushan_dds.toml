@@ -4,11 +4,10 @@ patience = 4
 
 # Release 1.3 is release 1.2's routed top with the core reset taken off the staging registers by a
 # metal-only ECO: placed gates and the spare clusters' tie cells are rewired, and no cell is added,
-# removed, moved or resized (the plan, Metal-only ECO). The synthesized netlist is release 1.2's with the
-# same rewiring, since the full resynthesis of the table's multipliers is not proved equal in the check's
-# limits; rtl compares the layout with the RTL.
+# removed, moved or resized (the plan, Metal-only ECO). The synthesized netlist is the resynthesis of the
+# RTL with release 1.1's script and settings.
 [files]
-synth = "build/yushan_dds_metal/synth_patched.v"
+synth = "build/yushan_dds_metal/synth.v"
 def = "build/yushan_dds_metal/final.def"
 gds = "build/yushan_dds_metal/final.gds"
 

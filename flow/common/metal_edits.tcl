@@ -1,5 +1,5 @@
-# Rewiring that takes the core reset off the staging registers, on a linked design: a routed database or
-# a synthesized netlist. Every gate is found by query from the registers, so the same edits apply to both.
+# Rewiring that takes the core reset off the staging registers, on a routed database. Every gate is found
+# by query from the registers.
 namespace eval metal {
   variable touched {}
   variable edits {}
@@ -122,14 +122,12 @@ proc metal::matches {name patterns} {
   return 0
 }
 
-# The tie net of the nearest spare cluster that gives the value, or a new tie cell where the design has no
-# spares (a synthesized netlist).
+# The tie net of the nearest spare cluster that gives the value.
 proc metal::tie_net {value near} {
   variable ties
   set block [ord::get_db_block]
   set suffix [expr {$value ? "hi" : "lo"}]
-  lassign {0 0} x y
-  if {[$near isPlaced]} { lassign [$near getLocation] x y }
+  lassign [$near getLocation] x y
   set best ""
   foreach inst [$block getInsts] {
     if {![string match "spare_tie_c*_$suffix" [$inst getName]]} continue
@@ -137,16 +135,8 @@ proc metal::tie_net {value near} {
     set distance [expr {abs($tx - $x) + abs($ty - $y)}]
     if {$best eq "" || $distance < [lindex $best 1]} { set best [list $inst $distance] }
   }
-  if {$best eq ""} {
-    set name "metal_tie_$suffix"
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      set master [expr {$value ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}]
-      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    }
-  } else {
-    set inst [lindex $best 0]
-  }
+  if {$best eq ""} { error "metal: no spare tie cell gives $value" }
+  set inst [lindex $best 0]
   set output [output $inst]
   if {[$output getNet] eq "NULL"} {
     set net [odb::dbNet_create $block "[$inst getName]_net"]

@@ -59,7 +59,7 @@
     "data": [
       "tests/cases/*.hex"
     ],
-    "seconds": 70,
+    "seconds": 73,
     "plusargs": [
       "+test=workload",
       "+test=start",

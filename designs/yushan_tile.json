@@ -47,7 +47,7 @@
     "data": [
       "tests/cases/*.hex"
     ],
-    "seconds": 70,
+    "seconds": 73,
     "instance": "dut.u_tile_0",
     "plusargs": [
       "+test=workload",

@@ -444,6 +444,12 @@ latch. Chain 4 holds the ``reg_clk`` flip-flops: 84 in 1.1, and 86 in 1.2,
 whose ECO splices the two new reset registers of the register port into it.
 The spare flip-flops of both levels stay off the chains.
 
+Each level's last netlist is shifted through every chain (``make
+check-scan``). The tile's chains are shifted once more with the functional
+enable of each of its 75 clock gates held at 0 (``make check-scan-gated``),
+so that a gate whose test enable does not follow ``scan_en`` stops its
+flip-flops and breaks the shift.
+
 Chain paths run flop to flop between neighbours, so their hold check at the
 fast corner binds as hard as setup. The tile's chain port budgets assume a
 neighbour skew of at most 60 ps, which the channel trunk must hold between
@@ -644,7 +650,11 @@ Run                What it checks
                    every phase of the refresh pipeline
 ``tones``          tones never started, one tone of a lane stopped, whole
                    lanes and tiles stopped and woken, gain steps crossed by
-                   chirping tones
+                   chirping tones; then, after a core reset, every tone of
+                   tile 0 in cancelling pairs that show a low phase bit,
+                   random segments staged a lead window before they apply
+                   with another chirp, gain steps followed, and a staged
+                   group cut off by a core reset
 ``sync``           syncs in A and B slots, the output shift, sample numbering
 ``late``           late segments, drops, a full queue and its drain, counters
 ``registers``      reset values, every register, unmapped addresses, STATUS
@@ -682,3 +692,10 @@ every cycle, and every segment is read back in push order. The test
 ``tests/test_queue_unit.py`` also runs the bench on a copy of the RTL with
 the push expressions of the first RTL (``tests/cases/queue/frozen_push.patch``)
 and requires that exactly the take-cycle case fails there.
+
+Four mutants of the tile's draw change the tile's outputs only for beat
+sequences that the top never sends, such as two A slots in a row or an AMP
+beat in the other tone's slot. ``make check-tone-survivors`` proves on a copy
+of the tone (``tests/formal``) that they change nothing the lane or the top
+reads, under assumptions that state what the top sends. The same proofs give
+a counterexample for two mutants that the bench catches.

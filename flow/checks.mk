@@ -1,7 +1,8 @@
 # OWN CHECKS
-# Scan shift through every chain, the four-state run, the tile's chain latency, the queue's unit bench,
-# the M7 reservation, the summed IR drop, the reset domains, the spare cells and the equivalence of each
-# level's last netlist with its RTL.
+# Scan shift through every chain, also with the tile's clock gates closed, the four-state run, the tile's
+# chain latency, the queue's unit bench, the M7 reservation, the summed IR drop, the reset domains, the
+# spare cells, proofs of the tone mutants that the slice cannot see and the equivalence of each level's
+# last netlist with its RTL.
 # Each prints PASS or FAIL lines with figures and a closing 'N passed, M failed', and fails on a missing
 # input.
 CHECKS_DIR ?= build/own_checks
@@ -12,10 +13,11 @@ SRAM_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/model
 include tools/checks.mk
 
 # The coupling check reads the tile's sign-off run, so it runs after both levels' sign-off.
-.PHONY: own-checks check-scan check-xprop check-xprop-rtl check-xprop-netlist check-chain-latency check-queue check-m7 \
-  check-ir check-reset-domains check-spares check-reset-bench check-staging-bench eq-tile eq-top
-own-checks: check-scan check-xprop check-chain-latency check-queue check-m7 check-ir check-reset-domains check-spares \
-  check-reset-bench check-staging-bench eq-tile eq-top check-coupling
+.PHONY: own-checks check-scan check-scan-gated check-xprop check-xprop-rtl check-xprop-netlist check-chain-latency \
+  check-queue check-m7 check-ir check-reset-domains check-spares check-reset-bench check-staging-bench \
+  check-tone-survivors eq-tile eq-top
+own-checks: check-scan check-scan-gated check-xprop check-chain-latency check-queue check-m7 check-ir check-reset-domains \
+  check-spares check-reset-bench check-staging-bench check-tone-survivors eq-tile eq-top check-coupling
 
 # LAST NETLIST OF EACH LEVEL
 # Routing writes final.v. Until it does, the netlist is written from the DEF of the latest stage.
@@ -68,6 +70,20 @@ check-scan: $(call written,$(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST))
 	  --chain-list $(SCAN_TOP_CHAIN_LIST) $(scan_liberty) --threads $(CHECK_THREADS) --work $(CHECKS_DIR)/scan \
 	  || status=1; \
 	exit $$status
+
+# SCAN SHIFT WITH THE CLOCK GATES CLOSED
+# The tile's chains again with every clock gate's functional enable held at 0, so that a gate whose test
+# enable does not follow scan_en stops its flops and breaks the shift.
+check-scan-gated: $(call written,$(SCAN_TILE_NETLIST))
+	@$(PYTHON) scripts/scan_shift.py --top $(TILE) --chains $(TILE_SCAN_CHAINS) --netlist $(SCAN_TILE_NETLIST) \
+	  --chain-list $(SCAN_TILE_CHAIN_LIST) $(scan_liberty) --threads $(CHECK_THREADS) --work $(CHECKS_DIR)/scan \
+	  --gates-closed
+
+# TONE MUTANTS THAT THE SLICE CANNOT SEE
+# Proofs on a copy of the tone that four mutants of the tile's draw change nothing that the lane or the
+# top reads, under the beat sequences that the top sends.
+check-tone-survivors:
+	@$(PYTHON) scripts/check_tone_survivors.py --work $(CHECKS_DIR)/tone_survivors --jobs $(CHECK_THREADS)
 
 # FOUR-STATE RUN
 # The top's RTL, then its last netlist with the tiles' inside, from X with only the resets to clear it.

@@ -46,7 +46,9 @@ were committed in ``790a06c`` (T1 to T12, B1 to B7, O1), ``43a3277`` (B8),
 
 - T1 to T2: the size decision (plan, Size). Records: ``tile-scan-stitch.rst``
   (T3), ``tile-scan-in-hold.rst`` (T4, T5), ``tile-lockup-latch.rst`` (T7, T8,
-  T10), ``tile-first-signoff.rst`` (T9), ``tile-signoff.rst`` (T11), ``tile-views.rst`` (T13, T14).
+  T10), ``tile-first-signoff.rst`` (T9), ``tile-signoff.rst`` (T11), ``tile-views.rst`` (T13, T14),
+  ``tile-mutant-survivors.rst`` (mutants-only draws of the tile on a working tree after T20, and
+  the closed-gate scan shift).
   T16 was made on the working tree of ``ce4f729``, whose tile is that of
   ``7156335``. ``top-functional-eco.rst`` (T18 to T20, release 1.2's spare
   cells); T18 and T19 were made on the working tree at ``ffcae50``.

@@ -289,6 +289,19 @@ class Tracer:
         walk(self.top, "")
         return scan, plain_flops
 
+    def clock_gates(self):
+        found = []
+
+        def walk(module, prefix):
+            for instance in module.instances:
+                if instance.master in self.modules:
+                    walk(self.modules[instance.master], prefix + instance.name + "/")
+                elif CLOCK_GATE.match(instance.master):
+                    found.append(prefix + instance.name)
+
+        walk(self.top, "")
+        return found
+
     def masters(self):
         found = set()
 
@@ -415,10 +428,12 @@ def simulate(options, tracer, chains, cells, work, seed):
 
     # Clock gates get the project's model, the other cells Liberty's.
     # Tap, fill and decap cells have no pins and get empty modules.
+    # With gates_closed every gate ignores ENA, so a gate whose SE misses scan_en stops its flops.
     gates = sorted(master for master in tracer.masters() if CLOCK_GATE.match(master))
     physical = sorted(master for master in tracer.masters() if PHYSICAL.match(master) and master not in tracer.pins)
+    gate_macro = "SCAN_CLOCK_GATE_CLOSED" if options.gates_closed else "SCAN_CLOCK_GATE"
     gate_file = work / "clock_gates.sv"
-    gate_file.write_text(f'`include "{CLOCK_GATE_MODEL}"\n' + "".join(f"`SCAN_CLOCK_GATE({gate})\n" for gate in gates)
+    gate_file.write_text(f'`include "{CLOCK_GATE_MODEL}"\n' + "".join(f"`{gate_macro}({gate})\n" for gate in gates)
                          + "".join(f"module {master}; endmodule\n" for master in physical))
     (work / "bench.sv").write_text(bench_text(top.name, chains, cycles, clocks, held, others))
     (work / "patterns.mem").write_text("".join("".join(str(bit) for bit in reversed(row)) + "\n" for row in pattern))
@@ -473,7 +488,7 @@ def simulate(options, tracer, chains, cells, work, seed):
     return pattern, [[text[width - 1 - bit] for bit in range(width)] for text in outputs]
 
 
-def judge_shift(report, chains, pattern, outputs):
+def judge_shift(report, chains, pattern, outputs, prefix=""):
     cycles = len(pattern)
     for chain in chains:
         delay = chain.delay()
@@ -498,7 +513,7 @@ def judge_shift(report, chains, pattern, outputs):
             text += (f"; the output follows the input after {found[0]} cycles"
                      + (" with the opposite polarity" if found[1] != parity else "")) if found else \
                 "; the output follows the input at no delay near the traced length"
-        report.check(f"shift_chain_{chain.index}", not wrong, str(len(chain.flops)), text)
+        report.check(f"{prefix}shift_chain_{chain.index}", not wrong, str(len(chain.flops)), text)
 
 
 def main():
@@ -512,10 +527,12 @@ def main():
     parser.add_argument("--work", default=REPOSITORY / "build/own_checks/scan")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--gates-closed", action="store_true",
+                        help="hold every clock gate's functional enable closed, so that scan_en alone opens it")
     options = parser.parse_args()
 
     report = Report()
-    work = Path(os.path.abspath(options.work)) / options.top
+    work = Path(os.path.abspath(options.work)) / (options.top + ("_gates_closed" if options.gates_closed else ""))
     work.mkdir(parents=True, exist_ok=True)
     try:
         for path in options.netlist + options.model:
@@ -578,12 +595,20 @@ def main():
         except (InputError, OSError) as error:
             report.fail("chain_list", "missing", str(error))
 
+    # A closed-gate shift proves nothing without gates
+    prefix = ""
+    if options.gates_closed:
+        prefix = "gated_"
+        gates = tracer.clock_gates()
+        report.check("gated_clock_gates", bool(gates), str(len(gates)),
+                     "clock gates with ENA held at 0 through the shift" if gates else "the netlist has no clock gate")
+
     # Shift simulation of the chains that traced
     good = [chain for chain in chains if not chain.fault and chain.flops]
     if good and len(good) == len(chains):
         try:
             pattern, rows = simulate(options, tracer, chains, cells, work, options.seed)
-            judge_shift(report, chains, pattern, rows)
+            judge_shift(report, chains, pattern, rows, prefix)
         except InputError as error:
             report.fail("shift_simulation", "error", str(error))
     else:

@@ -928,8 +928,124 @@ def run_tones():
     case.read_active()
     end = wake + 700
     case.wait(end)
-    case.finish(end + 20)
+
+    # The bench holds the sign-off's limit of twelve runs, so the tone logic plays here after a core reset
+    case.reset(RESET_CORE, length=end + 60)
+    tone_logic(case)
     return case
+
+
+# TONE LOGIC OF ONE TILE
+LOGIC_TONES = list(range(TILE_TONES))     # every tone of every lane of tile 0
+LOGIC_STEP = 613              # pair phase step, in units of 2**16 per sample; 128 samples turn p more than once
+LOGIC_PHASE_LOW = 0x00FF      # low phase bits of the pairs, counted down by the frequency's low half
+LOGIC_CONSTANT = NUM_TONES - 3
+LOGIC_INDICES = range(0xC0, 0xC8)         # gain indices of the random segments, two table words
+LOGIC_CHIRP = (1500, 3500)    # chirp magnitudes: one gain index lasts at least 1,198 samples
+LOGIC_CROSSING = (60, 200)    # samples from a segment's start to its gain index crossing
+LOGIC_HOLD = 1300             # samples from the random segments' start to the second ones'
+
+
+def logic_segment(case, tone, amplitude=None):
+    """Random phase, chirp and amplitude, and a frequency that crosses one gain index boundary
+    LOGIC_CROSSING samples after the start and keeps within LOGIC_INDICES for LOGIC_HOLD samples more."""
+    rng = case.rng
+    chirp = rng.randint(*LOGIC_CHIRP) * rng.choice((-1, 1))
+    crossing = rng.randint(*LOGIC_CROSSING)
+    low = min(LOGIC_INDICES)
+    if chirp > 0:
+        index = rng.randint(low + 1, low + 4)
+        freq = ((index + 1) << 22) - chirp * crossing
+    else:
+        index = rng.randint(low + 3, low + 6)
+        freq = (index << 22) - chirp * crossing - 1
+    if amplitude is None:
+        amplitude = rng.randint(20000, 65535)
+    return case.segment(0, tone, freq, amplitude, chirp, rng.getrandbits(32))
+
+
+def tone_logic(case):
+    """Tone pairs that expose low phase bits, then random segments for every tone of tile 0, staged
+    hundreds of samples before they apply, gains followed across index boundaries, stops, and a core
+    reset that meets a staged group.
+
+    The pairs run at one frequency with phases half a turn apart, so their products cancel and a
+    constant tone holds the sum at 254, just below a rounding step. The frequency's low half is
+    0xFFFF, so the phase's low half counts down from LOGIC_PHASE_LOW and borrows into p in sample
+    256. A staged phase with a low bit lost borrows earlier, and the one-step error in p turns the
+    sample to 1 wherever the sine falls steeply enough.
+    """
+    rng = case.rng
+    full = 0xFFFF
+    pair_frequency = (LOGIC_STEP << 16) - 1
+    pair_index = model.gain_index(pair_frequency)
+    case.write_gain_word(0, {0: full})
+    case.write_gain_word(pair_index // 4, {pair_index: full})
+    for word in sorted({index // 4 for index in LOGIC_INDICES}):
+        case.write_gain_word(word)
+
+    # PAIRS AND A CONSTANT TONE
+    half = len(LOGIC_TONES) // 2
+    pairs = []
+    for first, second in zip(LOGIC_TONES[:half], LOGIC_TONES[half:]):
+        phase = rng.getrandbits(16) << 16 | LOGIC_PHASE_LOW
+        pairs.append(case.segment(0, first, pair_frequency, full, 0, phase))
+        pairs.append(case.segment(0, second, pair_frequency, full, 0, phase + (1 << 31)))
+    constant = case.segment(0, LOGIC_CONSTANT, 0, BALANCE_RAW, 0, 0x4000_0000)
+    pair_start = case.schedule(pairs + [constant])
+    samples, exact = case.epoch.slice.run(pair_start + 300)
+    if any(value != 0 or not flag for value, flag in zip(samples[pair_start:], exact[pair_start:])):
+        raise SystemExit("tones: the logic pairs do not hold the output at 0")
+    for segment in pairs:
+        trial = Slice(dict(case.epoch.slice.gains))
+        for other, by_index, _ in case.epoch.pushed:
+            phase = other.phase & ~0x80 if other is segment else other.phase
+            trial.push(Segment(other.start, other.tone, other.frequency, other.chirp, phase, other.amplitude),
+                       by_index=by_index)
+        if trial.run(pair_start + 300)[0][pair_start:] == samples[pair_start:]:
+            raise SystemExit(f"tones: phase bit 7 of tone {segment.tone} does not show in the pair samples")
+
+    # RANDOM SEGMENTS, GAINS FOLLOWED ACROSS AN INDEX BOUNDARY
+    first = [logic_segment(case, tone) for tone in LOGIC_TONES]
+    stop = case.segment(0, LOGIC_CONSTANT, 0, 0)
+    first_start = case.schedule(first + [stop])
+
+    # SECOND SEGMENTS, STAGED A LEAD WINDOW AHEAD WITH ANOTHER CHIRP; TWO ARE STOPS
+    stopped = set(rng.sample(LOGIC_TONES, 2))
+    second = []
+    for segment in first:
+        follow = logic_segment(case, segment.tone, 0 if segment.tone in stopped else None)
+        while abs(follow.chirp - segment.chirp) < 1000:
+            follow = logic_segment(case, segment.tone, follow.amplitude)
+        second.append(follow)
+    wanted = first_start + LOGIC_HOLD - case.start_after(second)
+    second_start = case.schedule(second, slack=2 * SLACK + max(0, wanted))
+
+    # A THIRD GROUP, STAGED AND CUT OFF BY A CORE RESET BEFORE ITS APPLY
+    third = [logic_segment(case, tone) for tone in LOGIC_TONES]
+    wanted = second_start + LEAD_WINDOW + BUSY_SAMPLES + 20 - case.start_after(third)
+    third_start = case.schedule(third, slack=2 * SLACK + max(0, wanted))
+    case.pause(second_start + 50)
+    case.read_active(expect=set(LOGIC_TONES) - stopped)
+    cut = third_start - 200
+    case.pause(cut)
+    if case.status_at(cut) != (0, 1):
+        raise SystemExit("tones: the third group is not staged when the reset comes")
+    case.reset(RESET_CORE, length=cut + 60)
+
+    # One tone on the cut group's tag: only it may start
+    case.shadow = {}
+    alone = logic_segment(case, LOGIC_TONES[0])
+    start = case.start_after([alone])
+    start += (third_start - start) % (1 << PACKAGE["TAG_BITS"])
+    alone.start = start
+    case.push(alone)
+    case.deadline(start - LEAD_WINDOW - DEADLINE_TO_QUEUE - SLACK)
+    case.wait(start + 50)
+    case.read_active(expect=[alone.tone])
+    end = start + 400
+    case.wait(end)
+    case.finish(end + 20)
 
 
 def run_sync():

@@ -55,9 +55,11 @@ def failed_names(checks):
 
 
 # SCAN SHIFT
-def scan(top, netlists, chains, chain_list=None):
+def scan(top, netlists, chains, chain_list=None, gates_closed=False):
     arguments = [REPOSITORY / "scripts" / "scan_shift.py", "--top", top, "--chains", chains,
                  "--work", WORK / "scan"]
+    if gates_closed:
+        arguments.append("--gates-closed")
     for netlist in netlists:
         arguments += ["--netlist", CASES / netlist]
     for lib in CELL_LIBS:
@@ -92,6 +94,27 @@ def test_scan_fails_on_a_flop_out_of_scan_mode():
     assert "opposite polarity" in checks["shift_chain_0"][0]
 
 
+def test_scan_with_gates_closed_shifts():
+    code, checks = scan("scan_block", ["scan_block.v"], 2, "scan_block_chains.txt", gates_closed=True)
+    assert code == 0
+    assert checks["gated_clock_gates"][0].split()[:3] == ["PASS", "gated_clock_gates", "1"]
+    assert verdict(checks, "gated_shift_chain_0") == "PASS"
+    assert verdict(checks, "gated_shift_chain_1") == "PASS"
+
+
+# The gate's enable is tied high here, so only a shift with the enable closed sees SE tied low.
+def test_scan_misses_a_gate_se_low_that_its_enable_opens():
+    code, checks = scan("scan_block", ["scan_block_gate_se_low.v"], 2, "scan_block_chains.txt")
+    assert code == 0
+    assert verdict(checks, "shift_chain_1") == "PASS"
+
+
+def test_scan_with_gates_closed_fails_on_a_gate_se_low():
+    code, checks = scan("scan_block", ["scan_block_gate_se_low.v"], 2, "scan_block_chains.txt", gates_closed=True)
+    assert code != 0
+    assert failed_names(checks) == ["gated_shift_chain_1"]
+
+
 def test_scan_fails_on_a_cut_chain():
     code, checks = scan("scan_block", ["scan_block_cut.v"], 2, "scan_block_chains.txt")
     assert code != 0
@@ -116,6 +139,28 @@ def test_scan_fails_on_a_missing_chain_list():
     code, checks = scan("scan_block", ["scan_block.v"], 2, "no_such_list.txt")
     assert code != 0
     assert verdict(checks, "chain_list") == "FAIL"
+
+
+# TONE MUTANTS
+def tone_survivors(*mutants):
+    arguments = [REPOSITORY / "scripts" / "check_tone_survivors.py", "--work", WORK / "tone_survivors"]
+    for mutant in mutants:
+        arguments += ["--mutant", mutant]
+    return run(*arguments)
+
+
+def test_tone_survivors_are_proved():
+    code, checks = tone_survivors()
+    assert code == 0
+    for name in ("tone_copy", "tone_mutant_11", "tone_mutant_92", "tone_mutant_99", "tone_mutant_103"):
+        assert verdict(checks, name) == "PASS"
+
+
+def test_tone_survivors_fail_on_mutants_that_the_bench_catches():
+    code, checks = tone_survivors(7, 29)
+    assert code != 0
+    assert failed_names(checks) == ["tone_mutant_29", "tone_mutant_7"]
+    assert "counterexample" in checks["tone_mutant_29"][0]
 
 
 # FOUR-STATE RUN

@@ -634,7 +634,7 @@ the gains and the syncs. It marks a sample as not exact only where the
 refresh may still be catching up with a gain step. ``tests/make_cases.py``
 turns each bench run's scenario into a register program and the expected
 samples, and the self-checking bench (``tb/yushan_tb.sv``) plays the program
-and compares every exact sample. The bench has eleven runs:
+and compares every exact sample. The bench has twelve runs:
 
 =================  ==========================================================
 Run                What it checks

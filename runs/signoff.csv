@@ -1,7 +1,7 @@
 name,figure,value
-yushan_dds,bench_busy_end_ns,16388.9
-yushan_dds,bench_busy_start_ns,14811.8
-yushan_dds,bench_cycles,24607
+yushan_dds,bench_busy_end_ns,16596.7
+yushan_dds,bench_busy_start_ns,15019.6
+yushan_dds,bench_cycles,24919
 yushan_dds,bench_cycles_per_sample,2
 yushan_dds,bench_reg_ack_cycles_max,7
 yushan_dds,bench_reset_1_points,72
@@ -21,9 +21,9 @@ yushan_dds,setup_slack_ns,0.035911
 yushan_dds,synth_cells,16341
 yushan_dds,timed_endpoints,19350
 yushan_dds,wire_length_um,141556
-yushan_tile,bench_busy_end_ns,16388.9
-yushan_tile,bench_busy_start_ns,14811.8
-yushan_tile,bench_cycles,24607
+yushan_tile,bench_busy_end_ns,16596.7
+yushan_tile,bench_busy_start_ns,15019.6
+yushan_tile,bench_cycles,24919
 yushan_tile,bench_cycles_per_sample,2
 yushan_tile,bench_reg_ack_cycles_max,7
 yushan_tile,bench_reset_1_points,72

@@ -104,11 +104,13 @@ def build_cells(liberty, work):
     for path in liberty:
         if not Path(path).is_file():
             raise InputError(f"no Liberty file {shown(path)}")
-    script = "; ".join(f"read_liberty -ignore_miss_func {path}" for path in liberty) + f"; write_verilog -noattr {cells}.tmp"
+    # Two checks may build the same models side by side, so each writes its own file and renames it.
+    partial = f"{cells}.{os.getpid()}.tmp"
+    script = "; ".join(f"read_liberty -ignore_miss_func {path}" for path in liberty) + f"; write_verilog -noattr {partial}"
     result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
     if result.returncode != 0:
         raise InputError(f"yosys could not read the Liberty files: {result.stderr.strip()[-400:]}")
-    os.replace(f"{cells}.tmp", cells)
+    os.replace(partial, cells)
     return cells
 
 

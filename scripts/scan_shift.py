@@ -471,7 +471,17 @@ def simulate(options, tracer, chains, cells, work, seed):
                "-o", "scan_shift"] + (["--hierarchical"] if len(netlists) > 1 else []) + sources
     started = time.time()
     result = subprocess.run(command, capture_output=True, text=True, cwd=work)
-    (work / "build.log").write_text(result.stdout + result.stderr)
+    log = result.stdout + result.stderr
+    # Under a heavy load the compiler has died with a bus error on the hierarchical build's precompiled
+    # headers. Such a build is made once more with one job, and the log keeps both.
+    if result.returncode != 0 and "internal compiler error" in log:
+        shutil.rmtree(build)
+        retry = [word if word != str(options.threads) or command[index - 1] != "--build-jobs" else "1"
+                 for index, word in enumerate(command)]
+        result = subprocess.run(retry, capture_output=True, text=True, cwd=work)
+        log += "\nscan_shift: the compiler failed internally, so the build was made again with one job\n"
+        log += result.stdout + result.stderr
+    (work / "build.log").write_text(log)
     if result.returncode != 0:
         errors = [text for text in result.stderr.splitlines() if "%Error" in text][:3]
         raise InputError(f"the simulator build failed; see {shown(work / 'build.log')}: {' | '.join(errors)}")

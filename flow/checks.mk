@@ -1,7 +1,7 @@
 # OWN CHECKS
 # Scan shift through every chain, also with the tile's clock gates closed, the four-state run, the tile's
 # chain latency, the queue's unit bench, the M7 reservation, the summed IR drop, the reset domains, the
-# spare cells, proofs of the tone mutants that the slice cannot see and the equivalence of each level's
+# spare cells, the benches of the reset changes on earlier RTL, the far start across a core reset, proofs of the tone mutants that the slice cannot see and the equivalence of each level's
 # last netlist with its RTL.
 # Each prints PASS or FAIL lines with figures and a closing 'N passed, M failed', and fails on a missing
 # input.
@@ -14,10 +14,10 @@ include tools/checks.mk
 
 # The coupling check reads the tile's sign-off run, so it runs after both levels' sign-off.
 .PHONY: own-checks check-scan check-scan-gated check-xprop check-xprop-rtl check-xprop-netlist check-chain-latency \
-  check-queue check-m7 check-ir check-reset-domains check-spares check-reset-bench check-staging-bench \
+  check-queue check-m7 check-ir check-reset-domains check-spares check-reset-bench check-staging-bench check-far-start \
   check-tone-survivors eq-tile eq-top
 own-checks: check-scan check-scan-gated check-xprop check-chain-latency check-queue check-m7 check-ir check-reset-domains \
-  check-spares check-reset-bench check-staging-bench check-tone-survivors eq-tile eq-top check-coupling
+  check-spares check-reset-bench check-staging-bench check-far-start check-tone-survivors eq-tile eq-top check-coupling
 
 # LAST NETLIST OF EACH LEVEL
 # Routing writes final.v. Until it does, the netlist is written from the DEF of the latest stage.
@@ -274,6 +274,67 @@ check-staging-bench: $(SRC_1_2)/applied
 	  echo "1 passed, 0 failed"; \
 	else echo "FAIL staging_bench_bad_input the bench did not fail on release 1.2's RTL for its cleared staging registers, see $(STAGING_BENCH_LOG)"; \
 	  echo "0 passed, 1 failed"; exit 1; fi
+
+# FAR START ACROSS A CORE RESET
+# The far_start run pushes across a core reset, so that the port sends the push again with a start far
+# ahead of the restarted count. The segment waits at the head of the queue with later pushes behind it,
+# and a second core reset after its reg_ack empties the queue. The case has a folder of its own, since
+# the sign-off bench reads every case in tests/cases. The run must pass on rtl/ and fail on release 1.2's
+# RTL, whose cleared staging registers push a late zero segment, so that the later pushes start on their
+# own and the output leaves the model's.
+FAR_START_DIR ?= $(CHECKS_DIR)/far_start
+FAR_START_TEST := far_start
+FAR_START_CASES := tests/cases/far_start
+FAR_START_TIMEOUT_S ?= 900
+FAR_START_RTL ?= $(TOP_RTL) rtl/$(TILE).sv
+FAR_START_BAD_RTL ?= $(call release_rtl,$(SRC_1_2),$(ADDED_SINCE_1_2),$(TOP_RTL) rtl/$(TILE).sv)
+FAR_START_LOG := $(FAR_START_DIR)/run.log
+FAR_START_BAD_LOG := $(FAR_START_DIR)/release_1_2.log
+FAR_START_MISMATCH := ERROR epoch [0-9]+ sample [0-9]+: got
+FAR_START_CLEARED := ERROR SEG_PUSH across .*: staging register 0x000[89ab] reads 0x0{8},
+
+# far_start_run FILE_LIST, CACHE, LOG
+far_start_run = timeout $(FAR_START_TIMEOUT_S) $(call run_rtl_bench,$(1),yushan_tb,$(2),$(CHECK_THREADS)) \
+  +test=$(FAR_START_TEST) +cases=$(FAR_START_CASES) +reports=1000000 > $(3) 2>&1
+
+check-far-start: $(SRC_1_2)/applied
+	@mkdir -p $(FAR_START_DIR)
+	@printf '%s\n' $(FAR_START_RTL) $(SRAM_MODELS) "$(call xprop_library,$(QUEUE_CELLS))" tb/yushan_tb.sv \
+	  > $(FAR_START_DIR)/run.f
+	@printf '%s\n' $(FAR_START_BAD_RTL) $(SRAM_MODELS) "$(call xprop_library,$(QUEUE_CELLS))" tb/yushan_tb.sv \
+	  > $(FAR_START_DIR)/release_1_2.f
+	@for file in $(FAR_START_CASES)/$(FAR_START_TEST).program.hex $(FAR_START_CASES)/$(FAR_START_TEST).samples.hex; do \
+	  if [ ! -f $$file ]; then echo "FAIL far_start error $$file is missing"; echo "0 passed, 2 failed"; exit 1; fi; \
+	done
+	@passed=0; failed=0; \
+	status=0; $(call far_start_run,$(FAR_START_DIR)/run.f,$(FAR_START_DIR)/cache,$(FAR_START_LOG)) || status=$$?; \
+	summary=$$(grep -oE "[0-9]+ exact samples compared, [0-9]+ mismatched, [0-9]+ register accesses" $(FAR_START_LOG) || true); \
+	if ! grep -q "^\[[0-9]*\] run $(FAR_START_TEST)" $(FAR_START_LOG); then \
+	  echo "FAIL far_start error the bench did not start, see $(FAR_START_LOG)"; failed=$$((failed + 1)); \
+	elif [ $$status -eq 124 ]; then \
+	  echo "FAIL far_start error timed out after $(FAR_START_TIMEOUT_S) s, see $(FAR_START_LOG)"; failed=$$((failed + 1)); \
+	elif [ $$status -eq 0 ] && grep -q "^BENCH PASS$$" $(FAR_START_LOG); then \
+	  echo "PASS far_start on release 1.3's RTL (rtl/), test $(FAR_START_TEST): $$summary"; passed=$$((passed + 1)); \
+	else \
+	  echo "FAIL far_start on release 1.3's RTL (rtl/), test $(FAR_START_TEST): $$(grep -m1 "^BENCH FAIL" $(FAR_START_LOG) \
+	    || echo "the bench stopped early"), first $$(grep -m1 -oE "ERROR .*" $(FAR_START_LOG) || echo "error not reported"), see $(FAR_START_LOG)"; \
+	  failed=$$((failed + 1)); \
+	fi; \
+	status=0; $(call far_start_run,$(FAR_START_DIR)/release_1_2.f,$(FAR_START_DIR)/cache_1_2,$(FAR_START_BAD_LOG)) || status=$$?; \
+	mismatches=$$(grep -cE "$(FAR_START_MISMATCH)" $(FAR_START_BAD_LOG) || true); \
+	cleared=$$(grep -cE "$(FAR_START_CLEARED)" $(FAR_START_BAD_LOG) || true); \
+	if ! grep -q "^\[[0-9]*\] run $(FAR_START_TEST)" $(FAR_START_BAD_LOG); then \
+	  echo "FAIL far_start_bad_input error the bench did not start, see $(FAR_START_BAD_LOG)"; failed=$$((failed + 1)); \
+	elif [ $$status -eq 124 ]; then \
+	  echo "FAIL far_start_bad_input error timed out after $(FAR_START_TIMEOUT_S) s, see $(FAR_START_BAD_LOG)"; failed=$$((failed + 1)); \
+	elif [ $$status -ne 0 ] && grep -q "^BENCH FAIL $(FAR_START_TEST): " $(FAR_START_BAD_LOG) \
+	  && [ $$mismatches -gt 0 ] && [ $$cleared -gt 0 ]; then \
+	  echo "PASS far_start_bad_input on release 1.2's RTL, test $(FAR_START_TEST): $$cleared SEG_WORD reads of 0 after the pushes' core resets, $$mismatches samples off the model, first $$(grep -m1 -oE "epoch [0-9]+ sample [0-9]+: got -?[0-9]+, expected -?[0-9]+" $(FAR_START_BAD_LOG))"; \
+	  passed=$$((passed + 1)); \
+	else echo "FAIL far_start_bad_input the bench did not fail on release 1.2's RTL for its cleared staging registers, see $(FAR_START_BAD_LOG)"; \
+	  failed=$$((failed + 1)); fi; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # SPARE CELLS
 # Count, mix, reach, ties and open outputs of each level's spares. The top's channel between the tile rows

@@ -138,8 +138,9 @@ class Epoch:
 
 
 class Case:
-    def __init__(self, name, seed, watchdog_us=0):
+    def __init__(self, name, seed, watchdog_us=0, folder=""):
         self.name = name
+        self.folder = folder
         self.rng = random.Random(seed)
         self.words = []
         self.samples = []
@@ -1558,6 +1559,109 @@ def run_reset_phases():
     return case
 
 
+# FAR START ACROSS A CORE RESET
+# A segment written for the count before a core reset, pushed across it and sent again by the port, whose
+# start lies far ahead of the restarted count. The design review's case (row X1) has it 600,000 samples
+# ahead; any lead from LEAD_WINDOW to 2**20 waits alike, so a few thousand samples keep the run short.
+FAR_START = 6000
+FAR_RESET_OFFSETS = (0.3, 3.1)   # ns from the request: before reg_clk samples it, and while it crosses to the core
+FAR_GAIN_WORD = 0x30
+NEAR_GAP = 100
+FOLLOWER_LEAD = 16               # beyond the head's start, so that it waits at the head once the head is taken
+
+
+def far_push(case, tone, offset_ns):
+    """The far segment pushed across a minimum-length core reset; the port sends the push again after it."""
+    far = case.segment(FAR_START, tone, frequency(4 * FAR_GAIN_WORD, 0.5), 24000, 0, 0x1357_9BDF)
+    words = far.words()
+    for number in (3, 2, 1, 0):
+        if case.staging.read(SEG_WORD0 + number) != words[number]:
+            case.write(SEG_WORD0 + number, words[number])
+    case.staging_access(RESET_CORE, 0, offset_ns, PUSH_CHECKS)
+    case.epoch.pending.append((far, False))
+    case.deadline()
+    return far
+
+
+def behind_far(case, tones):
+    """Two segments that would be taken in time on their own, and a follower that starts just after the head.
+
+    All three wait behind the head. Once it is taken the near two are late and the follower waits at the head
+    for its own window."""
+    near = [case.segment(0, tones[0], frequency(4 * FAR_GAIN_WORD + 1, 0.3), 26000, 0, 0x2468_ACE0),
+            case.segment(0, tones[1], frequency(4 * FAR_GAIN_WORD + 2, 0.7), 22000, 0, 0x0F0F_0F0F)]
+    follower = case.segment(FAR_START + FOLLOWER_LEAD, tones[2], frequency(4 * FAR_GAIN_WORD + 3, 0.4), 20000, 0,
+                            0x8000_0001)
+    start = case.start_after(near + [follower])
+    if start + NEAR_GAP >= FAR_START - LEAD_WINDOW - LATE_LEAD:
+        raise SystemExit(f"{case.name}: the near segments are not late once the head is taken")
+    for position, segment in enumerate(near):
+        segment.start = start + NEAR_GAP * position
+        case.push(segment)
+    case.push(follower)
+    case.deadline(start - LEAD_WINDOW - DEADLINE_TO_QUEUE - SLACK)
+    return near, follower
+
+
+def check_far_takes(case, far, near, follower):
+    case.model_at(FAR_START + FOLLOWER_LEAD)
+    runs = {id(run.segment): run for run in case.epoch.slice.runs}
+    found = [runs.get(id(segment)) for segment in [far] + near + [follower]]
+    if None in found:
+        raise SystemExit(f"{case.name}: the model takes {sum(run is not None for run in found)} of 4 segments")
+    takes = [run.take_index for run in found]
+    late = [run.effective_start != run.segment.start for run in found[1:3]]
+    if (takes[0] != FAR_START - LEAD_WINDOW or takes[3] != follower.start - LEAD_WINDOW
+            or not all(late) or not takes[0] < takes[1] < takes[2] < takes[3]):
+        raise SystemExit(f"{case.name}: takes {takes} from the model, late {late}; the scenario expects the head at "
+                         f"{FAR_START - LEAD_WINDOW}, the near segments late after it and the follower at "
+                         f"{follower.start - LEAD_WINDOW}")
+
+
+def run_far_start():
+    """A SEG_PUSH that a core reset meets, sent again with a start far ahead of the restarted count: it waits at
+    the head with later pushes behind it. Then the same, emptied by a second core reset after its reg_ack."""
+    case = Case("far_start", seed=12, folder="far_start")
+    case.init()
+    case.write_staging()
+    case.write_gain_word(FAR_GAIN_WORD)
+
+    # Waiting head, pushes behind it
+    far = far_push(case, 17, FAR_RESET_OFFSETS[0])
+    case.read_status(1)
+    near, follower = behind_far(case, (42, 88, 101))
+    case.read_status(4)
+    case.read_counters(late=0, drop=0)
+    case.read_active([])
+    case.wait(FAR_START - LEAD_WINDOW - 6 * ACCESS_BOUND_SAMPLES)
+    case.read_status(4)
+    case.read_active([])
+    case.wait(follower.start + 40)
+    case.read_status(0)
+    case.read_counters(late=2, drop=0)
+    case.read_active([17, 42, 88, 101])
+    check_far_takes(case, far, near, follower)
+    case.wait(follower.start + 400)
+
+    # Emptied by a second reset
+    far_push(case, 23, FAR_RESET_OFFSETS[1])
+    case.read_status(1)
+    behind_far(case, (56, 71, 110))
+    case.read_status(4)
+    case.reset(RESET_CORE)
+    case.read_status(0)
+    case.read_counters(late=0, drop=0)
+    case.read_active([])
+    case.wait(FAR_START + FOLLOWER_LEAD + 100)
+    case.read_status(0)
+    case.read_counters(late=0, drop=0)
+    case.read_active([])
+    end = math.ceil(case.plan) + 50
+    case.wait(end)
+    case.finish(end + 20)
+    return case
+
+
 RUNS = {
     "workload": run_workload,
     "start": run_start,
@@ -1571,6 +1675,7 @@ RUNS = {
     "queue_race": run_queue_race,
     "marks": run_marks,
     "reset_phases": run_reset_phases,
+    "far_start": run_far_start,
 }
 
 
@@ -1582,7 +1687,9 @@ def main():
     arguments.out.mkdir(parents=True, exist_ok=True)
     for name in arguments.runs or RUNS:
         case = RUNS[name]()
-        case.write_files(arguments.out)
+        folder = arguments.out / case.folder
+        folder.mkdir(exist_ok=True)
+        case.write_files(folder)
         print(f"{name}: {len(case.words)} program words, {len(case.samples)} samples")
 
 

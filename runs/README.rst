@@ -37,6 +37,9 @@ T18   --        spares, whole sign-off; record   sign-off      +18.7      0     
 T19   --        T18 again with --record,         sign-off      +18.7      0           +8.0       --        0      3,574 um2
                 SIGNOFF PASS
 T20   4adf0e3   release 1.2 (--release)          sign-off      +18.7      0           +8.0       --        0      3,574 um2
+T21   22a96af   first release run of 1.3         sign-off      +18.7      0           +8.0       --        0      3,574 um2
+T22   55ed31b   second release run of 1.3        sign-off      +18.7      0           +8.0       --        0      3,574 um2
+T23   45fd274   release 1.3 (--release)          sign-off      +18.7      0           +8.0       --        0      3,574 um2
 ====  ========  ===============================  ============  =========  ==========  =========  ========  =====  ===========
 
 The commit is the one whose clean checkout the run was made from. Runs before
@@ -95,6 +98,16 @@ S13   --        whole sign-off of B12 with the   sign-off      +35.9      0     
 B13   9646a46   ECO copies read the input        GDS           +68.9      0           +10.0      0         0      3,126 um2
                 buffers
 S14   4adf0e3   release 1.2 (--release)          sign-off      +36.0      0           +9.1       --        0      3,126 um2
+B14   491f700   1.3 metal-only ECO on the        GDS           +68.9      0           +10.0      0         0      3,126 um2
+                routed 1.2 top
+S15   --        sign-off of B14 but the          sign-off      +36.0      0           +9.1       --        0      3,126 um2
+                function group; equiv against
+                1.2's netlist rewired
+E1    --        equiv of B14 against the         sign-off      --         --          --         --        --     3,126 um2
+                resynthesis of 1.3
+S16   22a96af   first release run of 1.3         sign-off      +36.0      0           +9.1       --        0      3,126 um2
+S17   55ed31b   second release run of 1.3        sign-off      +36.1      0           +9.1       --        0      3,126 um2
+S18   45fd274   release 1.3 (--release)          sign-off      +36.1      0           +9.1       --        0      3,126 um2
 ====  ========  ===============================  ============  =========  ==========  =========  ========  =====  ===========
 
 B runs give the flow's own extraction, S runs the sign-off command's.
@@ -107,7 +120,15 @@ B runs give the flow's own extraction, S runs the sign-off command's.
   ``top-mutant-survivors.rst`` (the mutant draw of S4 and S6),
   ``top-reset-release.rst`` (B10, S9, S10), ``top-m7-coupling.rst`` (B11),
   ``top-block-views.rst`` (the block's views of B10, B11 and S11),
-  ``top-functional-eco.rst`` (B12, B13, S12 to S14).
+  ``top-functional-eco.rst`` (B12, B13, S12 to S14), ``top-metal-eco.rst``
+  (B14, S15, E1, S16 to S18). T21 and S16 are the first release run of 1.3,
+  at ``22a96af``: both levels gave SIGNOFF PASS, and the own checks that
+  followed stopped on a race between two scan checks. T22 and S17, at
+  ``55ed31b``, passed too, and the own scan check's simulator build died
+  with a compiler bus error. T23, S18 and O7 are the release build
+  (``doc/release.rst``).
+- S15 and E1 were made on the working tree at ``7a43531`` and ``1229d8f``,
+  with B14's layout, which the release build gave again byte for byte.
 - S12 and S13 were made on working trees between ``ffcae50`` and
   ``08405ed``; S13 wrote the block's figures into ``signoff.csv`` with
   ``--record``.
@@ -174,11 +195,22 @@ O5     4adf0e3   every own check, release 1.2 build   276 passed, 0 failed: flat
                                                       1.1; spares 1.00% at both levels
 O6     4adf0e3   tile views against flat timing,      24 passed: worst 6.9 ps (clock to output, SS), setup
                  with the 1.2 views                   and hold within 2.2 ps
+O7     45fd274   every own check, release 1.3 build   384 passed, 0 failed: flat setup +18.7 ps, hold +8.0 ps;
+                                                      chain pairs +208.5 / +97.4 ps, row turn +73.6 /
+                                                      +162.6 ps; staging registers +214.0 / +46.1 ps;
+                                                      resets reach their registers in 345.0 / 125.3 ps;
+                                                      block skew 40.1 ps, root 388.2 ps (SS); tile views
+                                                      within 6.9 ps, block views within 1.0 ps; SLVT
+                                                      block 15.6%; IR sum 1.94% (VDD); spares: 2 tie
+                                                      cells taken at the top; far_start passes, and
+                                                      fails on 1.2; M7 coupling: 79 passed, setup loses
+                                                      at most 15.6 ps, hold 0.9 ps
 =====  ========  ===================================  =====================================================
 
 O6 is ``make signoff-views`` in the release checkout, with the rule of
 ``314e9ca`` (the 1.2 tile views) given on make's command line, on the flat
-sessions of O5.
+sessions of O5. O7 is the own checks of ``make signoff`` in the release
+checkout of T23 and S18, the M7 coupling check among them.
 
 C1 and C2 are ``make check-coupling`` (``top-m7-coupling.rst``), made on
 working trees at ``b99151d`` and ``6eb0f37`` with the scripts not yet

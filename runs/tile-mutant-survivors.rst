@@ -9,11 +9,13 @@ sequences that the top never sends. A proof on a copy of the tone shows
 that they change nothing the slice reads, and they remain survivors of the
 draw.
 
-The draw on the bench as committed
-----------------------------------
+The draws
+---------
 
-``signoff run signoff/yushan_tile.toml --only mutants`` stops before it
-draws a mutant, because three runs fail with no mutant on:
+This work was done on a working tree where the bench did not yet follow the
+release's change of the staging registers: three runs failed with no mutant
+on, so ``signoff run signoff/yushan_tile.toml --only mutants`` stopped before
+it drew a mutant:
 
 .. code-block:: text
 
@@ -22,18 +24,12 @@ draws a mutant, because three runs fail with no mutant on:
          Yosys reads it: BENCH FAIL reset_traffic: 304 errors, after: [3207000] ERROR 0x0003 reads
          0x00000000, expected 0x00000001 under mask 0xffffffff (outcome 1)
 
-   test=reset_traffic   BENCH FAIL reset_traffic: 304 errors
-   test=reset_sweep     BENCH FAIL reset_sweep: 77 errors
-   test=reset_phases    BENCH FAIL reset_phases: 45 errors
-
-These runs still expect the staging registers to clear on a core reset
-(``SEG_WORD1`` reads 0, a push sent again after the reset pushes a zero
-segment), which the interface specification no longer asks for (Registers).
-We left them as they are. To draw the mutants at all we ran the command on a
-copy of ``designs/yushan_tile.json`` in the build folder without these three
-runs, the other nine unchanged. That draw left the same seven survivors,
-by number and text, as the last draw of the full bench. Each draw took
-about 5 minutes on six threads.
+The bench change for the staging registers fixed those runs in the same
+release. The draws of this record ran on a copy of ``designs/yushan_tile.json``
+in the build folder without the three runs, the other nine unchanged. The
+draw before the change left the same seven survivors, by number and text, as
+the draw of T20. Each draw took about 5 minutes on six threads. The draw of
+the whole bench in the release run is given at the end.
 
 ==================================  ==================  ==================
 Mutant                              Before (nine runs)  After (nine runs)
@@ -50,9 +46,7 @@ all modules                         26 of 30            29 of 30
 control logic                       17 of 20            17 of 20
 ==================================  ==================  ==================
 
-The draw with all twelve runs was run again after the change and failed in
-the same way (``build/h2_mutants_after``), so neither column is a figure of
-the committed bench.
+Neither column is a figure of the committed bench; the release's draw is.
 
 Tone numbers below are local to a tile: lane ``l`` holds tones ``2l`` (A
 slot) and ``2l + 1`` (B slot). Every tile carries the mutant, so tone 5
@@ -302,17 +296,33 @@ neither scan check can catch it. It is caught by the tone-logic part above.
 Not checked
 -----------
 
-- The draw of the committed bench, twelve runs, stops on the three failing
-  reset runs, before and after this change. The figures above come from
-  nine runs.
+- The figures of the table above come from nine runs; the release's draw
+  of all twelve is below.
 - Mutants 11, 92, 99 and 103 are proved on a copy of the tone, not on the
   RTL itself, and under assumptions that were argued from the top's RTL and
   seen in simulation, not proved on the top. The pipeline gate's earlier
   opening under mutant 11 rests on the argument above.
 - The closed-gate shift covers the tile only. The top's netlist was not
   shifted with its gates closed.
-- The ``registers`` run reads 0 from ``SEG_WORD0`` to ``SEG_WORD3``,
-  ``GAIN_INDEX`` and ``GAIN_WDATA_LO`` and ``_HI`` right after power-up. These
-  registers have no reset now, and from a random start
-  (``+verilator+rand+reset+1``) the run fails with 7 errors. It was left as
-  it is.
+
+The release's draw
+------------------
+
+The tile's whole run of release 1.3 (T23, ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean checkout of ``45fd274``) drew the
+same 50 mutants with all twelve runs of the committed bench:
+
+.. code-block:: text
+
+   all pass 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+   control pass 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+   survivor 11 (all): rtl/yushan_lane_tone.sv:118: ... advance stuck at 1 in 'advance && apply_seen' ...
+   survivor 92 (control): rtl/yushan_lane_tone.sv:128: ... advance stuck at 1 in 'advance && amplitude_wait[AMPLITUDE_WAIT-1]' ...
+   survivor 99 (control): rtl/yushan_lane_tone.sv:133: 'advance && active' inverted ...
+   survivor 103 (control): rtl/yushan_lane_tone.sv:106: ... rst_n stuck at 1 in 'if (!rst_n) begin' ...
+
+The earlier release runs, T21 at ``22a96af`` and T22 at ``55ed31b``, drew
+the same. Mutants 3, 7 and
+29 are caught, against 26 of 30 in T20, and the four left
+are those that ``make check-tone-survivors`` proves (O7). The draw's list of
+mutants not caught is kept in ``runs/excerpts/yushan_tile_mutants.txt``.

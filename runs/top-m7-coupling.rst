@@ -194,6 +194,24 @@ The largest losses are the row turn's chain inputs of ``u_tile_6``, whose nets f
 run under the wires at the east edge (``net1687`` grows by 9.3 ps of stage delay at SS with
 1.37 fF of coupling). No victim's stage grows by more than 9.3 ps.
 
+Release 1.3
+-----------
+
+``make signoff`` runs the check on the released layout since release 1.3. In
+O7 (the release build at ``45fd274``) the wires couple to the same 151 nets
+with 92.6 fF, and all 79 items pass. The ECOs of 1.2 and 1.3 moved no cell
+and kept M7. The setup figures are those above; the largest hold loss is
+0.9 ps at a tile's chain input, against 1.2 ps at ``dac_sample[0]`` on the
+1.1 layout, whose output stage release 1.2 changed::
+
+    PASS  setup func SS every endpoint: 113763 endpoints, 0 failing, 0 losing more than 20 ps;
+          largest loss +15.1 ps at u_tile_6/west_sum[23]$_DFF_P_/D (+125.5 -> +110.4 ps, miller_2)
+    PASS  setup shift SS every endpoint: 113811 endpoints, 0 failing, 0 losing more than 20 ps;
+          largest loss +15.6 ps at u_tile_0/g_lane[3].u_lane.linear[18]$_DFF_P_/SI (+8524.5 -> +8508.8 ps, miller_2)
+    PASS  hold func FF every endpoint: 113757 endpoints, 0 failing, 0 losing more than 8 ps;
+          largest loss +0.9 ps at u_tile_0/west_data[7]$_DFF_P_/D (+95.8 -> +94.8 ps, miller_0)
+    79 passed, 0 failed
+
 Rebuilt layout
 --------------
 

@@ -117,3 +117,47 @@ change. The block's worst slack is that of release 1.2 (S14): setup
 against the figures of release 1.2, and the bench's figures moved by at
 most 1.4% (every program now writes the staging registers after power-up).
 Its ``goals`` item failed only for want of the bench's figures in that run.
+
+Release runs
+------------
+
+S18 is the block's whole run of release 1.3 with the release bars, in a
+clean checkout of ``45fd274`` (``doc/release.rst`` gives the earlier builds,
+S16 and S17, which gave the same figures): SIGNOFF PASS, 31 checks.
+``frozen`` gave the figures of S15 and kept every item; ``equiv`` proved the
+layout against the resynthesis in 570 s; the
+mutant draw caught 28 of 30 and 20 of 20 in control logic, with the two
+survivors of release 1.2. Worst slack in ps, before (S14, release 1.2) and
+after (S18):
+
+=====  ======  ======  ========  ========  ========  ========
+Mode   Corner  Check   Before    After     Recovery  Removal
+                                           after     after
+=====  ======  ======  ========  ========  ========  ========
+func   SS      setup   +36.0     +36.1     +66.2     +70.1
+func   SS      hold    +22.7     +22.7     --        --
+func   FF      setup   +193.2    +192.6    +187.6    +21.7
+func   FF      hold    +9.1      +9.1      --        --
+shift  SS      setup   +4599.7   +4599.7   +7399.1   +70.1
+shift  SS      hold    +22.7     +22.7     --        --
+shift  FF      setup   +4786.7   +4786.7   +7501.1   +21.7
+shift  FF      hold    +9.1      +9.1      --        --
+=====  ======  ======  ========  ========  ========  ========
+
+The own checks O7 timed the staging registers flat across both levels with
+sign-off's parasitics, over their 200 D pins and six clock-gate enables:
+setup +214.0 ps at SS and hold +46.1 ps at FF, the same in both modes::
+
+    PASS  staging setup func SS: worst slack +214.0 ps over 206 pins (u_reg_file.state[0]$_DFFE_PP_/QN -> u_reg_file.gain_index[3]$_DFFE_PP_/D)
+    PASS  staging hold func FF: worst slack +46.1 ps over 206 pins (u_reg_file.gain_index[2]$_DFFE_PP_/QN -> u_reg_file.gain_index[2]$_DFFE_PP_/D)
+
+Not checked
+-----------
+
+- M5 and M6 are not held: the detailed router moved wires of some of the 46
+  nets there, so only M7 to M9 and their vias are frozen.
+- The staging registers' paths before the change were timed by the stage
+  only; sign-off's level has them after the change (O7).
+- A resent push whose start lies far ahead of the restarted count (design
+  review, row X1) has no bench run.
+

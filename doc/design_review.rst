@@ -428,8 +428,10 @@ specification's sections on the registers and resets.
        integration notes repeat it. Reviewer's alternative (keep the reset on
        the SEG_WORD registers) rejected for that reason.
      - ``reset_sweep``: a push across each reset, the segment against the
-       model, with a start in reach of the restarted count. A start far
-       ahead, which waits at the head: open, no run.
+       model, with a start in reach of the restarted count. ``far_start``
+       (``make check-far-start``): a resent push 6,000 samples ahead waits at
+       the head with three pushes behind it, and a second core reset after
+       its ``reg_ack`` empties the queue; the run fails on release 1.2's RTL.
    * - X2
      - medium
      - No bench run pushed after a core reset without writing the staging

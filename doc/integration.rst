@@ -8,13 +8,13 @@ column of logic and three SRAMs. Its signals are routed on M1 to M6, and
 only its supply grid uses M7 to M9. Its ports and registers are given in
 the Yushan-DDS interface specification.
 
-The figures below come from release 1.2, commit ``4adf0e3``, built from
-a clean checkout by ``make signoff``: the whole sign-off runs T20 (tile) and
-S14 (block), and the project's own checks O5 on those two layouts. Each table
-names its run. Release 1.2 changed the layout of 1.1 by an ECO that kept
-every placed cell, the outline, the pins and the clock tree, so the outline,
-pins, supply and port windows below are those of release 1.1 (T17, S11,
-O4), where a table names those runs.
+The figures below come from release 1.3, commit ``45fd274``, built from
+a clean checkout by ``make signoff``: the whole sign-off runs T23 (tile) and
+S18 (block), and the project's own checks O7 on those two layouts. Each table
+names its run. Releases 1.2 and 1.3 changed the layout of 1.1 by ECOs that
+kept every placed cell, the outline, the pins and the clock tree, so the
+outline, pins, supply and port windows below are those of release 1.1 (T17,
+S11, O4), where a table names those runs.
 
 Outline and pins
 ----------------
@@ -107,9 +107,10 @@ nets below them, mostly at the column's east edge and over the row turn. We
 extracted the final layout with a minimum-width wire on all 1,798 tracks and
 timed both levels flat with each coupling grounded at a Miller factor of 2
 for setup at SS, and of 0 and of 2 for hold at FF (``make check-coupling``,
-``runs/top-m7-coupling.rst``). The wires couple to 151 block nets with
+O7, ``runs/top-m7-coupling.rst``). The wires couple to 151 block nets with
 92.6 fF in all, none of them a clock net. No path fails, setup loses at most
-15.1 ps (the row turn's inputs of ``u_tile_6``) and hold 1.2 ps, and no
+15.1 ps in the functional mode (the row turn's inputs of ``u_tile_6``) and
+15.6 ps on a scan path in the shift mode, hold loses 0.9 ps, and no
 register's clock moves by more than 3 ps. The analysis leaves out the
 switching direction along a path, glitch noise, the tiles' own wires under
 the tracks and the other slices' real drivers and timing windows.
@@ -269,7 +270,7 @@ take it as the first stage of a synchronizer, so the block bounds those
 paths by two periods of the receiving clock after the reset's budget, with
 no hold check. The views give these bounds as setup arcs at the reset pins,
 and the chip need not time the assertion against a clock. The reset windows
-of release 1.1 are unchanged in 1.2.
+of release 1.1 are unchanged in 1.2 and 1.3.
 
 Software sees the resets through the register port. The staging registers
 (``SEG_WORD0`` to ``SEG_WORD3``, ``GAIN_INDEX``, ``GAIN_WDATA_LO`` and
@@ -291,7 +292,9 @@ wrote for the count before the reset, while the count restarts at 0. Software
 that pushes far ahead across a possible core reset reads STATUS after it: a
 start far ahead of the new count waits at the head of the queue, and a second
 core reset after the push's acknowledge empties the queue with nothing sent
-again.
+again. The bench run ``far_start`` (``make check-far-start``) holds both
+cases against the model, with a start 6,000 samples ahead and three pushes
+waiting behind it.
 
 Release 1.2 cleared the staging registers on a core reset, so an access sent
 again after the reset carried zeros. The bench run ``reset_sweep`` pushes and

@@ -57,17 +57,18 @@ longer open in reset, and their data no longer passes through the reset.
 Release
 -------
 
-Release 1.2 is commit ``4adf0e3``: release 1.1's routed layout with the reset
-crossings changed by a functional ECO and spare cells added at both levels
-(Functional ECO, Spare cells). Built from a clean checkout with ``make
-signoff SIGNOFF_FLAGS=--release``, which rebuilds 1.1 bit for bit first, both
-levels passed the sign-off command with the release bars and their
-``[frozen]`` sections (runs T20 and S14), and all 276 items of the project's
-own checks passed (run O5). Nothing is open in ``signoff/pending``. Release
-1.1 is commit ``53c7efb`` (T17, S11, O4). Power, IR drop and the SRAM paths
-rest on the SRAMs' typical-only views and 3 mW assumed for each, so they are
-estimates. ``doc/release.rst`` lists the runs, the ECO's figures and the
-hand-off files.
+Release 1.3 is commit ``45fd274``: release 1.2's routed layout with the
+staging registers kept through a core reset by a metal-only ECO at the top
+(Metal-only ECO). Built from a clean checkout with ``make signoff
+SIGNOFF_FLAGS=--release``, which rebuilds releases 1.1 and 1.2 bit for bit
+first, both levels passed the sign-off command with the release bars and
+their ``[frozen]`` sections (runs T23 and S18), and all 384 items of the
+project's own checks passed (run O7). Nothing is open in
+``signoff/pending``. Release 1.2 is commit ``4adf0e3`` (T20, S14, O5) and
+release 1.1 commit ``53c7efb`` (T17, S11, O4). Power, IR drop and the SRAM
+paths rest on the SRAMs' typical-only views and 3 mW assumed for each, so
+they are estimates. ``doc/release.rst`` lists the runs, the ECOs' figures and
+the hand-off files.
 
 Data flow
 ---------

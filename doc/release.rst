@@ -1,14 +1,221 @@
 Yushan-DDS releases
 ===================
 
+Release 1.3 is commit ``45fd274``. It is release 1.2's routed layout with
+the staging registers kept through a core reset, a change made at the top by
+a metal-only ECO: gates and spare tie cells were rewired, and no cell was
+added, removed, moved or resized. The tile is that of release 1.2. Releases
+1.2 and 1.1 rebuild bit for bit from the same commit: their RTL is derived
+from ``rtl/`` by the patches in ``eco/`` (``make release-src``), and each
+base layout is checked against ``eco/start.sha256`` before the next stage
+starts from it.
+
+Changes since 1.2
+-----------------
+
+- The staging registers (``SEG_WORD0`` to ``SEG_WORD3``, ``GAIN_INDEX``,
+  ``GAIN_WDATA_LO/HI``) have no reset. A ``SEG_PUSH`` or ``GAIN_WRITE`` that
+  the register port sends again after a core reset pushes the segment, or
+  writes the gain word, that software wrote (design review, row W8, closed).
+  The interface specification gives their value after power-up, what a read
+  returns then, and how the restarted count reads a resent segment's start
+  (rows X1, X5, X7, X8).
+- ``rtl/`` and ``tb/`` hold the RTL and bench of release 1.3, the ones that
+  the released layout implements. The RTL of 1.2 and 1.1, from which make
+  rebuilds their base layouts, is ``rtl/`` with ``eco/to_release_1_2.patch``
+  and then ``eco/to_release_1_1.patch`` applied (``build/src``).
+- The bench: every program writes the staging registers after power-up, the
+  ``reset_sweep`` run pushes and writes the table across 28 resets and reads
+  the registers back, and the ``tones`` run drives every tone of a tile
+  with segments that catch three of the tile's seven mutant survivors of
+  1.2 (``runs/tile-mutant-survivors.rst``).
+- New own checks: ``check-staging-bench`` (the bench fails on 1.2's RTL),
+  ``check-far-start`` (a resent push far ahead of the restarted count waits
+  at the head, row X1; fails on 1.2's RTL),
+  ``check-scan-gated`` (scan shift with every clock gate's enable closed),
+  ``check-tone-survivors`` (proofs of the other four tile survivors under the
+  top's beat rules), the staging registers' worst paths in flat timing, and
+  the spares that an ECO took in ``check-spares``. ``make signoff`` now runs
+  the M7 coupling check on the released layout.
+- Sign-off's ``equiv`` compares the layout with the resynthesis of
+  ``rtl/``, which it proves in full (E1).
+- ``make excerpts`` keeps the mutants that each level's draw did not catch
+  (``runs/excerpts/*_mutants.txt``).
+- CI builds the metal-only ECO as the release does (``make ci`` rebuilds
+  releases 1.1 and 1.2, checks them against ``eco/start.sha256`` and runs the
+  ECO stage), holds the routed 1.3 top to ``signoff/pending``
+  (``check-routing --release``), proves it equal to ``rtl/`` (``make
+  eq-top``), and runs the new checks above but the coupling check. A dry run of ``45fd274`` in a fresh
+  clone with an empty HOME passed in 19 minutes, beside the release's own
+  checks.
+- CI leaves to the release the sign-off command beyond its function checks
+  (the ``frozen`` check of the metal-only ECO among them), and the own checks that read the sign-off runs' parasitics or reports:
+  flat timing with the staging registers' paths and the resets' arrival,
+  clocks, tile and block views, SLVT, the IR sum and the M7 coupling check.
+  The four-state run of the routed netlists and the chain-latency run are
+  gate-level simulations that CI does not run either; CI simulates both
+  routed levels in the scan shift runs.
+
+Metal-only ECO
+--------------
+
+The stage starts from release 1.2's routed top as make rebuilds it, finds
+the gate inputs that carry the core reset into the 200 staging registers and
+their six clock gates, and ties each to its value while the core runs (the
+plan, Metal-only ECO; ``runs/top-metal-eco.rst``). The sign-off's
+``frozen`` check of S18 gives, against the 1.2 DEF:
+
+==============  ======  =================================================
+Figure          Top     Note
+==============  ======  =================================================
+cells added     0       the rewiring needs no new cell
+cells removed   0
+cells resized   0
+cells moved     0
+nets rerouted   46      the rewired nets and the neighbours that the
+                        router moved, all on M1 to M6
+==============  ======  =================================================
+
+The check also found no change in the base layers (the cells in their
+places, fill included), pins, pin order, outline, ports, clock tree, or in
+the wires, vias and fill of M7, M8 and M9 and the vias V6 to V8. No cell
+needed an exception.
+
+Pins rewired (40) and spares used, from the stage's log:
+
+================================  =====  ===========================================
+Gate input                        Pins   Rewired to
+================================  =====  ===========================================
+AND2 (data masked by the reset)   29     the gate's other input
+NOR2                              3      the gate's other input
+AO32, A2                          1      A1, in the same AND group
+AO21, B (reset ORed into the      7      tie-low nets of top clusters 2 (six clock
+clock gates' and GAIN_INDEX's                 gates) and 3 (GAIN_INDEX load)
+enables)
+================================  =====  ===========================================
+
+Two spare cells are used, both ``TIELOx1_ASAP7_75t_R``: ``spare_tie_c2_lo``
+and ``spare_tie_c3_lo``, which keep tying their clusters' spares. No spare
+gate is used, so every cluster keeps its whole mix and every site its 30 um
+reach (``make check-spares``, O7).
+
+Worst slack of the block in ps, before (S14, release 1.2) and after (S18),
+sign-off's extraction with 5% OCV:
+
+=====  ======  ======  ========  ========  ========  ========
+Mode   Corner  Check   Before    After     Recovery  Removal
+                                           after     after
+=====  ======  ======  ========  ========  ========  ========
+func   SS      setup   +36.0     +36.1     +66.2     +70.1
+func   SS      hold    +22.7     +22.7     --        --
+func   FF      setup   +193.2    +192.6    +187.6    +21.7
+func   FF      hold    +9.1      +9.1      --        --
+shift  SS      setup   +4599.7   +4599.7   +7399.1   +70.1
+shift  SS      hold    +22.7     +22.7     --        --
+shift  FF      setup   +4786.7   +4786.7   +7501.1   +21.7
+shift  FF      hold    +9.1      +9.1      --        --
+=====  ======  ======  ========  ========  ========  ========
+
+The worst setup path of the block is the table's multiplier, which the
+change does not touch: +36.05 ps in S18, rounded to +36.0 ps in release 1.2's
+documents. The tile is release 1.2's, and its run T23 gives its figures
+again: setup +18.7 ps at SS and hold +8.0 ps at FF.
+
+The staging registers, from flat timing across both levels (O7), with
+sign-off's parasitics: worst setup slack +214.0 ps at SS and hold
++46.1 ps at FF, in both modes, over the 200 D pins and six clock-gate
+enables. The stage's own extraction gave, before and after the rewiring,
+setup +295.8 and +292.5 ps at SS and hold +30.7 and +25.8 ps at FF.
+
+Runs
+----
+
+The release was built from an empty build folder in a clean checkout with
+``make signoff SIGNOFF_FLAGS=--release``, which rebuilds releases 1.1 and
+1.2, runs the metal-only ECO, runs the sign-off command whole with the
+release bars on the tile and then on the block, and then every one of the
+project's own checks. The rebuilt 1.1 and 1.2 DEFs matched
+``eco/start.sha256``, and the 1.3 top's DEF was byte for byte that of the
+working build (B14)::
+
+    9869cc10789de1b15d1095d6c25f98bf567a8e3a76c910251dfc61cab55ea90d  build/yushan_dds_metal/final.def
+
+The earlier builds of 1.3, each in a clean checkout, are kept in the runs
+table:
+
+- At ``22a96af`` both levels gave SIGNOFF PASS (T21, S16), and the own
+  checks stopped on a race: the plain and the closed-gate scan shift wrote
+  the same file of cell models at once (``FileNotFoundError`` on its
+  rename). ``55ed31b`` gives each its own file before the rename.
+- At ``55ed31b`` both levels gave SIGNOFF PASS again (T22, S17), and the own
+  scan check failed to build its simulator for the block: the compiler died
+  with a bus error on the hierarchical build's precompiled headers, as it
+  had in a trial of the scan checks beside the release build. ``49f5a1f``
+  makes such a build once more with one job, and changes nothing else.
+- The own checks and ``make handoff`` in that checkout, brought to
+  ``49f5a1f``, were cut off by a stop of the machine before they ended, and
+  gave no result. A new clean checkout of ``49f5a1f`` gave the tile's SIGNOFF
+  PASS again and was stopped during the block's sign-off, when the
+  ``far_start`` run (row X1) was added as an own check in ``45fd274``.
+
+=====  ========================================  ==============================================
+Run    What                                      Result
+=====  ========================================  ==============================================
+T23    tile, whole sign-off, ``--release``       SIGNOFF PASS, 29 checks, ``frozen`` and
+                                                 ``record`` among them
+S18    block, whole sign-off, ``--release``      SIGNOFF PASS, 31 checks, ``frozen`` (against
+                                                 1.2), ``equiv`` (against the resynthesis) and
+                                                 ``record`` among them
+O7     own checks on the layouts of T23 and S18  384 items passed, 0 failed: flat timing,
+                                                 reset arrival, the staging registers' paths,
+                                                 clocks, tile and block views, SLVT, scan shift
+                                                 and the closed-gate shift, four-state run,
+                                                 chain latency, queue bench, M7, IR sum, reset
+                                                 domains, spare cells, the staging, far-start
+                                                 and reset benches (each also failing on the
+                                                 earlier RTL), the tone survivors' proofs,
+                                                 equivalence, M7 coupling
+--     ``make handoff``                          87 checks passed (tile 26, block 30, block views
+                                                 31), MANIFEST at ``45fd274`` with a clean work
+                                                 tree
+=====  ========================================  ==============================================
+
+``make signoff`` took 101 minutes and ``make handoff`` 18. The first
+``make handoff`` ran after ``make excerpts`` and ``make doc-picture`` had
+rewritten six documentation files in the checkout, so its MANIFEST called the
+work tree dirty; with those files restored, ``make handoff`` wrote the
+MANIFEST again on the same views and passed the same 87 checks.
+
+The verdict lines of T23 and S18 are in
+``runs/excerpts/yushan_tile_release_1_3.txt`` and
+``runs/excerpts/yushan_dds_release_1_3.txt``, and the mutants that their
+draws did not catch in ``runs/excerpts/yushan_tile_mutants.txt`` and
+``runs/excerpts/yushan_dds_mutants.txt``.
+
+Open items
+----------
+
+No item of the sign-off command or of the project's own checks is open, and
+``signoff/pending`` is empty. The README lists what remains open, each with
+its run (What is closed and what is open). Besides those:
+
+- The metal-only ECO found its gates by a walk from the changed registers
+  that stops at twelve gates; the walk proves nothing by itself, and
+  ``equiv``, ``rtl`` and ``make eq-top`` stand behind the result.
+- The staging registers' worst paths before the change are the stage's own
+  extraction; the sign-off level has them after the change only (O7).
+
+Release 1.2
+-----------
+
 Release 1.2 is commit ``4adf0e3``. It is release 1.1's routed
 layout with the reset crossings changed by a functional ECO and spare cells
 added at both levels. Release 1.1 (``53c7efb``) rebuilds bit for bit from
 the same commit, since the change is a patch in ``eco/`` on a copy of the RTL
 and bench and a set of scripted stages on the routed 1.1 databases.
 
-Changes since 1.1
------------------
+Changes in 1.2 since 1.1
+^^^^^^^^^^^^^^^^^^^^^^^^
 
 - Each ready synchronizer has three stages, and the other domain's reset
   clears only the first, so a reset of one domain no longer reaches the
@@ -36,8 +243,8 @@ Changes since 1.1
   dry run of ``4adf0e3`` in a fresh clone with an empty HOME passed in 27
   minutes, beside the release's hand-off.
 
-ECO
----
+ECO of 1.2
+^^^^^^^^^^
 
 The ECO stages start from release 1.1's routed databases, rebuilt by make
 from the committed files and checked against the checksums of the 1.1
@@ -66,8 +273,8 @@ The worst slack of the block is unchanged at the bars that bind: setup
 (S14). ``runs/top-functional-eco.rst`` has the table by mode and corner and
 the runs that failed on the way (S12, S13, T18).
 
-Runs
-----
+Runs of 1.2
+^^^^^^^^^^^
 
 The release was built from an empty build folder in a clean checkout of
 ``4adf0e3`` with ``make signoff SIGNOFF_FLAGS=--release``, which
@@ -115,8 +322,8 @@ The worst difference was 6.9 ps (clock to output at SS). The rule names the
 checkout with the 1.2 views (O6) gave the same: 24 items passed, 6.9 ps
 worst, setup and hold within 2.2 ps.
 
-Open items
-----------
+Open items of 1.2
+^^^^^^^^^^^^^^^^^
 
 No item of the sign-off command or of the project's own checks is open, and
 ``signoff/pending`` is empty. These limits remain, each stated where it

@@ -24,8 +24,8 @@ own-checks: check-scan check-scan-gated check-xprop check-chain-latency check-qu
 LAST_DEF_STAGES := route grt groute cts scan place
 last_def = $(firstword $(foreach stage,$(LAST_DEF_STAGES),$(wildcard build/$(1)/$(stage).def)))
 last_netlist = $(or $(wildcard build/$(1)/final.v),$(patsubst build/%.def,$(CHECKS_DIR)/%.v,$(call last_def,$(1))),build/$(1)/final.v)
-TILE_LAST_NETLIST = $(call last_netlist,$(TILE)_eco)
-TOP_LAST_NETLIST = $(call last_netlist,$(TOP)_metal)
+TILE_LAST_NETLIST = $(call last_netlist,$(TILE)_power)
+TOP_LAST_NETLIST = $(call last_netlist,$(TOP)_power)
 
 # Only netlists that the checks write themselves are prerequisites; any other missing input is
 # reported by the check.
@@ -339,7 +339,7 @@ check-far-start: $(SRC_1_2)/applied
 # SPARE CELLS
 # Count, mix, reach, ties and open outputs of each level's spares. The top's channel between the tile rows
 # takes no cluster (the plan, Spare cells) and is held to the reach that the column's clusters give it.
-SPARE_TILE_DEF ?= $(TILE_ECO_DIR)/final.def
+SPARE_TILE_DEF ?= $(TILE_RELEASE_DIR)/final.def
 SPARE_TOP_DEF ?= $(TOP_RELEASE_DIR)/final.def
 SPARE_CHANNEL ?= 39.312 100.44 340.2 110.16 330
 # Release 1.3's metal-only ECO ties seven gate inputs low on the tie nets of two clusters (the plan,

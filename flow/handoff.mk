@@ -100,21 +100,21 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call 
 # on layouts that make is told not to rebuild (make -o) still takes their current files.
 handoff_copy = mkdir -p $(@D); cmp -s $(1) $@ || cp $(1) $@
 
-$(HANDOFF_DIR)/$(TILE)/$(TILE).gds: $(TILE_ECO_DIR)/final.gds FORCE
+$(HANDOFF_DIR)/$(TILE)/$(TILE).gds: $(TILE_RELEASE_DIR)/final.gds FORCE
 	@$(call handoff_copy,$<)
 
-$(HANDOFF_DIR)/$(TILE)/$(TILE).lef: $(TILE_ECO_DIR)/$(TILE).lef FORCE
+$(HANDOFF_DIR)/$(TILE)/$(TILE).lef: $(TILE_RELEASE_DIR)/$(TILE).lef FORCE
 	@$(call handoff_copy,$<)
 
-$(HANDOFF_DIR)/$(TILE)/$(TILE)_%.lib: $(TILE_ECO_DIR)/$(TILE)_%.lib FORCE
+$(HANDOFF_DIR)/$(TILE)/$(TILE)_%.lib: $(TILE_RELEASE_DIR)/$(TILE)_%.lib FORCE
 	@$(call handoff_copy,$<)
 
 # The routing stage writes the netlist beside its database. The parasitics are the views' own, which
 # OpenROAD extracts from the routed layout as sign-off does.
-$(HANDOFF_DIR)/$(TILE)/$(TILE).v: $(TILE_ECO_DIR)/final.odb FORCE
-	@$(call handoff_copy,$(TILE_ECO_DIR)/final.v)
+$(HANDOFF_DIR)/$(TILE)/$(TILE).v: $(TILE_RELEASE_DIR)/final.odb FORCE
+	@$(call handoff_copy,$(TILE_RELEASE_DIR)/final.v)
 
-$(HANDOFF_DIR)/$(TILE)/$(TILE).spef: $(TILE_ECO_DIR)/views.spef FORCE
+$(HANDOFF_DIR)/$(TILE)/$(TILE).spef: $(TILE_RELEASE_DIR)/views.spef FORCE
 	@$(call handoff_copy,$<)
 
 # TOP: GDS AND NETLIST
@@ -275,8 +275,8 @@ HANDOFF_GENERATORS_$(TILE) := $(TILE).gds=flow/common/stream.py $(TILE).lef=flow
 HANDOFF_GENERATORS_$(TOP) := $(TOP).gds=flow/top/stream.py $(TOP).lef=flow/handoff/abstract.tcl+flow/handoff/abstract.py \
   $(TOP).v=flow/top/final.tcl $(TOP).spef=flow/common/extract.tcl \
   $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib=flow/handoff/timing_model.tcl+flow/handoff/model_arcs.py)
-HANDOFF_COPIED_$(TILE) := $(TILE).gds=$(TILE_ECO_DIR)/final.gds $(TILE).lef=$(TILE_ECO_DIR)/$(TILE).lef $(TILE).v=$(TILE_ECO_DIR)/final.v \
-  $(TILE).spef=$(TILE_ECO_DIR)/views.spef $(foreach corner,$(HANDOFF_CORNERS),$(TILE)_$(corner).lib=$(TILE_ECO_DIR)/$(TILE)_$(corner).lib)
+HANDOFF_COPIED_$(TILE) := $(TILE).gds=$(TILE_RELEASE_DIR)/final.gds $(TILE).lef=$(TILE_RELEASE_DIR)/$(TILE).lef $(TILE).v=$(TILE_RELEASE_DIR)/final.v \
+  $(TILE).spef=$(TILE_RELEASE_DIR)/views.spef $(foreach corner,$(HANDOFF_CORNERS),$(TILE)_$(corner).lib=$(TILE_RELEASE_DIR)/$(TILE)_$(corner).lib)
 HANDOFF_COPIED_$(TOP) := $(TOP).gds=$(TOP_RELEASE_DIR)/final.gds $(TOP).v=$(TOP_RELEASE_DIR)/final.v
 
 HANDOFF_SDC_NOTE := The constraints of each mode are self-contained. The port budgets that the project's \
@@ -328,10 +328,10 @@ HANDOFF_LEF_$(TOP) := --pins '*=west:M6' --pin-y core_clk 105.168 --supply-layer
 HANDOFF_SLACK_TOLERANCE := 0.01
 
 # Views copied from each level's build, which must still equal their source when checked.
-HANDOFF_COPIES_$(TILE) := --copy $(TILE_ECO_DIR)/final.gds $(HANDOFF_DIR)/$(TILE)/$(TILE).gds \
-  --copy $(TILE_ECO_DIR)/final.v $(HANDOFF_DIR)/$(TILE)/$(TILE).v --copy $(TILE_ECO_DIR)/views.spef $(HANDOFF_DIR)/$(TILE)/$(TILE).spef \
-  --copy $(TILE_ECO_DIR)/$(TILE).lef $(HANDOFF_DIR)/$(TILE)/$(TILE).lef \
-  $(foreach corner,$(HANDOFF_CORNERS),--copy $(TILE_ECO_DIR)/$(TILE)_$(corner).lib $(HANDOFF_DIR)/$(TILE)/$(TILE)_$(corner).lib)
+HANDOFF_COPIES_$(TILE) := --copy $(TILE_RELEASE_DIR)/final.gds $(HANDOFF_DIR)/$(TILE)/$(TILE).gds \
+  --copy $(TILE_RELEASE_DIR)/final.v $(HANDOFF_DIR)/$(TILE)/$(TILE).v --copy $(TILE_RELEASE_DIR)/views.spef $(HANDOFF_DIR)/$(TILE)/$(TILE).spef \
+  --copy $(TILE_RELEASE_DIR)/$(TILE).lef $(HANDOFF_DIR)/$(TILE)/$(TILE).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),--copy $(TILE_RELEASE_DIR)/$(TILE)_$(corner).lib $(HANDOFF_DIR)/$(TILE)/$(TILE)_$(corner).lib)
 HANDOFF_COPIES_$(TOP) := --copy $(TOP_RELEASE_DIR)/final.gds $(HANDOFF_DIR)/$(TOP)/$(TOP).gds \
   --copy $(TOP_RELEASE_DIR)/final.v $(HANDOFF_DIR)/$(TOP)/$(TOP).v
 

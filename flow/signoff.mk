@@ -89,7 +89,7 @@ $(foreach session,$(OWN_SESSIONS),$(eval $(call own_session,$(session))))
 # The top as its own sign-off times it: the tiles' Liberty at the session's corner in place of their
 # netlists and parasitics. check_views.py compares these sessions with the flat ones at every tile pin.
 own_model_facts = $(OWN_DIR)/model/$(1)/facts.tsv
-own_view = $(TILE_ECO_DIR)/$(TILE)_$(shell echo $(call own_corner,$(1)) | tr A-Z a-z).lib
+own_view = $(TILE_RELEASE_DIR)/$(TILE)_$(shell echo $(call own_corner,$(1)) | tr A-Z a-z).lib
 
 define own_model_session
 $(call own_model_facts,$(1)): $(OWN_TOP_RUN)/layout/final.v scripts/flat_timing.tcl $(wildcard constraints/$(TOP)_*.sdc) \

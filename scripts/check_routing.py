@@ -95,6 +95,31 @@ METAL_TOP = LevelFlow(
     macro_lefs=LEVELS[TOP].macro_lefs,
 )
 
+# Release 1.4 swaps cells of both released layouts to a higher threshold in one stage each, which routes
+# nothing: router violations stay those of the routed 1.3 layouts, checked above, and the slack is the
+# stage's own.
+POWER_LEVELS = {
+    TILE: LevelFlow(
+        name=TILE,
+        stages=("recovery",),
+        writer="recovery",
+        violations={},
+        slack_prefix=re.compile(r"^eco_power: after, "),
+        slack=re.compile(r"^eco_power: after, (\w+) setup WNS (\S+) ps, TNS (\S+) ps, "
+                         r"hold WNS (\S+) ps, TNS (\S+) ps\s*$"),
+    ),
+    TOP: LevelFlow(
+        name=TOP,
+        stages=("recovery",),
+        writer="recovery",
+        violations={},
+        slack_prefix=re.compile(r"^eco_power: after, \w+ worst setup slack"),
+        slack=re.compile(r"^eco_power: after, (\w+) worst setup slack (\S+) ps, TNS (\S+) ps, "
+                         r"worst hold slack (\S+) ps, hold TNS (\S+) ps\s*$"),
+        macro_lefs=LEVELS[TOP].macro_lefs,
+    ),
+}
+
 # TIMER WARNINGS
 # Message numbers of the timer's warnings for SDC objects that match nothing, and the same in words
 # for a timer that numbers them otherwise.
@@ -116,8 +141,14 @@ class Report:
         self.pending = pending
         self.passed = 0
         self.failed = 0
+        self.stage = ""
 
     def emit(self, verdict, name, figure, text=""):
+        # Items of a later stage on the same level carry its name after the level's.
+        for level in (TILE, TOP):
+            if self.stage and name.startswith(level + "_"):
+                name = f"{level}_{self.stage}_{name[len(level) + 1:]}"
+                break
         print(f"{verdict} {name} {figure}" + (f" {text}" if text else ""), flush=True)
         if verdict == "PASS":
             self.passed += 1
@@ -622,6 +653,8 @@ def check_logs(report, flow, logs_dir, def_path):
 
 
 def check_violations(report, flow, logs):
+    if not flow.violations:
+        return
     if any(stage not in logs for stage in flow.violations):
         return
     found = None
@@ -760,7 +793,8 @@ def arguments():
     parser.add_argument("--pending", type=Path, default=REPOSITORY / "signoff" / "pending")
     parser.add_argument("--eco", action="store_true", help="the ECO stages' layouts, in build/LEVEL_eco")
     parser.add_argument("--release", action="store_true",
-                        help="the released layouts: the tile in build/LEVEL_eco, the top in build/LEVEL_metal")
+                        help="the released layouts: the routed tile in build/LEVEL_eco and top in build/LEVEL_metal, "
+                             "and both after the power recovery in build/LEVEL_power")
     parser.add_argument("--platform", type=Path, default=flow_home / "platforms" / "asap7",
                         help="the kit's platform folder, whose lef/ has the technology, cell and SRAM LEFs")
     return parser.parse_args()
@@ -781,7 +815,15 @@ def main():
         if args.level in (name, "both"):
             if args.release and name == TOP:
                 check_level(report, METAL_TOP, args.build, args.platform, "_metal", tile_suffix="_eco")
-            elif args.eco or args.release:
+                report.stage = "power"
+                check_level(report, POWER_LEVELS[name], args.build, args.platform, "_power")
+                report.stage = ""
+            elif args.release:
+                check_level(report, ECO_LEVELS[name], args.build, args.platform, "_eco")
+                report.stage = "power"
+                check_level(report, POWER_LEVELS[name], args.build, args.platform, "_power")
+                report.stage = ""
+            elif args.eco:
                 check_level(report, ECO_LEVELS[name], args.build, args.platform, "_eco")
             else:
                 check_level(report, LEVELS[name], args.build, args.platform)

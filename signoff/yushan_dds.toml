@@ -2,23 +2,20 @@ include = ["signoff/yushan_dds.limits.toml"]
 design = "designs/yushan_dds.json"
 patience = 4
 
-# Release 1.3 is release 1.2's routed top with the core reset taken off the staging registers by a
-# metal-only ECO: placed gates and the spare clusters' tie cells are rewired, and no cell is added,
-# removed, moved or resized (the plan, Metal-only ECO). The synthesized netlist is the resynthesis of the
-# RTL with release 1.1's script and settings.
+# Release 1.4 is release 1.3's routed top with cells swapped to a higher threshold, and the tiles of
+# release 1.4. Release 1.3 is release 1.2's routed top after a metal-only ECO (the plan, Metal-only ECO).
+# The RTL has not changed since 1.3, so the synthesized netlist is the resynthesis of release 1.3's RTL
+# with release 1.1's script and settings.
 [files]
 synth = "build/yushan_dds_metal/synth.v"
-def = "build/yushan_dds_metal/final.def"
-gds = "build/yushan_dds_metal/final.gds"
+def = "build/yushan_dds_power/final.def"
+gds = "build/yushan_dds_power/final.gds"
 
-# FROZEN LAYOUT
-# Release 1.2's cells, fill included, stay in their places, and M7 to M9 with their vias keep every wire.
-# The rerouted nets and the neighbours that the router moved stay on M1 to M6.
 [frozen]
-start = "build/yushan_dds_eco/final.def"
-keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
-reason = "a metal-only change: only connections of placed gates and spare tie cells change"
+start = "build/yushan_dds_metal/final.def"
+keep = ["placement", "logic", "pins", "pin_order", "outline", "ports", "clock_tree"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
+reason = "threshold swaps between twins of one footprint and pin shapes: no cell moves and no wire changes, only cell masters differ"
 
 [[mode]]
 name = "func"
@@ -42,9 +39,9 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "yushan_tile"
-lef = "build/yushan_tile_eco/yushan_tile.lef"
-gds = "build/yushan_tile_eco/final.gds"
-lib = { slow = "build/yushan_tile_eco/yushan_tile_ss.lib", typical = "build/yushan_tile_eco/yushan_tile_tt.lib", fast = "build/yushan_tile_eco/yushan_tile_ff.lib" }
+lef = "build/yushan_tile_power/yushan_tile.lef"
+gds = "build/yushan_tile_power/final.gds"
+lib = { slow = "build/yushan_tile_power/yushan_tile_ss.lib", typical = "build/yushan_tile_power/yushan_tile_tt.lib", fast = "build/yushan_tile_power/yushan_tile_ff.lib" }
 
 # PORT BUDGETS
 # The specification gives the functional ports' budgets in the locked limits. Scan and test ports take a

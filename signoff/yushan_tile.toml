@@ -2,19 +2,20 @@ include = "signoff/yushan_tile.limits.toml"
 design = "designs/yushan_tile.json"
 patience = 3
 
-# Release 1.2 is release 1.1's routed tile with spare cells in its free sites. The tile's logic did not
-# change, so its synthesized netlist is still that of 1.1.
+# Release 1.4 is release 1.3's routed tile (release 1.2's, which is release 1.1's with spare cells) with
+# cells swapped to a higher threshold. The tile's logic did not change, so its synthesized netlist is still
+# that of 1.1.
 [files]
 synth = "build/yushan_tile/synth.v"
-def = "build/yushan_tile_eco/final.def"
-gds = "build/yushan_tile_eco/final.gds"
+def = "build/yushan_tile_power/final.def"
+gds = "build/yushan_tile_power/final.gds"
 
 # FROZEN LAYOUT
 [frozen]
-start = "build/yushan_tile/final.def"
+start = "build/yushan_tile_eco/final.def"
 keep = ["placement", "logic", "pins", "pin_order", "outline", "ports", "clock_tree"]
-except = ["spare_*"]
-reason = "the spare cells and their tie cells are the only new cells; nothing of 1.1 moves or changes"
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "V1", "V2", "V3", "V4", "V5"]
+reason = "threshold swaps between twins of one footprint and pin shapes: no cell moves and no wire changes, only cell masters differ"
 
 [[mode]]
 name = "func"

@@ -134,5 +134,19 @@ power-breakdown: $(POWER_FACTS_DIR)/tile_$(POWER_LAYOUT).tsv $(POWER_FACTS_DIR)/
 	@mkdir -p build/power_breakdown
 	$(PYTHON) scripts/power_breakdown.py --level tile --run $(POWER_RUN_TILE) --netlist $(call power_tile_dir,$(POWER_LAYOUT))/final.v \
 	  --facts $(POWER_FACTS_DIR)/tile_$(POWER_LAYOUT).tsv > build/power_breakdown/tile_$(POWER_LAYOUT).rst
-	$(PYTHON) scripts/power_breakdown.py --level top --run $(POWER_RUN_TOP) --netlist $(call power_top_dir,$(POWER_LAYOUT))/final.v \
+	$(PYTHON) scripts/power_breakdown.py --level top --run $(POWER_RUN_TOP) --tile-run $(POWER_RUN_TILE) --netlist $(call power_top_dir,$(POWER_LAYOUT))/final.v \
 	  --facts $(POWER_FACTS_DIR)/top_$(POWER_LAYOUT).tsv > build/power_breakdown/top_$(POWER_LAYOUT).rst
+
+# POWER BOUND
+# What threshold swaps or downsizing of every changeable cell, timing ignored, would give on the routed
+# 1.3 tile under the workload's activity of the sign-off run POWER_RUN_TILE.
+.PHONY: power-bound
+power-bound: $(TILE_ECO_DIR)/views.spef
+	@mkdir -p build/power_bound
+	@for bound in rvt size; do \
+	  export $(TILE_ENV) LIBS_SS="$(RECOVERY_LIBS_SS)" LIBS_TT="$(LIBS_TT)" IN_DB=$(TILE_ECO_DIR)/final.odb \
+	    SPEF=$(TILE_ECO_DIR)/views.spef SDC=$(TILE_SDC_FUNC) ACTIVITY=$(POWER_RUN_TILE)/activity/activity.tcl BOUND=$$bound; \
+	  $(call run_layout,$(THREADS),flow/common/power_bound.tcl) > build/power_bound/$$bound.log 2>&1 \
+	    || { echo "power bound $$bound failed, see build/power_bound/$$bound.log"; exit 1; }; \
+	  grep "^power_bound:" build/power_bound/$$bound.log; \
+	done

@@ -131,7 +131,7 @@ def main():
     parser.add_argument("--run", type=Path, required=True, help="the level's sign-off run folder")
     parser.add_argument("--netlist", type=Path, required=True, help="the routed netlist of the same layout")
     parser.add_argument("--facts", type=Path, required=True, help="power_facts.tcl's output for the same layout")
-    parser.add_argument("--period-ps", type=float, default=666.667)
+    parser.add_argument("--tile-run", type=Path, help="at the top: the tile's sign-off run, whose power each copy counts with")
     args = parser.parse_args()
 
     try:
@@ -205,6 +205,17 @@ def main():
         entry[3] += leakage
         entry[4] += total
     measured = sum(entry[4] for entry in by_unit.values())
+    if args.tile_run:
+        try:
+            tile_mw = json.loads((args.tile_run / "report.json").read_text())["figures"]["power_mw"]
+        except (OSError, KeyError, ValueError) as error:
+            print(f"FAIL power_breakdown unreadable {args.tile_run}/report.json: {error}")
+            return 1
+        copies = sum(1 for name, cell, *_ in rows if cell == "yushan_tile")
+        by_unit[f"{copies} tiles, each at its own run's {tile_mw:.3f} mW"] = [copies, 0.0, 0.0, 0.0, copies * tile_mw / 1e3]
+        rest = figures["power_mw"] / 1e3 - measured - copies * tile_mw / 1e3
+        by_unit["SRAM power assumed by the limits"] = [0, 0.0, 0.0, 0.0, rest]
+        measured = figures["power_mw"] / 1e3
     out.append(table("Power by unit (cells other than registers take the unit of the first register they feed)",
                      ["unit", "cells", "internal mW", "switching mW", "leakage mW", "total mW", "share"],
                      [[key, v[0], mw(v[1]), mw(v[2]), mw(v[3]), mw(v[4]), f"{100 * v[4] / measured:.1f}%"]
@@ -212,11 +223,13 @@ def main():
 
     # THRESHOLD AND DRIVE
     leakage_ff = {}
+    leakage_ss = {}
     endpoints = []
     for line in args.facts.read_text().splitlines():
         fields = line.split("\t")
-        if fields[0] == "leakage" and len(fields) == 4:
+        if fields[0] == "leakage" and len(fields) == 5:
             leakage_ff[fields[1]] = float(fields[3])
+            leakage_ss[fields[1]] = float(fields[4])
         elif fields[0] == "endpoint" and len(fields) == 4:
             endpoints.append((fields[1], fields[2], fields[3]))
         else:
@@ -225,7 +238,7 @@ def main():
     if not leakage_ff or not endpoints:
         print(f"FAIL power_breakdown unreadable {args.facts} has no leakage or no endpoint")
         return 1
-    by_vt = defaultdict(lambda: [0, 0.0, 0.0, 0.0])
+    by_vt = defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
     by_drive = defaultdict(lambda: [0, 0.0, 0.0])
     for name, cell, internal, switching, leakage, total in rows:
         if PHYSICAL.match(cell):
@@ -235,21 +248,24 @@ def main():
         entry[0] += 1
         entry[1] += leakage
         entry[2] += leakage_ff.get(name, 0.0)
-        entry[3] += total
+        entry[3] += leakage_ss.get(name, 0.0)
+        entry[4] += total
         entry = by_drive[drive]
         entry[0] += 1
         entry[1] += leakage
         entry[2] += total
     cells = sum(v[0] for v in by_vt.values())
-    out.append(table("Cells, leakage and power by threshold (leakage at TT from sign-off, at FF from the own session)",
-                     ["threshold", "cells", "share", "leakage TT uW", "leakage FF uW", "total mW"],
-                     [[key, v[0], f"{100 * v[0] / cells:.1f}%", f"{v[1] * 1e6:.2f}", f"{v[2] * 1e6:.2f}", mw(v[3])]
-                      for key, v in sorted(by_vt.items())]))
+    out.append(table("Cells, leakage and power by threshold (leakage at TT from sign-off, at FF and SS from the "
+                     "own session)",
+                     ["threshold", "cells", "share", "leakage TT uW", "leakage FF uW", "leakage SS uW", "total mW"],
+                     [[key, v[0], f"{100 * v[0] / cells:.1f}%", f"{v[1] * 1e6:.2f}", f"{v[2] * 1e6:.2f}",
+                       f"{v[3] * 1e6:.2f}", mw(v[4])] for key, v in sorted(by_vt.items())]))
     out.append(table("Cells and power by drive strength", ["drive", "cells", "leakage TT uW", "total mW"],
                      [[key, v[0], f"{v[1] * 1e6:.2f}", mw(v[2])]
                       for key, v in sorted(by_drive.items(), key=lambda item: -item[1][2])]))
-    total_ff = sum(leakage_ff.values())
-    out.append(f"Leakage at FF (own session, same netlist and parasitics): {total_ff * 1e3:.3f} mW\n")
+    out.append(f"Leakage in the own session on the same netlist: {sum(leakage_ff.values()) * 1e3:.3f} mW at FF "
+               f"(0.77 V, 0 C), {sum(leakage_ss.values()) * 1e3:.3f} mW at SS (0.63 V, 100 C); sign-off's at TT "
+               f"(0.7 V, 25 C) is {figures['leakage_power_mw']:.3f} mW.\n")
 
     # CLOCK GATES
     clock = max((density for pin, (density, duty) in activity.items() if pin.endswith(".CLK")), default=0.0)

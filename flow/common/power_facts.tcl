@@ -1,5 +1,5 @@
 # POWER AND SLACK FACTS OF A ROUTED LEVEL
-# Leakage of every cell at FF, and the setup slack at SS and hold slack at FF of every endpoint, for
+# Leakage of every cell at FF and SS, and the setup slack at SS and hold slack at FF of every endpoint, for
 # scripts/power_breakdown.py. The caller loads the design at both corners with its parasitics.
 set facts [open $::env(OUT_FACTS) w]
 set ff ""
@@ -10,11 +10,18 @@ foreach scene [sta::scenes] {
 }
 if {$ff eq "" || $ss eq ""} { error "power_facts: the session needs the scenes SS and FF" }
 
-# LEAKAGE AT FF
+# LEAKAGE AT FF AND SS
+# One corner after the other: the timer computes a corner's power for the whole design at once.
+set cells {}
 foreach inst [sta::network_leaf_instances] {
-  set cell [get_property $inst ref_name]
-  set power [sta::instance_power $inst $ff]
-  puts $facts [join [list leakage [string map {\\ {}} [get_full_name $inst]] $cell [lindex $power 2]] \t]
+  lappend cells [list $inst [string map {\\ {}} [get_full_name $inst]] [get_property $inst ref_name]]
+}
+set fast {}
+foreach cell $cells { lappend fast [lindex [sta::instance_power [lindex $cell 0] $ff] 2] }
+set slow {}
+foreach cell $cells { lappend slow [lindex [sta::instance_power [lindex $cell 0] $ss] 2] }
+foreach cell $cells leakage_fast $fast leakage_slow $slow {
+  puts $facts [join [list leakage [lindex $cell 1] [lindex $cell 2] $leakage_fast $leakage_slow] \t]
 }
 
 # ENDPOINT SLACK

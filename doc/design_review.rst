@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed three times, twice before the RTL and once while it
-was first written, and its changes for releases 1.1, 1.2 and 1.3 once more each. Each review had only the requirements and the plan of its
+was first written, and its changes for releases 1.1, 1.2, 1.3 and 1.4 once more each. Each review had only the requirements and the plan of its
 time, worked concrete cases through it, and reported only faults it could
 show with a failing case. Every fault below has a fix in the
 plan or the interface specification, or says plainly why it has none, and
@@ -496,3 +496,67 @@ specification's sections on the registers and resets.
      - The plan lists those loads, and ``make check-spares`` takes the used
        tie cells by name and fails on any other spare that drives logic.
      - ``make check-spares``; ``tests/test_spares.py``
+
+Review of the changes for release 1.4
+-------------------------------------
+
+The review had the requirements and the plan with its section Power
+recovery, in which registers and port paths were not yet kept at the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - Y1
+     - medium
+     - An LVT NAND2 becomes its RVT twin. If ``[frozen]`` compares masters,
+       every swap fails; if it does not, nothing shows that a changed cell
+       is only a threshold twin of the same drive and footprint.
+     - ``[frozen]`` keeps logic, in which only sizes may differ, placement
+       and every routing layer, so a twin with another footprint or pins
+       would fail it. The stage swaps only masters whose names differ in the
+       threshold suffix, and stops if a cell moved.
+     - T25 and S21 (``frozen`` passed, cells resized 3,783 and 2,112)
+   * - Y2
+     - medium
+     - A kept cell on the tile's worst path drives a cell with 150 ps of
+       slack. If that cell's twin had a higher input capacitance, the worst
+       path would slow, which the floor test through the swapped cell does
+       not see, and the final check would take back many later swaps.
+     - None needed: every higher-threshold twin has a lower input
+       capacitance (INVx1 0.620, 0.643 and 0.667 fF in RVT, LVT and SLVT),
+       so a swap only speeds up its drivers. The final check stays as a
+       guard, and the stage logs what it takes back.
+     - the stage's logs in T25 and S21 (0 swaps taken back at both levels)
+   * - Y3
+     - low
+     - At the top, only cells next to the SRAMs' and tiles' pins were kept,
+       so ``core_rst_n``, ``sync_in`` and the DAC outputs could slow by up to
+       the floor, while the block's views from 1.3 would ship with 1.4. In
+       the tile, the reset's path was not kept.
+     - Every cell between a port other than the clock and its first or last
+       register is kept at both levels, with those registers. The tile's
+       views are written again from the recovered tile, and ``make handoff``
+       writes the block's views from the recovered top.
+     - ``make signoff-views`` (O8); ``make handoff``'s block-view check
+   * - Y4
+     - low
+     - A synchronizer stage swapped to RVT lengthens its resolution time,
+       which no check measures.
+     - Every register keeps its cell (SDF, DFF and latch masters are
+       kept), synchronizers among them.
+     - the stage's kept-cell list; ``make check-reset-domains`` on 1.4 (O8)
+   * - Y5
+     - low
+     - The plan measured the stage against a 10% target without saying
+       where it comes from, and did not give the block's bound.
+     - The plan states the release's aim and the bound from run R1: at most
+       3.7% of the tile and 3.3% of the block with every changeable cell at
+       RVT and timing ignored.
+     - none: wording
+

@@ -626,6 +626,81 @@ release 1.2's. The ECO stage (``flow/top/eco_metal.tcl``) starts from release
   resynthesis, so 1.2 compared with its own patched synthesized netlist;
   against the 1.3 resynthesis every point is proved.
 
+Power recovery
+--------------
+
+Release 1.4 lowers the power of release 1.3's routed layouts at the same
+frequency, function, outline and workload. The breakdown of release 1.3
+(``runs/power-breakdown.rst``, run P1) sets what can be gained:
+
+- The twelve tiles are 215.0 mW of the block's 247.3 mW (87%), the SRAMs'
+  views 16.4 mW and the 3 mW assumed for each SRAM 9.0 mW, and the top's own
+  cells 6.9 mW.
+- In the tile, registers take 43% (7.76 mW), other logic 43% (7.78 mW) and
+  the clock tree 13% (2.38 mW). Leakage is 0.3% at TT, the corner of the
+  power figure. 92% of the tile's registers are behind clock gates, but the
+  evaluator's and multipliers' pipelines run every cycle of the workload, so
+  their gates never close, and the tone registers' gates open in 7% of the
+  cycles already.
+- The SRAMs' views charge 1.345 pJ for each edge of each clock pin, whether
+  or not the SRAM is accessed. The segment queue is enabled in 0.6% of the
+  workload's cycles, the efficiency table and the tone mirror in about 88%.
+
+A threshold swap changes internal power as well as leakage, since the
+higher-threshold twins switch less charge: an RVT buffer takes about 12%
+less energy per edge than its LVT twin, and an SLVT cell about 30% more. On
+release 1.3's tile, a session with the workload's activity of T23 read
+17.917 mW as routed, as sign-off did, 17.252 mW (3.7% less) with every cell
+other than the registers, the clock tree and the spares at RVT, and
+17.815 mW (0.6% less) with each of them at the smallest drive of its
+function, timing ignored in both (``make power-bound``, run R1). That bounds
+what a stage on the routed layout can recover, so the stage swaps
+thresholds only.
+
+- **The stage.** ``flow/common/power_recovery.tcl`` runs at each level on
+  release 1.3's routed database, rebuilt bit for bit and checked against
+  ``eco/start.sha256``. It takes the cells in order of their setup slack,
+  largest first, and swaps each to RVT, or an SLVT cell to LVT, where the
+  slack through it stays above a floor at SS and the hold slack through it
+  and its drivers stays at or above the level's worst at FF. The twins share
+  footprint and pin shapes, so no cell moves and no wire changes, and
+  nothing is routed. A final check takes back the last swaps until the
+  worst setup and hold slack are no lower than at the start.
+- **Floors.** 28 ps in the tile and 45 ps at the top, above the worst
+  sign-off slack of release 1.3 (+18.7 and +36.1 ps), so that the worst
+  paths keep their cells. The sessions read the sign-off copy of the clock
+  gate's Liberty, which passes the clock whatever the enable, since the
+  platform's view leaves the gated registers untimed. The top's session
+  reads its start extracted as sign-off extracts it: the router's own
+  extraction read the sequencer's wide nets at about half their
+  capacitance, and a first run on it missed setup by 101 ps in sign-off
+  (``runs/power-recovery.rst``).
+- **Kept cells.** The clock tree and gates, the registers, the lock-up
+  latches, the tie and spare cells keep their cells at both levels. With the
+  registers kept, the clock pins' loads and so every clock arrival, skew and
+  insertion delay stay those of release 1.3, and so do the synchronizers'
+  stages. Every cell between a port other than the clock and its first or
+  last register keeps its cell too, so the tile's views, the block's views,
+  the top's timing and the flat chain pairs see release 1.3's arcs. At the
+  top, the cells one level from the SRAMs' and tiles' pins stay as well.
+  Every higher-threshold twin has a lower input capacitance than the cell it
+  replaces (INVx1: 0.620, 0.643 and 0.667 fF in RVT, LVT and SLVT), so a
+  swap only speeds up the cell's drivers and their other paths.
+- **What does not change.** Logic, placement, pins, outline, ports, the clock
+  tree and every wire and via are held by each level's ``[frozen]``
+  section against the 1.3 DEF. The chain latency, the spares and the grid
+  are the same. The tile's views are written again from the recovered tile.
+
+The release aims at a block power 10% below release 1.3's 247.3 mW. The
+stage cannot reach it: with every changeable cell at RVT and timing ignored,
+the tiles and the top's cells would give about (215.0 + 6.9) x 3.7% =
+8.2 mW, 3.3% of the block, and the kept cells and the floors take part of
+that. Two other attempts follow the breakdown: a re-implementation of the tile from the
+same RTL with a five times higher price on SLVT cells in synthesis (run A2),
+and an RTL change that gates the SRAMs' clocks with their enables, made on a
+re-implemented top (run A3). Their figures and what limits them are in
+``runs/power-recovery.rst``.
+
 Verification
 ------------
 

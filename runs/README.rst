@@ -40,6 +40,10 @@ T20   4adf0e3   release 1.2 (--release)          sign-off      +18.7      0     
 T21   22a96af   first release run of 1.3         sign-off      +18.7      0           +8.0       --        0      3,574 um2
 T22   55ed31b   second release run of 1.3        sign-off      +18.7      0           +8.0       --        0      3,574 um2
 T23   45fd274   release 1.3 (--release)          sign-off      +18.7      0           +8.0       --        0      3,574 um2
+T24   --        1.4 stage, registers swapped     sign-off      +19.0      0           +8.7       --        0      3,574 um2
+                too; record fails on power
+T25   --        1.4 stage, registers and port    sign-off      +18.8      0           +8.0       --        0      3,574 um2
+                paths kept, SIGNOFF PASS
 ====  ========  ===============================  ============  =========  ==========  =========  ========  =====  ===========
 
 The commit is the one whose clean checkout the run was made from. Runs before
@@ -55,6 +59,13 @@ were committed in ``790a06c`` (T1 to T12, B1 to B7, O1), ``43a3277`` (B8),
   T16 was made on the working tree of ``ce4f729``, whose tile is that of
   ``7156335``. ``top-functional-eco.rst`` (T18 to T20, release 1.2's spare
   cells); T18 and T19 were made on the working tree at ``ffcae50``.
+- ``power-breakdown.rst`` (P1, release 1.3's power by class, unit, threshold
+  and clock gate) and ``power-recovery.rst`` (R1, T24, T25 and the attempts
+  A2 and A3). T24, T25, S19 to S21 were made on the working trees between
+  ``1f939b2`` and ``0c38166``, whose layout stages are those of ``84a47a9``;
+  S19 and S20 ran only ``frozen``, ``slack``, ``electrical`` and ``clocks``.
+  T25 and S21 renewed the power figure of ``signoff.csv`` with ``--only
+  power --record``.
 
 Top
 ---
@@ -108,6 +119,13 @@ E1    --        equiv of B14 against the         sign-off      --         --    
 S16   22a96af   first release run of 1.3         sign-off      +36.0      0           +9.1       --        0      3,126 um2
 S17   55ed31b   second release run of 1.3        sign-off      +36.1      0           +9.1       --        0      3,126 um2
 S18   45fd274   release 1.3 (--release)          sign-off      +36.1      0           +9.1       --        0      3,126 um2
+S19   --        1.4 stage on the router's        sign-off      -101.2     --          +9.7       --        --     3,126 um2
+                extraction; slack fails
+S20   --        1.4 stage on sign-off's          sign-off      +37.9      0           +9.7       --        --     3,126 um2
+                extraction; FF and shift setup
+                lower than S18's
+S21   --        1.4 stage, registers and port    sign-off      +38.1      0           +9.1       --        0      3,126 um2
+                paths kept, SIGNOFF PASS
 ====  ========  ===============================  ============  =========  ==========  =========  ========  =====  ===========
 
 B runs give the flow's own extraction, S runs the sign-off command's.
@@ -121,7 +139,7 @@ B runs give the flow's own extraction, S runs the sign-off command's.
   ``top-reset-release.rst`` (B10, S9, S10), ``top-m7-coupling.rst`` (B11),
   ``top-block-views.rst`` (the block's views of B10, B11 and S11),
   ``top-functional-eco.rst`` (B12, B13, S12 to S14), ``top-metal-eco.rst``
-  (B14, S15, E1, S16 to S18). T21 and S16 are the first release run of 1.3,
+  (B14, S15, E1, S16 to S18), ``power-recovery.rst`` (S19 to S21). T21 and S16 are the first release run of 1.3,
   at ``22a96af``: both levels gave SIGNOFF PASS, and the own checks that
   followed stopped on a race between two scan checks. T22 and S17, at
   ``55ed31b``, passed too, and the own scan check's simulator build died
@@ -215,3 +233,25 @@ checkout of T23 and S18, the M7 coupling check among them.
 C1 and C2 are ``make check-coupling`` (``top-m7-coupling.rst``), made on
 working trees at ``b99151d`` and ``6eb0f37`` with the scripts not yet
 committed; C2's layout is that of S10 and S11, byte for byte.
+
+Power
+-----
+
+=====  ========  ===================================  =====================================================
+Run    Commit    What                                 Result
+=====  ========  ===================================  =====================================================
+P1     f123c88   power breakdown of release 1.3       block 247.3 mW: tiles 215.0, SRAM views 16.4, SRAMs
+                 (T23, S18)                           assumed 9.0, top cells 6.9; tile 43% registers, 43%
+                                                      other logic, 13% clock tree, 0.3% leakage
+R1     f123c88   power bound of the routed 1.3 tile   17.917 mW as routed; 17.252 with every changeable
+                                                      cell at RVT, 17.815 at the smallest drive, timing
+                                                      ignored
+A2     --        tile re-implemented, SLVT priced     17.923 mW (power check alone), setup +17.2 ps at
+                 five times higher                    SS in the flow
+A3a    --        top re-implemented from rtl/         247.2 mW (power check alone, T23's tile)
+A3b    --        A3a with the SRAMs' clocks gated     241.8 mW (power check alone, T23's tile)
+=====  ========  ===================================  =====================================================
+
+P1 and R1 were made on the working tree at the commit given, with sign-off
+runs T23 and S18 of the release 1.3 build as their inputs. A2, A3a and A3b
+were made in scratch worktrees of ``1f939b2`` (``power-recovery.rst``).

@@ -16,7 +16,7 @@ yushan_dds,exceptions,15
 yushan_dds,hold_slack_ns,0.009122
 yushan_dds,max_delays_ns,95.082
 yushan_dds,period_ns,0.666667
-yushan_dds,power_mw,247.287
+yushan_dds,power_mw,244.178
 yushan_dds,setup_slack_ns,0.035911
 yushan_dds,synth_cells,16341
 yushan_dds,timed_endpoints,19350
@@ -37,7 +37,7 @@ yushan_tile,excepted_endpoints,0
 yushan_tile,exceptions,4
 yushan_tile,hold_slack_ns,0.007967
 yushan_tile,period_ns,0.666667
-yushan_tile,power_mw,17.9148
+yushan_tile,power_mw,17.6591
 yushan_tile,setup_slack_ns,0.01868
 yushan_tile,synth_cells,19480
 yushan_tile,timed_endpoints,17670

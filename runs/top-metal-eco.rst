@@ -159,5 +159,8 @@ Not checked
 - The staging registers' paths before the change were timed by the stage
   only; sign-off's level has them after the change (O7).
 - A resent push whose start lies far ahead of the restarted count (design
-  review, row X1) has no bench run.
+  review, row X1) had no bench run when 1.3's layout was made. The
+  ``far_start`` run, added with release 1.3's commit ``45fd274``, covers it:
+  ``make check-far-start`` passes on ``rtl/`` and fails on release 1.2's RTL
+  (O7).
 

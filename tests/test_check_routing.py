@@ -313,3 +313,72 @@ def test_real_build():
     for name in TILE_CHECKS + (TOP_CHECKS if level == "both" else []):
         assert name in checks
     assert not [line for line in checks.values() if line.split()[2] == "unreadable"]
+
+
+# RELEASE LAYOUTS
+# The routed 1.3 layouts (the tile's ECO and the top's metal-only ECO) and the 1.4 recovery, which routes
+# nothing and reports its slack in recovery.log.
+RECOVERY_TILE = """eco_power: after, SS setup WNS 18.8 ps, TNS 0.0 ps, hold WNS 22.3 ps, TNS 0.0 ps
+eco_power: after, FF setup WNS 101.5 ps, TNS 0.0 ps, hold WNS 7.9 ps, TNS 0.0 ps
+"""
+RECOVERY_TOP = """eco_power: after, SS worst setup slack 33.2 ps, TNS 0.0 ps, worst hold slack 22.8 ps, hold TNS 0.0 ps
+eco_power: after, FF worst setup slack 190.0 ps, TNS 0.0 ps, worst hold slack 9.1 ps, hold TNS 0.0 ps
+"""
+METAL = """eco_metal: 0 router violations
+eco_metal: after, SS worst setup slack 68.9 ps, TNS 0.0 ps, worst hold slack 13.8 ps, hold TNS 0.0 ps
+eco_metal: after, FF worst setup slack 208.1 ps, TNS 0.0 ps, worst hold slack 10.0 ps, hold TNS 0.0 ps
+"""
+
+
+def release_case(tmp_path, recovery_tile=RECOVERY_TILE, recovery_top=RECOVERY_TOP, remove=()):
+    build = tmp_path / "build"
+    levels = CASES / "levels"
+    shutil.copytree(levels / "yushan_tile", build / "yushan_tile_eco")
+    shutil.copytree(levels / "yushan_tile", build / "yushan_tile_power")
+    (build / "yushan_tile_power" / "logs" / "route.log").unlink()
+    (build / "yushan_tile_power" / "logs" / "recovery.log").write_text(recovery_tile)
+    for level in ("yushan_dds_metal", "yushan_dds_power"):
+        (build / level / "logs").mkdir(parents=True)
+        shutil.copyfile(levels / "yushan_dds" / "final.def", build / level / "final.def")
+    (build / "yushan_dds_metal" / "logs" / "metal.log").write_text(METAL)
+    (build / "yushan_dds_power" / "logs" / "recovery.log").write_text(recovery_top)
+    for target in remove:
+        (build / target).unlink()
+    start = time.time() - 1000
+    for offset, target in enumerate(["yushan_tile_eco/final.def", "yushan_tile_eco/logs/route.log",
+                                      "yushan_tile_power/final.def", "yushan_tile_power/logs/recovery.log",
+                                      "yushan_dds_metal/final.def", "yushan_dds_metal/logs/metal.log",
+                                      "yushan_dds_power/final.def", "yushan_dds_power/logs/recovery.log"]):
+        if (build / target).exists():
+            os.utime(build / target, (start + 10 * offset, start + 10 * offset))
+    command = [sys.executable, str(SCRIPT), "--build", str(build), "--release", "--platform", str(CASES / "platform"),
+               "--pending", str(build / "no_pending")]
+    result = subprocess.run(command, capture_output=True, text=True, timeout=60, cwd=REPOSITORY)
+    checks = {}
+    for line in result.stdout.splitlines()[:-1]:
+        match = LINE.match(line)
+        assert match, f"line out of format: {line!r}"
+        assert match.group(2) not in checks, f"two lines for {match.group(2)}"
+        checks[match.group(2)] = line
+    return result.returncode, checks
+
+
+def test_release_layouts_pass(tmp_path):
+    code, checks = release_case(tmp_path)
+    assert code == 0, failed(checks)
+    assert verdict(checks, "yushan_tile_power_setup_SS") == ("PASS", "18.8ps")
+    assert verdict(checks, "yushan_dds_power_hold_FF") == ("PASS", "9.1ps")
+    assert "yushan_tile_power_router_violations" not in checks
+    assert verdict(checks, "yushan_dds_router_violations") == ("PASS", "0")
+
+
+def test_recovery_with_negative_slack(tmp_path):
+    code, checks = release_case(tmp_path, recovery_tile=RECOVERY_TILE.replace("setup WNS 18.8", "setup WNS -3.1"))
+    assert code == 1
+    assert failed(checks) == ["yushan_tile_power_setup_SS"]
+
+
+def test_recovery_without_its_log(tmp_path):
+    code, checks = release_case(tmp_path, remove=["yushan_dds_power/logs/recovery.log"])
+    assert code == 1
+    assert verdict(checks, "yushan_dds_power_log_recovery") == ("FAIL", "missing")

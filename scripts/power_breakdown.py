@@ -268,7 +268,9 @@ def main():
                f"(0.7 V, 25 C) is {figures['leakage_power_mw']:.3f} mW.\n")
 
     # CLOCK GATES
-    clock = max((density for pin, (density, duty) in activity.items() if pin.endswith(".CLK")), default=0.0)
+    # The clock port's toggle rate, or the fastest register clock pin where the port has no entry.
+    clock = activity.get("core_clk", (0.0, 0.0))[0] or \
+        max((density for pin, (density, duty) in activity.items() if pin.endswith(".CLK")), default=0.0)
     gate_of = {}
 
     def gate_behind(net, depth=0):

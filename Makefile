@@ -15,12 +15,12 @@ include flow/tile.mk
 -include flow/top.mk
 -include flow/eco.mk
 -include flow/metal.mk
+-include flow/power.mk
 
 .PHONY: FORCE
 FORCE:
 
 -include flow/signoff.mk
--include flow/power.mk
 -include flow/checks.mk
 
 # TESTS

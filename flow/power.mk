@@ -20,11 +20,13 @@ TOP_RELEASE_DIR := $(TOP_POWER_DIR)
 TILE_RECOVERY_FLOOR ?= 28
 TOP_RECOVERY_FLOOR ?= 45
 
-# The sessions read the sign-off copy of the clock gate's Liberty (flow/signoff.mk), in which the gate
-# passes the clock whatever its enable. With the platform's view, the registers behind the gates are left
-# untimed and their paths look free to slow down.
-RECOVERY_LIBS_SS := $(patsubst $(LIB_DIR)/asap7sc7p5t_SEQ_%,$(OWN_LIB_DIR)/asap7sc7p5t_SEQ_%,$(LIBS_SS))
-RECOVERY_LIBS_FF := $(patsubst $(LIB_DIR)/asap7sc7p5t_SEQ_%,$(OWN_LIB_DIR)/asap7sc7p5t_SEQ_%,$(LIBS_FF))
+# The sessions read the sign-off copy of the clock gate's Liberty, in which the gate passes the clock
+# whatever its enable; flow/signoff.mk writes it into RECOVERY_LIB_DIR. With the platform's view, the
+# registers behind the gates are left untimed and their paths look free to slow down. The folder is named
+# here because this file comes before flow/signoff.mk, whose own sessions read the released tile's views.
+RECOVERY_LIB_DIR := build/own_timing/liberty
+RECOVERY_LIBS_SS := $(patsubst $(LIB_DIR)/asap7sc7p5t_SEQ_%,$(RECOVERY_LIB_DIR)/asap7sc7p5t_SEQ_%,$(LIBS_SS))
+RECOVERY_LIBS_FF := $(patsubst $(LIB_DIR)/asap7sc7p5t_SEQ_%,$(RECOVERY_LIB_DIR)/asap7sc7p5t_SEQ_%,$(LIBS_FF))
 
 # The clock network, the registers, the lock-up latches, the tie cells and the spare cells keep their
 # cells. With the registers kept, the clock tree's loads and so every clock arrival stay those of 1.3.
@@ -38,7 +40,7 @@ top-power: $(TOP_POWER_DIR)/final.gds
 
 # TILE
 $(TILE_POWER_DIR)/recovery.inputs: $(TILE_ECO_DIR)/final.odb $(TILE_ECO_DIR)/views.spef $(RECOVERY_LIBS_SS) $(RECOVERY_LIBS_FF) FORCE
-	$(call stamp,$(TILE_ECO_DIR)/final.odb $(TILE_ECO_DIR)/views.spef $(filter $(OWN_LIB_DIR)/%,$(RECOVERY_LIBS_SS) $(RECOVERY_LIBS_FF)) flow/tile/eco_power.tcl flow/common/power_recovery.tcl flow/tile/scan_chains.tcl flow/common/scan_trace.tcl flow/common/clock_report.tcl flow/common/clock_latency.tcl flow/common/timing_summary.tcl flow/common/open.tcl $(TILE_SDCS),floor=$(TILE_RECOVERY_FLOOR) $(RECOVERY_KEEP))
+	$(call stamp,$(TILE_ECO_DIR)/final.odb $(TILE_ECO_DIR)/views.spef $(filter $(RECOVERY_LIB_DIR)/%,$(RECOVERY_LIBS_SS) $(RECOVERY_LIBS_FF)) flow/tile/eco_power.tcl flow/common/power_recovery.tcl flow/tile/scan_chains.tcl flow/common/scan_trace.tcl flow/common/clock_report.tcl flow/common/clock_latency.tcl flow/common/timing_summary.tcl flow/common/open.tcl $(TILE_SDCS),floor=$(TILE_RECOVERY_FLOOR) $(RECOVERY_KEEP))
 
 $(TILE_POWER_DIR)/final.odb: $(TILE_POWER_DIR)/recovery.inputs
 	@echo "power recovery of $(TILE) on the routed 1.3 database"
@@ -72,7 +74,7 @@ $(TOP_POWER_DIR)/start.spef: $(METAL_DIR)/final.odb flow/common/extract.tcl
 	@mv $@.tmp $@
 
 $(TOP_POWER_DIR)/recovery.inputs: $(TOP_POWER_DIR)/start.spef $(METAL_DIR)/final.odb $(TILE_POWER_DIR)/$(TILE)_ss.lib $(TILE_POWER_DIR)/$(TILE)_ff.lib $(RECOVERY_LIBS_SS) $(RECOVERY_LIBS_FF) FORCE
-	$(call stamp,$(METAL_DIR)/final.odb $(TOP_POWER_DIR)/start.spef $(filter $(OWN_LIB_DIR)/%,$(RECOVERY_LIBS_SS) $(RECOVERY_LIBS_FF)) $(TILE_POWER_DIR)/$(TILE)_ss.lib $(TILE_POWER_DIR)/$(TILE)_ff.lib flow/top/eco_power.tcl flow/common/power_recovery.tcl flow/top/scan_trace.tcl flow/top/clock_figures.tcl flow/common/open.tcl $(TOP_SDC_LAYOUT) $(TOP_SDC_SHARED) $(TOP_TILE_CHAINS),floor=$(TOP_RECOVERY_FLOOR) $(RECOVERY_KEEP) $(FILL_CELLS) $(RCX_RULES))
+	$(call stamp,$(METAL_DIR)/final.odb $(TOP_POWER_DIR)/start.spef $(filter $(RECOVERY_LIB_DIR)/%,$(RECOVERY_LIBS_SS) $(RECOVERY_LIBS_FF)) $(TILE_POWER_DIR)/$(TILE)_ss.lib $(TILE_POWER_DIR)/$(TILE)_ff.lib flow/top/eco_power.tcl flow/common/power_recovery.tcl flow/top/scan_trace.tcl flow/top/clock_figures.tcl flow/common/open.tcl $(TOP_SDC_LAYOUT) $(TOP_SDC_SHARED) $(TOP_TILE_CHAINS),floor=$(TOP_RECOVERY_FLOOR) $(RECOVERY_KEEP) $(FILL_CELLS) $(RCX_RULES))
 
 $(TOP_POWER_DIR)/final.odb: $(TOP_POWER_DIR)/recovery.inputs
 	@echo "power recovery of $(TOP) on the routed 1.3 database"

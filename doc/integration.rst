@@ -8,11 +8,12 @@ column of logic and three SRAMs. Its signals are routed on M1 to M6, and
 only its supply grid uses M7 to M9. Its ports and registers are given in
 the Yushan-DDS interface specification.
 
-The figures below come from release 1.3, commit ``45fd274``, built from
-a clean checkout by ``make signoff``: the whole sign-off runs T23 (tile) and
-S18 (block), and the project's own checks O7 on those two layouts. Each table
-names its run. Releases 1.2 and 1.3 changed the layout of 1.1 by ECOs that
-kept every placed cell, the outline, the pins and the clock tree, so the
+The figures below come from release 1.4, commit ``5e38539``, built from
+a clean checkout by ``make signoff``: the whole sign-off runs T27 (tile) and
+S23 (block), and the project's own checks O8 on those two layouts. Each table
+names its run. Releases 1.2 to 1.4 changed the layout of 1.1 by ECOs that
+kept every placed cell, the outline, the pins and the clock tree; release
+1.4 only swapped cells to a higher threshold, off every port's path. The
 outline, pins, supply and port windows below are those of release 1.1 (T17,
 S11, O4), where a table names those runs.
 
@@ -79,8 +80,8 @@ VSS    0.717%       1.098%       1.815%                1.185% (8.3 mV)
 =====  ===========  ===========  ====================  =========================
 
 The block's figure is the project's own sum of the two reports (O4). The
-block draws 247.3 mW in the same run (S11), about 353 mA at 0.7 V, which is an
-estimate (see Known limits).
+block draws 247.3 mW in the same run (S11), about 353 mA at 0.7 V, and 244.2 mW
+in release 1.4 (S23), about 349 mA. Both are estimates (see Known limits).
 
 Reserved M7 tracks
 ------------------
@@ -107,7 +108,7 @@ nets below them, mostly at the column's east edge and over the row turn. We
 extracted the final layout with a minimum-width wire on all 1,798 tracks and
 timed both levels flat with each coupling grounded at a Miller factor of 2
 for setup at SS, and of 0 and of 2 for hold at FF (``make check-coupling``,
-O7, ``runs/top-m7-coupling.rst``). The wires couple to 151 block nets with
+O8, ``runs/top-m7-coupling.rst``). The wires couple to 151 block nets with
 92.6 fF in all, none of them a clock net. No path fails, setup loses at most
 15.1 ps in the functional mode (the row turn's inputs of ``u_tile_6``) and
 15.6 ps on a scan path in the shift mode, hold loses 0.9 ps, and no
@@ -270,7 +271,7 @@ take it as the first stage of a synchronizer, so the block bounds those
 paths by two periods of the receiving clock after the reset's budget, with
 no hold check. The views give these bounds as setup arcs at the reset pins,
 and the chip need not time the assertion against a clock. The reset windows
-of release 1.1 are unchanged in 1.2 and 1.3.
+of release 1.1 are unchanged in 1.2, 1.3 and 1.4.
 
 Software sees the resets through the register port. The staging registers
 (``SEG_WORD0`` to ``SEG_WORD3``, ``GAIN_INDEX``, ``GAIN_WDATA_LO`` and
@@ -374,7 +375,7 @@ Known limits
   view only (0.7 V, 25 C). At SS and FF the block is timed through that view
   with a 10% derate, so every slack and every arc of the block's views that
   passes an SRAM is an estimate. Their GDS cells are empty.
-- The power (247.3 mW, S11) counts each tile at its own run's figure and each
+- The power (244.2 mW, S23) counts each tile at its own run's figure and each
   SRAM at an assumed 3 mW. It is an estimate, and so are the IR drops that
   rest on it.
 - The tile's Liberty views lie within 6.9 ps of flat extracted timing at

@@ -29,7 +29,8 @@ Release 1.2 changes the reset crossings, for the reasons that design review
 rows V1, V2 and V4 give, and release 1.3 keeps the staging registers through
 a core reset (row W8). Both changes are made on the routed layout of the
 release before them, so ``rtl/`` and ``tb/`` hold the RTL and bench of the
-newest release, the one that the released layout implements. The RTL of an
+newest release, the one that the released layout implements. Release 1.4
+changes no RTL. The RTL of an
 earlier release, from which make rebuilds that release's base layout, is
 derived from ``rtl/`` by the patches ``eco/to_release_1_2.patch`` and then
 ``eco/to_release_1_1.patch`` (``make release-src`` writes both copies under
@@ -57,18 +58,19 @@ longer open in reset, and their data no longer passes through the reset.
 Release
 -------
 
-Release 1.3 is commit ``45fd274``: release 1.2's routed layout with the
-staging registers kept through a core reset by a metal-only ECO at the top
-(Metal-only ECO). Built from a clean checkout with ``make signoff
-SIGNOFF_FLAGS=--release``, which rebuilds releases 1.1 and 1.2 bit for bit
-first, both levels passed the sign-off command with the release bars and
-their ``[frozen]`` sections (runs T23 and S18), and all 384 items of the
-project's own checks passed (run O7). Nothing is open in
-``signoff/pending``. Release 1.2 is commit ``4adf0e3`` (T20, S14, O5) and
-release 1.1 commit ``53c7efb`` (T17, S11, O4). Power, IR drop and the SRAM
-paths rest on the SRAMs' typical-only views and 3 mW assumed for each, so
-they are estimates. ``doc/release.rst`` lists the runs, the ECOs' figures and
-the hand-off files.
+Release 1.4 is commit ``5e38539``: release 1.3's routed layouts with cells
+swapped to a higher threshold where the slack allows (Power recovery). Built
+from a clean checkout with ``make signoff SIGNOFF_FLAGS=--release``, which
+rebuilds releases 1.1, 1.2 and 1.3 bit for bit first, both levels passed the
+sign-off command with the release bars and their ``[frozen]`` sections
+(runs T27 and S23), and all items of the project's own checks passed (run
+O8). The block's power fell from 247.3 to 244.2 mW, short of the 10% aimed
+at, which ``signoff/pending`` lists. Release 1.3 is commit ``45fd274`` (T23,
+S18, O7), release 1.2 ``4adf0e3`` (T20, S14, O5) and release 1.1
+``53c7efb`` (T17, S11, O4). Power, IR drop and the SRAM paths rest on the
+SRAMs' typical-only views and 3 mW assumed for each, so they are estimates.
+``doc/release.rst`` lists the runs, the ECOs' figures and the hand-off
+files.
 
 Data flow
 ---------
@@ -472,9 +474,9 @@ edges, M8 straps are 1.6 um wide every 5.4 um, and M5 straps every 2.7 um in
 the column reach the SRAMs' M4 supply pins. The first grid, with M7 every
 2.688 um and M8 every 10.8 um, dropped 2.52% at the tone mirror at the top
 of the SRAM stack; the denser grid drops 1.13%, so the sum with the tile's
-share is 1.94%. Power at the block is 247 mW in the workload run, with the
-tiles' power taken from their own run and 3 mW assumed for each SRAM, so the
-figure is an estimate. On M7 one track in three, at ``x = 0.016 + 0.192*i``
+share is 1.94%. Power at the block is 244.2 mW in the workload run of release
+1.4 (S23; 247.3 mW in release 1.3, S18), with the tiles' power taken from their
+own run and 3 mW assumed for each SRAM, so the figure is an estimate. On M7 one track in three, at ``x = 0.016 + 0.192*i``
 um, is kept free over the whole outline for the other slices' sample buses,
 so the top's M7 straps and vias sit between reserved tracks, and they are the
 top's only M7 shapes.
@@ -700,6 +702,13 @@ same RTL with a five times higher price on SLVT cells in synthesis (run A2),
 and an RTL change that gates the SRAMs' clocks with their enables, made on a
 re-implemented top (run A3). Their figures and what limits them are in
 ``runs/power-recovery.rst``.
+
+In release 1.4 the stage swapped 3,783 of the tile's cells and 2,112 of the
+top's, took none back, and lowered the tile's power from 17.917 to
+17.659 mW (T27) and the block's from 247.3 to 244.2 mW (S23). Every setup
+and hold slack of both modes at SS, TT and FF, and the flat timing across
+the levels with the chain pairs, are equal to release 1.3's or higher (T27,
+S23, O8). A2 gave no gain and A3 5.5 mW, so the target stays open.
 
 Verification
 ------------

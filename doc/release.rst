@@ -1,17 +1,186 @@
 Yushan-DDS releases
 ===================
 
+Release 1.4 is commit ``5e38539``. It is release 1.3's routed layout at both
+levels with cells swapped to a higher threshold where the slack allows: no
+cell is added, removed or moved, no wire changes, and the function, outline,
+pins and clock tree are those of release 1.3. Releases 1.3, 1.2 and 1.1
+rebuild bit for bit from the same commit, and each start of an ECO stage is
+checked against ``eco/start.sha256``.
+
+Changes since 1.3
+-----------------
+
+- A power recovery stage at each level (``flow/power.mk``,
+  ``flow/common/power_recovery.tcl``) starts from release 1.3's routed
+  database and swaps 3,783 of the tile's cells and 2,112 of the top's to a
+  higher threshold, where the setup slack through the cell stays at or above
+  28 ps (tile) or 45 ps (top) at SS and the hold slack through it and its
+  drivers at or above the level's worst at FF (plan, Power recovery). The
+  registers, the clock tree, the spare, tie and lock-up cells and every cell
+  on a port's path keep their cells. ``[frozen]`` holds both levels against
+  the 1.3 DEFs: logic, placement, pins, pin order, outline, ports, clock tree
+  and every routing layer with its vias.
+- The tile's views are written again from the recovered tile.
+  ``make check-routing``, the checks, the hand-off and the pictures read the
+  recovered layouts.
+- ``make power-breakdown`` gives a level's sign-off power by class, unit,
+  threshold, drive strength and clock gate, with leakage at FF and SS and
+  the endpoints' slack by unit, and ``make power-bound`` what threshold swaps
+  or downsizing could give on the routed tile with timing ignored.
+- The 10% power target is not met: 244.2 mW against 222.6 mW. It stands in
+  ``signoff/pending`` (key ``power_target``), with three attempts in
+  ``runs/power-recovery.rst``.
+- CI builds the recovery stage as the release does, holds both recovered
+  layouts to ``signoff/pending`` (``check-routing --release``) and proves
+  them equal to ``rtl/`` (``make eq-tile``, ``make eq-top``).
+
+Power
+-----
+
+Sign-off power on the workload run (TT, the window in which every tone
+runs, the signed-off period), before (T23, S18) and after (T27, S23):
+
+==========================  ========  ========  ========  ========
+Figure (mW)                 Tile 1.3  Tile 1.4  Block 1.3 Block 1.4
+==========================  ========  ========  ========  ========
+total                       17.917    17.659    247.3     244.2
+internal                    11.055    10.851    20.674    20.648
+switching                   6.810     6.765     2.217     2.212
+leakage                     0.053     0.043     0.417     0.409
+registers                   7.760     7.750     3.212     3.211
+other logic                 7.775     7.528     1.405     1.366
+clock tree                  2.382     2.382     2.114     2.114
+macros (tiles and SRAMs)    --        --        240.6     237.5
+==========================  ========  ========  ========  ========
+
+The block's figure counts each tile at its own run's power, and the top's
+internal, switching and leakage include the SRAMs' typical views (16.4 mW);
+the 3 mW assumed for each SRAM is in the macros' line. The block gains
+3.1 mW (1.3%), of which 3.1 mW comes from the twelve tiles and 0.04 mW from
+the top's cells. Leakage in the own sessions (``make power-breakdown``)
+falls from 0.338 to 0.280 mW at SS in the tile and from 0.611 to 0.563 mW
+at the top.
+
+Cells changed, by threshold, and the share of SLVT cells:
+
+=======  ========  ========  ========  ==========  ==========
+Level    LVT->RVT  SLVT->LVT SLVT->RVT SLVT 1.3    SLVT 1.4
+=======  ========  ========  ========  ==========  ==========
+tile     2,457     619       707       16.2%       10.4%
+top      1,258     222       632       6.8%        2.8%
+=======  ========  ========  ========  ==========  ==========
+
+Worst slack in ps, before (T23, S18) and after (T27, S23), with sign-off's
+extraction and 5% OCV. No figure is lower than release 1.3's:
+
+=====  ======  ======  ========  ========  ========  ========
+Mode   Corner  Check   Tile 1.3  Tile 1.4  Block 1.3 Block 1.4
+=====  ======  ======  ========  ========  ========  ========
+func   SS      setup   +18.7     +18.8     +36.1     +38.1
+func   SS      hold    +22.3     +22.3     +22.7     +22.7
+func   FF      setup   +115.3    +115.3    +187.6    +187.6
+func   FF      hold    +8.0      +8.0      +9.1      +9.1
+shift  SS      setup   +73.2     +73.2     +4599.7   +4599.7
+shift  SS      hold    +22.3     +22.3     +22.7     +22.7
+shift  FF      setup   +115.3    +115.3    +4786.7   +4786.7
+shift  FF      hold    +8.0      +8.0      +9.1      +9.1
+=====  ======  ======  ========  ========  ========  ========
+
+Runs
+----
+
+The release was built from an empty build folder in a clean checkout with
+``make signoff SIGNOFF_FLAGS=--release``, which rebuilds releases 1.1, 1.2
+and 1.3, runs the recovery at both levels, runs the sign-off command whole
+with the release bars on the tile and then on the block, and then every one
+of the project's own checks. The rebuilt 1.1, 1.2 and 1.3 DEFs matched
+``eco/start.sha256``, and the 1.4 DEFs were byte for byte those of the
+working build (T25, S21)::
+
+    8d614e8571239a0c9f719cfe1899ea1ac6c15488e5dcdce5a07791a4d95000b0  build/yushan_tile_power/final.def
+    fe7f14b1d726dc8b7813a2076abed610da69ab0ee1b96ab1a07a5357c206823b  build/yushan_dds_power/final.def
+
+An earlier build of 1.4, in a clean checkout of ``39f2f0b``, gave SIGNOFF
+PASS at both levels with the same figures and the same DEFs (T26, S22), and
+every own check that ran passed; the checks of the tile's and block's views
+against flat timing then stopped on an empty folder name, because make read
+the own checks' rules before the recovery's, which names the released tile.
+``5e38539`` reads the recovery's rules first and changes nothing else.
+
+=====  ========================================  ==============================================
+Run    What                                      Result
+=====  ========================================  ==============================================
+T27    tile, whole sign-off, ``--release``       SIGNOFF PASS, 29 checks, ``frozen`` (against
+                                                 1.3) and ``record`` among them
+S23    block, whole sign-off, ``--release``      SIGNOFF PASS, 31 checks, ``frozen`` (against
+                                                 1.3), ``equiv`` and ``record`` among them
+O8     own checks on the layouts of T27 and S23  384 items passed, 0 failed: flat timing
+                                                 (setup +18.8 ps, hold +8.0 ps; chain pairs
+                                                 +208.5 / +97.4 ps, row turn +73.6 / +162.6 ps;
+                                                 staging registers +169.1 / +46.1 ps), reset
+                                                 arrival, clocks, tile views within 6.9 ps,
+                                                 block views, SLVT (tile 10.4%, top 2.8%, block
+                                                 9.8%), scan shift and the closed-gate shift,
+                                                 four-state run, chain latency, queue bench,
+                                                 M7, IR sum 1.92% (VDD), reset domains, spare
+                                                 cells, the staging, far-start and reset
+                                                 benches, the tone survivors' proofs,
+                                                 equivalence, M7 coupling (at most 15.1 ps of
+                                                 setup lost)
+--     ``make handoff``                          87 checks passed (tile 26, block 30, block views
+                                                 31), MANIFEST at ``5e38539`` with a clean work
+                                                 tree
+=====  ========================================  ==============================================
+
+``make signoff`` took 111 minutes and ``make handoff`` 21. The
+verdict lines of T27 and S23 are in
+``runs/excerpts/yushan_tile_release_1_4.txt`` and
+``runs/excerpts/yushan_dds_release_1_4.txt``.
+
+CI builds what the release builds up to the sign-off command: ``make ci``
+rebuilds releases 1.1 to 1.3, checks each against ``eco/start.sha256``, runs
+the recovery at both levels, holds the recovered layouts to
+``signoff/pending`` (``check-routing --release``), proves both equal to
+``rtl/`` (``make eq-tile``, ``make eq-top``) and runs every check of release
+1.3's CI. A dry run of ``5e38539`` in a fresh clone with an empty HOME
+passed in 23 minutes, beside the release's sign-off, and one of ``39f2f0b``
+in 24 minutes. CI leaves to the
+release, as for 1.3, the sign-off command beyond its function checks
+(``frozen`` and ``power`` among them: power needs the whole workload's
+gate-level activity and the tile's own run) and the own checks that read
+the sign-off runs' parasitics or reports (flat timing, clocks, views, SLVT,
+IR sum, M7 coupling).
+
+Open items
+----------
+
+``signoff/pending`` holds one row, ``power_target``: the block's power is
+244.2 mW against the 222.6 mW aimed at. The three attempts and what limits
+them are in ``runs/power-recovery.rst``:
+
+- Threshold swaps on the routed layouts (in the release): 247.3 to 244.2 mW.
+- The tile re-implemented from the same RTL with SLVT cells priced five
+  times higher (A2): 17.923 mW against 17.917, no gain.
+- The SRAMs' clocks gated by their enables in the RTL, on a re-implemented
+  top (A3): 5.5 mW less than the same top without the gates, not signed off
+  beyond its power.
+
+The stage's choice rests on its own timing sessions, which read the tile's
+worst setup within 0.1 ps of sign-off and the top's 3.5 ps lower; sign-off
+and the own checks judge the result. The README lists what else remains
+open, each with its run.
+
+Release 1.3
+-----------
+
 Release 1.3 is commit ``45fd274``. It is release 1.2's routed layout with
 the staging registers kept through a core reset, a change made at the top by
 a metal-only ECO: gates and spare tie cells were rewired, and no cell was
-added, removed, moved or resized. The tile is that of release 1.2. Releases
-1.2 and 1.1 rebuild bit for bit from the same commit: their RTL is derived
-from ``rtl/`` by the patches in ``eco/`` (``make release-src``), and each
-base layout is checked against ``eco/start.sha256`` before the next stage
-starts from it.
+added, removed, moved or resized. The tile is that of release 1.2.
 
-Changes since 1.2
------------------
+Changes in 1.3 since 1.2
+^^^^^^^^^^^^^^^^^^^^^^^^
 
 - The staging registers (``SEG_WORD0`` to ``SEG_WORD3``, ``GAIN_INDEX``,
   ``GAIN_WDATA_LO/HI``) have no reset. A ``SEG_PUSH`` or ``GAIN_WRITE`` that
@@ -56,8 +225,8 @@ Changes since 1.2
   gate-level simulations that CI does not run either; CI simulates both
   routed levels in the scan shift runs.
 
-Metal-only ECO
---------------
+Metal-only ECO of 1.3
+^^^^^^^^^^^^^^^^^^^^^
 
 The stage starts from release 1.2's routed top as make rebuilds it, finds
 the gate inputs that carry the core reset into the 200 staging registers and
@@ -127,8 +296,8 @@ sign-off's parasitics: worst setup slack +214.0 ps at SS and hold
 enables. The stage's own extraction gave, before and after the rewiring,
 setup +295.8 and +292.5 ps at SS and hold +30.7 and +25.8 ps at FF.
 
-Runs
-----
+Runs of 1.3
+^^^^^^^^^^^
 
 The release was built from an empty build folder in a clean checkout with
 ``make signoff SIGNOFF_FLAGS=--release``, which rebuilds releases 1.1 and
@@ -192,12 +361,12 @@ The verdict lines of T23 and S18 are in
 draws did not catch in ``runs/excerpts/yushan_tile_mutants.txt`` and
 ``runs/excerpts/yushan_dds_mutants.txt``.
 
-Open items
-----------
+Open items of 1.3
+^^^^^^^^^^^^^^^^^
 
-No item of the sign-off command or of the project's own checks is open, and
-``signoff/pending`` is empty. The README lists what remains open, each with
-its run (What is closed and what is open). Besides those:
+No item of the sign-off command or of the project's own checks was open, and
+``signoff/pending`` was empty. The README listed what remained open, each with
+its run. Besides those:
 
 - The metal-only ECO found its gates by a walk from the changed registers
   that stops at twelve gates; the walk proves nothing by itself, and

@@ -44,6 +44,8 @@ T24   --        1.4 stage, registers swapped     sign-off      +19.0      0     
                 too; record fails on power
 T25   --        1.4 stage, registers and port    sign-off      +18.8      0           +8.0       --        0      3,574 um2
                 paths kept, SIGNOFF PASS
+T26   39f2f0b   first release run of 1.4         sign-off      +18.8      0           +8.0       --        0      3,574 um2
+T27   5e38539   release 1.4 (--release)          sign-off      +18.8      0           +8.0       --        0      3,574 um2
 ====  ========  ===============================  ============  =========  ==========  =========  ========  =====  ===========
 
 The commit is the one whose clean checkout the run was made from. Runs before
@@ -126,6 +128,8 @@ S20   --        1.4 stage on sign-off's          sign-off      +37.9      0     
                 lower than S18's
 S21   --        1.4 stage, registers and port    sign-off      +38.1      0           +9.1       --        0      3,126 um2
                 paths kept, SIGNOFF PASS
+S22   39f2f0b   first release run of 1.4         sign-off      +38.1      0           +9.1       --        0      3,126 um2
+S23   5e38539   release 1.4 (--release)          sign-off      +38.1      0           +9.1       --        0      3,126 um2
 ====  ========  ===============================  ============  =========  ==========  =========  ========  =====  ===========
 
 B runs give the flow's own extraction, S runs the sign-off command's.
@@ -139,7 +143,7 @@ B runs give the flow's own extraction, S runs the sign-off command's.
   ``top-reset-release.rst`` (B10, S9, S10), ``top-m7-coupling.rst`` (B11),
   ``top-block-views.rst`` (the block's views of B10, B11 and S11),
   ``top-functional-eco.rst`` (B12, B13, S12 to S14), ``top-metal-eco.rst``
-  (B14, S15, E1, S16 to S18), ``power-recovery.rst`` (S19 to S21). T21 and S16 are the first release run of 1.3,
+  (B14, S15, E1, S16 to S18), ``power-recovery.rst`` (S19 to S23). T21 and S16 are the first release run of 1.3,
   at ``22a96af``: both levels gave SIGNOFF PASS, and the own checks that
   followed stopped on a race between two scan checks. T22 and S17, at
   ``55ed31b``, passed too, and the own scan check's simulator build died
@@ -223,7 +227,20 @@ O7     45fd274   every own check, release 1.3 build   384 passed, 0 failed: flat
                                                       cells taken at the top; far_start passes, and
                                                       fails on 1.2; M7 coupling: 79 passed, setup loses
                                                       at most 15.6 ps, hold 0.9 ps
+O8     5e38539   every own check, release 1.4 build   384 passed, 0 failed: flat setup +18.8 ps, hold +8.0 ps;
+                                                      chain pairs +208.5 / +97.4 ps, row turn +73.6 /
+                                                      +162.6 ps; staging registers +169.1 / +46.1 ps;
+                                                      resets 345.0 / 125.3 ps; block skew 40.1 ps, root
+                                                      388.2 ps (SS); tile views within 6.9 ps, block
+                                                      views within 1.0 ps; SLVT block 9.8%; IR sum
+                                                      1.92% (VDD); spares unchanged; M7 coupling: 79
+                                                      passed, setup loses at most 15.6 ps, hold 0.9 ps
 =====  ========  ===================================  =====================================================
+
+O8 is the own checks of ``make signoff`` in the release checkout of T27 and
+S23. The own checks of the earlier release checkout at ``39f2f0b`` (T26, S22)
+stopped at the views' sessions, and passed in full once ``5e38539``'s
+Makefile was in that checkout; they are not counted as a run.
 
 O6 is ``make signoff-views`` in the release checkout, with the rule of
 ``314e9ca`` (the 1.2 tile views) given on make's command line, on the flat

@@ -7,8 +7,9 @@ breakdown (``power-breakdown.rst``, P1) puts 87% of the block in the twelve
 tiles, and 56% of the tile in registers and the clock tree, which run in
 every cycle of the workload. Three attempts were made, each following from
 the breakdown. The first is in the release; the other two are trial runs.
-None reaches the aim. The best figure of the release is S21's, and attempt 3's saving on
-top of it would give about 238.7 mW (3.5% less).
+None reaches the aim. The release gives 244.2 mW (S21, and the release
+build's S23), and attempt 3's saving on top of it would give about
+238.7 mW (3.5% less).
 
 Attempt 1: threshold swaps on the routed layouts
 ------------------------------------------------
@@ -72,10 +73,12 @@ The release's stage then gave, in its logs:
    recovery: 2112 swaps kept, 0 taken back, setup 33.2 ps at SS, hold 9.1 ps at FF
 
 T25 is the tile's whole sign-off of that stage and S21 the block's, both
-made on the working tree whose stages were committed in ``84a47a9``, both SIGNOFF PASS (29 and 31
+made on the working tree whose stages were committed in ``84a47a9``, and
+both SIGNOFF PASS (29 and 31
 checks). Every setup and hold slack of both modes at SS, TT and FF is equal
 to release 1.3's or higher. ``frozen`` found no cell added, removed or moved
-and no net rerouted at either level.
+and no net rerouted at either level. The release build's T27 and S23 gave
+the same figures and DEFs.
 
 ==========================  ===========  ===========  ===========  ===========
 Figure                      1.3 (T23)    1.4 (T25)    1.3 (S18)    1.4 (S21)
@@ -91,6 +94,45 @@ cells resized               --           3,783        --           2,112
 setup, func SS (ps)         +18.7        +18.8        +36.1        +38.1    
 hold, func FF (ps)          +8.0         +8.0         +9.1         +9.1    
 ==========================  ===========  ===========  ===========  ===========
+
+The tile's power by unit (``make power-breakdown``, the five lanes summed),
+before and after:
+
+=========================  ========  ========  ========
+Unit (mW)                  1.3       1.4       change
+=========================  ========  ========  ========
+evaluators                 7.248     7.143     -0.105
+amplitude multipliers      4.725     4.611     -0.114
+tone registers             2.426     2.399     -0.027
+clock tree and gates       2.382     2.382     0
+chain                      1.012     0.998     -0.014
+ports and other cells      0.126     0.126     0
+=========================  ========  ========  ========
+
+The slack that the swaps spent, as endpoint counts by slack in ps from the
+own sessions on the 1.3 and 1.4 layouts (``make power-breakdown``; worst over
+SS and FF, so setup is SS's and hold nearly always FF's). The tables by unit
+are in ``build/power_breakdown``:
+
+=====================  ====  =====  =====  =====  ======  =======  =====
+Ends                   0-10  10-20  20-30  30-50  50-100  100-200  >200
+=====================  ====  =====  =====  =====  ======  =======  =====
+tile setup, 1.3        0     2      119    2113   3153    927      6970
+tile setup, 1.4        0     1      301    2249   3176    803      6754
+tile hold, 1.3         30    2805   3473   5261   1621    90       4
+tile hold, 1.4         30    2816   3420   5272   1611    131      4
+top setup, 1.3         0     0      0      19     187     4771     8906
+top setup, 1.4         0     0      0      119    1976    3036     8752
+top hold, 1.3          10    2357   2309   3346   3973    1786     62
+top hold, 1.4          10    2364   2283   3305   4028    1791     62
+=====================  ====  =====  =====  =====  ======  =======  =====
+
+In the tile 182 more ends lie between 20 and 30 ps, on the floor of 28 ps;
+the wall of the multiply stages stays where it was. At the top the swaps
+moved about 1,800 ends from 100 to 200 ps down to 50 to 100 ps, far above
+the floor. Hold moved little at either level, since only the hold through a
+swapped cell and its drivers was allowed to change and never below the
+level's worst.
 
 The tile gains 1.4%, well short of R1's 3.7%, because most paths through the
 multiply stages end between 30 and 50 ps, so that each path takes only a
@@ -172,3 +214,20 @@ With attempt 1 in both levels (S21, 244.2 mW) and attempt 3's 5.5 mW on
 top, the block would be about 238.7 mW, 3.5% below release 1.3, against the
 10% aimed at.
 The target stays open in the README and the release notes.
+
+Not checked, and what the swaps cost
+------------------------------------
+
+- Below the worst slack the swaps spent margin by design: the staging
+  registers that release 1.3 rewired keep +169.1 ps of setup at SS in flat
+  timing, against +214.0 ps in 1.3 (O8, O7), and at the top about 1,800
+  ends moved from 100 to 200 ps into 50 to 100 ps.
+- The stage checks the setup through each swapped cell and the hold through
+  it and its drivers, not the setup through its drivers; every twin's lower
+  input capacitance is the argument (design review, row Y2), and sign-off
+  found every slack at or above 1.3's.
+- The sign-off power leaves out glitches (its activity comes from a run
+  without cell delays), before and after alike.
+- A2 and A3 were judged by sign-off's ``power`` check alone; their timing is
+  the flow's, and A3's gates were not timed into the SRAMs at sign-off.
+

@@ -7,15 +7,26 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 THREADS ?= 8
 
+# SPEED GRADE
+# By default make builds the 1.5 GHz grade. GRADE=g16 builds the 1.6 GHz grade in build folders,
+# constraints and sign-off configurations of its own, named with the suffix _g16.
+GRADE ?=
+GRADE_TAG := $(if $(GRADE),_$(GRADE))
+CORE_PERIOD_PS := $(if $(GRADE),625,666.667)
+
 include tools/tools.mk
 include flow/common/asap7.mk
 include flow/common/stamps.mk
 include flow/sources.mk
 include flow/tile.mk
 -include flow/top.mk
+ifeq ($(GRADE),)
 -include flow/eco.mk
 -include flow/metal.mk
 -include flow/power.mk
+else
+include flow/grade.mk
+endif
 
 .PHONY: FORCE
 FORCE:
@@ -60,15 +71,15 @@ early: tile-early top-early
 
 .PHONY: top-early
 top-early: top-place
-	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_DIR)/place.def --out build/signoff_early_top
+	$(SIGNOFF) run signoff/$(TOP)$(GRADE_TAG).toml --early $(TOP_DIR)/place.def --out build/signoff_early_top$(GRADE_TAG)
 
 check-floorplan: tile-place top-place
 	$(PYTHON) scripts/check_floorplan.py
 
 # The routed databases against signoff/pending: router violations and negative slack that no row lists.
 .PHONY: check-routing
-check-routing: power
-	$(PYTHON) scripts/check_routing.py --release
+check-routing: $(if $(GRADE),grade,power)
+	$(PYTHON) scripts/check_routing.py $(if $(GRADE),--grade $(GRADE),--release)
 
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, then the sign-off command on each, tile first, then the
@@ -78,7 +89,7 @@ SIGNOFF_STEPS := signoff-tile signoff-top own-checks signoff-own
 # The steps run one after the other, each with SIGNOFF_MAKE_JOBS jobs, so that the own checks' timer
 # sessions and benches run side by side.
 SIGNOFF_MAKE_JOBS ?= 3
-signoff: power
+signoff: $(if $(GRADE),grade,power)
 	@status=0; for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory -j $(SIGNOFF_MAKE_JOBS) $$step || status=1; done; \
 	exit $$status
 
@@ -86,10 +97,10 @@ signoff: power
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 signoff-tile:
-	$(SIGNOFF) run signoff/yushan_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/yushan_tile
+	$(SIGNOFF) run signoff/$(TILE)$(GRADE_TAG).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TILE)$(GRADE_TAG)
 
 signoff-top:
-	$(SIGNOFF) run signoff/yushan_dds.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/yushan_dds
+	$(SIGNOFF) run signoff/$(TOP)$(GRADE_TAG).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)$(GRADE_TAG)
 
 -include flow/handoff.mk
 -include flow/coupling.mk

@@ -5,27 +5,30 @@
 # last netlist with its RTL.
 # Each prints PASS or FAIL lines with figures and a closing 'N passed, M failed', and fails on a missing
 # input.
-CHECKS_DIR ?= build/own_checks
+CHECKS_DIR ?= build/own_checks$(GRADE_TAG)
 CHECK_THREADS ?= 4
 KIT_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 SRAM_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/fakeregfile_128x64.sv
 
 include tools/checks.mk
 
-# The coupling check reads the tile's sign-off run, so it runs after both levels' sign-off.
+# The coupling check reads the tile's sign-off run, so it runs after both levels' sign-off. A later grade
+# shares the RTL of the 1.5 GHz grade, so its own checks are those that read its layouts and netlists.
 .PHONY: own-checks check-scan check-scan-gated check-xprop check-xprop-rtl check-xprop-netlist check-chain-latency \
   check-queue check-m7 check-ir check-reset-domains check-spares check-reset-bench check-staging-bench check-far-start \
   check-tone-survivors eq-tile eq-top
-own-checks: check-scan check-scan-gated check-xprop check-chain-latency check-queue check-m7 check-ir check-reset-domains \
-  check-spares check-reset-bench check-staging-bench check-far-start check-tone-survivors eq-tile eq-top check-coupling
+OWN_LAYOUT_CHECKS := check-scan check-scan-gated check-xprop-netlist check-chain-latency check-m7 check-ir \
+  check-reset-domains check-spares eq-tile eq-top check-coupling
+OWN_RTL_CHECKS := check-xprop-rtl check-queue check-reset-bench check-staging-bench check-far-start check-tone-survivors
+own-checks: $(OWN_LAYOUT_CHECKS) $(if $(GRADE),,$(OWN_RTL_CHECKS))
 
 # LAST NETLIST OF EACH LEVEL
 # Routing writes final.v. Until it does, the netlist is written from the DEF of the latest stage.
 LAST_DEF_STAGES := route grt groute cts scan place
 last_def = $(firstword $(foreach stage,$(LAST_DEF_STAGES),$(wildcard build/$(1)/$(stage).def)))
 last_netlist = $(or $(wildcard build/$(1)/final.v),$(patsubst build/%.def,$(CHECKS_DIR)/%.v,$(call last_def,$(1))),build/$(1)/final.v)
-TILE_LAST_NETLIST = $(call last_netlist,$(TILE)_power)
-TOP_LAST_NETLIST = $(call last_netlist,$(TOP)_power)
+TILE_LAST_NETLIST = $(call last_netlist,$(notdir $(TILE_RELEASE_DIR)))
+TOP_LAST_NETLIST = $(call last_netlist,$(notdir $(TOP_RELEASE_DIR)))
 
 # Only netlists that the checks write themselves are prerequisites; any other missing input is
 # reported by the check.
@@ -127,7 +130,7 @@ check-xprop-netlist: $(call written,$(TOP_LAST_NETLIST) $(TILE_LAST_NETLIST)) $(
 # CHAIN LATENCY
 # The tile's last netlist alone, at every strap, from its west chain ports to its east ones. A test case
 # in CHAIN_LATENCY_CASE may define CHAIN_TILE and put its own module in the tile's place.
-CHAIN_LATENCY_DIR ?= build/chain_latency
+CHAIN_LATENCY_DIR ?= build/chain_latency$(GRADE_TAG)
 CHAIN_LATENCY_NETLIST ?= $(TILE_LAST_NETLIST)
 CHAIN_LATENCY_CASE ?=
 CHAIN_LATENCY_BENCH := tb/chain_latency_tb.sv
@@ -198,14 +201,17 @@ check-m7:
 
 # SUMMED IR DROP
 check-ir:
-	@$(PYTHON) scripts/check_ir_sum.py
+	@$(PYTHON) scripts/check_ir_sum.py --tile-report build/signoff/$(TILE)$(GRADE_TAG)/report.json \
+	  --top-report build/signoff/$(TOP)$(GRADE_TAG)/report.json --tile-limits signoff/$(TILE)$(GRADE_TAG).limits.toml \
+	  --top-limits signoff/$(TOP)$(GRADE_TAG).limits.toml
 
 # RESET DOMAINS
 # Each level's last netlist in the functional mode. Release 1.1's routed top is the check's bad input: it
-# must fail there, on the ready synchronizers and the outputs that its resets gated.
+# must fail there, on the ready synchronizers and the outputs that its resets gated. A later grade's run
+# leaves the bad input to the 1.5 GHz grade's, since its build holds no release 1.1 top.
 RESET_DOMAIN_ARGS := --clock core_clk reg_clk --reset core_rst_n=core_clk reg_rst_n=reg_clk \
   --macro $(TILE) $(TOP_SRAMS) --hold test_mode=0 scan_en=0
-RESET_DOMAIN_BAD ?= $(TOP_DIR)/final.v
+RESET_DOMAIN_BAD ?= $(if $(GRADE),,$(TOP_DIR)/final.v)
 
 check-reset-domains: $(call written,$(TILE_LAST_NETLIST) $(TOP_LAST_NETLIST))
 	@status=0; \
@@ -213,7 +219,9 @@ check-reset-domains: $(call written,$(TILE_LAST_NETLIST) $(TOP_LAST_NETLIST))
 	  --clock core_clk --reset core_rst_n=core_clk --hold test_mode=0 scan_en=0 | sed 's/^\(PASS\|FAIL\) /\1 $(TILE)_/' || status=1; \
 	$(PYTHON) scripts/check_reset_domains.py --netlist $(TOP_LAST_NETLIST) --top $(TOP) --liberty $(LIBS_SS) \
 	  $(TOP_MACRO_LIBS) $(RESET_DOMAIN_ARGS) | sed 's/^\(PASS\|FAIL\) /\1 $(TOP)_/' || status=1; \
-	if $(PYTHON) scripts/check_reset_domains.py --netlist $(RESET_DOMAIN_BAD) --top $(TOP) --liberty $(LIBS_SS) \
+	if [ -z "$(RESET_DOMAIN_BAD)" ]; then \
+	  echo "INFO reset_domains_bad_input not run in this grade's build; the 1.5 GHz grade's run judges release 1.1's top"; \
+	elif $(PYTHON) scripts/check_reset_domains.py --netlist $(RESET_DOMAIN_BAD) --top $(TOP) --liberty $(LIBS_SS) \
 	  $(TOP_MACRO_LIBS) $(RESET_DOMAIN_ARGS) > $(CHECKS_DIR)/reset_domains_1_1.log 2>&1; then \
 	  echo "FAIL reset_domains_bad_input passes on $(RESET_DOMAIN_BAD), see $(CHECKS_DIR)/reset_domains_1_1.log"; status=1; \
 	elif grep -q "^FAIL r1_foreign_clear" $(CHECKS_DIR)/reset_domains_1_1.log && grep -q "^FAIL r2_assertion_reach" $(CHECKS_DIR)/reset_domains_1_1.log; then \
@@ -344,13 +352,13 @@ SPARE_TOP_DEF ?= $(TOP_RELEASE_DIR)/final.def
 SPARE_CHANNEL ?= 39.312 100.44 340.2 110.16 330
 # Release 1.3's metal-only ECO ties seven gate inputs low on the tie nets of two clusters (the plan,
 # Metal-only ECO). The tie cells keep tying their clusters' spares, so every cluster keeps its whole mix.
-SPARE_TOP_USED ?= spare_tie_c2_lo spare_tie_c3_lo
+SPARE_TOP_USED ?= $(if $(GRADE),,spare_tie_c2_lo spare_tie_c3_lo)
 
 check-spares:
 	@status=0; \
 	$(PYTHON) scripts/check_spares.py --def $(SPARE_TILE_DEF) --lef $(TECH_LEF) $(CELL_LEFS) || status=1; \
 	$(PYTHON) scripts/check_spares.py --def $(SPARE_TOP_DEF) --lef $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS) \
-	  --exempt $(SPARE_CHANNEL) --used $(SPARE_TOP_USED) || status=1; \
+	  --exempt $(SPARE_CHANNEL) $(if $(SPARE_TOP_USED),--used $(SPARE_TOP_USED)) || status=1; \
 	exit $$status
 
 # EQUIVALENCE

@@ -3,7 +3,7 @@
 # block's own M7 wires. The final layout is extracted with a minimum-width wire on every reserved track,
 # and the block is timed flat with those couplings grounded times a Miller factor, against the same
 # sessions on the layout as it is. Run with make -j, so that the sessions fill the slots.
-COUPLING_DIR ?= build/coupling
+COUPLING_DIR ?= build/coupling$(GRADE_TAG)
 COUPLING_THREADS ?= 2
 COUPLING_SLOTS ?= 4
 COUPLING_EXTRACT_THREADS ?= 2
@@ -117,7 +117,7 @@ $(call coupling_facts,$(1),$(2)): $(COUPLING_SPEF_$(1)) $(COUPLING_DIR)/netlist.
 	  FLAT_TILE=$(TILE) FLAT_TOP=$(TOP) FLAT_INSTANCES="$(foreach index,0 1 2 3 4 5 6 7 8 9 10 11,u_tile_$(index))" \
 	  FLAT_TILE_NETLIST=$(OWN_TILE_RUN)/layout/final.v FLAT_TOP_NETLIST=$(COUPLING_DIR)/netlist.v \
 	  FLAT_TILE_SPEF=$(OWN_TILE_RUN)/parasitics/$(call own_corner,$(2)).spef FLAT_TOP_SPEF=$(COUPLING_SPEF_$(1)) \
-	  FLAT_ROOT=$(CURDIR)/$(COUPLING_ROOT) FLAT_SDC=constraints/$(TOP)_$(call own_mode,$(2)).sdc \
+	  FLAT_ROOT=$(CURDIR)/$(COUPLING_ROOT) FLAT_SDC=constraints/$(TOP)$(GRADE_TAG)_$(call own_mode,$(2)).sdc \
 	  FLAT_MODE=$(call own_mode,$(2)) FLAT_CORNER=$(call own_corner,$(2)) \
 	  FLAT_CHECKS="$(call own_checks,$(2),$(call own_corner,$(2)))" FLAT_BOUNDARY=1 \
 	  FLAT_CLOCK=core_clk FLAT_CLOCK_PIN=core_clk FLAT_CHAIN_INPUTS="chain_sum_in* chain_bus_in*" \

@@ -89,8 +89,6 @@ eco-frozen: $(TOP_ECO_DIR)/edits.tcl
 	  || { echo "eco/$(TOP).frozen.toml differs from the patch's list in $(TOP_ECO_DIR)/frozen.toml"; exit 1; }
 	@echo "eco/$(TOP).frozen.toml matches the patch"
 
-SPARE_SETTINGS ?= SPARE_REACH_UM=30 SPARE_SHARE=0.01
-
 $(TOP_ECO_DIR)/function.inputs: $(TOP_DIR)/final.odb $(TOP_ECO_DIR)/edits.tcl $(ECO_TILE_LIB_SS) $(ECO_TILE_LIB_FF) FORCE
 	$(call stamp,$(TOP_DIR)/final.odb $(TOP_ECO_DIR)/edits.tcl flow/top/eco_function.tcl flow/common/eco_edits.tcl flow/common/spares.tcl flow/common/freeze.tcl flow/common/open.tcl $(TOP_SDC_LAYOUT) $(TOP_SDC_SHARED) $(ECO_TILE_LIB_SS) $(ECO_TILE_LIB_FF) $(ROUTER_SETTINGS),$(SPARE_SETTINGS))
 
@@ -140,14 +138,14 @@ tile-eco-route: $(TILE_ECO_DIR)/final.odb
 top-eco: $(TOP_ECO_DIR)/final.gds $(TOP_ECO_DIR)/synth_patched.v
 
 $(TILE_ECO_DIR)/spares.inputs: $(TILE_DIR)/final.odb FORCE
-	$(call stamp,$(TILE_DIR)/final.odb flow/tile/eco_spares.tcl flow/common/spares.tcl flow/common/freeze.tcl flow/common/open.tcl,$(SPARE_SETTINGS))
+	$(call stamp,$(TILE_DIR)/final.odb flow/common/eco_spares.tcl flow/common/spares.tcl flow/common/freeze.tcl flow/common/open.tcl,$(SPARE_SETTINGS))
 
 $(TILE_ECO_DIR)/spares.odb: $(TILE_ECO_DIR)/spares.inputs
 	@echo "spare cells of $(TILE) on the routed 1.1 database"
 	$(call check_start,$(TILE_DIR)/final.def)
 	@export $(TILE_ENV) $(SPARE_SETTINGS) REPORTS=$(TILE_ECO_REPORTS) IN_DB=$(TILE_DIR)/final.odb \
 	  OUT_DB=$@.tmp OUT_DEF=$(TILE_ECO_DIR)/spares.def; \
-	$(call eco_run,$(TILE_ECO_LOGS)/spares.log,$(call run_layout,$(THREADS),flow/tile/eco_spares.tcl))
+	$(call eco_run,$(TILE_ECO_LOGS)/spares.log,$(call run_layout,$(THREADS),flow/common/eco_spares.tcl))
 	@grep -h "^eco_spares:\|^spares:" $(TILE_ECO_LOGS)/spares.log
 	@mv $@.tmp $@
 

@@ -3,8 +3,8 @@
 # FF, and self-contained constraints of each mode. The tile's views come from its own flow. The top's
 # parasitics, timing models and abstract, and the constraints of both levels, are made here from the final
 # databases.
-HANDOFF_DIR := build/handoff
-HANDOFF_WORK := build/handoff_work
+HANDOFF_DIR := build/handoff$(GRADE_TAG)
+HANDOFF_WORK := build/handoff_work$(GRADE_TAG)
 HANDOFF_LOGS := $(HANDOFF_WORK)/logs
 HANDOFF_THREADS ?= 2
 HANDOFF_CORNERS := ss tt ff
@@ -78,12 +78,12 @@ $(call handoff_mode_dir,$(1),$(2))/records.tsv $(call handoff_mode_dir,$(1),$(2)
   $(call handoff_session_inputs,$(1)) $(wildcard constraints/$(1)_*.sdc) flow/handoff/resolve_sdc.tcl
 	@echo "port budgets of $(1) in $(2) mode"
 	@mkdir -p $(call handoff_mode_dir,$(1),$(2))
-	@export $(call handoff_session_env,$(1)) MODE=$(2) SDC=constraints/$(1)_$(2).sdc \
+	@export $(call handoff_session_env,$(1)) MODE=$(2) SDC=constraints/$(1)$(GRADE_TAG)_$(2).sdc \
 	  OUT_RECORDS=$(call handoff_mode_dir,$(1),$(2))/records.tsv OUT_TIMING=$(call handoff_mode_dir,$(1),$(2))/project.tsv; \
 	$$(call handoff_run,$(call handoff_mode_dir,$(1),$(2))/resolve.log,$(OPENROAD) -threads 1 flow/handoff/resolve_sdc.tcl)
 
 $(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc: $(call handoff_mode_dir,$(1),$(2))/records.tsv flow/handoff/write_sdc.py
-	@$(PYTHON) flow/handoff/write_sdc.py --sdc constraints/$(1)_$(2).sdc --records $$< --out $$@.tmp
+	@$(PYTHON) flow/handoff/write_sdc.py --sdc constraints/$(1)$(GRADE_TAG)_$(2).sdc --records $$< --out $$@.tmp
 	@mv $$@.tmp $$@
 
 # The hand-off constraints alone, in a fresh session set up as the one above.
@@ -149,14 +149,14 @@ $(HANDOFF_DIR)/$(TOP)/$(TOP).spef: $(HANDOFF_TOP_STAMP) flow/common/extract.tcl
 # One session a corner, with only that corner's cells, the tile's hand-off model at the same corner and the
 # SRAMs' typical view. The constraints are the layout's, which leave the scan enable free so that the model keeps
 # the arcs of both modes, less the port drivers, which the model would count into every arc.
-HANDOFF_VIEW_SDC := $(HANDOFF_WORK)/$(TOP)/views/$(TOP)_layout.sdc
+HANDOFF_VIEW_SDC := $(HANDOFF_WORK)/$(TOP)/views/$(notdir $(TOP_SDC_LAYOUT))
 HANDOFF_LIBS_ss := $(LIBS_SS)
 HANDOFF_LIBS_tt := $(LIBS_TT)
 HANDOFF_LIBS_ff := $(LIBS_FF)
 
 $(HANDOFF_VIEW_SDC): $(wildcard constraints/$(TOP)_*.sdc) flow/handoff/copy_sdc.py
 	@rm -rf $(@D)
-	@$(PYTHON) flow/handoff/copy_sdc.py --out $(@D) --drop set_driving_cell constraints/$(TOP)_layout.sdc
+	@$(PYTHON) flow/handoff/copy_sdc.py --out $(@D) --drop set_driving_cell $(TOP_SDC_LAYOUT)
 
 HANDOFF_MODEL_WORK := $(HANDOFF_WORK)/$(TOP)/model
 
@@ -190,7 +190,7 @@ HANDOFF_FLAT_ENV := FLAT_TILE=$(TILE) FLAT_TOP=$(TOP) FLAT_ROOT=$(CURDIR) \
   FLAT_CLOCK_PIN=core_clk FLAT_CHAIN_INPUTS="chain_sum_in* chain_bus_in*"
 
 # A model has no tile pins. The exceptions through them touch only paths inside the block.
-$(HANDOFF_MODEL_WORK)/$(TOP)_%_model.sdc: constraints/$(TOP)_%.sdc
+$(HANDOFF_MODEL_WORK)/$(TOP)_%_model.sdc: constraints/$(TOP)$(GRADE_TAG)_%.sdc
 	@mkdir -p $(@D)
 	@grep -v 'u_tile_' $< > $@
 
@@ -210,7 +210,7 @@ $(HANDOFF_MODEL_WORK)/$(1)/block_$(2)/ports.tsv: $(HANDOFF_DIR)/$(TOP)/$(TOP).v 
 	@mkdir -p $$(@D)
 	@rm -f $$@
 	@export $(HANDOFF_FLAT_ENV) FLAT_REPORTS=$$(@D) PORT_FACTS=$$@ FLAT_LIBS="$(call handoff_libs,$(call handoff_upper,$(1)))" \
-	  FLAT_MODE=$(2) FLAT_CORNER=$(call handoff_upper,$(1)) FLAT_SDC=constraints/$(TOP)_$(2).sdc \
+	  FLAT_MODE=$(2) FLAT_CORNER=$(call handoff_upper,$(1)) FLAT_SDC=constraints/$(TOP)$(GRADE_TAG)_$(2).sdc \
 	  FLAT_TOP_SPEF=$(HANDOFF_DIR)/$(TOP)/$(TOP).spef BLOCK_TILE_LIBERTY=$(HANDOFF_DIR)/$(TILE)/$(TILE)_$(1).lib; \
 	$$(call handoff_run,$$(@D)/sta.log,$(STA) -threads 1 flow/handoff/block_ports.tcl)
 
@@ -379,7 +379,7 @@ $(call handoff_port_facts,flat,$(1),$(2)): $(addprefix $(HANDOFF_DIR)/,$(TILE)/$
 	@mkdir -p $$(@D)
 	@rm -f $$@
 	@export $(HANDOFF_FLAT_ENV) FLAT_FACTS=$$(@D)/facts.tsv FLAT_REPORTS=$$(@D) PORT_FACTS=$$@ \
-	  FLAT_LIBS="$(call handoff_libs,$(2))" FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=constraints/$(TOP)_$(1).sdc \
+	  FLAT_LIBS="$(call handoff_libs,$(2))" FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=constraints/$(TOP)$(GRADE_TAG)_$(1).sdc \
 	  FLAT_INSTANCES="$(foreach index,0 1 2 3 4 5 6 7 8 9 10 11,u_tile_$(index))" \
 	  FLAT_TILE_NETLIST=$(HANDOFF_DIR)/$(TILE)/$(TILE).v FLAT_TILE_SPEF=$(HANDOFF_DIR)/$(TILE)/$(TILE).spef \
 	  FLAT_TOP_SPEF=$(HANDOFF_DIR)/$(TOP)/$(TOP).spef; \

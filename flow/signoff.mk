@@ -2,9 +2,9 @@
 # What the sign-off command does not judge across the hierarchy: flat timing of both levels, the tile's
 # models against it, the clock tree of the whole block and the SLVT share. They read the final netlists and
 # parasitics of the whole sign-off runs of both levels.
-OWN_DIR := build/own_timing
-OWN_TILE_RUN ?= build/signoff/$(TILE)
-OWN_TOP_RUN ?= build/signoff/$(TOP)
+OWN_DIR := build/own_timing$(GRADE_TAG)
+OWN_TILE_RUN ?= build/signoff/$(TILE)$(GRADE_TAG)
+OWN_TOP_RUN ?= build/signoff/$(TOP)$(GRADE_TAG)
 OWN_THREADS ?= 2
 OWN_SLOTS ?= 3
 OWN_CORNERS := SS TT FF
@@ -52,8 +52,9 @@ OWN_RESETS := core_rst_n reg_rst_n
 OWN_ENDS := staging {u_reg_file.gen_seg_word*/D u_reg_file.gain_wdata_*/D u_reg_file.gain_index*/D \
   u_reg_file.gen_seg_word*.u_seg_gate.u_icg/ENA u_reg_file.u_gain_*_gate.u_icg/ENA}
 
+OWN_SDCS := $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_SDC_LAYOUT) $(TOP_SDC_SHARED)
 OWN_INPUTS := $(OWN_TILE_RUN)/layout/final.v $(OWN_TOP_RUN)/layout/final.v scripts/flat_timing.tcl flow/handoff/block_ports.tcl \
-  $(wildcard constraints/$(TOP)_*.sdc)
+  $(OWN_SDCS)
 
 # own_slot COMMAND: runs the command under the first free session lock, waiting for one.
 own_slot = while true; do \
@@ -75,7 +76,7 @@ $(call own_facts,$(1)): $(OWN_INPUTS) $(OWN_TILE_RUN)/parasitics/$(call own_corn
 	  FLAT_TILE_NETLIST=$(OWN_TILE_RUN)/layout/final.v FLAT_TOP_NETLIST=$(OWN_TOP_RUN)/layout/final.v \
 	  FLAT_TILE_SPEF=$(OWN_TILE_RUN)/parasitics/$(call own_corner,$(1)).spef \
 	  FLAT_TOP_SPEF=$(OWN_TOP_RUN)/parasitics/$(call own_corner,$(1)).spef \
-	  FLAT_ROOT=$(CURDIR) FLAT_SDC=constraints/$(TOP)_$(call own_mode,$(1)).sdc \
+	  FLAT_ROOT=$(CURDIR) FLAT_SDC=constraints/$(TOP)$(GRADE_TAG)_$(call own_mode,$(1)).sdc \
 	  FLAT_MODE=$(call own_mode,$(1)) FLAT_CORNER=$(call own_corner,$(1)) \
 	  FLAT_CHECKS="$(call own_checks,$(1),$(call own_corner,$(1)))" \
 	  FLAT_BOUNDARY=1 FLAT_RESETS="$(OWN_RESETS)" FLAT_ENDS="$(OWN_ENDS)" \
@@ -92,7 +93,7 @@ own_model_facts = $(OWN_DIR)/model/$(1)/facts.tsv
 own_view = $(TILE_RELEASE_DIR)/$(TILE)_$(shell echo $(call own_corner,$(1)) | tr A-Z a-z).lib
 
 define own_model_session
-$(call own_model_facts,$(1)): $(OWN_TOP_RUN)/layout/final.v scripts/flat_timing.tcl $(wildcard constraints/$(TOP)_*.sdc) \
+$(call own_model_facts,$(1)): $(OWN_TOP_RUN)/layout/final.v scripts/flat_timing.tcl $(OWN_SDCS) \
   $(OWN_TOP_RUN)/parasitics/$(call own_corner,$(1)).spef $(call own_view,$(1)) \
   $(filter %_$(call own_corner,$(1))_nldm_220123.lib,$(OWN_SEQ_LIBS))
 	@echo "timing with the tile's model $(1)"
@@ -103,7 +104,7 @@ $(call own_model_facts,$(1)): $(OWN_TOP_RUN)/layout/final.v scripts/flat_timing.
 	  FLAT_TILE=$(TILE) FLAT_TOP=$(TOP) FLAT_INSTANCES="$(foreach index,0 1 2 3 4 5 6 7 8 9 10 11,u_tile_$(index))" \
 	  FLAT_TILE_LIBERTY=$(call own_view,$(1)) FLAT_TOP_NETLIST=$(OWN_TOP_RUN)/layout/final.v \
 	  FLAT_TOP_SPEF=$(OWN_TOP_RUN)/parasitics/$(call own_corner,$(1)).spef \
-	  FLAT_ROOT=$(CURDIR) FLAT_SDC=constraints/$(TOP)_$(call own_mode,$(1)).sdc \
+	  FLAT_ROOT=$(CURDIR) FLAT_SDC=constraints/$(TOP)$(GRADE_TAG)_$(call own_mode,$(1)).sdc \
 	  FLAT_MODE=$(call own_mode,$(1)) FLAT_CORNER=$(call own_corner,$(1)) FLAT_CHECKS= FLAT_BOUNDARY=1 \
 	  FLAT_CLOCK=core_clk FLAT_CLOCK_PIN=core_clk FLAT_CHAIN_INPUTS="chain_sum_in* chain_bus_in*"; \
 	$$(call own_slot,$(STA) -threads $(OWN_THREADS) $$(@D)/flat_timing.tcl > $$(@D)/sta.log 2>&1); \
@@ -113,7 +114,7 @@ $(foreach session,$(OWN_SESSIONS),$(eval $(call own_model_session,$(session))))
 
 # CHECKS
 signoff-flat: $(foreach session,func_SS shift_SS func_FF shift_FF,$(call own_facts,$(session)))
-	$(PYTHON) scripts/flat_timing.py $^ --resets $(OWN_RESETS) --reset-session func:SS --reset-limit 666.667 \
+	$(PYTHON) scripts/flat_timing.py $^ --resets $(OWN_RESETS) --reset-session func:SS --reset-limit $(CORE_PERIOD_PS) \
 	  --ends $(firstword $(OWN_ENDS))
 
 signoff-clocks: $(foreach session,$(OWN_SESSIONS),$(call own_facts,$(session)))
@@ -132,10 +133,10 @@ EXCERPT_LABEL ?= the sign-off runs at commit $(shell git rev-parse --short HEAD)
 .PHONY: excerpts
 excerpts:
 	$(PYTHON) scripts/excerpts.py $(OWN_TILE_RUN) --label "$(TILE) in $(EXCERPT_LABEL)" \
-	  --out runs/excerpts/$(TILE)_paths.txt
+	  --out runs/excerpts/$(TILE)$(GRADE_TAG)_paths.txt
 	$(PYTHON) scripts/excerpts.py $(OWN_TOP_RUN) --label "$(TOP) in $(EXCERPT_LABEL)" --flat $(OWN_DIR)/flat \
-	  --out runs/excerpts/$(TOP)_paths.txt
+	  --out runs/excerpts/$(TOP)$(GRADE_TAG)_paths.txt
 	$(PYTHON) scripts/excerpts.py $(OWN_TILE_RUN) --label "$(TILE) in $(EXCERPT_LABEL)" --survivors \
-	  --out runs/excerpts/$(TILE)_mutants.txt
+	  --out runs/excerpts/$(TILE)$(GRADE_TAG)_mutants.txt
 	$(PYTHON) scripts/excerpts.py $(OWN_TOP_RUN) --label "$(TOP) in $(EXCERPT_LABEL)" --survivors \
-	  --out runs/excerpts/$(TOP)_mutants.txt
+	  --out runs/excerpts/$(TOP)$(GRADE_TAG)_mutants.txt

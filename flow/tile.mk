@@ -1,10 +1,13 @@
 # YUSHAN TILE
 TILE := yushan_tile
-TILE_DIR := build/$(TILE)
+TILE_DIR := build/$(TILE)$(GRADE_TAG)
 TILE_LOGS := $(TILE_DIR)/logs
 TILE_REPORTS := $(TILE_DIR)/reports
 TILE_JSON := designs/$(TILE).json
 TILE_UTILIZATION ?= 0.70
+
+# A later grade keeps the die of the 1.5 GHz tile (um), which release 1.1 sized from its scan netlist.
+TILE_DIE ?= $(if $(GRADE),50.112 99.36)
 
 # Synthesis counts an SLVT cell this much larger than its LVT twin, to keep SLVT under 28% of the cells.
 TILE_LEAK_PRICE ?= 0.1
@@ -16,13 +19,18 @@ else
 TILE_RTL ?= rtl/yushan_pkg.sv rtl/yushan_coef_pkg.sv $(filter-out rtl/yushan_pkg.sv rtl/yushan_coef_pkg.sv,$(wildcard rtl/*.sv))
 endif
 
-# The tile's layout is release 1.1's, rebuilt from release 1.1's RTL.
+# The 1.5 GHz tile's layout is release 1.1's, rebuilt from release 1.1's RTL. A later grade is laid out
+# from the RTL as it stands.
+ifeq ($(GRADE),)
 TILE_BASE_RTL = $(call release_rtl,$(SRC_1_1),$(ADDED_SINCE_1_1),$(TILE_RTL))
+else
+TILE_BASE_RTL = $(TILE_RTL)
+endif
 
-TILE_SDC_FUNC := constraints/$(TILE)_func.sdc
+TILE_SDC_FUNC := constraints/$(TILE)$(GRADE_TAG)_func.sdc
 TILE_SDC_SHARED := constraints/$(TILE)_clocks.sdc
 TILE_SDC_PORTS := constraints/$(TILE)_ports.sdc
-TILE_SDC_LAYOUT := constraints/$(TILE)_layout.sdc
+TILE_SDC_LAYOUT := constraints/$(TILE)$(GRADE_TAG)_layout.sdc
 TILE_SDCS := $(TILE_SDC_FUNC) $(TILE_SDC_SHARED) $(TILE_SDC_PORTS) $(TILE_SDC_LAYOUT)
 TILE_SDC_DIRS := /opt/signoff
 
@@ -68,11 +76,11 @@ $(TILE_DIR)/synth.v: $(TILE_DIR)/synth.inputs
 
 # FLOORPLAN, PINS AND SCAN SWAP
 $(TILE_DIR)/floorplan.inputs: $(TILE_DIR)/synth.v FORCE
-	$(call stamp,$(TILE_DIR)/synth.v flow/tile/floorplan.tcl flow/common/scan_swap.tcl flow/common/open.tcl,utilization=$(TILE_UTILIZATION))
+	$(call stamp,$(TILE_DIR)/synth.v flow/tile/floorplan.tcl flow/common/scan_swap.tcl flow/common/open.tcl,utilization=$(TILE_UTILIZATION)$(if $(TILE_DIE), die=$(TILE_DIE)))
 
 $(TILE_DIR)/floorplan.odb: $(TILE_DIR)/floorplan.inputs
 	@echo "floorplan of $(TILE)"
-	@export $(TILE_ENV) IN_NETLIST=$(TILE_DIR)/synth.v UTILIZATION=$(TILE_UTILIZATION) TAP_CELL=$(TAP_CELL) \
+	@export $(TILE_ENV) IN_NETLIST=$(TILE_DIR)/synth.v UTILIZATION=$(TILE_UTILIZATION) DIE_SIZE="$(TILE_DIE)" TAP_CELL=$(TAP_CELL) \
 	  TRACKS_SCRIPT=$(PLATFORM_DIR)/openRoad/make_tracks.tcl OUT_DB=$@.tmp OUT_DEF=$(TILE_DIR)/floorplan.def; \
 	$(call log_run,$(TILE_LOGS)/floorplan.log,$(call run_layout,$(THREADS),flow/tile/floorplan.tcl))
 	@grep -ah "^floorplan:\|^scan_swap:" $(TILE_LOGS)/floorplan.log
@@ -128,14 +136,30 @@ $(TILE_DIR)/groute.odb: $(TILE_DIR)/groute.inputs
 	@grep -ah "^groute:" $(TILE_LOGS)/groute.log
 	@mv $@.tmp $@
 
+# SPARE CELLS
+# A later grade gets release 1.2's spare cells in its own flow, after global route, where no clock tree
+# is built any more. The 1.5 GHz tile got them by an ECO on its routed database (flow/eco.mk).
+SPARE_SETTINGS ?= SPARE_REACH_UM=30 SPARE_SHARE=0.01
+TILE_ROUTE_FROM := $(if $(GRADE),spares,groute)
+
+$(TILE_DIR)/spares.inputs: $(TILE_DIR)/groute.odb FORCE
+	$(call stamp,$(TILE_DIR)/groute.odb flow/common/eco_spares.tcl flow/common/spares.tcl flow/common/freeze.tcl flow/common/open.tcl,$(SPARE_SETTINGS))
+
+$(TILE_DIR)/spares.odb: $(TILE_DIR)/spares.inputs
+	@echo "spare cells of $(TILE)"
+	@export $(TILE_ENV) $(SPARE_SETTINGS) IN_DB=$(TILE_DIR)/groute.odb OUT_DB=$@.tmp OUT_DEF=$(TILE_DIR)/spares.def; \
+	$(call log_run,$(TILE_LOGS)/spares.log,$(call run_layout,$(THREADS),flow/common/eco_spares.tcl))
+	@grep -ah "^eco_spares:\|^spares:" $(TILE_LOGS)/spares.log
+	@mv $@.tmp $@
+
 # DETAILED ROUTE, FILL AND FINAL DATABASE
 # The final stage also writes the netlist, the extracted parasitics and the traced scan chains.
-$(TILE_DIR)/route.inputs: $(TILE_DIR)/groute.odb FORCE
-	$(call stamp,$(TILE_DIR)/groute.odb flow/tile/route.tcl flow/tile/scan_chains.tcl flow/common/scan_trace.tcl flow/common/clock_report.tcl flow/common/clock_latency.tcl flow/common/timing_summary.tcl flow/common/open.tcl $(TILE_SDCS),$(FILL_CELLS))
+$(TILE_DIR)/route.inputs: $(TILE_DIR)/$(TILE_ROUTE_FROM).odb FORCE
+	$(call stamp,$(TILE_DIR)/$(TILE_ROUTE_FROM).odb flow/tile/route.tcl flow/tile/scan_chains.tcl flow/common/scan_trace.tcl flow/common/clock_report.tcl flow/common/clock_latency.tcl flow/common/timing_summary.tcl flow/common/open.tcl $(TILE_SDCS),$(FILL_CELLS))
 
 $(TILE_DIR)/final.odb: $(TILE_DIR)/route.inputs
 	@echo "detailed route of $(TILE)"
-	@export $(TILE_ENV) $(TILE_CORNERS_ENV) IN_DB=$(TILE_DIR)/groute.odb SDC=$(TILE_SDC_LAYOUT) FILL_CELLS="$(FILL_CELLS)" TAP_CELL=$(TAP_CELL) \
+	@export $(TILE_ENV) $(TILE_CORNERS_ENV) IN_DB=$(TILE_DIR)/$(TILE_ROUTE_FROM).odb SDC=$(TILE_SDC_LAYOUT) FILL_CELLS="$(FILL_CELLS)" TAP_CELL=$(TAP_CELL) \
 	  SCAN_CHAIN_FILE=$(TILE_DIR)/scan_chains.txt OUT_DB=$@.tmp OUT_DEF=$(TILE_DIR)/final.def \
 	  OUT_NETLIST=$(TILE_DIR)/final.v OUT_SPEF=$(TILE_DIR)/final.spef; \
 	$(call log_run,$(TILE_LOGS)/route.log,$(call run_layout,$(THREADS),flow/tile/route.tcl))
@@ -209,7 +233,7 @@ tile-views-early:
 # EARLY SIGN-OFF
 # Constraints and taps of the placed tile, before the clock tree and routing.
 tile-early: $(TILE_DIR)/place.odb
-	$(SIGNOFF) run signoff/$(TILE).toml --early $(TILE_DIR)/place.def --out build/signoff_early_tile
+	$(SIGNOFF) run signoff/$(TILE)$(GRADE_TAG).toml --early $(TILE_DIR)/place.def --out build/signoff_early_tile$(GRADE_TAG)
 
 # SIGN-OFF
 # One whole sign-off runs on this machine at a time, so the run waits for the shared lock. Between layouts,
@@ -217,10 +241,10 @@ tile-early: $(TILE_DIR)/place.odb
 TILE_SIGNOFF_LOCK := /tmp/yushan_signoff.lock
 
 tile-signoff: tile-gds tile-route
-	flock $(TILE_SIGNOFF_LOCK) $(SIGNOFF) run signoff/$(TILE).toml -j $(THREADS) --out build/signoff/$(TILE)
+	flock $(TILE_SIGNOFF_LOCK) $(SIGNOFF) run signoff/$(TILE)$(GRADE_TAG).toml -j $(THREADS) --out build/signoff/$(TILE)$(GRADE_TAG)
 
 tile-timing: tile-route
-	$(SIGNOFF) run signoff/$(TILE).toml -j $(THREADS) --only slack,electrical,clocks --out build/signoff/tile_timing
+	$(SIGNOFF) run signoff/$(TILE)$(GRADE_TAG).toml -j $(THREADS) --only slack,electrical,clocks --out build/signoff/tile_timing$(GRADE_TAG)
 
 tile-clean:
 	rm -rf $(TILE_DIR)

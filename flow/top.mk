@@ -1,6 +1,6 @@
 # YUSHAN DDS TOP
 TOP := yushan_dds
-TOP_DIR := build/$(TOP)
+TOP_DIR := build/$(TOP)$(GRADE_TAG)
 TOP_LOGS := $(TOP_DIR)/logs
 TOP_REPORTS := $(TOP_DIR)/reports
 TOP_JSON := designs/$(TOP).json
@@ -16,13 +16,21 @@ TOP_LEAK_PRICE ?= 0.1
 # its Liberty. The modules that only the tile uses are read but left out by elaboration from the top.
 TOP_RTL ?= $(filter-out rtl/$(TILE).sv,$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_JSON)))
 
-# The base layout is release 1.1's, rebuilt from release 1.1's RTL.
+# The 1.5 GHz grade's base layout is release 1.1's, rebuilt from release 1.1's RTL. A later grade is laid
+# out from the RTL as it stands.
+ifeq ($(GRADE),)
 TOP_BASE_RTL = $(call release_rtl,$(SRC_1_1),$(ADDED_SINCE_1_1),$(TOP_RTL))
+else
+TOP_BASE_RTL = $(TOP_RTL)
+endif
 
-TOP_SDC_FUNC := constraints/$(TOP)_func.sdc
-TOP_SDC_SHIFT := constraints/$(TOP)_shift.sdc
-TOP_SDC_LAYOUT := constraints/$(TOP)_layout.sdc
-TOP_SDC_SHARED := constraints/$(TOP)_clocks.sdc constraints/$(TOP)_ports.sdc constraints/$(TOP)_resets.sdc
+TOP_SDC_FUNC := constraints/$(TOP)$(GRADE_TAG)_func.sdc
+TOP_SDC_SHIFT := constraints/$(TOP)$(GRADE_TAG)_shift.sdc
+TOP_SDC_LAYOUT := constraints/$(TOP)$(GRADE_TAG)_layout.sdc
+TOP_SDC_SHARED := constraints/$(TOP)_clocks.sdc constraints/$(TOP)$(GRADE_TAG)_ports.sdc constraints/$(TOP)$(GRADE_TAG)_resets.sdc
+
+# A later grade keeps the 1.5 GHz grade's column (um), which release 1.1 sized from its netlist.
+TOP_COLUMN_WIDTH ?= $(if $(GRADE),39.312)
 TOP_SDC_DIRS := /opt/signoff
 
 # MACROS
@@ -78,11 +86,11 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.inputs
 
 # FLOORPLAN, MACROS, PINS AND SCAN SWAP
 $(TOP_DIR)/floorplan.inputs: $(TOP_DIR)/synth.v $(TOP_MACRO_LEFS) FORCE
-	$(call stamp,$(TOP_DIR)/synth.v $(TOP_MACRO_LEFS) $(TOP_SDC_LAYOUT) $(TOP_SDC_SHARED) flow/top/floorplan.tcl flow/top/grid.tcl flow/common/scan_swap.tcl flow/common/open.tcl,$(TOP_SRAMS) tap=$(TAP_CELL))
+	$(call stamp,$(TOP_DIR)/synth.v $(TOP_MACRO_LEFS) $(TOP_SDC_LAYOUT) $(TOP_SDC_SHARED) flow/top/floorplan.tcl flow/top/grid.tcl flow/common/scan_swap.tcl flow/common/open.tcl,$(TOP_SRAMS) tap=$(TAP_CELL)$(if $(TOP_COLUMN_WIDTH), column=$(TOP_COLUMN_WIDTH)))
 
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.inputs
 	@echo "floorplan of $(TOP)"
-	@export $(TOP_ENV) IN_NETLIST=$(TOP_DIR)/synth.v SDC=$(TOP_SDC_LAYOUT) TAP_CELL=$(TAP_CELL) \
+	@export $(TOP_ENV) IN_NETLIST=$(TOP_DIR)/synth.v SDC=$(TOP_SDC_LAYOUT) TAP_CELL=$(TAP_CELL) COLUMN_WIDTH="$(TOP_COLUMN_WIDTH)" \
 	  TRACKS_SCRIPT=$(PLATFORM_DIR)/openRoad/make_tracks.tcl OUT_DB=$@.tmp OUT_DEF=$(TOP_DIR)/floorplan.def; \
 	$(call top_run,$(TOP_LOGS)/floorplan.log,$(call run_layout,$(TOP_THREADS),flow/top/floorplan.tcl))
 	@grep -h "^floorplan:\|^scan_swap:\|FLW-0001" $(TOP_LOGS)/floorplan.log
@@ -192,17 +200,32 @@ $(TOP_DIR)/grt.odb: $(TOP_DIR)/grt.inputs
 	@grep -h "^grt:\|^clocks:" $(TOP_LOGS)/grt.log
 	@mv $@.tmp $@
 
+# SPARE CELLS
+# A later grade gets release 1.2's spare cells in its own flow, after global route, where no clock tree
+# is built any more. The 1.5 GHz top got them with the functional ECO of release 1.2 (flow/eco.mk).
+TOP_ROUTE_FROM := $(if $(GRADE),spares,grt)
+
+$(TOP_DIR)/spares.inputs: $(TOP_DIR)/grt.odb FORCE
+	$(call stamp,$(TOP_DIR)/grt.odb flow/common/eco_spares.tcl flow/common/spares.tcl flow/common/freeze.tcl flow/common/open.tcl,$(SPARE_SETTINGS))
+
+$(TOP_DIR)/spares.odb: $(TOP_DIR)/spares.inputs
+	@echo "spare cells of $(TOP)"
+	@export $(TOP_ENV) $(SPARE_SETTINGS) IN_DB=$(TOP_DIR)/grt.odb OUT_DB=$@.tmp OUT_DEF=$(TOP_DIR)/spares.def; \
+	$(call top_run,$(TOP_LOGS)/spares.log,$(call run_layout,$(TOP_THREADS),flow/common/eco_spares.tcl))
+	@grep -h "^eco_spares:\|^spares:" $(TOP_LOGS)/spares.log
+	@mv $@.tmp $@
+
 # DETAILED ROUTE
 # The reserved M7 tracks, as origin and pitch in um, for the check after routing.
 TOP_RESERVED_M7 ?= 0.016 0.192
 TOP_ROUTE_SETTINGS := RESERVED_M7="$(TOP_RESERVED_M7)" RCX_RULES=$(RCX_RULES)
 
-$(TOP_DIR)/route.inputs: $(TOP_DIR)/grt.odb FORCE
-	$(call stamp,$(TOP_DIR)/grt.odb flow/top/route.tcl flow/top/route_checks.tcl flow/common/open.tcl $(TOP_SDC_LAYOUT) $(TOP_SDC_SHARED) $(TOP_TILE_LIB_FF) $(ROUTER_SETTINGS) $(TOP_MACRO_LIBS),$(TOP_ROUTE_SETTINGS))
+$(TOP_DIR)/route.inputs: $(TOP_DIR)/$(TOP_ROUTE_FROM).odb FORCE
+	$(call stamp,$(TOP_DIR)/$(TOP_ROUTE_FROM).odb flow/top/route.tcl flow/top/route_checks.tcl flow/common/open.tcl $(TOP_SDC_LAYOUT) $(TOP_SDC_SHARED) $(TOP_TILE_LIB_FF) $(ROUTER_SETTINGS) $(TOP_MACRO_LIBS),$(TOP_ROUTE_SETTINGS))
 
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.inputs
 	@echo "detailed route of $(TOP)"
-	@export $(TOP_ENV) $(TOP_CORNERS_ENV) $(TOP_ROUTE_SETTINGS) IN_DB=$(TOP_DIR)/grt.odb SDC=$(TOP_SDC_LAYOUT) \
+	@export $(TOP_ENV) $(TOP_CORNERS_ENV) $(TOP_ROUTE_SETTINGS) IN_DB=$(TOP_DIR)/$(TOP_ROUTE_FROM).odb SDC=$(TOP_SDC_LAYOUT) \
 	  OUT_DB=$@.tmp OUT_DEF=$(TOP_DIR)/route.def; \
 	$(call top_run,$(TOP_LOGS)/route.log,$(call run_layout,$(TOP_THREADS),flow/top/route.tcl))
 	@grep -h "^route:" $(TOP_LOGS)/route.log

@@ -795,6 +795,7 @@ def arguments():
     parser.add_argument("--release", action="store_true",
                         help="the released layouts: the routed tile in build/LEVEL_eco and top in build/LEVEL_metal, "
                              "and both after the power recovery in build/LEVEL_power")
+    parser.add_argument("--grade", help="a later speed grade's layouts, in build/LEVEL_GRADE")
     parser.add_argument("--platform", type=Path, default=flow_home / "platforms" / "asap7",
                         help="the kit's platform folder, whose lef/ has the technology, cell and SRAM LEFs")
     return parser.parse_args()
@@ -813,7 +814,9 @@ def main():
         report.fail("pending", "unreadable", f"{broken}; no row is applied")
     for name in (TILE, TOP):
         if args.level in (name, "both"):
-            if args.release and name == TOP:
+            if args.grade:
+                check_level(report, LEVELS[name], args.build, args.platform, f"_{args.grade}", tile_suffix=f"_{args.grade}")
+            elif args.release and name == TOP:
                 check_level(report, METAL_TOP, args.build, args.platform, "_metal", tile_suffix="_eco")
                 report.stage = "power"
                 check_level(report, POWER_LEVELS[name], args.build, args.platform, "_power")

@@ -6,11 +6,11 @@ file mkdir $reports
 set_routing_layers -signal M2-M6 -clock M4-M6
 
 # START
-# Every cell of release 1.1 keeps its place. Fill comes out so that the spares find free sites, and the
-# route stage puts it back.
+# Every placed cell keeps its place. Fill comes out so that the spares find free sites, and the route
+# stage puts it back.
 remove_fillers
 source flow/common/freeze.tcl
-puts "eco_spares: [freeze::lock $block] placed cells of release 1.1 locked"
+puts "eco_spares: [freeze::lock $block] placed cells locked"
 
 # SPARE CELLS
 global_route -start_incremental
@@ -20,8 +20,8 @@ detailed_placement
 check_placement
 
 set moved [freeze::release $block eco_spares]
-puts "eco_spares: $moved cells of release 1.1 moved or changed"
-if {$moved} { error "eco_spares: cells of release 1.1 moved" }
+puts "eco_spares: $moved placed cells moved or changed"
+if {$moved} { error "eco_spares: placed cells moved" }
 
 # Only the tie nets are new. The route stage that follows routes them in detail.
 global_route -end_incremental

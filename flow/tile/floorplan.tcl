@@ -28,6 +28,11 @@ set grid_x 0.432
 set grid_y 2.16
 set die_width [expr {$grid_x * ceil(($core_width + 2 * $margin_x) / $grid_x)}]
 set die_height [expr {$grid_y * ceil(($core_height + 2 * $margin_y) / $grid_y)}]
+
+# A later speed grade is a drop-in for the first, so it takes the die that DIE_SIZE gives.
+if {[info exists ::env(DIE_SIZE)] && [string trim $::env(DIE_SIZE)] ne ""} {
+  lassign $::env(DIE_SIZE) die_width die_height
+}
 puts [format "floorplan: %d cells, %d flip-flops, %.1f um2 with scan, die %.3f x %.3f um" \
   [llength [$block getInsts]] $flops $cell_area $die_width $die_height]
 

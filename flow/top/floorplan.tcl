@@ -164,6 +164,11 @@ set core_top [expr {$upper_y + $tile_height}]
 # The top's cells and SRAMs fill the column west of the tiles to the planned utilization.
 set column_utilization 0.62
 set column_width [snap_up [expr {($cell_area + $sram_area) / $column_utilization / $core_top}] $site_width]
+
+# A later speed grade is a drop-in for the first, so it takes the column that COLUMN_WIDTH gives (um).
+if {[info exists ::env(COLUMN_WIDTH)] && [string trim $::env(COLUMN_WIDTH)] ne ""} {
+  set column_width [snap_up [dbu $::env(COLUMN_WIDTH)] $site_width]
+}
 lassign [place_on_tracks $lower_row MX $column_width $lower_y] lower_x lower_y
 lassign [place_on_tracks $upper_row MY $column_width $upper_y 0] upper_x upper_y
 set column_east [expr {min($lower_x, $upper_x)}]

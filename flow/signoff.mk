@@ -140,3 +140,31 @@ excerpts:
 	  --out runs/excerpts/$(TILE)$(GRADE_TAG)_mutants.txt
 	$(PYTHON) scripts/excerpts.py $(OWN_TOP_RUN) --label "$(TOP) in $(EXCERPT_LABEL)" --survivors \
 	  --out runs/excerpts/$(TOP)$(GRADE_TAG)_mutants.txt
+
+# TIMING AT THE 1.6 GHZ GRADE'S PERIOD
+# The last sign-off runs' routed netlists and SS parasitics, timed with the grade's functional constraints
+# in a session of their own, the top with the tile's model as its sign-off times it. The layouts are not
+# changed. timing_breakdown.py sorts the failing ends by unit and register group.
+BREAKDOWN_DIR := build/breakdown
+BREAKDOWN_SLACK_MAX ?= 50
+
+define breakdown_session
+$(BREAKDOWN_DIR)/$(1)/ends.tsv: $(2) $(3) $(4) scripts/timing_breakdown.tcl $(filter %_SS_nldm_220123.lib,$(OWN_SEQ_LIBS))
+	@echo "timing of $(1) at the grade's period"
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	@export BREAKDOWN_LIBS="$(call own_libs,SS) $(5)" BREAKDOWN_NETLISTS=$(2) BREAKDOWN_TOP=$(1) BREAKDOWN_SPEF=$(3) \
+	  BREAKDOWN_ROOT=$(CURDIR) BREAKDOWN_SDC=$(4) BREAKDOWN_OUT=$$(@D) BREAKDOWN_SLACK_MAX=$(BREAKDOWN_SLACK_MAX); \
+	$(STA) -threads $(OWN_THREADS) scripts/timing_breakdown.tcl > $$(@D)/sta.log 2>&1 \
+	  || { echo "timing of $(1) failed, see $$(@D)/sta.log"; exit 1; }
+
+$(BREAKDOWN_DIR)/$(1).txt: $(BREAKDOWN_DIR)/$(1)/ends.tsv scripts/timing_breakdown.py
+	@$(PYTHON) scripts/timing_breakdown.py $(BREAKDOWN_DIR)/$(1) --label "$(1) of the last sign-off run at 625 ps" > $$@.tmp
+	@mv $$@.tmp $$@
+endef
+$(eval $(call breakdown_session,$(TILE),$(OWN_TILE_RUN)/layout/final.v,$(OWN_TILE_RUN)/parasitics/SS.spef,constraints/$(TILE)_g16_func.sdc,))
+$(eval $(call breakdown_session,$(TOP),$(OWN_TOP_RUN)/layout/final.v,$(OWN_TOP_RUN)/parasitics/SS.spef,constraints/$(TOP)_g16_func.sdc,$(TILE_RELEASE_DIR)/$(TILE)_ss.lib))
+
+.PHONY: timing-breakdown
+timing-breakdown: $(BREAKDOWN_DIR)/$(TILE).txt $(BREAKDOWN_DIR)/$(TOP).txt
+	@cat $^

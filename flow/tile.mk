@@ -87,12 +87,16 @@ $(TILE_DIR)/floorplan.odb: $(TILE_DIR)/floorplan.inputs
 	@mv $@.tmp $@
 
 # POWER GRID
+# A later grade's tile draws more current through the same rails, so its grid has a strap pair at each
+# side of the core as well.
+TILE_EDGE_STRAPS ?= $(if $(GRADE),1,0)
+
 $(TILE_DIR)/pdn.inputs: $(TILE_DIR)/floorplan.odb FORCE
-	$(call stamp,$(TILE_DIR)/floorplan.odb flow/tile/pdn.tcl flow/common/open.tcl,)
+	$(call stamp,$(TILE_DIR)/floorplan.odb flow/tile/pdn.tcl flow/common/open.tcl,$(if $(filter 1,$(TILE_EDGE_STRAPS)),edge_straps=1))
 
 $(TILE_DIR)/pdn.odb: $(TILE_DIR)/pdn.inputs
 	@echo "power grid of $(TILE)"
-	@export $(TILE_ENV) IN_DB=$(TILE_DIR)/floorplan.odb OUT_DB=$@.tmp OUT_DEF=$(TILE_DIR)/pdn.def; \
+	@export $(TILE_ENV) EDGE_STRAPS=$(TILE_EDGE_STRAPS) IN_DB=$(TILE_DIR)/floorplan.odb OUT_DB=$@.tmp OUT_DEF=$(TILE_DIR)/pdn.def; \
 	$(call log_run,$(TILE_LOGS)/pdn.log,$(call run_layout,$(THREADS),flow/tile/pdn.tcl))
 	@mv $@.tmp $@
 

@@ -27,6 +27,17 @@ set middle [expr {[$die dx] / 2.0 / $dbu - [$core xMin] / double($dbu)}]
 set pair [expr {2 * $m5_width + $m5_spacing}]
 set m5_offset [expr {fmod($middle - $pair - ($strap_pitch - $pair) / 2.0 + 10 * $strap_pitch, $strap_pitch)}]
 add_pdn_stripe -grid tile -layer M5 -width $m5_width -spacing $m5_spacing -pitch $strap_pitch -offset $m5_offset
+
+# EDGE STRAPS
+# The pairs above stop about 5 um short of each side of the core, and the rails' drop grows with the square
+# of their run to a strap: at 1.6 GHz the tile's drop reached 1.09% beside its east edge. EDGE_STRAPS=1
+# adds one pair just inside each side, so that no rail runs more than half a pitch to a strap.
+if {[info exists ::env(EDGE_STRAPS)] && $::env(EDGE_STRAPS)} {
+  set core_width [expr {[$core dx] / double($dbu)}]
+  set edge_margin 0.2
+  add_pdn_stripe -grid tile -layer M5 -width $m5_width -spacing $m5_spacing -offset $edge_margin \
+    -pitch [expr {$core_width - $pair - 2 * $edge_margin}] -number_of_straps 2
+}
 add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
 add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M5}

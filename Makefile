@@ -50,6 +50,17 @@ CI_CHECKS := test function mutants early check-floorplan check-routing check-sca
   check-tone-survivors eco-frozen eq-tile eq-top
 ci: power
 	$(MAKE) --no-print-directory -j $(CI_JOBS) $(CI_CHECKS)
+	$(MAKE) --no-print-directory ci-grade
+
+# The 1.6 GHz grade shares the RTL and bench, so CI builds only what differs: its layouts through
+# detailed routing at both levels, early sign-off of each placed level, the floorplan and routing checks
+# and the equivalence of each level's last netlist with the RTL. Its bench at 625 ps, mutants, whole
+# sign-off and own checks run in its release build, since they would take CI past its 30 minutes.
+CI_GRADE_CHECKS := early check-floorplan check-routing eq-tile eq-top
+.PHONY: ci-grade
+ci-grade:
+	$(MAKE) --no-print-directory GRADE=g16 grade
+	$(MAKE) --no-print-directory GRADE=g16 -j $(CI_JOBS) $(CI_GRADE_CHECKS)
 
 test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests
@@ -74,7 +85,8 @@ top-early: top-place
 	$(SIGNOFF) run signoff/$(TOP)$(GRADE_TAG).toml --early $(TOP_DIR)/place.def --out build/signoff_early_top$(GRADE_TAG)
 
 check-floorplan: tile-place top-place
-	$(PYTHON) scripts/check_floorplan.py
+	$(PYTHON) scripts/check_floorplan.py --tile-def $(TILE_DIR)/place.def --top-def $(TOP_DIR)/place.def \
+	  --tile-lef $(TILE_DIR)/$(TILE).lef
 
 # The routed databases against signoff/pending: router violations and negative slack that no row lists.
 .PHONY: check-routing
@@ -92,6 +104,14 @@ SIGNOFF_MAKE_JOBS ?= 3
 signoff: $(if $(GRADE),grade,power)
 	@status=0; for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory -j $(SIGNOFF_MAKE_JOBS) $$step || status=1; done; \
 	exit $$status
+
+# The 1.6 GHz grade's release build: the same steps on its own layouts, from the same checkout.
+.PHONY: signoff-g16 handoff-g16
+signoff-g16:
+	$(MAKE) --no-print-directory GRADE=g16 signoff
+
+handoff-g16:
+	$(MAKE) --no-print-directory GRADE=g16 handoff
 
 # SIGNOFF_FLAGS=--release holds both runs to the release bars.
 SIGNOFF_JOBS ?= 8

@@ -739,10 +739,11 @@ def check_routing_setting(report, name, flow, level, target, library):
 
 
 # SCAN
-# The kit has no scan flip-flop with an asynchronous clear, so the two stages of each synchronizer
-# wrapper stay plain. In test mode the reset synchronizers are bypassed, and the crossing
-# synchronizers only delay a handshake that scan does not use.
-SYNCHRONIZER_STAGE = re.compile(r"(^|\.)u_\w+_sync\.u_(first|second)$")
+# The kit has no scan flip-flop with an asynchronous clear, so the stages of each synchronizer wrapper
+# stay plain: two, or three in the ready synchronizers that the other domain's reset clears. In test
+# mode the reset synchronizers are bypassed, and the crossing synchronizers only delay a handshake that
+# scan does not use.
+SYNCHRONIZER_STAGE = re.compile(r"(^|\.)u_\w+_sync\.u_(first|second|third)$")
 
 
 def check_scan_flops(report, name, level):

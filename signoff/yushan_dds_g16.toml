@@ -40,6 +40,7 @@ name = "yushan_tile"
 lef = "build/yushan_tile_g16/yushan_tile.lef"
 gds = "build/yushan_tile_g16/final.gds"
 lib = { slow = "build/yushan_tile_g16/yushan_tile_ss.lib", typical = "build/yushan_tile_g16/yushan_tile_tt.lib", fast = "build/yushan_tile_g16/yushan_tile_ff.lib" }
+report = "build/signoff/yushan_tile_g16/report.json"
 
 # PORT BUDGETS
 # The specification gives the functional ports' budgets in the locked limits. Scan and test ports take a

@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed three times, twice before the RTL and once while it
-was first written, and its changes for releases 1.1, 1.2, 1.3 and 1.4 once more each. Each review had only the requirements and the plan of its
+was first written, and its changes for releases 1.1, 1.2, 1.3 and 1.4 and the 1.6 GHz grade once more each. Each review had only the requirements and the plan of its
 time, worked concrete cases through it, and reported only faults it could
 show with a failing case. Every fault below has a fix in the
 plan or the interface specification, or says plainly why it has none, and
@@ -560,3 +560,124 @@ recovery, in which registers and port paths were not yet kept at the top.
        RVT and timing ignored.
      - none: wording
 
+
+Review of the 1.6 GHz grade
+---------------------------
+
+The review had the requirements, the grade's requirements and locked limits,
+the interface specification and the plan with its section Speed grade G16,
+and worked the cases at 625 ps. It found the items below; rows Z7 to Z9
+were found afterwards by the grade's sign-off runs (GT1, GS2). It worked
+these through and found them to hold: hold at FF on the chain pairs, which
+is checked on one edge and does not change with the period; the chain
+latency of two cycles in every tile; the SLVT share (12.4% in the tile and
+3.6% at the top after synthesis); the clock gates' enables, none of which
+failed at 625 ps in G0; scan shift at 100 MHz; the reset's recovery and the
+register crossings' one-period bound against the synchronizers' settling
+time; every entry of the grade's budget table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - Z1
+     - medium
+     - The top's flow repairs against the router's own extraction, which
+       read the sequencer's wide nets at about half of sign-off's
+       capacitance in release 1.4's recovery. G0 shows the efficiency
+       table's products and the sequencer's scaled amplitude failing at
+       625 ps, so a top that the flow reads as closed could miss in
+       sign-off on those ends.
+     - Sign-off's own timing, on OpenROAD's extraction, judges the top. The
+       grade's run records show the flow's slack beside sign-off's: the
+       flow read +40.6 ps where sign-off read +15.7 ps on the first top
+       (GS1).
+     - GS1, GS2 (``slack``, functional mode at SS)
+   * - Z2
+     - medium
+     - The tile keeps the 1.5 GHz die, and the netlist at 625 ps fills 70.7%
+       of its core with scan flip-flops, above the 70% starting
+       utilization.
+     - None: the outline is fixed by the drop-in, and 70.7% lies within the
+       floorplan check's band of 3 points, as release 1.1's 70.9% did. The
+       placed figure is 72.6%.
+     - ``make check-floorplan`` of the grade (``make ci-grade``)
+   * - Z3
+     - medium
+     - The interface specification gave only 1.5 GHz and a release window
+       of 333 ps for ``core_rst_n``, which the grade's constraints time only
+       up to 312.5 ps, so a release that the document allowed was never
+       timed. The plan gave the assertion's bound as two core periods for
+       every receiving clock.
+     - The interface specification gives both grades, with the window of
+       312.5 ps in G16. The plan gives the assertion's bound per receiving
+       clock: 312.5 ps plus two ``core_clk`` periods, 2,250 ps plus two
+       ``reg_clk`` periods.
+     - GS2 (``slack``, recovery at the reset synchronizer); wording
+   * - Z4
+     - low
+     - In the functional mode a tile's scan output may take half the
+       period less 180 ps and the next tile's scan input half the period,
+       which together exceed the 605 ps of a scan pair. The table gave the
+       top's scan ports 62.5 ps, which holds for bits 3:0 only.
+     - None for the sum: the paths through the tiles' scan inputs are false
+       in the functional mode, because ``scan_in`` reaches only the SI pin
+       of a chain's first flip-flop, which loads it only while ``scan_en``
+       is 1, and the tile's equivalence check runs with ``scan_en`` held at
+       0. The shift mode times them at 100 MHz. The table names bit 4, a
+       tenth of ``reg_clk``'s period.
+     - GO1 (flat timing in the shift mode); GT2 (``equiv``)
+   * - Z5
+     - low
+     - The grade's requirements expect most of release 1.4's ends with 10 to
+       50 ps of slack to fail at 625 ps, while G0 counts 524 failing ends.
+     - None: a full-cycle path loses exactly 41.7 ps, and G0 counts one end
+       for each timing pin (data, scan input, gate enable and output), with
+       the worse of rise and fall. Its histogram is in the record.
+     - G0
+   * - Z6
+     - low
+     - The plan gave every point of the top within 30 um of a whole spare
+       mix, but the channel between the tile rows has no cluster and lies up
+       to 324 um from one.
+     - The plan states the channel's exception as in the section Spare
+       cells. The tie nets of the spares, added after global route, are
+       routed globally by the same stage.
+     - ``make check-spares`` of the grade (GO1)
+   * - Z7
+     - high
+     - The grade's first tile, on the 1.5 GHz grid, dropped 1.09% on VDD at
+       its east edge at 19.3 mW, over the tile's 1.0%. The M5 strap pairs
+       stop about 5 um short of each side of the core, and the rails' drop
+       grows with the square of their run to a strap.
+     - The grade's tile grid adds one M5 pair just inside each side of the
+       core (``EDGE_STRAPS``). The M6 straps, the tile's supply pins, are
+       unchanged, so the top's grid joins the tile as before.
+     - GT1 (``ir`` failed), GT2 (``ir``)
+   * - Z8
+     - medium
+     - The locked bench's ``reset_phases`` run sweeps a reset over 72
+       offsets of seven eighths of a core period, 38.9 ns at 625 ps, while a
+       register access takes 8 ``reg_clk`` cycles, 40 ns, in both grades. The
+       bench's own check that the offsets cover the access then fails at
+       625 ps, in the bench, coverage, mutant and gate-level runs of both
+       levels. The design's outcomes at the 72 offsets are correct.
+     - None in the design: a shorter access would change ``reg_ack``'s
+       cycle, which the grade must keep. The bench and its cases are locked,
+       so the item stands in ``signoff/pending``.
+     - GT1, GT2 (``bench``, ``reset_phases``)
+   * - Z9
+     - low
+     - From one random start state, the grade's synthesized top powers up
+       with ``reg_ack`` high and keeps it high at the first ``reg_clk`` edge
+       of the register reset, before the reset reaches its register. The
+       locked bench's monitor reads that as an acknowledge of two cycles.
+     - None in the design: the interface specification lets ``reg_ack``
+       change at edges 1 and 2 of a reset, and the host ignores it in reset.
+       The bench is locked, so the item stands in ``signoff/pending``.
+     - GS2 (``gatesim``, the synthesized netlist at seed1)

@@ -367,6 +367,37 @@ alike, whichever A or B slot it falls in, and the new sample 0 comes
 Sample output and Sample count and sync_in). The four buses then change in
 the same cycle.
 
+The 1.6 GHz grade
+-----------------
+
+Grade G16 serves a serializer at 800 MS/s with ``core_clk`` at 1.6 GHz
+(625 ps). It drops into the place of the 1.5 GHz block: the same outline,
+pins, pin order, layers, supply straps, reserved M7 tracks and ports, the
+same function in cycles at every port, and the same ``FIRST_SAMPLE_LATENCY``,
+``SYNC_LATENCY`` and chain latency. The tile and the top are laid out anew
+at 625 ps, so their netlists, parasitics, GDS and timing views are the
+grade's own. What changes for the chip:
+
+=======================================  ===================  =======================
+Item                                     1.5 GHz              G16
+=======================================  ===================  =======================
+``core_clk`` period                      666.667 ps           625 ps
+``sync_in`` input, max / min             333 / 0 ps           312.5 / 0 ps
+``core_rst_n`` release, max / min        333 / 0 ps           312.5 / 0 ps
+``dac_sample``, ``dac_valid``, output    267 / 0 ps           250 / 0 ps
+scan ports on ``core_clk``, func         66.7 ps              62.5 ps
+constraints                              ``*_func.sdc``       ``*_g16_func.sdc``
+hand-off folder                          ``build/handoff``    ``build/handoff_g16``
+=======================================  ===================  =======================
+
+The register port, the shift mode and the uncertainties are the same. ``make
+handoff-g16`` writes the grade's views, with a MANIFEST of their own, into
+``build/handoff_g16/yushan_dds/`` and ``build/handoff_g16/yushan_tile/``;
+the file names inside are those of the 1.5 GHz folders, and a chip must
+take every view of one grade from one folder. The grade's power on the
+workload is higher (see ``doc/release.rst``), and the supply grid and its
+pins are unchanged.
+
 Known limits
 ------------
 

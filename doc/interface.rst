@@ -6,7 +6,10 @@ Yushan-DDS sums up to ``24*LANES`` tones (120 with ``LANES = 5``, the size chose
 segments through the register port, and the sequencer applies each segment to
 its tone on the segment's start sample. This document gives what is seen at
 the block's ports and registers. The tile's ports are given at the end,
-because integration sees them in the block's layout.
+because integration sees them in the block's layout. The block comes in two
+speed grades, with ``core_clk`` at 1.5 GHz or, in grade G16, at 1.6 GHz. Both
+behave the same in cycles at every port, and only the timing windows that
+are fractions of the core period differ.
 
 Numbers below that the testbench needs are package constants of
 ``yushan_pkg`` (``rtl/yushan_pkg.sv``), so the bench and the reference model
@@ -20,7 +23,7 @@ All ports are on the west edge.
 ============================  =====  =========  ===========================================
 Port                          Dir    Clock      Function
 ============================  =====  =========  ===========================================
-``core_clk``                  in     --         core clock, 1.5 GHz
+``core_clk``                  in     --         core clock, 1.5 GHz (1.6 GHz in grade G16)
 ``core_rst_n``                in     core_clk   core reset, active low, released on a clock edge
 ``reg_clk``                   in     --         register clock, 200 MHz, asynchronous to the core
 ``reg_rst_n``                 in     reg_clk    register port reset, active low, released on a clock edge
@@ -371,7 +374,8 @@ Resets
 Each reset is asserted asynchronously and released synchronously in its own
 domain. The assertion may come at any time. The release must come with the
 window of the other inputs of its clock: ``core_rst_n`` between 0 and 333 ps
-after a rising ``core_clk`` edge at the block's registers, as ``sync_in``, and
+(312.5 ps in grade G16) after a rising ``core_clk`` edge at the block's
+registers, as ``sync_in``, and
 ``reg_rst_n`` between 0 and 2.25 ns after a rising ``reg_clk`` edge, as the
 register port's inputs. A slice then leaves reset at the edge that follows
 its release, so slices that are released together start together. The registers, the queue pointers, the sequencer, the tones (all

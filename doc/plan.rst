@@ -710,6 +710,127 @@ and hold slack of both modes at SS, TT and FF, and the flat timing across
 the levels with the chain pairs, are equal to release 1.3's or higher (T27,
 S23, O8). A2 gave no gain and A3 5.5 mW, so the target stays open.
 
+Speed grade G16
+---------------
+
+The 1.6 GHz grade (G16) serves a DAC serializer at 800 MS/s, so its core
+clock has a period of 625 ps. It is a drop-in for release 1.4: the same RTL,
+so the same function cycle for cycle at every port, the same ``LANES`` = 5
+and chain latency of two cycles, and the same outline, pins, pin order,
+layers, floorplan and ports at both levels. Every other target of the
+specification holds at 625 ps. The grade has configurations of its own,
+``yushan_tile_g16`` and ``yushan_dds_g16``, and its own constraints
+(``constraints/*_g16_*.sdc``). ``make GRADE=g16`` builds it in build folders
+of its own, and the 1.5 GHz grade is built as before, bit for bit.
+
+Where the time goes
+^^^^^^^^^^^^^^^^^^^
+
+Release 1.4's routed tile and top, timed at 625 ps with their sign-off
+parasitics (``runs/g16-breakdown.rst``, run G0), show what the grade must
+change:
+
+- The tile misses by 22.8 ps at 524 of its 8,835 ends. Every failing end is
+  a register of a lane's evaluator or multiplier (curve, partial, slope,
+  square, product, magnitude), a tone's phase or frequency add, or the local
+  sum and chain registers behind them. The worst paths are 10 to 19 cells
+  deep, with 490 to 530 ps in cells and at most 11 ps in wires, so they are
+  bound by logic, not by distance. Release 1.4 had swapped 3,783 cells to a
+  higher threshold where 1.5 GHz left slack, which costs these paths part of
+  the speed that a layout at 625 ps keeps.
+- The top misses by 3.6 ps at 3 ends, the efficiency table's gain products
+  and the sequencer's scaled amplitude, 12 and 14 cells deep.
+- Synthesis and placement of the tile at 625 ps, with the 1.5 GHz grade's
+  script and settings, give 12.4% SLVT cells and -15.3 ps at placement with
+  ideal clocks, which the clock tree stage's repair turns into +4.6 ps and
+  global route's into +11.2 ps (G0).
+
+Plan by unit
+^^^^^^^^^^^^
+
+- **Synthesis.** The same script and settings, with the period of the
+  grade's constraints as its target and the SLVT price of 0.1 (Power). No
+  other setting changes. The tile's synthesis at 625 ps gives 12.4% SLVT,
+  the top's 3.6%, against 11.2% and 2.9% at 1.5 GHz, far under the 28% of
+  the specification.
+- **Multiply stages and the lane's balance.** Unchanged. The paths above fail
+  by less than a twentieth of the period and close with synthesis at the
+  grade's period alone, so no stage is restructured and no logic moves
+  between registers. The RTL of both grades is the same, which keeps every
+  port's cycle behaviour and the chain's latency without a new proof.
+- **Floorplan.** The tile keeps the 1.5 GHz die, 50.112 x 99.36 um, which
+  release 1.1 sized from its scan netlist at 70%; the netlist at 625 ps fills
+  70.7% of that core with scan flip-flops. The top keeps the 39.312 um column
+  (61.7% at 625 ps). Pins, SRAM stack, channel and east strip come from the
+  same scripts. Placement density stays 0.80.
+- **Clock tree.** The same targets and structure at both levels. The
+  figures at 625 ps are judged against the same limits: insertion 380 ps in
+  a tile, skew 60 ps in a tile and 120 ps across the block, and 650 ps from
+  the root to any flip-flop. No useful skew is used.
+- **Spare cells.** Release 1.2's mix and share (1% of the logic cells, every
+  point of the standard-cell area within 30 um of a whole mix, the top's
+  channel between the tile rows held to the reach of the column's clusters
+  as in the section Spare cells), placed by the same script after global
+  route, where no clock tree is built any more, and their tie nets routed
+  globally in the same stage. The 1.5 GHz grade got them by an ECO on its
+  routed database.
+- **Power grid.** The tile draws about 9% more current at 625 ps, and the
+  1.5 GHz grid dropped 1.09% at the tile's east edge (run GT1), where its
+  rails ran about 5 um to the last M5 pair. The grade's tile has one more
+  M5 pair just inside each side of the core. The M6 straps, the tile's
+  supply pins, stay as they are, so the top's grid is unchanged.
+- **ECO.** The top's hold ECO on the routed database runs as in the 1.5 GHz
+  flow. Any last setup or hold violation at sign-off is fixed by a scripted
+  stage on the routed database.
+
+Budgets at 625 ps
+^^^^^^^^^^^^^^^^^
+
+The tile's port budgets follow the same derivation (Clocks) at the grade's
+period. The top's serializer budgets keep their fractions of the period.
+
+===============================  ==================================  ==========  ==========
+Budget                           Rule                                1.5 GHz     1.6 GHz
+===============================  ==================================  ==========  ==========
+chain input, chain output        (period - 20 + 60) / 2              353.3 ps    332.5 ps
+south inputs                     period / 2                          333.3 ps    312.5 ps
+scan outputs (func)              period / 2 - 180                    153.3 ps    132.5 ps
+``sync_in``, ``core_rst_n``      half the period                     333 ps      312.5 ps
+``dac_sample``, ``dac_valid``    0.4 of the period                   267 ps      250 ps
+scan ports 3:0 at the top        a tenth of ``core_clk``'s period    66.7 ps     62.5 ps
+scan port 4 at the top           a tenth of ``reg_clk``'s period     500 ps      500 ps
+register port                    specification                       2.25 ns     2.25 ns
+===============================  ==================================  ==========  ==========
+
+The register crossing is bounded by one period of the receiving clock, so
+the bound from ``reg_clk`` to ``core_clk`` is 625 ps. The assertion of a
+reset is bounded by two periods of the receiving clock after the reset's
+budget: 312.5 + 1,250 ps into ``core_clk`` registers and 2,250 + 10,000 ps
+into ``reg_clk`` registers. The reset's minimum length is counted in cycles
+(interface specification) and so shortens with the period, and the own
+flat-timing check holds the assertion's reach to one period of 625 ps. The
+interface specification gives the release window of ``core_rst_n`` for each
+grade.
+
+What stays
+^^^^^^^^^^
+
+The chain latency of two cycles, the A and B alternation, the sync
+alignment, the output stage's timing and the register port's crossings are
+set by the RTL, which both grades share. The locked bench runs on the RTL
+and on each grade's netlists (sign-off's bench and gate-level simulation).
+One of its runs cannot pass at 625 ps: ``reset_phases`` sweeps a reset over
+72 offsets of seven eighths of a core period, 38.9 ns at 625 ps, and checks
+that they cover a register access, which takes 8 ``reg_clk`` cycles (40 ns)
+in both grades. Its outcomes at every offset are correct; the item stands in
+``signoff/pending`` (design review, row Z8).
+The scan chains are stitched by location as before, four in the tile and
+five at the top, with the lock-up latches and the closed-gate shift. Each
+grade configuration's ``[frozen]`` section takes release 1.4's DEF of its
+level as the start and keeps pins, pin order, outline and ports; placement,
+logic and the clock tree are left out, because each level is laid out anew
+at 625 ps.
+
 Verification
 ------------
 

@@ -251,6 +251,29 @@ C1 and C2 are ``make check-coupling`` (``top-m7-coupling.rst``), made on
 working trees at ``b99151d`` and ``6eb0f37`` with the scripts not yet
 committed; C2's layout is that of S10 and S11, byte for byte.
 
+The 1.6 GHz grade
+-----------------
+
+====  ========  ===============================  ============  =========  ==========  =========  ========  =====  ===========
+Run   Commit    What                             Stage         WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC    Cell area
+====  ========  ===============================  ============  =========  ==========  =========  ========  =====  ===========
+G0    2b4f234   release 1.4's tile at 625 ps     sign-off RC   -22.8      -4,977      --         --        --     3,574 um2
+G0    2b4f234   release 1.4's top at 625 ps      sign-off RC   -3.6       -7.3        --         --        --     3,126 um2
+GT1   --        first tile at 625 ps, 1.5 GHz    sign-off      +15.8      0           +7.1       --        0      3,668 um2
+                grid; ir fails at 1.09%
+GT2   --        edge straps; only the locked     sign-off      +17.2      0           +7.0       --        0      3,668 um2
+                bench's reset_phases fails
+GS1   --        top on GT1's tile, timing only   sign-off      +15.7      0           +9.3       --        --     3,122 um2
+GS2   --        top on GT2's tile; levels,       sign-off      +14.4      0           +9.4       --        0      3,122 um2
+                bench and gatesim fail
+====  ========  ===============================  ============  =========  ==========  =========  ========  =====  ===========
+
+G0 is ``make timing-breakdown`` (``g16-breakdown.rst``), its second row the
+top's worst ends. GT1, GT2, GS1 and GS2 were made on working trees between
+``2b4f234`` and ``ca95883``; their layouts are those of ``make GRADE=g16``
+at ``ca95883`` (GT1 before the edge straps). GT2 and GS2 wrote the grade's
+rows of ``signoff.csv`` with ``--record``. Record: ``g16-grade.rst``.
+
 Power
 -----
 

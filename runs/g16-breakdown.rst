@@ -18,25 +18,25 @@ Tile
 The tile misses by 22.8 ps at 524 of 8,835 timed ends (TNS -4,977 ps). Every
 failing end is in a lane or in the chain stage behind the lanes:
 
-==============================  ================================  =====  =========
-Unit                            Register group (pipeline cycle)   Ends   Worst ps
-==============================  ================================  =====  =========
-lane evaluator                  ``curve_high`` (4)                15     -22.8
-lane multiplier                 ``partial_low`` (7)               44     -21.2
-lane evaluator                  ``slope`` (3)                     18     -18.9
-lane multiplier                 ``partial_middle`` (7)            43     -17.2
-lane multiplier                 ``partial_high`` (7)              34     -13.5
-lane evaluator                  ``linear`` (4)                    10     -15.7
-lane evaluator                  ``slope_high``, ``slope_low`` (3) 75     -13.6
-tone state                      ``frequency`` (0)                 55     -13.5
-lane multiplier                 ``product`` (8)                   32     -13.5
-tone state                      ``phase`` (0)                     70     -13.3
-lane evaluator                  ``curve``, ``curve_low`` (4, 5)   28     -13.3
-lane                            ``magnitude`` (6)                 33     -13.0
-chain stage                     ``local_sum`` (9)                 12     -12.9
-chain stage                     ``east_data``, ``east_sum`` (10)  18     -12.4
-others (7 groups)               squares, amplitude, tone flags    37     -13.5
-==============================  ================================  =====  =========
+===================  ===================================  ======  ==========
+Unit                 Register group (pipeline cycle)      Ends    Worst ps
+===================  ===================================  ======  ==========
+lane evaluator       ``curve_high`` (4)                   15      -22.8
+lane multiplier      ``partial_low`` (7)                  44      -21.2
+lane evaluator       ``slope`` (3)                        18      -18.9
+lane multiplier      ``partial_middle`` (7)               43      -17.2
+lane multiplier      ``partial_high`` (7)                 34      -13.5
+lane evaluator       ``linear`` (4)                       10      -15.7
+lane evaluator       ``slope_high``, ``slope_low`` (3)    75      -13.6
+tone state           ``frequency`` (0)                    55      -13.5
+lane multiplier      ``product`` (8)                      32      -13.5
+tone state           ``phase`` (0)                        70      -13.3
+lane evaluator       ``curve``, ``curve_low`` (4, 5)      28      -13.3
+lane                 ``magnitude`` (6)                    33      -13.0
+chain stage          ``local_sum`` (9)                    12      -12.9
+chain stage          ``east_data``, ``east_sum`` (10)     18      -12.4
+others (7 groups)    squares, amplitude, tone flags       37      -13.5
+===================  ===================================  ======  ==========
 
 The worst path of each group is 10 to 19 cells deep, with 450 to 532 ps in
 cells (the launching register included) and 1 to 11 ps in wires:

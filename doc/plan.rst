@@ -58,6 +58,13 @@ longer open in reset, and their data no longer passes through the reset.
 Release
 -------
 
+Release 1.5 is commit ``d36e740``. It adds the 1.6 GHz grade G16 (Speed
+grade G16), laid out anew at 625 ps from the same RTL, and rebuilds release
+1.4 bit for bit as the 1.5 GHz grade. G16 meets its timing, clock, view, IR
+and floorplan targets but is not signed off, since two cases of the locked
+bench fail at its clock (design review, rows Z8 and Z9). ``doc/release.rst``
+gives the runs.
+
 Release 1.4 is commit ``5e38539``: release 1.3's routed layouts with cells
 swapped to a higher threshold where the slack allows (Power recovery). Built
 from a clean checkout with ``make signoff SIGNOFF_FLAGS=--release``, which

@@ -1,6 +1,95 @@
 Yushan-DDS releases
 ===================
 
+Release 1.5 is commit ``d36e740``. It adds the 1.6 GHz speed grade G16 of
+both levels, a drop-in for release 1.4 with the same RTL, outline, pins, pin
+order, ports and floorplan, laid out anew at 625 ps. The 1.5 GHz grade is
+release 1.4's layouts, rebuilt bit for bit from the same commit with
+releases 1.1 to 1.3, and signed off as before. G16 meets every timing,
+clock, floorplan, view, IR and coupling target at 625 ps, but is not signed
+off: two cases of the locked bench fail at its clock for reasons of the
+bench (below).
+
+Release 1.5
+-----------
+
+Changes since 1.4
+^^^^^^^^^^^^^^^^^
+
+- ``make GRADE=g16`` builds the grade in folders and with constraints and
+  sign-off configurations of its own (``yushan_tile_g16``,
+  ``yushan_dds_g16``, ``constraints/*_g16_*.sdc``); ``make signoff-g16`` and
+  ``make handoff-g16`` are its release steps. The grade keeps release 1.4's
+  tile die and top column, gets release 1.2's spare cells after global
+  route, and its tile grid has one more M5 pair at each side of the core.
+  Each grade configuration's ``[frozen]`` section holds pins, pin order,
+  outline and ports against release 1.4's DEF of its level.
+- ``make timing-breakdown`` times release 1.4's routed levels at 625 ps
+  (G0). CI builds the grade's layouts through detailed routing with its
+  early sign-off, floorplan, routing and equivalence checks.
+- The floorplan check takes the third stage of the ready synchronizers off
+  the scan flip-flops, as the other synchronizer stages. The grade's top is
+  the first layout of release 1.2's RTL, which added that stage.
+- The interface specification and the integration notes give both grades.
+
+Runs
+^^^^
+
+From clean checkouts of ``d36e740`` with empty build folders, run side by
+side on one machine:
+
+- ``make signoff SIGNOFF_FLAGS=--release``: the tile T28 and the block S24,
+  and the own checks O9.
+- ``make signoff-g16 SIGNOFF_FLAGS=--release``: the grade's tile GT4, block
+  GS4 and own checks GO2.
+- ``make handoff`` and ``make handoff-g16`` in the same checkouts.
+
+RESULTS_PLACEHOLDER
+
+Power of G16
+^^^^^^^^^^^^
+
+Sign-off power on the workload run (TT), beside release 1.4 (T27, S23):
+
+==========================  =========  =========  ==========  ==========
+Figure (mW)                 Tile 1.4   Tile G16   Block 1.4   Block G16
+==========================  =========  =========  ==========  ==========
+total                       17.659     19.388     244.2       266.3
+internal                    10.851     11.889     20.648      --
+switching                   6.765      7.446      2.212       --
+leakage                     0.043      0.053      0.409       --
+registers                   7.750      8.224      3.211       --
+other logic                 7.528      8.632      1.366       --
+clock tree                  2.382      2.532      2.114       --
+==========================  =========  =========  ==========  ==========
+
+G16 has no power target. The workload is the same number of cycles at a
+shorter period, so power rises about as the frequency (6.7%), and the tile's
+by 9.8% with its larger and faster cells. IR drop passes with it: tile
+0.53%, top 1.18%, sum 1.71% on VDD.
+
+Open in G16
+^^^^^^^^^^^
+
+- ``reset_phases`` of the locked bench: its 72 offsets of seven eighths of a
+  core period end at 38.9 ns at 625 ps, before a register access of 8
+  ``reg_clk`` cycles (40 ns in both grades), which the case's own check
+  wants them to cover. The outcomes at every offset are correct. It fails
+  the bench, coverage, mutant and gate-level runs of both levels (design
+  review, row Z8).
+- One random start state of the top's synthesized netlist powers up with
+  ``reg_ack`` high through the first edge of the register reset, which the
+  bench's monitor reads as a two-cycle acknowledge; the interface
+  specification lets ``reg_ack`` change at edges 1 and 2 of a reset (row
+  Z9).
+- Both are in ``signoff/pending``, so the grade's runs end ``SIGNOFF OPEN``,
+  its release bars fail on them, and its mutant draws do not run. The RTL is
+  the 1.5 GHz grade's, whose draws judge it.
+- The open items of release 1.4 stand as they are (Release 1.4, below).
+
+Release 1.4
+-----------
+
 Release 1.4 is commit ``5e38539``. It is release 1.3's routed layout at both
 levels with cells swapped to a higher threshold where the slack allows: no
 cell is added, removed or moved, no wire changes, and the function, outline,
@@ -9,7 +98,7 @@ rebuild bit for bit from the same commit, and each start of an ECO stage is
 checked against ``eco/start.sha256``.
 
 Changes since 1.3
------------------
+^^^^^^^^^^^^^^^^^
 
 - A power recovery stage at each level (``flow/power.mk``,
   ``flow/common/power_recovery.tcl``) starts from release 1.3's routed
@@ -36,23 +125,23 @@ Changes since 1.3
   them equal to ``rtl/`` (``make eq-tile``, ``make eq-top``).
 
 Power
------
+^^^^^
 
 Sign-off power on the workload run (TT, the window in which every tone
 runs, the signed-off period), before (T23, S18) and after (T27, S23):
 
-==========================  ========  ========  ========  ========
-Figure (mW)                 Tile 1.3  Tile 1.4  Block 1.3 Block 1.4
-==========================  ========  ========  ========  ========
-total                       17.917    17.659    247.3     244.2
-internal                    11.055    10.851    20.674    20.648
-switching                   6.810     6.765     2.217     2.212
-leakage                     0.053     0.043     0.417     0.409
-registers                   7.760     7.750     3.212     3.211
-other logic                 7.775     7.528     1.405     1.366
-clock tree                  2.382     2.382     2.114     2.114
-macros (tiles and SRAMs)    --        --        240.6     237.5
-==========================  ========  ========  ========  ========
+==========================  =========  =========  ==========  ==========
+Figure (mW)                 Tile 1.3   Tile 1.4   Block 1.3   Block 1.4
+==========================  =========  =========  ==========  ==========
+total                       17.917     17.659     247.3       244.2
+internal                    11.055     10.851     20.674      20.648
+switching                   6.810      6.765      2.217       2.212
+leakage                     0.053      0.043      0.417       0.409
+registers                   7.760      7.750      3.212       3.211
+other logic                 7.775      7.528      1.405       1.366
+clock tree                  2.382      2.382      2.114       2.114
+macros (tiles and SRAMs)    --         --         240.6       237.5
+==========================  =========  =========  ==========  ==========
 
 The block's figure counts each tile at its own run's power, and the top's
 internal, switching and leakage include the SRAMs' typical views (16.4 mW);
@@ -64,31 +153,31 @@ at the top.
 
 Cells changed, by threshold, and the share of SLVT cells:
 
-=======  ========  ========  ========  ==========  ==========
-Level    LVT->RVT  SLVT->LVT SLVT->RVT SLVT 1.3    SLVT 1.4
-=======  ========  ========  ========  ==========  ==========
-tile     2,457     619       707       16.2%       10.4%
-top      1,258     222       632       6.8%        2.8%
-=======  ========  ========  ========  ==========  ==========
+=======  ========  =========  =========  ==========  ==========
+Level    LVT->RVT  SLVT->LVT  SLVT->RVT  SLVT 1.3    SLVT 1.4
+=======  ========  =========  =========  ==========  ==========
+tile     2,457     619        707        16.2%       10.4%
+top      1,258     222        632        6.8%        2.8%
+=======  ========  =========  =========  ==========  ==========
 
 Worst slack in ps, before (T23, S18) and after (T27, S23), with sign-off's
 extraction and 5% OCV. No figure is lower than release 1.3's:
 
-=====  ======  ======  ========  ========  ========  ========
-Mode   Corner  Check   Tile 1.3  Tile 1.4  Block 1.3 Block 1.4
-=====  ======  ======  ========  ========  ========  ========
-func   SS      setup   +18.7     +18.8     +36.1     +38.1
-func   SS      hold    +22.3     +22.3     +22.7     +22.7
-func   FF      setup   +115.3    +115.3    +187.6    +187.6
-func   FF      hold    +8.0      +8.0      +9.1      +9.1
-shift  SS      setup   +73.2     +73.2     +4599.7   +4599.7
-shift  SS      hold    +22.3     +22.3     +22.7     +22.7
-shift  FF      setup   +115.3    +115.3    +4786.7   +4786.7
-shift  FF      hold    +8.0      +8.0      +9.1      +9.1
-=====  ======  ======  ========  ========  ========  ========
+=====  ======  ======  ========  ========  =========  =========
+Mode   Corner  Check   Tile 1.3  Tile 1.4  Block 1.3  Block 1.4
+=====  ======  ======  ========  ========  =========  =========
+func   SS      setup   +18.7     +18.8     +36.1      +38.1
+func   SS      hold    +22.3     +22.3     +22.7      +22.7
+func   FF      setup   +115.3    +115.3    +187.6     +187.6
+func   FF      hold    +8.0      +8.0      +9.1       +9.1
+shift  SS      setup   +73.2     +73.2     +4599.7    +4599.7
+shift  SS      hold    +22.3     +22.3     +22.7      +22.7
+shift  FF      setup   +115.3    +115.3    +4786.7    +4786.7
+shift  FF      hold    +8.0      +8.0      +9.1       +9.1
+=====  ======  ======  ========  ========  =========  =========
 
 Runs
-----
+^^^^
 
 The release was built from an empty build folder in a clean checkout with
 ``make signoff SIGNOFF_FLAGS=--release``, which rebuilds releases 1.1, 1.2
@@ -153,7 +242,7 @@ the sign-off runs' parasitics or reports (flat timing, clocks, views, SLVT,
 IR sum, M7 coupling).
 
 Open items
-----------
+^^^^^^^^^^
 
 ``signoff/pending`` holds one row, ``power_target``: the block's power is
 244.2 mW against the 222.6 mW aimed at. The three attempts and what limits

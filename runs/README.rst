@@ -266,13 +266,19 @@ GT2   --        edge straps; only the locked     sign-off      +17.2      0     
 GS1   --        top on GT1's tile, timing only   sign-off      +15.7      0           +9.3       --        --     3,122 um2
 GS2   --        top on GT2's tile; levels,       sign-off      +14.4      0           +9.4       --        0      3,122 um2
                 bench and gatesim fail
+GT3   --        GT2 again with the bench items   sign-off      +17.2      0           +7.0       --        0      3,668 um2
+                listed, SIGNOFF OPEN
+GS3   --        top recorded on GT3, levels      sign-off      +14.4      0           +9.4       --        0      3,122 um2
+                open, SIGNOFF OPEN
 ====  ========  ===============================  ============  =========  ==========  =========  ========  =====  ===========
 
 G0 is ``make timing-breakdown`` (``g16-breakdown.rst``), its second row the
-top's worst ends. GT1, GT2, GS1 and GS2 were made on working trees between
-``2b4f234`` and ``ca95883``; their layouts are those of ``make GRADE=g16``
-at ``ca95883`` (GT1 before the edge straps). GT2 and GS2 wrote the grade's
-rows of ``signoff.csv`` with ``--record``. Record: ``g16-grade.rst``.
+top's worst ends. GT1 to GT3 and GS1 to GS3 were made on working trees
+between ``2b4f234`` and ``0c734e4``; their layouts are those of ``make
+GRADE=g16`` at ``ca95883`` (GT1 and GS1 before the edge straps). GT2 and GS3
+wrote the grade's rows of ``signoff.csv`` with ``--record``. GO1 is the
+grade's own checks on those layouts, 364 items passed (``check-ir`` run
+again after GT3). Record: ``g16-grade.rst``.
 
 Power
 -----

@@ -1,5 +1,5 @@
-The 1.6 GHz grade (GT1, GT2, GS1 to GS3, GO1)
-=============================================
+The 1.6 GHz grade (GT1 to GT3, GS1 to GS3, GO1)
+===============================================
 
 The grade was laid out from the RTL as it stands by ``make GRADE=g16``, the
 tile first (plan, Speed grade G16). Both levels met setup and hold at
@@ -65,10 +65,13 @@ of 312.5 ps keeps +20.1 ps of recovery at the reset synchronizer. Hold is
 +9.4 ps. GS1 ran only the timing groups and ``frozen``.
 
 GS2 failed ``levels``, since its configuration did not name the tile's own
-run, which the sign-off command looks for under the tile's design name. The
-grade's configuration now gives the report's path, and without that run the
-top's power counted the SRAMs alone (33.7 mW). GS3 is the top's run after
-that change, on GT3's verdict.
+run, which the sign-off command looks for under the tile's design name, and
+without that run the top's power counted the SRAMs alone (33.7 mW). The
+grade's configuration now gives the report's path. GT3 is the tile's run
+again with the bench items listed in ``signoff/pending`` (``SIGNOFF OPEN``,
+the figures of GT2), and GS3 the top's on GT3's verdict, with ``--record``:
+``levels`` is open on the tile's open items, the block's power on the
+workload is 266.3 mW, and every other figure is GS2's.
 
 The locked bench at 625 ps
 --------------------------
@@ -131,8 +134,37 @@ its power rises about as the frequency, 6.7%, and the tile's by 9.8%, since
 its cells are larger (3,668 against 3,574 um2) and carry more SLVT cells.
 The power has no target. The block's figures are those of GS3.
 
+Own checks
+----------
+
+GO1 is ``make own-checks signoff-own GRADE=g16`` on GT2's and GS2's
+layouts and parasitics (the layouts of GT3 and GS3). Its 362 items passed
+but ``check-ir``, which ran while GT3 emptied the tile's sign-off folder
+and passed its 3 items once GT3 was written:
+
+- flat timing: setup +14.4 ps at SS (the top's table products), hold +7.0 ps
+  at FF (inside a tile); chain pairs +170.1 ps setup, +94.5 ps hold; row
+  turn +60.4 and +159.8 ps; staging registers +128.9 and +20.3 ps; the
+  resets' assertion reaches its registers in 343.7 and 206.1 ps, under
+  625 ps;
+- clocks: tile insertion at most 175.4 ps and skew 21.7 ps, block skew
+  56.5 ps and root to flip-flop 395.6 ps at SS;
+- views: the tile's within 7.1 ps of flat timing (clock to output at SS),
+  the block's within 1.1 ps, in both modes;
+- SLVT: tile 15.3%, top 8.2%, block 14.8%; IR sum 1.71% on VDD;
+- scan shift through the tile's four chains, also with the gates closed, and
+  the block's five; the four-state run; the chain latency of 2 cycles at
+  every strap; no shape on the reserved M7 tracks; reset domains; spares
+  1.00% at both levels; both levels' netlists equivalent to the RTL;
+- M7 coupling: 79 passed, setup loses at most 15.0 ps, hold 1.0 ps.
+
 Not run
 -------
 
 The grade's mutant draws did not run: the draw needs every case to pass
-with no mutant on. The RTL is the 1.5 GHz grade's, whose draws judge it.
+with no mutant on. The RTL is the 1.5 GHz grade's, whose draws judge it. The
+own checks that read only the RTL (the queue's unit bench, the reset,
+staging and far-start benches, the tone survivors' proofs and the RTL's
+four-state run) are not repeated in the grade's build, and its reset-domain
+check does not run its bad input, release 1.1's top, which the 1.5 GHz
+build judges.

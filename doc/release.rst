@@ -44,7 +44,29 @@ side on one machine:
   GS4 and own checks GO2.
 - ``make handoff`` and ``make handoff-g16`` in the same checkouts.
 
-RESULTS_PLACEHOLDER
+Results:
+
+- T28: the 1.5 GHz tile, ``SIGNOFF PASS``, 29 checks; S24: the 1.5 GHz
+  block, ``SIGNOFF PASS``, 31 checks, both with their ``[frozen]`` sections
+  against release 1.3. The routed DEFs equal release 1.4's byte for byte
+  (tile ``8d614e85``, top ``fe7f14b1``). O9: 384 own-check items passed, 0
+  failed, with the figures of O8. The build took 137 minutes beside the
+  grade's.
+- GT4: the grade's tile, 25 checks passed; bench, coverage, mutants and
+  gate-level failed, each only on items that ``signoff/pending`` lists,
+  which the release bars fail (``SIGNOFF OPEN`` without them, as GT3). GS4:
+  the grade's block, 26 checks passed; the same four failed on listed items,
+  and ``levels`` on the tile's verdict. ``frozen`` passed at both levels
+  against release 1.4's DEFs, and ``record`` within 2% of every figure. The
+  routed DEFs equal those of GT2 and GS3 (tile ``5821880c``, top
+  ``bf93c8e4``). GO2: 364 own-check items passed, 0 failed. The build took
+  127 minutes, and ``make signoff-g16`` exited 2 on the two sign-off steps.
+- HANDOFF_PLACEHOLDER
+
+A CI dry run of ``d36e740`` in a fresh clone with an empty HOME passed
+(exit 0). It ran at the lowest priority beside both release builds and took
+60 minutes, of which the grade's layouts and checks took 5; release 1.4's
+dry run took 23 minutes alone.
 
 Power of G16
 ^^^^^^^^^^^^

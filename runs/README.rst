@@ -46,6 +46,7 @@ T25   --        1.4 stage, registers and port    sign-off      +18.8      0     
                 paths kept, SIGNOFF PASS
 T26   39f2f0b   first release run of 1.4         sign-off      +18.8      0           +8.0       --        0      3,574 um2
 T27   5e38539   release 1.4 (--release)          sign-off      +18.8      0           +8.0       --        0      3,574 um2
+T28   d36e740   release 1.5 (--release)          sign-off      +18.8      0           +8.0       --        0      3,574 um2
 ====  ========  ===============================  ============  =========  ==========  =========  ========  =====  ===========
 
 The commit is the one whose clean checkout the run was made from. Runs before
@@ -130,6 +131,7 @@ S21   --        1.4 stage, registers and port    sign-off      +38.1      0     
                 paths kept, SIGNOFF PASS
 S22   39f2f0b   first release run of 1.4         sign-off      +38.1      0           +9.1       --        0      3,126 um2
 S23   5e38539   release 1.4 (--release)          sign-off      +38.1      0           +9.1       --        0      3,126 um2
+S24   d36e740   release 1.5 (--release)          sign-off      +38.1      0           +9.1       --        0      3,126 um2
 ====  ========  ===============================  ============  =========  ==========  =========  ========  =====  ===========
 
 B runs give the flow's own extraction, S runs the sign-off command's.
@@ -235,6 +237,13 @@ O8     5e38539   every own check, release 1.4 build   384 passed, 0 failed: flat
                                                       views within 1.0 ps; SLVT block 9.8%; IR sum
                                                       1.92% (VDD); spares unchanged; M7 coupling: 79
                                                       passed, setup loses at most 15.6 ps, hold 0.9 ps
+O9     d36e740   every own check, release 1.5 build   384 passed, 0 failed: the figures of O8
+GO2    d36e740   every own check of the 1.6 GHz       364 passed, 0 failed: flat setup +14.4 ps, hold +7.0 ps;
+                 grade, release 1.5 build             chain pairs +170.1 / +94.5 ps, row turn +60.4 /
+                                                      +159.8 ps; block skew 56.5 ps, root 395.6 ps (SS);
+                                                      tile views within 7.1 ps, block views within 1.1 ps;
+                                                      SLVT block 14.8%; IR sum 1.71% (VDD); M7 coupling:
+                                                      79 passed, setup loses at most 15.0 ps, hold 1.0 ps
 =====  ========  ===================================  =====================================================
 
 O8 is the own checks of ``make signoff`` in the release checkout of T27 and
@@ -270,6 +279,10 @@ GT3   --        GT2 again with the bench items   sign-off      +17.2      0     
                 listed, SIGNOFF OPEN
 GS3   --        top recorded on GT3, levels      sign-off      +14.4      0           +9.4       --        0      3,122 um2
                 open, SIGNOFF OPEN
+GT4   d36e740   release 1.5 (--release); fails   sign-off      +17.2      0           +7.0       --        0      3,668 um2
+                only on listed items
+GS4   d36e740   release 1.5 (--release); fails   sign-off      +14.4      0           +9.4       --        0      3,122 um2
+                only on listed items
 ====  ========  ===============================  ============  =========  ==========  =========  ========  =====  ===========
 
 G0 is ``make timing-breakdown`` (``g16-breakdown.rst``), its second row the
@@ -278,7 +291,11 @@ between ``2b4f234`` and ``0c734e4``; their layouts are those of ``make
 GRADE=g16`` at ``ca95883`` (GT1 and GS1 before the edge straps). GT2 and GS3
 wrote the grade's rows of ``signoff.csv`` with ``--record``. GO1 is the
 grade's own checks on those layouts, 364 items passed (``check-ir`` run
-again after GT3). Record: ``g16-grade.rst``.
+again after GT3). GT4, GS4 and GO2 are the grade's release build, ``make
+signoff-g16 SIGNOFF_FLAGS=--release`` in a clean checkout of ``d36e740``:
+GO2 passed all 364 items. T28, S24 and O9 are the 1.5 GHz release build of
+the same commit, run beside it: O9 passed all 384 items, with O8's figures.
+Record: ``g16-grade.rst``; ``doc/release.rst`` gives both builds.
 
 Power
 -----

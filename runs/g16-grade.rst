@@ -1,5 +1,5 @@
-The 1.6 GHz grade (GT1 to GT3, GS1 to GS3, GO1)
-===============================================
+The 1.6 GHz grade (GT1 to GT4, GS1 to GS4, GO1, GO2)
+====================================================
 
 The grade was laid out from the RTL as it stands by ``make GRADE=g16``, the
 tile first (plan, Speed grade G16). Both levels met setup and hold at
@@ -157,6 +157,19 @@ and passed its 3 items once GT3 was written:
   every strap; no shape on the reserved M7 tracks; reset domains; spares
   1.00% at both levels; both levels' netlists equivalent to the RTL;
 - M7 coupling: 79 passed, setup loses at most 15.0 ps, hold 1.0 ps.
+
+Release build
+-------------
+
+``make signoff-g16 SIGNOFF_FLAGS=--release`` in a clean checkout of
+``d36e740`` (GT4, GS4, GO2) rebuilt release 1.4's layouts for the
+``[frozen]`` starts, laid out the grade and gave the same DEFs as GT2 and
+GS3 byte for byte. Both sign-off runs failed only on the checks that
+``signoff/pending`` lists (bench, coverage, mutants and gate-level, and the
+block's ``levels`` on the tile's verdict), since the release bars fail open
+items; ``frozen`` and ``record`` passed at both levels. GO2 passed all 364
+own-check items with GO1's figures (``runs/excerpts/*_g16_release_1_5.txt``
+and ``*_g16_paths.txt``).
 
 Not run
 -------

@@ -61,7 +61,11 @@ Results:
   routed DEFs equal those of GT2 and GS3 (tile ``5821880c``, top
   ``bf93c8e4``). GO2: 364 own-check items passed, 0 failed. The build took
   127 minutes, and ``make signoff-g16`` exited 2 on the two sign-off steps.
-- HANDOFF_PLACEHOLDER
+- ``make handoff`` passed 87 checks (tile 26, block 30, block views 31) in
+  24 minutes, and ``make handoff-g16`` the same 87 on the grade's views in
+  24 minutes, each MANIFEST at ``d36e740`` with a clean work tree. The
+  grade's MANIFEST was written again after two excerpt files, written into
+  that checkout by ``make excerpts``, had been taken out of it.
 
 A CI dry run of ``d36e740`` in a fresh clone with an empty HOME passed
 (exit 0). It ran at the lowest priority beside both release builds and took

@@ -1530,9 +1530,28 @@ def run_reset_sweep():
     return case
 
 
-PHASE_POINTS = 72            # offsets per reset, enough to reach past the end of an access
+# The offsets of each sweep must reach one reg_clk cycle past the longest access that the bench measures
+# before a sweep, at the core period of each grade. That access is the read after the core reset that
+# opens the first sweep, which waits for the core's ready flag and takes 8 reg_clk cycles (40 ns) at
+# either period. The cycle past it is where the host may already drive its next request.
 PHASE_STEPS = 8              # offsets step by 7/8 of a core_clk period
+PHASE_POINTS_MIN = 72
+PHASE_ACCESS_REG_CYCLES = 8
+GRADE_CORE_PERIODS_NS = (CORE_PERIOD_NS, 0.625)
 PHASE_TONE = 9
+PHASE_POINTS_GIVEN = 0       # a count from the command line, for the bench's own check of the sweep
+
+
+def phase_points():
+    """Offsets per reset: enough at the faster grade's core_clk, and never fewer than PHASE_POINTS_MIN."""
+    if PHASE_POINTS_GIVEN:
+        return PHASE_POINTS_GIVEN
+    reach_ns = (PHASE_ACCESS_REG_CYCLES + 1) * REG_PERIOD_NS
+    points = PHASE_POINTS_MIN
+    for period_ns in GRADE_CORE_PERIODS_NS:
+        step_ns = period_ns * (PHASE_STEPS - 1) / PHASE_STEPS
+        points = max(points, math.ceil(reach_ns / step_ns) + 1)
+    return points
 
 
 def run_reset_phases():
@@ -1552,7 +1571,7 @@ def run_reset_phases():
     case.emit(OP_EPOCH, EPOCH_UNCHECKED, 0, 0, note="unchecked epochs")
     case.emit(OP_RESET, RESET_CORE, CORE_RESET_CYCLES, REG_RESET_CYCLES, 1 << 1, note="reset 1")
     for which in (RESET_CORE, RESET_REG, RESET_BOTH):
-        case.emit(OP_PHASES, which, PHASE_POINTS, PHASE_STEPS, tone_frequency, (PHASE_TONE << 16) | 30000,
+        case.emit(OP_PHASES, which, phase_points(), PHASE_STEPS, tone_frequency, (PHASE_TONE << 16) | 30000,
                   note=f"phase sweep reset {which}")
     case.read(ID, ID_VALUE)
     case.finish()
@@ -1683,7 +1702,11 @@ def main():
     parser = argparse.ArgumentParser(description="Write the testbench's case files from the reference model.")
     parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
     parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
+    parser.add_argument("--phase-points", type=int, default=0,
+                        help="offsets per reset in reset_phases instead of the derived count (a bad input)")
     arguments = parser.parse_args()
+    global PHASE_POINTS_GIVEN
+    PHASE_POINTS_GIVEN = arguments.phase_points
     arguments.out.mkdir(parents=True, exist_ok=True)
     for name in arguments.runs or RUNS:
         case = RUNS[name]()

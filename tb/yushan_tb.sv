@@ -415,16 +415,20 @@ module yushan_tb;
   // The monitor sees reg_ack as it was before the edge, so at edge k the value that edge k - 1 gave.
   // In the first three edges of a register reset it may be a pulse that the host ignores, and in the
   // first three of a core reset it acknowledges an access that the core carried out before the reset.
+  // Edges 1 and 2 of a register reset may leave reg_ack at any value, also high twice, which the monitor
+  // sees at edges 2 and 3. At edge 1 both values come from before the reset and are checked.
   always @(posedge reg_clk) begin
     longint latency;
     bit core_run_on;
+    bit reset_ack_free;
     reg_edges++;
     reg_rise_ns = $realtime;
     core_fall_reg_edges = core_rst_n ? 0 : core_fall_reg_edges + 1;
     reg_fall_edges = reg_rst_n ? 0 : reg_fall_edges + 1;
     core_run_on = !core_rst_n && core_fall_reg_edges <= ACK_LOW_CORE_EDGE;
+    reset_ack_free = !reg_rst_n && reg_fall_edges >= 2 && reg_fall_edges <= ACK_LOW_REG_EDGE;
     if (monitor_on) begin
-      if (reg_ack && ack_before)
+      if (reg_ack && ack_before && !reset_ack_free)
         fail("reg_ack high for two cycles");
       if (reg_ack && !host_pending && (reg_rst_n || reg_fall_edges > ACK_LOW_REG_EDGE))
         fail("reg_ack with no request out");

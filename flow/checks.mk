@@ -1,7 +1,9 @@
 # OWN CHECKS
 # Scan shift through every chain, also with the tile's clock gates closed, the four-state run, the tile's
 # chain latency, the queue's unit bench, the M7 reservation, the summed IR drop, the reset domains, the
-# spare cells, the benches of the reset changes on earlier RTL, the far start across a core reset, proofs of the tone mutants that the slice cannot see and the equivalence of each level's
+# spare cells, the benches of the reset changes on earlier RTL, the far start across a core reset, the
+# bench's phase sweep and held acknowledge on bad inputs, proofs of the tone mutants that the slice cannot
+# see and the equivalence of each level's
 # last netlist with its RTL.
 # Each prints PASS or FAIL lines with figures and a closing 'N passed, M failed', and fails on a missing
 # input.
@@ -16,10 +18,11 @@ include tools/checks.mk
 # shares the RTL of the 1.5 GHz grade, so its own checks are those that read its layouts and netlists.
 .PHONY: own-checks check-scan check-scan-gated check-xprop check-xprop-rtl check-xprop-netlist check-chain-latency \
   check-queue check-m7 check-ir check-reset-domains check-spares check-reset-bench check-staging-bench check-far-start \
-  check-tone-survivors eq-tile eq-top
+  check-phase-sweep check-ack-hold check-tone-survivors eq-tile eq-top
 OWN_LAYOUT_CHECKS := check-scan check-scan-gated check-xprop-netlist check-chain-latency check-m7 check-ir \
   check-reset-domains check-spares eq-tile eq-top check-coupling
-OWN_RTL_CHECKS := check-xprop-rtl check-queue check-reset-bench check-staging-bench check-far-start check-tone-survivors
+OWN_RTL_CHECKS := check-xprop-rtl check-queue check-reset-bench check-staging-bench check-far-start check-tone-survivors \
+  check-phase-sweep check-ack-hold
 own-checks: $(OWN_LAYOUT_CHECKS) $(if $(GRADE),,$(OWN_RTL_CHECKS))
 
 # LAST NETLIST OF EACH LEVEL
@@ -281,6 +284,70 @@ check-staging-bench: $(SRC_1_2)/applied
 	  echo "PASS staging_bench_bad_input on release 1.2's RTL, test $(STAGING_BENCH_TEST): $$pushes pushes across a reset left a late segment in place of the written one, word 0 read as zero after $$zeros table writes"; \
 	  echo "1 passed, 0 failed"; \
 	else echo "FAIL staging_bench_bad_input the bench did not fail on release 1.2's RTL for its cleared staging registers, see $(STAGING_BENCH_LOG)"; \
+	  echo "0 passed, 1 failed"; exit 1; fi
+
+# PHASE SWEEP AT 625 PS
+# The reset_phases sweeps must reach past the register access at both grades' core_clk. Written with release
+# 1.5's count of 72 offsets and run at 625 ps, the case must fail the bench's own check of the sweep's reach,
+# since its offsets end at 38.9 ns and the read before the first sweep takes 40 ns.
+PHASE_SWEEP_DIR ?= $(CHECKS_DIR)/phase_sweep
+PHASE_SWEEP_POINTS := 72
+PHASE_SWEEP_PERIOD_NS := 0.625
+PHASE_SWEEP_TIMEOUT_S ?= 900
+PHASE_SWEEP_LOG := $(PHASE_SWEEP_DIR)/run.log
+
+check-phase-sweep:
+	@mkdir -p $(PHASE_SWEEP_DIR)/cases
+	@$(PYTHON) tests/make_cases.py reset_phases --out $(PHASE_SWEEP_DIR)/cases --phase-points $(PHASE_SWEEP_POINTS) \
+	  > $(PHASE_SWEEP_DIR)/make_cases.log 2>&1 \
+	  || { echo "FAIL phase_sweep_bad_input error the case was not written, see $(PHASE_SWEEP_DIR)/make_cases.log"; \
+	  echo "0 passed, 1 failed"; exit 1; }
+	@printf '%s\n' $(TOP_RTL) rtl/$(TILE).sv $(SRAM_MODELS) "$(call xprop_library,$(QUEUE_CELLS))" tb/yushan_tb.sv \
+	  > $(PHASE_SWEEP_DIR)/run.f
+	@status=0; \
+	timeout $(PHASE_SWEEP_TIMEOUT_S) $(call run_rtl_bench,$(PHASE_SWEEP_DIR)/run.f,yushan_tb,$(PHASE_SWEEP_DIR)/cache,$(CHECK_THREADS)) \
+	  +test=reset_phases +cases=$(PHASE_SWEEP_DIR)/cases +period_ns=$(PHASE_SWEEP_PERIOD_NS) +reports=1000000 \
+	  > $(PHASE_SWEEP_LOG) 2>&1 || status=$$?; \
+	if ! grep -q "^\[[0-9]*\] run reset_phases: core_clk $(PHASE_SWEEP_PERIOD_NS)" $(PHASE_SWEEP_LOG); then \
+	  echo "FAIL phase_sweep_bad_input error the bench did not start at $(PHASE_SWEEP_PERIOD_NS) ns, see $(PHASE_SWEEP_LOG)"; \
+	  echo "0 passed, 1 failed"; exit 1; \
+	elif [ $$status -eq 124 ]; then \
+	  echo "FAIL phase_sweep_bad_input error timed out after $(PHASE_SWEEP_TIMEOUT_S) s, see $(PHASE_SWEEP_LOG)"; \
+	  echo "0 passed, 1 failed"; exit 1; \
+	elif [ $$status -ne 0 ] && grep -qE "ERROR reset [0-9] offsets end before the access does" $(PHASE_SWEEP_LOG); then \
+	  echo "PASS phase_sweep_bad_input $(PHASE_SWEEP_POINTS) offsets at $(PHASE_SWEEP_PERIOD_NS) ns fail the sweep's reach: $$(grep -m1 -oE "reset 1 at [0-9]+ offsets up to [0-9.]+ ns after a request \(access [0-9]+ core_clk cycles\)" $(PHASE_SWEEP_LOG))"; \
+	  echo "1 passed, 0 failed"; \
+	else echo "FAIL phase_sweep_bad_input the bench did not fail the sweep's reach with $(PHASE_SWEEP_POINTS) offsets, see $(PHASE_SWEEP_LOG)"; \
+	  echo "0 passed, 1 failed"; exit 1; fi
+
+# ACKNOWLEDGE HELD FOR TWO CYCLES
+# The bench lets reg_ack take any value at the first two reg_clk edges of a register reset. Everywhere else
+# an acknowledge of two cycles must still fail: a copy of rtl/ whose register port holds each acknowledge
+# for a second cycle runs the registers case, which has no register reset after its first.
+ACK_HOLD_DIR ?= $(CHECKS_DIR)/ack_hold
+ACK_HOLD_PATCH := tests/cases/ack_hold/reg_port_ack_hold.patch
+ACK_HOLD_TEST := registers
+ACK_HOLD_TIMEOUT_S ?= 900
+ACK_HOLD_LOG := $(ACK_HOLD_DIR)/run.log
+
+check-ack-hold:
+	@rm -rf $(ACK_HOLD_DIR)/rtl && mkdir -p $(ACK_HOLD_DIR) && cp -r rtl $(ACK_HOLD_DIR)/
+	@patch -s -E -p1 -d $(ACK_HOLD_DIR) < $(ACK_HOLD_PATCH) \
+	  || { echo "FAIL ack_hold_bad_input error $(ACK_HOLD_PATCH) does not apply to rtl/"; echo "0 passed, 1 failed"; exit 1; }
+	@printf '%s\n' $(patsubst rtl/%,$(ACK_HOLD_DIR)/rtl/%,$(TOP_RTL) rtl/$(TILE).sv) $(SRAM_MODELS) \
+	  "$(call xprop_library,$(QUEUE_CELLS))" tb/yushan_tb.sv > $(ACK_HOLD_DIR)/run.f
+	@status=0; \
+	timeout $(ACK_HOLD_TIMEOUT_S) $(call run_rtl_bench,$(ACK_HOLD_DIR)/run.f,yushan_tb,$(ACK_HOLD_DIR)/cache,$(CHECK_THREADS)) \
+	  +test=$(ACK_HOLD_TEST) +reports=1000000 > $(ACK_HOLD_LOG) 2>&1 || status=$$?; \
+	held=$$(grep -c "ERROR reg_ack high for two cycles" $(ACK_HOLD_LOG) || true); \
+	if ! grep -q "^\[[0-9]*\] run $(ACK_HOLD_TEST)" $(ACK_HOLD_LOG); then \
+	  echo "FAIL ack_hold_bad_input error the bench did not start, see $(ACK_HOLD_LOG)"; echo "0 passed, 1 failed"; exit 1; \
+	elif [ $$status -eq 124 ]; then \
+	  echo "FAIL ack_hold_bad_input error timed out after $(ACK_HOLD_TIMEOUT_S) s, see $(ACK_HOLD_LOG)"; echo "0 passed, 1 failed"; exit 1; \
+	elif [ $$status -ne 0 ] && [ $$held -gt 0 ]; then \
+	  echo "PASS ack_hold_bad_input $$held acknowledges of two cycles caught on a port that holds reg_ack, test $(ACK_HOLD_TEST), first at $$(grep -m1 -oE "^\[[0-9]+\] ERROR reg_ack high for two cycles" $(ACK_HOLD_LOG) | grep -oE "[0-9]+" | head -1) ps"; \
+	  echo "1 passed, 0 failed"; \
+	else echo "FAIL ack_hold_bad_input the bench did not catch an acknowledge of two cycles, see $(ACK_HOLD_LOG)"; \
 	  echo "0 passed, 1 failed"; exit 1; fi
 
 # FAR START ACROSS A CORE RESET

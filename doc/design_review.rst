@@ -567,7 +567,17 @@ Review of the 1.6 GHz grade
 The review had the requirements, the grade's requirements and locked limits,
 the interface specification and the plan with its section Speed grade G16,
 and worked the cases at 625 ps. It found the items below; rows Z7 to Z9
-were found afterwards by the grade's sign-off runs (GT1, GS2). It worked
+were found afterwards by the grade's sign-off runs (GT1, GS2), and rows Z10
+to Z15 by a later review of the whole bench and case generator against the
+interface specification, which looked for constants tied to one core
+period. That review found these to hold at 625 ps: every count in cycles of
+its own clock (the count's lead, the take delay, the first sample's limit,
+the edges from which outputs are low, the access time-out), the edge guard
+of 20 ps, the release offsets of the minimum-length resets (at least 132 ps
+inside the window), the re-armed tone's lead, the deadline of every register
+access (at least 31 samples to spare, in ``marks``), the race window's size,
+the far start's reset offsets and the watchdogs, which every run meets with
+at least 23% to spare. It worked
 these through and found them to hold: hold at FF on the chain pairs, which
 is checked on one edge and does not change with the period; the chain
 latency of two cycles in every tile; the SLVT share (12.4% in the tile and
@@ -661,23 +671,103 @@ time; every entry of the grade's budget table.
      - GT1 (``ir`` failed), GT2 (``ir``)
    * - Z8
      - medium
-     - The locked bench's ``reset_phases`` run sweeps a reset over 72
-       offsets of seven eighths of a core period, 38.9 ns at 625 ps, while a
-       register access takes 8 ``reg_clk`` cycles, 40 ns, in both grades. The
-       bench's own check that the offsets cover the access then fails at
-       625 ps, in the bench, coverage, mutant and gate-level runs of both
-       levels. The design's outcomes at the 72 offsets are correct.
-     - None in the design: a shorter access would change ``reg_ack``'s
-       cycle, which the grade must keep. The bench and its cases are locked,
-       so the item stands in ``signoff/pending``.
-     - GT1, GT2 (``bench``, ``reset_phases``)
+     - The bench's ``reset_phases`` run swept each reset over 72 offsets of
+       seven eighths of a core period, 38.9 ns at 625 ps, while the read
+       before the first sweep, which waits for the core's ready flag after
+       a core reset, takes 8 ``reg_clk`` cycles, 40 ns, in both grades. The
+       last cycles of that access and of its crossing were never hit at
+       625 ps, and the bench's own check of the sweep's reach failed in the
+       bench, coverage, mutant and gate-level runs of both levels.
+     - The case generator takes the count of offsets from the access: one
+       ``reg_clk`` cycle past 8, at the core period of each grade, and never
+       fewer than 72. That gives 84 offsets, which end at 45.4 ns at 625 ps
+       and 48.4 ns at 1.5 GHz, at the same step. The bench's check is
+       unchanged.
+     - ``make check-phase-sweep`` (the 72-offset case at 625 ps fails the
+       check); ``bench``, ``coverage``, ``mutants``, ``gatesim`` of both
+       grades (``reset_phases``)
    * - Z9
      - low
      - From one random start state, the grade's synthesized top powers up
        with ``reg_ack`` high and keeps it high at the first ``reg_clk`` edge
        of the register reset, before the reset reaches its register. The
-       locked bench's monitor reads that as an acknowledge of two cycles.
-     - None in the design: the interface specification lets ``reg_ack``
-       change at edges 1 and 2 of a reset, and the host ignores it in reset.
-       The bench is locked, so the item stands in ``signoff/pending``.
-     - GS2 (``gatesim``, the synthesized netlist at seed1)
+       bench's monitor read that as an acknowledge of two cycles, although
+       the interface specification lets ``reg_ack`` take any value at edges
+       1 and 2 of a register reset and the check of an acknowledge with no
+       request out beside it was already relaxed there.
+     - The two-cycle check skips the two values that edges 1 and 2 of a
+       register reset give, which the monitor sees at edges 2 and 3. At the
+       first edge after the pin falls both values come from before the
+       reset and are still checked, as they are everywhere else.
+     - ``make check-ack-hold`` (a copy of the register port that holds each
+       acknowledge for two cycles fails); ``gatesim`` of the grade's top
+       from every start state that it draws
+   * - Z10
+     - low
+     - The bench keeps time to 1 ps, so ``+period_ns=0.625`` gives half
+       periods of 313 ps. The grade's bench runs at 626 ps (1.597 GHz), and
+       ``reg_clk`` drifts 8 ps a cycle against ``core_clk``; at exactly
+       625 ps the two clocks would lock 8 to 1. The run's first line still
+       names 0.625 ns.
+     - None in this release, whose bench takes only the fixes of rows Z8 and
+       Z9. Sign-off accepts a period within 1%, and the drift gives the
+       phase coverage of rows Z11 and Z12, which the clocks of a chip that
+       runs them asynchronously also give.
+     - B1, ``make bench-exact-period`` (B2)
+   * - Z11
+     - low
+     - ``queue_race`` spaces its takes 191 samples apart so that the request
+       visits every ``core_clk`` cycle. At 1.5 GHz a ``reg_clk`` cycle is
+       7.5 core cycles and both parities of the lead occur; at exactly
+       625 ps it is 8, and only 4 of 8 residues are reached. At 100 fs
+       precision the case fails with 25 of 49 leads not hit.
+     - None: the case is locked, and no spacing reaches both parities at a
+       locked ratio of 8. The bench's own check fails loudly when a lead is
+       missed, and at 626 ps every lead is hit.
+     - B1 (0 of 50 leads not hit at 0.625 ns, 0 of 48 at 0.666667 ns); B2
+       (25 of 49 not hit at exactly 625 ps)
+   * - Z12
+     - low
+     - ``reset_sweep``'s staging points step 2.8 ns, 4.48 periods at 625 ps,
+       and the core resets' phases fall in two clusters, 0.36 to 0.52 and
+       0.88 to 0.96 of a period. All four phase bins are still hit, but at
+       exactly 625 ps bin 0 holds two points, the nearer 7 ps inside it.
+     - None: the case is locked. Two more offsets (19.8 and 22.6 ns) would
+       close the gap to 0.20 of a period at both grades. The bench's check
+       of the four bins fails loudly when one is empty.
+     - B1, B2 (4 of 4 phases at both periods)
+   * - Z13
+     - low
+     - ``late`` sizes its candidate samples from the longest access at
+       1.5 GHz (68 samples, 72 at 625 ps). With a 16-cycle acknowledge the
+       last take that the bench accepts lies at the last candidate at
+       625 ps, with none to spare (5 at 1.5 GHz).
+     - None: the case is locked. Samples per ``reg_clk`` cycle taken at
+       625 ps would give 81 candidates. The measured take is the ninth
+       candidate at 625 ps, and a take outside the candidates fails the
+       model's comparison.
+     - B1 (``late``: taken in sample 2485, pushed from 2463, acknowledged
+       at 2481)
+   * - Z14
+     - low
+     - ``reset_sweep``'s sweeps run 6 core cycles past the measured access
+       (4.0 ns at 1.5 GHz, 3.75 ns at 625 ps) and ``sweep`` has no check of
+       its reach, unlike the phase sweep. At 625 ps only 2 points of the
+       sweep of both resets fall after the host's ``reg_ack``.
+     - None in this release: the case is locked and the bench takes only
+       rows Z8 and Z9. The bench prints, for each sweep, how many accesses
+       were acknowledged before the reset, which shows the reach in every
+       run.
+     - B1 (8, 28 and 2 accesses acknowledged before resets 1, 2 and 3 at
+       0.625 ns; 7, 4 and 3 at 0.666667 ns)
+   * - Z15
+     - low
+     - The bench releases ``core_rst_n`` and drives ``sync_in`` on a falling
+       ``core_clk`` edge, half a period after the rising edge: 313 ps at
+       625 ps, 0.5 ps past the window of 312.5 ps, and 333 ps, its limit, at
+       1.5 GHz.
+     - None: the bench and the gate-level runs have no delays (row W1), so
+       the release is taken at the next rising edge whatever its offset.
+       A timed run would need the release at the rising edge plus
+       ``CORE_RELEASE_NS``, as the minimum-length resets have it.
+     - reasoning only, not run

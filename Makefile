@@ -54,14 +54,18 @@ ci: power
 	$(MAKE) --no-print-directory ci-grade
 
 # The 1.6 GHz grade shares the RTL and bench, so CI builds only what differs: its layouts through
-# detailed routing at both levels, early sign-off of each placed level, the floorplan and routing checks
-# and the equivalence of each level's last netlist with the RTL. Its bench at 625 ps, mutants, whole
-# sign-off and own checks run in its release build, since they would take CI past its 30 minutes.
-CI_GRADE_CHECKS := early check-floorplan check-routing eq-tile eq-top
-.PHONY: ci-grade
+# detailed routing at both levels, early sign-off of each placed level, the floorplan and routing checks,
+# the equivalence of each level's last netlist with the RTL and the bench at 625 ps on the top's
+# configuration, whose cases the tile's configuration runs alike. Its coverage, mutants, whole sign-off
+# and own checks run in its release build, since they would take CI past its 30 minutes.
+CI_GRADE_CHECKS := early check-floorplan check-routing eq-tile eq-top grade-bench
+.PHONY: ci-grade grade-bench
 ci-grade:
 	$(MAKE) --no-print-directory GRADE=g16 grade
 	$(MAKE) --no-print-directory GRADE=g16 -j $(CI_JOBS) $(CI_GRADE_CHECKS)
+
+grade-bench:
+	$(SIGNOFF) run signoff/$(TOP)$(GRADE_TAG).toml --only lock,design,bench --out build/ci/$(TOP)$(GRADE_TAG)_bench
 
 test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests

@@ -350,6 +350,31 @@ check-ack-hold:
 	else echo "FAIL ack_hold_bad_input the bench did not catch an acknowledge of two cycles, see $(ACK_HOLD_LOG)"; \
 	  echo "0 passed, 1 failed"; exit 1; fi
 
+# BENCH AT AN EXACT CLOCK RATIO
+# The bench keeps time to 1 ps, so a core_clk of 0.625 ns runs at 626 ps and drifts 8 ps a reg_clk cycle
+# against reg_clk. Here a copy of the bench with a precision of 100 fs runs the cases whose phase coverage
+# rests on that drift, queue_race and reset_sweep, at both grades' periods; at exactly 625 ps the two
+# clocks lock 8 to 1. It records the bench's coverage lines and is not a pass or fail check (design
+# review, rows Z10 to Z12).
+EXACT_PERIOD_DIR ?= $(CHECKS_DIR)/exact_period
+EXACT_PERIOD_TESTS := queue_race reset_sweep
+EXACT_PERIOD_PERIODS := 0.625 0.666667
+
+.PHONY: bench-exact-period
+bench-exact-period:
+	@mkdir -p $(EXACT_PERIOD_DIR)
+	@sed 's/^  timeprecision 1ps;$$/  timeprecision 100fs;/' tb/yushan_tb.sv > $(EXACT_PERIOD_DIR)/yushan_tb.sv
+	@grep -q "^  timeprecision 100fs;$$" $(EXACT_PERIOD_DIR)/yushan_tb.sv \
+	  || { echo "the bench's time precision line was not found"; exit 1; }
+	@printf '%s\n' $(TOP_RTL) rtl/$(TILE).sv $(SRAM_MODELS) "$(call xprop_library,$(QUEUE_CELLS))" \
+	  $(EXACT_PERIOD_DIR)/yushan_tb.sv > $(EXACT_PERIOD_DIR)/run.f
+	@for period in $(EXACT_PERIOD_PERIODS); do for test in $(EXACT_PERIOD_TESTS); do \
+	  log=$(EXACT_PERIOD_DIR)/$$test.$$period.log; \
+	  $(call run_rtl_bench,$(EXACT_PERIOD_DIR)/run.f,yushan_tb,$(EXACT_PERIOD_DIR)/cache,$(CHECK_THREADS)) \
+	    +test=$$test +period_ns=$$period > $$log 2>&1 || true; \
+	  echo "$$test at $$period ns: $$(grep -m1 -oE "race: [0-9]+ points, [0-9]+ of [0-9]+ leads not hit|[0-9]+ staging points; core resets fell in [0-9]+ of [0-9]+ core_clk phases" $$log || echo "no coverage line"); $$(grep -m1 -E "^BENCH (PASS|FAIL)" $$log || echo "no verdict"), see $$log"; \
+	done; done
+
 # FAR START ACROSS A CORE RESET
 # The far_start run pushes across a core reset, so that the port sends the push again with a start far
 # ahead of the restarted count. The segment waits at the head of the queue with later pushes behind it,

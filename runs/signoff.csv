@@ -4,9 +4,9 @@ yushan_dds,bench_busy_start_ns,15019.6
 yushan_dds,bench_cycles,24919
 yushan_dds,bench_cycles_per_sample,2
 yushan_dds,bench_reg_ack_cycles_max,7
-yushan_dds,bench_reset_1_points,72
-yushan_dds,bench_reset_2_points,72
-yushan_dds,bench_reset_3_points,72
+yushan_dds,bench_reset_1_points,84
+yushan_dds,bench_reset_2_points,84
+yushan_dds,bench_reset_3_points,84
 yushan_dds,bench_tones,120
 yushan_dds,cell_area_um2,3126.24
 yushan_dds,core_area_um2,71278.7
@@ -26,6 +26,9 @@ yushan_dds_g16,bench_busy_start_ns,14117.6
 yushan_dds_g16,bench_cycles,24919
 yushan_dds_g16,bench_cycles_per_sample,2
 yushan_dds_g16,bench_reg_ack_cycles_max,7
+yushan_dds_g16,bench_reset_1_points,84
+yushan_dds_g16,bench_reset_2_points,84
+yushan_dds_g16,bench_reset_3_points,84
 yushan_dds_g16,bench_tones,120
 yushan_dds_g16,cell_area_um2,3121.69
 yushan_dds_g16,core_area_um2,71278.7
@@ -45,9 +48,9 @@ yushan_tile,bench_busy_start_ns,15019.6
 yushan_tile,bench_cycles,24919
 yushan_tile,bench_cycles_per_sample,2
 yushan_tile,bench_reg_ack_cycles_max,7
-yushan_tile,bench_reset_1_points,72
-yushan_tile,bench_reset_2_points,72
-yushan_tile,bench_reset_3_points,72
+yushan_tile,bench_reset_1_points,84
+yushan_tile,bench_reset_2_points,84
+yushan_tile,bench_reset_3_points,84
 yushan_tile,bench_tones,120
 yushan_tile,cell_area_um2,3573.78
 yushan_tile,core_area_um2,4702.92
@@ -66,6 +69,9 @@ yushan_tile_g16,bench_busy_start_ns,14117.6
 yushan_tile_g16,bench_cycles,24919
 yushan_tile_g16,bench_cycles_per_sample,2
 yushan_tile_g16,bench_reg_ack_cycles_max,7
+yushan_tile_g16,bench_reset_1_points,84
+yushan_tile_g16,bench_reset_2_points,84
+yushan_tile_g16,bench_reset_3_points,84
 yushan_tile_g16,bench_tones,120
 yushan_tile_g16,cell_area_um2,3667.77
 yushan_tile_g16,core_area_um2,4702.92

@@ -47,6 +47,7 @@ T25   --        1.4 stage, registers and port    sign-off      +18.8      0     
 T26   39f2f0b   first release run of 1.4         sign-off      +18.8      0           +8.0       --        0      3,574 um2
 T27   5e38539   release 1.4 (--release)          sign-off      +18.8      0           +8.0       --        0      3,574 um2
 T28   d36e740   release 1.5 (--release)          sign-off      +18.8      0           +8.0       --        0      3,574 um2
+T29   767bce5   release 1.5.1 (--release)        sign-off      +18.8      0           +8.0       --        0      3,574 um2
 ====  ========  ===============================  ============  =========  ==========  =========  ========  =====  ===========
 
 The commit is the one whose clean checkout the run was made from. Runs before
@@ -132,6 +133,7 @@ S21   --        1.4 stage, registers and port    sign-off      +38.1      0     
 S22   39f2f0b   first release run of 1.4         sign-off      +38.1      0           +9.1       --        0      3,126 um2
 S23   5e38539   release 1.4 (--release)          sign-off      +38.1      0           +9.1       --        0      3,126 um2
 S24   d36e740   release 1.5 (--release)          sign-off      +38.1      0           +9.1       --        0      3,126 um2
+S25   767bce5   release 1.5.1 (--release)        sign-off      +38.1      0           +9.1       --        0      3,126 um2
 ====  ========  ===============================  ============  =========  ==========  =========  ========  =====  ===========
 
 B runs give the flow's own extraction, S runs the sign-off command's.
@@ -244,6 +246,10 @@ GO2    d36e740   every own check of the 1.6 GHz       364 passed, 0 failed: flat
                                                       tile views within 7.1 ps, block views within 1.1 ps;
                                                       SLVT block 14.8%; IR sum 1.71% (VDD); M7 coupling:
                                                       79 passed, setup loses at most 15.0 ps, hold 1.0 ps
+O10    767bce5   every own check, release 1.5.1       386 passed, 0 failed: the figures of O9, and the phase
+                 build                                sweep and held acknowledge on bad inputs
+GO3    767bce5   every own check of the 1.6 GHz       364 passed, 0 failed: the figures of GO2
+                 grade, release 1.5.1 build
 =====  ========  ===================================  =====================================================
 
 O8 is the own checks of ``make signoff`` in the release checkout of T27 and
@@ -283,6 +289,10 @@ GT4   d36e740   release 1.5 (--release); fails   sign-off      +17.2      0     
                 only on listed items
 GS4   d36e740   release 1.5 (--release); fails   sign-off      +14.4      0           +9.4       --        0      3,122 um2
                 only on listed items
+GT5   767bce5   release 1.5.1 (--release),       sign-off      +17.2      0           +7.0       --        0      3,668 um2
+                SIGNOFF PASS
+GS5   767bce5   release 1.5.1 (--release),       sign-off      +14.4      0           +9.4       --        0      3,122 um2
+                SIGNOFF PASS
 ====  ========  ===============================  ============  =========  ==========  =========  ========  =====  ===========
 
 G0 is ``make timing-breakdown`` (``g16-breakdown.rst``), its second row the
@@ -296,6 +306,33 @@ signoff-g16 SIGNOFF_FLAGS=--release`` in a clean checkout of ``d36e740``:
 GO2 passed all 364 items. T28, S24 and O9 are the 1.5 GHz release build of
 the same commit, run beside it: O9 passed all 384 items, with O8's figures.
 Record: ``g16-grade.rst``; ``doc/release.rst`` gives both builds.
+
+T29, S25 and O10 are release 1.5.1's build of the 1.5 GHz grade, ``make
+signoff SIGNOFF_FLAGS=--release`` in a clean checkout of ``767bce5``; GT5,
+GS5 and GO3 are the grade's, ``make signoff-g16 SIGNOFF_FLAGS=--release``
+in a second clean checkout of the same commit, run beside it. All four
+sign-off runs gave ``SIGNOFF PASS`` on the same DEFs as release 1.5
+(``doc/release.rst``).
+
+The bench at both grades
+------------------------
+
+BV1 to BV6 are the bench, coverage, mutant and gate-level runs of release
+1.5.1's fixed bench, made before its commits (``bench-grades.rst``).
+
+=====  ===================================  =====================================================
+Run    What                                 Result
+=====  ===================================  =====================================================
+BV1    bench of all four configurations,    every case passes at 0.625 and 0.666667 ns; 84
+       --record                             offsets a sweep
+BV2    ``make bench-exact-period``          queue_race at exactly 625 ps: 25 of 49 leads not hit;
+                                            every other run passes
+BV3    G16 block: coverage, gate-level      lines 99.1%, branches 97.7%; 24 of 24 gate-level items
+BV4    G16 tile: bench, coverage,           15 of 15; 100% of lines and branches; 24 of 24
+       gate-level
+BV5    G16 tile: mutant draw                29 of 30 and 17 of 20 caught, the 1.5 GHz survivors
+BV6    G16 block: mutant draw               28 of 30 and 20 of 20 caught, the 1.5 GHz survivors
+=====  ===================================  =====================================================
 
 Power
 -----

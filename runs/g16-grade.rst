@@ -181,3 +181,7 @@ staging and far-start benches, the tone survivors' proofs and the RTL's
 four-state run) are not repeated in the grade's build, and its reset-domain
 check does not run its bad input, release 1.1's top, which the 1.5 GHz
 build judges.
+
+The two bench items were fixed in the bench and its case generator for
+release 1.5.1, and the grade's mutant draws have run since
+(``bench-grades.rst``).

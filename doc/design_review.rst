@@ -713,7 +713,7 @@ time; every entry of the grade's budget table.
        Z9. Sign-off accepts a period within 1%, and the drift gives the
        phase coverage of rows Z11 and Z12, which the clocks of a chip that
        runs them asynchronously also give.
-     - B1, ``make bench-exact-period`` (B2)
+     - BV1, ``make bench-exact-period`` (BV2)
    * - Z11
      - low
      - ``queue_race`` spaces its takes 191 samples apart so that the request
@@ -724,7 +724,7 @@ time; every entry of the grade's budget table.
      - None: the case is locked, and no spacing reaches both parities at a
        locked ratio of 8. The bench's own check fails loudly when a lead is
        missed, and at 626 ps every lead is hit.
-     - B1 (0 of 50 leads not hit at 0.625 ns, 0 of 48 at 0.666667 ns); B2
+     - BV1 (0 of 50 leads not hit at 0.625 ns, 0 of 48 at 0.666667 ns); BV2
        (25 of 49 not hit at exactly 625 ps)
    * - Z12
      - low
@@ -735,7 +735,7 @@ time; every entry of the grade's budget table.
      - None: the case is locked. Two more offsets (19.8 and 22.6 ns) would
        close the gap to 0.20 of a period at both grades. The bench's check
        of the four bins fails loudly when one is empty.
-     - B1, B2 (4 of 4 phases at both periods)
+     - BV1, BV2 (4 of 4 phases at both periods)
    * - Z13
      - low
      - ``late`` sizes its candidate samples from the longest access at
@@ -746,7 +746,7 @@ time; every entry of the grade's budget table.
        625 ps would give 81 candidates. The measured take is the ninth
        candidate at 625 ps, and a take outside the candidates fails the
        model's comparison.
-     - B1 (``late``: taken in sample 2485, pushed from 2463, acknowledged
+     - BV1 (``late``: taken in sample 2485, pushed from 2463, acknowledged
        at 2481)
    * - Z14
      - low
@@ -758,7 +758,7 @@ time; every entry of the grade's budget table.
        rows Z8 and Z9. The bench prints, for each sweep, how many accesses
        were acknowledged before the reset, which shows the reach in every
        run.
-     - B1 (8, 28 and 2 accesses acknowledged before resets 1, 2 and 3 at
+     - BV1 (8, 28 and 2 accesses acknowledged before resets 1, 2 and 3 at
        0.625 ns; 7, 4 and 3 at 0.666667 ns)
    * - Z15
      - low

@@ -58,12 +58,14 @@ longer open in reset, and their data no longer passes through the reset.
 Release
 -------
 
-Release 1.5 is commit ``d36e740``. It adds the 1.6 GHz grade G16 (Speed
-grade G16), laid out anew at 625 ps from the same RTL, and rebuilds release
-1.4 bit for bit as the 1.5 GHz grade. G16 meets its timing, clock, view, IR
-and floorplan targets but is not signed off, since two cases of the locked
-bench fail at its clock (design review, rows Z8 and Z9). ``doc/release.rst``
-gives the runs.
+Release 1.5.1 is commit ``767bce5``. Both grades are signed off from one
+clean checkout: the 1.5 GHz grade with release 1.4's layouts and G16 with
+release 1.5's, each rebuilt bit for bit, on a bench whose phase sweep
+covers the register access at both clocks and whose monitor follows the
+interface specification's reset window (design review, rows Z8 and Z9).
+Release 1.5 is commit ``d36e740``. It added the 1.6 GHz grade G16 (Speed
+grade G16), laid out anew at 625 ps from the same RTL, and rebuilt release
+1.4 bit for bit as the 1.5 GHz grade. ``doc/release.rst`` gives the runs.
 
 Release 1.4 is commit ``5e38539``: release 1.3's routed layouts with cells
 swapped to a higher threshold where the slack allows (Power recovery). Built
@@ -826,11 +828,11 @@ The chain latency of two cycles, the A and B alternation, the sync
 alignment, the output stage's timing and the register port's crossings are
 set by the RTL, which both grades share. The locked bench runs on the RTL
 and on each grade's netlists (sign-off's bench and gate-level simulation).
-One of its runs cannot pass at 625 ps: ``reset_phases`` sweeps a reset over
-72 offsets of seven eighths of a core period, 38.9 ns at 625 ps, and checks
-that they cover a register access, which takes 8 ``reg_clk`` cycles (40 ns)
-in both grades. Its outcomes at every offset are correct; the item stands in
-``signoff/pending`` (design review, row Z8).
+Its ``reset_phases`` run sweeps each reset over offsets of seven eighths of
+a core period, which must reach past a register access of 8 ``reg_clk``
+cycles (40 ns) in both grades. The case generator takes their count from
+that access at the faster grade's period: 84 offsets, which end at 45.5 ns
+at 625 ps (design review, row Z8).
 The scan chains are stitched by location as before, four in the tile and
 five at the top, with the lock-up latches and the closed-gate shift. Each
 grade configuration's ``[frozen]`` section takes release 1.4's DEF of its

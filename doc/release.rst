@@ -1,14 +1,158 @@
 Yushan-DDS releases
 ===================
 
-Release 1.5 is commit ``d36e740``. It adds the 1.6 GHz speed grade G16 of
-both levels, a drop-in for release 1.4 with the same RTL, outline, pins, pin
-order, ports and floorplan, laid out anew at 625 ps. The 1.5 GHz grade is
-release 1.4's layouts, rebuilt bit for bit from the same commit with
-releases 1.1 to 1.3, and signed off as before. G16 meets every timing,
-clock, floorplan, view, IR and coupling target at 625 ps, but is not signed
-off: two cases of the locked bench fail at its clock for reasons of the
-bench (below).
+Release 1.5.1 is commit ``767bce5``. Both speed grades are signed off from
+one clean checkout: the 1.5 GHz grade with release 1.4's layouts and grade
+G16 with release 1.5's, each rebuilt bit for bit. The bench's phase sweep
+now covers the register access at both clocks, and its monitor follows the
+interface specification's window for ``reg_ack`` in a register reset; the
+RTL, constraints and layouts of neither grade changed.
+
+Release 1.5.1
+-------------
+
+Changes since 1.5
+^^^^^^^^^^^^^^^^^
+
+- The case generator takes the count of ``reset_phases`` offsets from the
+  register access at both grades' core clocks: one ``reg_clk`` cycle past
+  the 8-cycle read before the first sweep, never fewer than 72. Each sweep
+  has 84 offsets at the same step of seven eighths of a core period, and
+  ends at 48.4 ns at 1.5 GHz and 45.5 ns at 625 ps (design review, row Z8).
+  Every other case is written byte for byte as before.
+- The monitor's check of an acknowledge of two cycles skips the two values
+  of ``reg_ack`` that edges 1 and 2 of a register reset give, where the
+  interface specification lets it take any value (row Z9).
+- Both fixes are shown failing on a bad input: ``make check-phase-sweep``
+  (the 72-offset case at 625 ps fails the sweep's reach) and ``make
+  check-ack-hold`` (a register port that holds each acknowledge for two
+  cycles is caught). Both run in CI and in the own checks.
+- ``signoff/pending`` drops every row of G16; the row ``power_target`` stays.
+- A review of the whole bench and case generator for constants tied to one
+  core period found six more items (rows Z10 to Z15). None changes a
+  verdict, and none is fixed here, since the other cases and the rest of the
+  bench stay as they are (``runs/bench-grades.rst``). ``make
+  bench-exact-period`` runs two of them on a copy of the bench that keeps
+  time to 100 fs.
+- CI runs G16's bench at 625 ps on the top's configuration.
+- The README is short again; the history of releases 1.1 to 1.5 and their
+  closed items are here, and ``doc/build.rst`` lists every make target.
+
+Runs
+^^^^
+
+From two clean checkouts of ``767bce5`` with empty build folders, run side
+by side on one machine:
+
+- ``make signoff SIGNOFF_FLAGS=--release``: the tile T29, the block S25 and
+  the own checks O10, in 118 minutes (exit 0).
+- ``make signoff-g16 SIGNOFF_FLAGS=--release``: the grade's tile GT5, block
+  GS5 and own checks GO3, in 119 minutes (exit 0).
+- ``make handoff`` and ``make handoff-g16`` in the same checkouts.
+
+Results:
+
+- T29 and S25: ``SIGNOFF PASS`` with 29 and 31 checks, ``[frozen]`` against
+  release 1.3 and ``record`` within 2% of every figure. GT5 and GS5:
+  ``SIGNOFF PASS`` with 29 and 31 checks, ``[frozen]`` against release 1.4's
+  DEFs, ``record`` within 2%, and ``levels`` on GT5's verdict. Every check
+  ran; ``antenna``, ``rebuilt`` and ``faults`` do not apply, and the tiles
+  have no ``macros`` or ``levels``.
+- The routed DEFs equal those of release 1.5 byte for byte: tile
+  ``8d614e85`` and top ``fe7f14b1`` at 1.5 GHz, tile ``5821880c`` and top
+  ``bf93c8e4`` in G16.
+- Bench, coverage, mutants and gate-level runs pass at all four
+  configurations. The draws catch 29 of 30 and 17 of 20 in the tile and 28
+  of 30 and 20 of 20 in the block at both grades, with the same survivors
+  as releases 1.3 to 1.5; coverage is 100% of the tile's lines and branches and
+  99.1% and 97.7% of the block's; the gate-level runs pass from all four
+  start states of both netlists.
+- O10: 386 own-check items passed, 0 failed, the 384 of O9 with their
+  figures and the two bench checks of this release. GO3: 364 passed, 0
+  failed, with GO2's figures.
+- ``make handoff`` and ``make handoff-g16`` passed 87 checks each (tile
+  26, block 30, block views 31), in 21 and 22 minutes, each MANIFEST at
+  ``767bce5`` with a clean work tree. ``make check-floorplan`` in the same
+  checkouts passed 27 items at each grade (utilization in the README).
+
+A CI dry run of ``767bce5`` in a fresh clone with an empty HOME, alone on
+the machine after the release builds, passed (exit 0) in 25 minutes (1,517
+s), of which the model and script tests took 3 minutes.
+
+CI leaves to the release build, since they would take it past its 30
+minutes: the sign-off command beyond its lock, design, bench, coverage and
+mutant checks at 1.5 GHz and beyond the bench at 625 ps, and the own checks
+that read the sign-off runs' parasitics or reports (flat timing, clocks,
+views, SLVT, IR sum, M7 coupling), the four-state and chain-latency runs of
+the routed netlists, and G16's coverage, mutant draws and gate-level runs.
+
+Open items
+^^^^^^^^^^
+
+``signoff/pending`` holds one row, ``power_target`` (release 1.4). The
+open items, each with the run that gives its figure:
+
+- The bench's review found six dependences on the core period that this
+  release does not fix, since the other cases and the rest of the bench stay
+  as they are (design review, rows Z10 to Z15): the bench runs G16 at
+  626 ps, because it keeps time to 1 ps; ``queue_race`` reaches all its
+  leads at 625 ps only through the clocks' drift, and fails loudly when the
+  clocks lock 8 to 1 (BV2); ``reset_sweep``'s staging points cluster in
+  phase at 625 ps; ``late`` has no candidate sample to spare for the longest
+  acknowledge at 625 ps; ``reset_sweep``'s sweeps have no reach check; and
+  the bench releases ``core_rst_n`` 0.5 ps past G16's window, which only a
+  timed run would see.
+- The monitor's window for ``reg_ack`` in a register reset is checked on a
+  bad input outside the window (``make check-ack-hold``), not on one at its
+  edge, such as an acknowledge of two cycles from before the reset seen at
+  the reset's first edge.
+- G16's top is repaired by its flow against the router's extraction, which
+  reads it about 25 ps more optimistic than sign-off; sign-off's +14.4 ps is
+  the figure (GS5, row Z1).
+- The block's power is 244.2 mW (S23), above the 222.6 mW aimed at (10%
+  below release 1.3). Three attempts were made: the threshold swaps in the
+  release, the tile re-implemented with fewer SLVT cells (no gain, A2), and
+  the SRAMs' clocks gated in the RTL (5.5 mW on a re-implemented top, A3),
+  which together would give about 238.7 mW. The tiles are 87% of the block,
+  and their registers and clock tree, 56% of the tile, run in every cycle of
+  the workload; threshold swaps can give at most 3.7% of the tile (R1).
+  ``signoff/pending`` lists it (``runs/power-recovery.rst``).
+- The recovery spent slack below each level's worst path: the staging
+  registers keep +169.1 ps of setup against +214.0 ps in 1.3 (O8, O7). It
+  chose its swaps by its own timing sessions, which read the tile's worst
+  setup within 0.1 ps of sign-off and the top's 3.5 ps lower, and it did
+  not check the setup through a swapped cell's drivers, whose loads only
+  fall (design review, row Y2).
+- Power, IR drop and every path through an SRAM are estimates: the SRAMs
+  have only a typical Liberty view, and 3 mW is assumed for each (S18, O7).
+- The reset's assertion is bounded by the constraints at two periods, as in
+  release 1.1; the specification's edge counts rest on the arrival that flat
+  timing measures (O7), and the bench runs without delays (row W1).
+- The block's views match flat timing at the specification's port driver
+  and load, to which their tables were fitted (O7, ``make handoff``;
+  ``runs/top-block-views.rst``).
+- ``rtl`` rests 30 of 13,997 compare points, the table's multiplier
+  products, on random cycles (S18); ``equiv`` and ``make eq-top`` prove them.
+- The four tile survivors are proved on a copy of the tone module, under
+  assumptions about the top's beats that are argued from the top's RTL and
+  seen in simulation, not proved on the top (O7). The closed-gate shift
+  covers the tile, not the top.
+- The metal-only ECO holds M7 to M9. The router moved wires of 46 nets on
+  M1 to M6, M5 and M6 among them (S18).
+- The bench does not report whether the register port sent a push again
+  after a core reset or carried it out before it: ``reset_sweep`` and
+  ``far_start`` check the queue, the staging registers and every sample
+  after the reset against the model, which covers both outcomes, but not
+  which one the RTL took.
+- The coupling analysis times a whole path with one Miller factor, without
+  glitch noise and without the tiles' interior (O7).
+- Two mutants of the block's draw survive: each changes no output in
+  functional operation, and no test answers them (S18,
+  ``runs/top-mutant-survivors.rst``).
+- The own scan check's simulator build died with a compiler bus error in an
+  earlier release build of 1.3. Such a build is now made again with one job;
+  in O7 every build succeeded at its first try, so the retry has not been
+  seen to work on a real fault (``doc/release.rst``).
 
 Release 1.5
 -----------
@@ -112,6 +256,22 @@ Open in G16
   its release bars fail on them, and its mutant draws do not run. The RTL is
   the 1.5 GHz grade's, whose draws judge it.
 - The open items of release 1.4 stand as they are (Release 1.4, below).
+
+Closed in 1.5
+^^^^^^^^^^^^^
+
+- Release 1.4's routed levels were timed at 625 ps and their failing ends
+  broken down by unit, register group, depth, wire and threshold
+  (``runs/g16-breakdown.rst``, G0); the grade's plan was reviewed (design
+  review, rows Z1 to Z9).
+- Grade G16 is laid out anew at 625 ps from committed files at both levels,
+  with release 1.4's outline, pins, pin order and ports (``frozen``), spare
+  cells as in release 1.2, and the tile's grid strengthened at its sides
+  for the higher current. Every timing, clock, floorplan, view, IR and
+  coupling target of the specification holds at 625 ps (table above), and
+  ``make handoff-g16`` writes and checks its views.
+- The 1.5 GHz grade builds bit for bit from the same commit and signs off
+  as release 1.4 did (T28, S24, O9).
 
 Release 1.4
 -----------
@@ -283,8 +443,24 @@ them are in ``runs/power-recovery.rst``:
 
 The stage's choice rests on its own timing sessions, which read the tile's
 worst setup within 0.1 ps of sign-off and the top's 3.5 ps lower; sign-off
-and the own checks judge the result. The README lists what else remains
-open, each with its run.
+and the own checks judge the result. The open items of release 1.5.1 list
+what else remains open, each with its run.
+
+Closed in 1.4
+^^^^^^^^^^^^^
+
+- Where the power goes is written down for both levels of release 1.3, by
+  class, unit, threshold, drive strength and clock gate, with leakage at FF
+  and SS and the slack that each unit could spend (``runs/power-breakdown.rst``,
+  P1), and the plan's recovery was reviewed (design review, rows Y1 to Y5).
+- A scripted stage on release 1.3's routed databases swaps cells to a higher
+  threshold at both levels: the tile's power falls from 17.917 to 17.659 mW
+  (T27) and the block's from 247.3 to 244.2 mW (S23), leakage by 18% in the
+  tile. No cell moved and no wire changed (``frozen`` of T27 and S23), and no
+  setup or hold slack of either mode at SS, TT or FF is lower than release
+  1.3's, nor the flat timing across the levels (O8).
+- Row X1's bench run (``far_start``) is now named in the metal-only ECO's
+  record.
 
 Release 1.3
 -----------
@@ -488,6 +664,37 @@ its run. Besides those:
   ``equiv``, ``rtl`` and ``make eq-top`` stand behind the result.
 - The staging registers' worst paths before the change are the stage's own
   extraction; the sign-off level has them after the change only (O7).
+
+Closed in 1.3
+^^^^^^^^^^^^^
+
+- The staging registers keep what software wrote through a core reset, so a
+  ``SEG_PUSH`` or ``GAIN_WRITE`` that the register port sends again after the
+  reset pushes the written segment or writes the written gain (design
+  review, row W8). The ``reset_sweep`` run checks it at 28 resets (T23, S18),
+  and ``make check-staging-bench`` shows that run failing on release 1.2's
+  RTL (O7).
+- The change is in the routed top by a scripted metal-only ECO on release
+  1.2's database: no cell added, removed, resized or moved and 46 nets
+  rerouted (S18), base layers, placement, pins, clock tree and
+  M7 to M9 unchanged, ``equiv`` against the resynthesis of ``rtl/`` and
+  ``rtl`` passing (S18), ``make eq-top`` passing (O7)
+  (``runs/top-metal-eco.rst``).
+- Of the tile's seven mutant survivors of 1.2, three are caught by the
+  ``tones`` run and four are proved to change nothing the top can send them
+  (``make check-tone-survivors``, O7); the scan enables of the clock gates
+  are tested by a shift with every gate's enable closed (``make
+  check-scan-gated``, O7). The release's draws: the tile's caught 29 of 30
+  and 17 of 20 in control logic (T23, those four left), the block's 28 of
+  30 and 20 of 20, with the two survivors of release 1.2 that change no
+  output in functional operation (S18; ``runs/tile-mutant-survivors.rst``,
+  ``runs/top-mutant-survivors.rst``, ``runs/excerpts``).
+- A resent push whose start lies far ahead of the restarted count waits at
+  the head of the queue with later pushes behind it, and a second core reset
+  empties the queue (row X1): the ``far_start`` run checks both against the
+  model and fails on release 1.2's RTL (``make check-far-start``, O7).
+- The M7 coupling check runs inside ``make signoff`` on the released layout
+  (O7, figures above).
 
 Release 1.2
 -----------

@@ -69,7 +69,18 @@ Results:
   start states of both netlists.
 - O10: 386 own-check items passed, 0 failed, the 384 of O9 with their
   figures and the two bench checks of this release. GO3: 364 passed, 0
-  failed, with GO2's figures.
+  failed, with GO2's figures. Flat timing of both levels:
+
+  ===================================  ==================  ==================
+  Figure                               1.5 GHz (O10)       G16 (GO3)
+  ===================================  ==================  ==================
+  chain pairs, setup SS / hold FF      +208.5 / +97.4 ps   +170.1 / +94.5 ps
+  row turn, setup SS / hold FF         +73.6 / +162.6 ps   +60.4 / +159.8 ps
+  staging registers, setup / hold      +169.1 / +46.1 ps   +128.9 / +20.3 ps
+  reset reach, core_rst_n / reg_rst_n  345.0 / 125.3 ps    343.7 / 206.1 ps
+  M7 coupling, largest setup loss      15.6 ps             15.0 ps
+  M7 coupling, largest hold loss       0.9 ps              1.0 ps
+  ===================================  ==================  ==================
 - ``make handoff`` and ``make handoff-g16`` passed 87 checks each (tile
   26, block 30, block views 31), in 21 and 22 minutes, each MANIFEST at
   ``767bce5`` with a clean work tree. ``make check-floorplan`` in the same

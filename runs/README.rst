@@ -250,6 +250,7 @@ O10    767bce5   every own check, release 1.5.1       386 passed, 0 failed: the 
                  build                                sweep and held acknowledge on bad inputs
 GO3    767bce5   every own check of the 1.6 GHz       364 passed, 0 failed: the figures of GO2
                  grade, release 1.5.1 build
+GO4    767bce5   GO3 again in O10's checkout          364 passed, 0 failed: the figures of GO2
 =====  ========  ===================================  =====================================================
 
 O8 is the own checks of ``make signoff`` in the release checkout of T27 and
@@ -293,6 +294,8 @@ GT5   767bce5   release 1.5.1 (--release),       sign-off      +17.2      0     
                 SIGNOFF PASS
 GS5   767bce5   release 1.5.1 (--release),       sign-off      +14.4      0           +9.4       --        0      3,122 um2
                 SIGNOFF PASS
+GT6   767bce5   GT5 again in T29's checkout      sign-off      +17.2      0           +7.0       --        0      3,668 um2
+GS6   767bce5   GS5 again in S25's checkout      sign-off      +14.4      0           +9.4       --        0      3,122 um2
 ====  ========  ===============================  ============  =========  ==========  =========  ========  =====  ===========
 
 G0 is ``make timing-breakdown`` (``g16-breakdown.rst``), its second row the
@@ -312,7 +315,10 @@ signoff SIGNOFF_FLAGS=--release`` in a clean checkout of ``767bce5``; GT5,
 GS5 and GO3 are the grade's, ``make signoff-g16 SIGNOFF_FLAGS=--release``
 in a second clean checkout of the same commit, run beside it. All four
 sign-off runs gave ``SIGNOFF PASS`` on the same DEFs as release 1.5
-(``doc/release.rst``).
+(``doc/release.rst``). GT6, GS6 and GO4 are ``make signoff-g16
+SIGNOFF_FLAGS=--release`` run afterwards in the checkout of T29 and S25, so
+that both grades were signed off from one checkout: the same verdicts and
+DEFs, and GO4 passed 364 items.
 
 The bench at both grades
 ------------------------

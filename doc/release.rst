@@ -84,7 +84,9 @@ Results:
 - ``make signoff-g16 SIGNOFF_FLAGS=--release`` was then run in the first
   checkout too, after its ``make signoff`` and ``make handoff``: GT6 and GS6
   gave ``SIGNOFF PASS`` on the same DEFs and GO4 passed 364 own-check items,
-  in 103 minutes, so both grades are signed off from one checkout.
+  in 103 minutes, so both grades are signed off from one checkout. Its
+  ``make handoff-g16`` then passed the same 87 checks in 21 minutes, with a
+  clean MANIFEST at ``767bce5``.
 - ``make handoff`` and ``make handoff-g16`` passed 87 checks each (tile
   26, block 30, block views 31), in 21 and 22 minutes, each MANIFEST at
   ``767bce5`` with a clean work tree. ``make check-floorplan`` in the same

@@ -16,12 +16,12 @@ TOP_LEAK_PRICE ?= 0.1
 # its Liberty. The modules that only the tile uses are read but left out by elaboration from the top.
 TOP_RTL ?= $(filter-out rtl/$(TILE).sv,$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_JSON)))
 
-# The 1.5 GHz grade's base layout is release 1.1's, rebuilt from release 1.1's RTL. A later grade is laid
-# out from the RTL as it stands.
+# The 1.5 GHz grade's base layout is release 1.1's, rebuilt from release 1.1's RTL. A later grade's base
+# layout is its release 1.5.1, rebuilt from release 1.5.1's RTL.
 ifeq ($(GRADE),)
 TOP_BASE_RTL = $(call release_rtl,$(SRC_1_1),$(ADDED_SINCE_1_1),$(TOP_RTL))
 else
-TOP_BASE_RTL = $(TOP_RTL)
+TOP_BASE_RTL = $(call release_rtl,$(SRC_1_5_1),$(ADDED_SINCE_1_5_1),$(TOP_RTL))
 endif
 
 TOP_SDC_FUNC := constraints/$(TOP)$(GRADE_TAG)_func.sdc

@@ -27,6 +27,7 @@ ifeq ($(GRADE),)
 else
 include flow/grade.mk
 endif
+-include flow/status.mk
 
 .PHONY: FORCE
 FORCE:
@@ -49,7 +50,7 @@ CI_JOBS ?= 3
 CI_CHECKS := test function mutants early check-floorplan check-routing check-scan check-scan-gated check-xprop-rtl \
   check-queue check-m7 check-reset-domains check-spares check-reset-bench check-staging-bench check-far-start \
   check-phase-sweep check-ack-hold check-tone-survivors eco-frozen eq-tile eq-top
-ci: power
+ci: power status
 	$(MAKE) --no-print-directory -j $(CI_JOBS) $(CI_CHECKS)
 	$(MAKE) --no-print-directory ci-grade
 
@@ -61,7 +62,7 @@ ci: power
 CI_GRADE_CHECKS := early check-floorplan check-routing eq-tile eq-top grade-bench
 .PHONY: ci-grade grade-bench
 ci-grade:
-	$(MAKE) --no-print-directory GRADE=g16 grade
+	$(MAKE) --no-print-directory GRADE=g16 grade status
 	$(MAKE) --no-print-directory GRADE=g16 -j $(CI_JOBS) $(CI_GRADE_CHECKS)
 
 grade-bench:
@@ -95,7 +96,7 @@ check-floorplan: tile-place top-place
 
 # The routed databases against signoff/pending: router violations and negative slack that no row lists.
 .PHONY: check-routing
-check-routing: $(if $(GRADE),grade,power)
+check-routing: $(if $(GRADE),grade,power) status
 	$(PYTHON) scripts/check_routing.py $(if $(GRADE),--grade $(GRADE),--release)
 
 # SIGN-OFF
@@ -106,7 +107,7 @@ SIGNOFF_STEPS := signoff-tile signoff-top own-checks signoff-own
 # The steps run one after the other, each with SIGNOFF_MAKE_JOBS jobs, so that the own checks' timer
 # sessions and benches run side by side.
 SIGNOFF_MAKE_JOBS ?= 3
-signoff: $(if $(GRADE),grade,power)
+signoff: $(if $(GRADE),grade,power) status
 	@status=0; for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory -j $(SIGNOFF_MAKE_JOBS) $$step || status=1; done; \
 	exit $$status
 

@@ -120,6 +120,10 @@ POWER_LEVELS = {
     ),
 }
 
+# Release 1.6 changes each grade's released top by a functional ECO in the same three stages as release
+# 1.2's, in build/LEVEL_status or build/LEVEL_GRADE_status.
+STATUS_TOP = ECO_LEVELS[TOP]
+
 # TIMER WARNINGS
 # Message numbers of the timer's warnings for SDC objects that match nothing, and the same in words
 # for a timer that numbers them otherwise.
@@ -794,8 +798,10 @@ def arguments():
     parser.add_argument("--eco", action="store_true", help="the ECO stages' layouts, in build/LEVEL_eco")
     parser.add_argument("--release", action="store_true",
                         help="the released layouts: the routed tile in build/LEVEL_eco and top in build/LEVEL_metal, "
-                             "and both after the power recovery in build/LEVEL_power")
-    parser.add_argument("--grade", help="a later speed grade's layouts, in build/LEVEL_GRADE")
+                             "both after the power recovery in build/LEVEL_power, and the top after the functional "
+                             "ECO in build/LEVEL_status")
+    parser.add_argument("--grade", help="a later speed grade's layouts, in build/LEVEL_GRADE, and its top after the "
+                                        "functional ECO in build/LEVEL_GRADE_status")
     parser.add_argument("--platform", type=Path, default=flow_home / "platforms" / "asap7",
                         help="the kit's platform folder, whose lef/ has the technology, cell and SRAM LEFs")
     return parser.parse_args()
@@ -816,10 +822,17 @@ def main():
         if args.level in (name, "both"):
             if args.grade:
                 check_level(report, LEVELS[name], args.build, args.platform, f"_{args.grade}", tile_suffix=f"_{args.grade}")
+                if name == TOP:
+                    report.stage = "status"
+                    check_level(report, STATUS_TOP, args.build, args.platform, f"_{args.grade}_status",
+                                tile_suffix=f"_{args.grade}")
+                    report.stage = ""
             elif args.release and name == TOP:
                 check_level(report, METAL_TOP, args.build, args.platform, "_metal", tile_suffix="_eco")
                 report.stage = "power"
                 check_level(report, POWER_LEVELS[name], args.build, args.platform, "_power")
+                report.stage = "status"
+                check_level(report, STATUS_TOP, args.build, args.platform, "_status", tile_suffix="_power")
                 report.stage = ""
             elif args.release:
                 check_level(report, ECO_LEVELS[name], args.build, args.platform, "_eco")

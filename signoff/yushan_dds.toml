@@ -2,20 +2,24 @@ include = ["signoff/yushan_dds.limits.toml"]
 design = "designs/yushan_dds.json"
 patience = 4
 
-# Release 1.4 is release 1.3's routed top with cells swapped to a higher threshold, and the tiles of
-# release 1.4. Release 1.3 is release 1.2's routed top after a metal-only ECO (the plan, Metal-only ECO).
-# The RTL has not changed since 1.3, so the synthesized netlist is the resynthesis of release 1.3's RTL
-# with release 1.1's script and settings.
+# Release 1.6 is release 1.5.1's routed top with the staging-busy change by a functional ECO, and the
+# tiles of 1.5.1. Release 1.5.1's top is release 1.4's: release 1.3's after threshold swaps, which is
+# release 1.2's after a metal-only ECO (the plan, Functional ECO and Metal-only ECO). The synthesized
+# netlist is the resynthesis of rtl/ with release 1.1's script and settings.
 [files]
-synth = "build/yushan_dds_metal/synth.v"
-def = "build/yushan_dds_power/final.def"
-gds = "build/yushan_dds_power/final.gds"
+synth = "build/yushan_dds_status/synth.v"
+def = "build/yushan_dds_status/final.def"
+gds = "build/yushan_dds_status/final.gds"
 
+# FROZEN LAYOUT
+# Every placed cell of 1.5.1 keeps its place, and pins, outline, ports and the clock tree stay.
 [frozen]
-start = "build/yushan_dds_metal/final.def"
-keep = ["placement", "logic", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
-reason = "threshold swaps between twins of one footprint and pin shapes: no cell moves and no wire changes, only cell masters differ"
+start = "build/yushan_dds_power/final.def"
+keep = ["placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
+# The inverter that drove the staging-busy register's input gives way to the change's NAND2
+# (flow/top/status_edits.tcl).
+except = ["_28076_"]
+reason = "three gates in front of the staging-busy register are placed in free sites, the inverter that they replace is removed, and the nets that they touch are routed again"
 
 [[mode]]
 name = "func"

@@ -2,18 +2,24 @@ include = ["signoff/yushan_dds_g16.limits.toml"]
 design = "designs/yushan_dds_g16.json"
 patience = 4
 
-# The 1.6 GHz grade is laid out anew at 625 ps from the RTL as it stands, with release 1.2's spare cells
-# and the grade's tiles.
+# Release 1.6 of the 1.6 GHz grade is its release 1.5.1 with the staging-busy change by a functional
+# ECO, and the grade's tiles. Its 1.5.1 top was laid out anew at 625 ps from release 1.5.1's RTL, with
+# release 1.2's spare cells, in the outline, pins and pin order of release 1.4. The synthesized netlist is
+# the resynthesis of rtl/ with the grade's settings.
 [files]
-synth = "build/yushan_dds_g16/synth.v"
-def = "build/yushan_dds_g16/final.def"
-gds = "build/yushan_dds_g16/final.gds"
+synth = "build/yushan_dds_g16_status/synth.v"
+def = "build/yushan_dds_g16_status/final.def"
+gds = "build/yushan_dds_g16_status/final.gds"
 
-# DROP-IN FOR RELEASE 1.4
+# FROZEN LAYOUT
+# Every placed cell of 1.5.1 keeps its place, and pins, outline, ports and the clock tree stay.
 [frozen]
-start = "build/yushan_dds_power/final.def"
-keep = ["pins", "pin_order", "outline", "ports"]
-reason = "the grade replaces release 1.4's slice in the same place: placement, logic and the clock tree are left out because the top is laid out again at 625 ps"
+start = "build/yushan_dds_g16/final.def"
+keep = ["placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
+# The inverter that drove the staging-busy register's input gives way to the change's NAND2
+# (flow/top/status_edits.tcl).
+except = ["_27743_"]
+reason = "three gates in front of the staging-busy register are placed in free sites, the inverter that they replace is removed, and the nets that they touch are routed again"
 
 [[mode]]
 name = "func"

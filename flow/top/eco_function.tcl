@@ -141,13 +141,17 @@ detailed_placement
 check_placement
 
 # SPARE CELLS
-# The spares take free sites once the new cells have theirs, and the new cells keep them.
-foreach name $eco::added { [$block findInst $name] setPlacementStatus LOCKED }
-source flow/common/spares.tcl
-global_connect
-detailed_placement
-check_placement
-foreach name $eco::added { [$block findInst $name] setPlacementStatus PLACED }
+# The spares take free sites once the new cells have theirs, and the new cells keep them. A later ECO on a
+# layout that has its spares sets ECO_SPARES to 0.
+set ::spare_nets {}
+if {![info exists ::env(ECO_SPARES)] || $::env(ECO_SPARES)} {
+  foreach name $eco::added { [$block findInst $name] setPlacementStatus LOCKED }
+  source flow/common/spares.tcl
+  global_connect
+  detailed_placement
+  check_placement
+  foreach name $eco::added { [$block findInst $name] setPlacementStatus PLACED }
+}
 
 # No cell of release 1.1 may have moved.
 set moved [freeze::release $block eco_function]

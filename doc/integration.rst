@@ -244,8 +244,7 @@ falls and are low from the edge that the interface specification gives
 (Outputs during a reset), counting one edge more than its table for the
 layout: the fourth ``core_clk`` edge for ``dac_valid`` and ``dac_sample``, the
 fourth ``reg_clk`` edge for ``reg_ack``. Both clocks must therefore run during
-either reset. A serializer that stops ``core_clk`` as it asserts the reset
-must ignore ``dac_valid`` until the release.
+either reset.
 
 Four slices start together only when each takes the release of
 ``core_rst_n`` at the same ``core_clk`` edge. The chip therefore releases it

@@ -75,18 +75,23 @@ the sample injected into the tile chain while the count reads ``n``.
 
 ``sync_in`` is sampled on ``core_clk``. A cycle in which it is sampled high
 after a cycle in which it was sampled low is a sync. The first A slot after
-the sync cycle carries count 0, whichever slot the sync fell in, so
-``dac_valid`` for the new sample 0 is high exactly ``SYNC_LATENCY`` cycles
-after the sync cycle. When the sync falls in a B slot the output stage
-shifts ``dac_sample`` and ``dac_valid`` by one cycle to keep that rule, so
+the sync cycle carries count 0, whichever slot the sync fell in, so the
+first rising edge that samples ``dac_valid`` high for the new sample 0 comes
+exactly ``SYNC_LATENCY`` cycles after the edge that samples the sync. When
+the sync falls in a B slot the output stage shifts ``dac_sample`` and
+``dac_valid`` by one cycle to keep that rule, so
 around a sync that changes the output phase one gap between two
 ``dac_valid`` pulses is 1 or 3 cycles. No sample is dropped or repeated.
 
-A sync does not change any tone. Segments that are already staged keep the
-start sample they were given in the old count, so software must sync only
-while no segment is queued or staged (STATUS shows both). ``sync_in`` is
-ignored while the core is in reset, and the edge detector starts as if
-``sync_in`` had been high, so a sync after a reset needs one low cycle first.
+A sync does not change any tone. ``UPDATE_DELAY`` and ``BUSY_SAMPLES`` count
+samples as they pass, so a sync changes neither an APPLY's effect nor the end
+of busy. Segments that are already staged keep the start sample they were
+given in the old count, so software must sync only while no segment is queued
+or staged (STATUS shows both). ``sync_in`` is ignored while the core is in
+reset, and the edge detector starts as if ``sync_in`` had been high, so a sync
+after a reset needs one low cycle first. The first sync after a core reset
+must come at least 6 cycles after the first rising edge at which
+``core_rst_n`` is high.
 
 Tones
 -----
@@ -209,8 +214,8 @@ of sample ``a + BUSY_SAMPLES``, where ``a`` is the sample whose A slot carried
 its APPLY: a decision in that slot sees the tone free, and one in the A slot
 of sample ``a + BUSY_SAMPLES - 1`` sees it busy. The tone's active bit, as
 the refresh and the ACTIVE registers see it, takes the staged enable in the
-same cycle. A segment for a busy tone waits at the head of the queue, and so
-does everything behind it.
+cycle in which its busy ends. A segment for a busy tone waits at the head of
+the queue, and so does everything behind it.
 
 Tone mirror and refresh
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -225,9 +230,11 @@ the sample of the beat's slot) and replaces by a REPORT of the tone's current
 frequency. The beat is dropped if the efficiency table port or the chain slot
 is taken, or if the tone is busy at the read or at the send.
 
-The refresh keeps the gain in line with a chirping tone's frequency. While the
-sequencer is staging, it gets few slots, so the gain of a chirping tone can
-lag its frequency. A tone whose gain does not change sees no change from the
+The refresh keeps the gain in line with a chirping tone's frequency. With
+nothing staged and no register access to the efficiency table, a tone's
+scaled amplitude takes the gain of a new gain index within 256 samples of its
+frequency entering it. While the sequencer is staging, it gets few slots, so
+the gain of a chirping tone can lag its frequency. A tone whose gain does not change sees no change from the
 refresh.
 
 Efficiency table
@@ -310,6 +317,8 @@ Addr     Name               Access  Reset        Function
 0x0023   ACTIVE3            RO      0            active bits of tones 127:96 (0 above ``NUM_TONES``)
 =======  =================  ======  ===========  =================================================
 
+Register bits that the table does not list read 0 and ignore writes.
+
 The staging registers SEG_WORD0 to SEG_WORD3, GAIN_INDEX and GAIN_WDATA_LO/HI
 have no reset. They hold the last write that the core carried out, through a
 core reset, a register reset and both together, and change only when they
@@ -333,8 +342,9 @@ whether a staging write in progress was carried out, so it writes the
 register again before the next SEG_PUSH or GAIN_WRITE.
 
 The queue level counts segments pushed and not yet taken. A push into a full
-queue is dropped and counted in ``DROP_COUNT``. Staging busy is 1 while the
-sequencer has staged segments whose APPLY has not been sent.
+queue is dropped and counted in ``DROP_COUNT``. Staging busy rises in the
+cycle in which the take of a segment lowers the queue level and stays 1
+until the APPLY of every staged group has been sent.
 
 Where requests meet
 ^^^^^^^^^^^^^^^^^^^
@@ -362,11 +372,15 @@ The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``
 and holds all four until it samples ``reg_ack`` high. ``reg_ack`` is high for
 exactly one ``reg_clk`` cycle, with ``reg_rdata`` valid in that cycle. The host
 may change the request in the cycle after the acknowledge and may keep
-``reg_req`` high for the next access. Every access is acknowledged within
-``REG_ACK_BOUND`` (16) ``reg_clk`` cycles, counted from the first cycle in
-which its ``reg_req`` is sampled high or, for back-to-back accesses, from the
-cycle after the previous ``reg_ack``, while both domains are out of reset. This bound
-holds with every tone running and the sequencer staging.
+``reg_req`` high for the next access. ``reg_ack`` is sampled high at most
+``REG_ACK_BOUND`` (16) ``reg_clk`` edges after the first edge that samples the
+access's request (for back-to-back accesses, the edge after the previous
+``reg_ack``), counting only edges after both reset pins have been released.
+This bound holds with every tone running and the sequencer staging.
+
+``reg_clk`` may stop between any two of its edges outside a reset. The
+register port then holds its state, and an access in progress completes once
+the clock runs again. ``REG_ACK_BOUND`` counts only the edges that come.
 
 Resets
 ------
@@ -422,10 +436,9 @@ each release), and the first register that samples it may take one more
 edge to settle. A pin that falls just before an edge loses that edge, and
 one that falls on it may lose it to the settling, never both, so the chip
 should count on one edge more than the table gives: the fourth edge of the
-named clock. The serializer must ignore ``dac_valid`` from the moment it
-asserts ``core_rst_n`` until the release, or keep ``core_clk`` running, as
-the minimum length requires anyway, until ``dac_valid`` is low. A stopped
-``reg_clk`` holds ``reg_ack`` at its last value.
+named clock. ``core_clk`` runs through every core reset. The serializer
+ignores ``dac_valid`` from the assertion of ``core_rst_n`` until the release,
+or waits until it is low.
 
 What each side sees of the other's reset
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

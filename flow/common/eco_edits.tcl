@@ -5,6 +5,7 @@ namespace eval eco {
   variable added {}
   variable removed {}
   variable near {}
+  variable beside {}
 }
 
 proc eco::touch {net} {
@@ -20,6 +21,13 @@ proc eco::add_inst {name master user} {
   odb::dbInst_create [ord::get_db_block] $cell $name
   lappend added $name
   if {$user ne "-"} { dict set near $name $user }
+}
+
+# A new cell to be placed at another cell's site rather than at the centre of the cells it connects.
+proc eco::place_beside {name other} {
+  variable beside
+  if {[[ord::get_db_block] findInst $other] eq "NULL"} { error "eco_edits: no instance $other" }
+  dict set beside $name $other
 }
 
 proc eco::add_net {name} {

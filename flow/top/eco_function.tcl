@@ -94,7 +94,7 @@ foreach name $eco::added {
 # PLACEMENT OF THE NEW CELLS
 # Each new cell starts at the centre of the cells that it connects, in a few passes so that a chain of
 # new cells settles between its ends, and the detailed placer then finds free sites for the new cells
-# alone.
+# alone. A cell that the edits place beside another starts at that cell's site instead.
 proc centre_of_neighbours {inst} {
   set xs {}
   set ys {}
@@ -123,7 +123,11 @@ proc centre_of_neighbours {inst} {
 for {set pass 0} {$pass < 4} {incr pass} {
   foreach name $eco::added {
     set inst [$block findInst $name]
-    set centre [centre_of_neighbours $inst]
+    if {[dict exists $eco::beside $name]} {
+      set centre [[$block findInst [dict get $eco::beside $name]] getLocation]
+    } else {
+      set centre [centre_of_neighbours $inst]
+    }
     if {![llength $centre] && [dict exists $eco::near $name]} {
       set centre [[$block findInst [dict get $eco::near $name]] getLocation]
     }

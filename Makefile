@@ -39,8 +39,8 @@ FORCE:
 # The README's test command. Functional checks and mutants of both levels, the model's and scripts' own
 # tests, both levels at full size through detailed routing, early sign-off of each placed level, the
 # floorplan targets, the flow's routing checks, scan shift (also with the clock gates closed), the
-# queue's unit bench, the reset benches, the far start across a core reset, the bench's own checks of the
-# phase sweep's reach and of a held acknowledge, the M7 reservation, the
+# queue's unit bench, the reset benches, the far start across a core reset, STATUS across a take, the
+# bench's own checks of the phase sweep's reach and of a held acknowledge, the M7 reservation, the
 # proofs of the tone mutants that the slice cannot see and the equivalence of each level's last netlist
 # with its RTL.
 .PHONY: ci test function mutants early check-floorplan signoff
@@ -49,7 +49,7 @@ FORCE:
 CI_JOBS ?= 3
 CI_CHECKS := test function mutants early check-floorplan check-routing check-scan check-scan-gated check-xprop-rtl \
   check-queue check-m7 check-reset-domains check-spares check-reset-bench check-staging-bench check-far-start \
-  check-phase-sweep check-ack-hold check-tone-survivors eco-frozen eq-tile eq-top
+  check-phase-sweep check-ack-hold check-status-take check-tone-survivors eco-frozen eq-tile eq-top
 ci: power status
 	$(MAKE) --no-print-directory -j $(CI_JOBS) $(CI_CHECKS)
 	$(MAKE) --no-print-directory ci-grade

@@ -343,8 +343,8 @@ register again before the next SEG_PUSH or GAIN_WRITE.
 
 The queue level counts segments pushed and not yet taken. A push into a full
 queue is dropped and counted in ``DROP_COUNT``. Staging busy rises in the
-cycle in which the take of a segment lowers the queue level and stays 1
-until the APPLY of every staged group has been sent.
+cycle in which the take of a segment that is not dropped lowers the queue
+level and stays 1 until the APPLY of every staged group has been sent.
 
 Where requests meet
 ^^^^^^^^^^^^^^^^^^^

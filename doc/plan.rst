@@ -55,6 +55,16 @@ GAIN_WRITE that the register port sent again after a core reset then pushed
 an all-zero segment or wrote a zero gain word (W8). Their clock gates no
 longer open in reset, and their data no longer passes through the reset.
 
+Release 1.6 makes staging busy (STATUS bit 11) rise in the cycle of the
+take. In 1.5.1 the register followed the group marks only, which are set two
+cycles after the take, so for up to two cycles after the take had lowered
+the queue level STATUS showed neither the level nor staging busy, and
+software that synced on a STATUS of 0 could sync while the segment was staged
+(row Z16). The register now also takes ``set_valid`` and the take. Release
+1.6's change is made on both grades' routed 1.5.1 tops, and
+``eco/to_release_1_5_1.patch`` takes ``rtl/`` back to 1.5.1 before the two
+older patches.
+
 Release
 -------
 
@@ -718,6 +728,41 @@ top's, took none back, and lowered the tile's power from 17.917 to
 and hold slack of both modes at SS, TT and FF, and the flat timing across
 the levels with the chain pairs, are equal to release 1.3's or higher (T27,
 S23, O8). A2 gave no gain and A3 5.5 mW, so the target stays open.
+
+Release 1.6 by functional ECO
+-----------------------------
+
+Both grades' tops of release 1.6 are their routed 1.5.1 tops with the
+staging-busy change: the 1.5 GHz grade's release 1.4 layout
+(``build/yushan_dds_power``) and G16's own (``build/yushan_dds_g16``), each
+rebuilt bit for bit from the committed files and checked against
+``eco/start.sha256``. The tiles are those of 1.5.1 in both grades.
+
+- **Edits.** ``flow/top/status_edits.tcl`` finds the staging-busy and
+  ``set_valid`` registers and the staging registers' clock gate by name.
+  Their RTL names are the same in both layouts, and synthesis keeps every
+  register's polarity. The staging-busy register's input came from an
+  inverter of the mark tree's last gate, so the inverter gives way to a
+  NAND2 of that gate's output and a net that is low while a take is in
+  flight: an OAI21 of ``set_valid`` (an inverter of its register's QN),
+  the take (the clock gate's enable) and the reset (the other input of
+  ``set_valid``'s AND2). The mark tree keeps its routed cells, and the path
+  from the marks gains only the NAND2's delay over the inverter's. The
+  script stops where the layout is not built so, and sign-off's
+  equivalence check proves the result.
+- **Layout.** Release 1.2's ECO stage (``flow/top/eco_function.tcl``) places
+  the inverter and the OAI21 beside ``set_valid``'s register and the NAND2
+  beside the staging-busy register, with every other cell locked and
+  without spare cells, and routes the nine nets that the edits touch. The
+  top's hold stage and final stage then run as in release 1.2. The hold
+  stage repairs every end under its 10 ps margin, so at 1.5 GHz it also
+  gives one delay buffer to the scan input of ``late_q``, which the 1.5.1
+  layout left at 9.7 ps in the flow's timing.
+- **Sign-off.** Each grade's block configuration signs off the ECO's layout,
+  with the resynthesis of ``rtl/`` by the grade's script and settings as the
+  synthesized netlist. Its ``[frozen]`` section keeps placement, pins, pin
+  order, outline, ports and the clock tree against the 1.5.1 DEF, with the
+  removed inverter as its one exception.
 
 Speed grade G16
 ---------------

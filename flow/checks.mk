@@ -1,10 +1,10 @@
 # OWN CHECKS
 # Scan shift through every chain, also with the tile's clock gates closed, the four-state run, the tile's
 # chain latency, the queue's unit bench, the M7 reservation, the summed IR drop, the reset domains, the
-# spare cells, the benches of the reset changes on earlier RTL, the far start across a core reset, the
-# bench's phase sweep and held acknowledge on bad inputs, proofs of the tone mutants that the slice cannot
-# see and the equivalence of each level's
-# last netlist with its RTL.
+# spare cells, the benches of the reset changes on earlier RTL, the far start across a core reset, STATUS
+# across a take on rtl/ and on release 1.5.1's RTL, the bench's phase sweep and held acknowledge on bad
+# inputs, proofs of the tone mutants that the slice cannot see and the equivalence of each level's last
+# netlist with its RTL.
 # Each prints PASS or FAIL lines with figures and a closing 'N passed, M failed', and fails on a missing
 # input.
 CHECKS_DIR ?= build/own_checks$(GRADE_TAG)
@@ -18,11 +18,11 @@ include tools/checks.mk
 # shares the RTL of the 1.5 GHz grade, so its own checks are those that read its layouts and netlists.
 .PHONY: own-checks check-scan check-scan-gated check-xprop check-xprop-rtl check-xprop-netlist check-chain-latency \
   check-queue check-m7 check-ir check-reset-domains check-spares check-reset-bench check-staging-bench check-far-start \
-  check-phase-sweep check-ack-hold check-tone-survivors eq-tile eq-top
+  check-phase-sweep check-ack-hold check-status-take check-tone-survivors eq-tile eq-top
 OWN_LAYOUT_CHECKS := check-scan check-scan-gated check-xprop-netlist check-chain-latency check-m7 check-ir \
   check-reset-domains check-spares eq-tile eq-top check-coupling
-OWN_RTL_CHECKS := check-xprop-rtl check-queue check-reset-bench check-staging-bench check-far-start check-tone-survivors \
-  check-phase-sweep check-ack-hold
+OWN_RTL_CHECKS := check-xprop-rtl check-queue check-reset-bench check-staging-bench check-far-start check-status-take \
+  check-tone-survivors check-phase-sweep check-ack-hold
 own-checks: $(OWN_LAYOUT_CHECKS) $(if $(GRADE),,$(OWN_RTL_CHECKS))
 
 # LAST NETLIST OF EACH LEVEL
@@ -433,6 +433,81 @@ check-far-start: $(SRC_1_2)/applied
 	  passed=$$((passed + 1)); \
 	else echo "FAIL far_start_bad_input the bench did not fail on release 1.2's RTL for its cleared staging registers, see $(FAR_START_BAD_LOG)"; \
 	  failed=$$((failed + 1)); fi; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# STATUS ACROSS A TAKE
+# The status_take run reads STATUS once around each take of a segment that waited at the head of the
+# queue, alone or in the A slot of the last APPLY, and requires every read to show the segment. Here the
+# bench runs with a probe of the register file's execute step bound in, so that each run shows in which
+# cycles around the take its reads were carried out; without it the bench shows only the reach that the
+# request and reg_ack give. At each grade's core period the run must pass on rtl/, and fail on release
+# 1.5.1's RTL, whose staging busy rose after the take had lowered the queue level, with reads that show no
+# segment and no error of another kind. The case has a folder of its own, since the sign-off bench takes
+# at most 12 runs, which its list already has.
+STATUS_TAKE_DIR ?= $(CHECKS_DIR)/status_take
+STATUS_TAKE_TEST := status_take
+STATUS_TAKE_CASES := tests/cases/status_take
+STATUS_TAKE_PERIODS := 0.666667 0.625
+STATUS_TAKE_TIMEOUT_S ?= 900
+STATUS_TAKE_PROBE := tb/execute_probe.sv
+STATUS_TAKE_RTL ?= $(TOP_RTL) rtl/$(TILE).sv
+STATUS_TAKE_BAD_RTL ?= $(call release_rtl,$(SRC_1_5_1),$(ADDED_SINCE_1_5_1),$(TOP_RTL) rtl/$(TILE).sv)
+STATUS_TAKE_EMPTY := ERROR STATUS across a .* shows no segment queued or staged$$
+STATUS_TAKE_COVERED := status take, [a-zA-Z ]+: reads executed from T[-+][0-9]+ to T[-+][0-9]+ \([0-9]+ beyond [0-9]+ cycles\), 0 of
+
+# status_take_run FILE_LIST, CACHE, PERIOD, LOG
+status_take_run = timeout $(STATUS_TAKE_TIMEOUT_S) $(call run_rtl_bench,$(1),yushan_tb,$(2),$(CHECK_THREADS)) \
+  +test=$(STATUS_TAKE_TEST) +cases=$(STATUS_TAKE_CASES) +period_ns=$(3) +reports=1000000 > $(4) 2>&1
+
+.PHONY: check-status-take
+check-status-take: $(SRC_1_5_1)/applied
+	@mkdir -p $(STATUS_TAKE_DIR)
+	@printf '%s\n' $(STATUS_TAKE_RTL) $(SRAM_MODELS) "$(call xprop_library,$(QUEUE_CELLS))" tb/yushan_tb.sv \
+	  $(STATUS_TAKE_PROBE) > $(STATUS_TAKE_DIR)/run.f
+	@printf '%s\n' $(STATUS_TAKE_BAD_RTL) $(SRAM_MODELS) "$(call xprop_library,$(QUEUE_CELLS))" tb/yushan_tb.sv \
+	  $(STATUS_TAKE_PROBE) > $(STATUS_TAKE_DIR)/release_1_5_1.f
+	@for file in $(STATUS_TAKE_CASES)/$(STATUS_TAKE_TEST).program.hex $(STATUS_TAKE_CASES)/$(STATUS_TAKE_TEST).samples.hex \
+	  $(STATUS_TAKE_PROBE); do \
+	  if [ ! -f $$file ]; then echo "FAIL status_take error $$file is missing"; echo "0 passed, 4 failed"; exit 1; fi; \
+	done
+	@passed=0; failed=0; \
+	for period in $(STATUS_TAKE_PERIODS); do \
+	  log=$(STATUS_TAKE_DIR)/rtl.$$period.log; \
+	  status=0; $(call status_take_run,$(STATUS_TAKE_DIR)/run.f,$(STATUS_TAKE_DIR)/cache,$$period,$$log) || status=$$?; \
+	  covered=$$(grep -cE "$(STATUS_TAKE_COVERED)" $$log || true); \
+	  if ! grep -q "^\[[0-9]*\] run $(STATUS_TAKE_TEST): core_clk $$period" $$log; then \
+	    echo "FAIL status_take at $$period ns error the bench did not start (the probe needs yushan_tb.dut.u_reg_file.executing), see $$log"; \
+	    failed=$$((failed + 1)); \
+	  elif [ $$status -eq 124 ]; then \
+	    echo "FAIL status_take at $$period ns error timed out after $(STATUS_TAKE_TIMEOUT_S) s, see $$log"; failed=$$((failed + 1)); \
+	  elif [ $$status -eq 0 ] && grep -q "^BENCH PASS$$" $$log && [ $$covered -eq 2 ]; then \
+	    echo "PASS status_take at $$period ns on rtl/: $$(grep -m1 -oE "requests sampled -?[0-9]+ to [0-9]+ core_clk cycles" $$log); $$(grep -oE "(lone take|take beside the last APPLY): reads executed from T[-+][0-9]+ to T[-+][0-9]+" $$log | paste -sd ';' - | sed 's/;/; /g'); $$(grep -oE "[0-9]+ exact samples compared, [0-9]+ mismatched" $$log)"; \
+	    passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL status_take at $$period ns on rtl/: $$(grep -m1 -E "^BENCH (PASS|FAIL)" $$log || echo "no verdict"), $$covered of 2 forms with the execute cycles shown, first error $$(grep -m1 -oE "ERROR .*" $$log || echo "none"), see $$log"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	  log=$(STATUS_TAKE_DIR)/release_1_5_1.$$period.log; \
+	  status=0; $(call status_take_run,$(STATUS_TAKE_DIR)/release_1_5_1.f,$(STATUS_TAKE_DIR)/cache_1_5_1,$$period,$$log) || status=$$?; \
+	  errors=$$(grep -cE "^\[[0-9]+\] ERROR " $$log || true); \
+	  empty=$$(grep -cE "^\[[0-9]+\] $(STATUS_TAKE_EMPTY)" $$log || true); \
+	  if ! grep -q "^\[[0-9]*\] run $(STATUS_TAKE_TEST): core_clk $$period" $$log; then \
+	    echo "FAIL status_take_bad_input at $$period ns error the bench did not start, see $$log"; failed=$$((failed + 1)); \
+	  elif [ $$status -eq 124 ]; then \
+	    echo "FAIL status_take_bad_input at $$period ns error timed out after $(STATUS_TAKE_TIMEOUT_S) s, see $$log"; \
+	    failed=$$((failed + 1)); \
+	  elif [ $$status -ne 0 ] && grep -q "^BENCH FAIL $(STATUS_TAKE_TEST): $$errors errors$$" $$log \
+	    && [ $$empty -gt 0 ] && [ $$empty -eq $$errors ]; then \
+	    where=$$(grep -oE "(lone take|take beside the last APPLY): reads executed .* no segment shown at:.*" $$log \
+	      | sed 's/: reads executed .* no segment shown at:/ at/' | paste -sd ';' - | sed 's/;/; /g'); \
+	    echo "PASS status_take_bad_input at $$period ns on release 1.5.1's RTL: $$empty reads showed no segment$${where:+, $$where}"; \
+	    passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL status_take_bad_input at $$period ns the bench did not fail on release 1.5.1's RTL with reads that show no segment alone ($$empty of $$errors errors), see $$log"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 

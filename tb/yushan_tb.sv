@@ -48,6 +48,9 @@ module yushan_tb;
   localparam int OP_PHASES = 'h13;
   localparam int OP_STAGING = 'h14;
   localparam int OP_STAGING_END = 'h15;
+  localparam int OP_STATUS_TAKE = 'h16;
+  localparam int OP_TAKE_RESET = 'h17;
+  localparam int OP_STATUS_TAKE_END = 'h18;
 
   // RESET SELECTION
   localparam int RESET_CORE = 1;
@@ -407,6 +410,7 @@ module yushan_tb;
   longint host_first_edge = 0;
   logic [31:0] host_rdata = '0;
   int host_ack_pulse = 0;
+  longint host_ack_edge = 0;                      // core_clk edges up to the reg_clk edge that saw reg_ack
   int drive_serial = 0;
   real reg_rise_ns = 0.0;
   int core_fall_reg_edges = 0;                    // reg_clk rising edges since core_rst_n fell, while it is low
@@ -461,6 +465,7 @@ module yushan_tb;
         host_acked = 1'b1;
         host_rdata = reg_rdata;
         host_ack_pulse = pulses;
+        host_ack_edge = core_edges;
       end else if (host_first_edge >= 0 && reg_edges - host_first_edge == REG_ACK_BOUND + 1) begin
         fail($sformatf("no reg_ack within %0d reg_clk cycles at 0x%04h", REG_ACK_BOUND, reg_addr));
       end
@@ -544,6 +549,21 @@ module yushan_tb;
   longint access_done_edge = 0;
   longint access_cycles = 0;
   int push_span_max = 0;                          // longest push from its request to the host's reg_ack
+  longint access_sampled_edge = 0;                // first core_clk edge after reg_clk samples the request
+  int status_reach_max = 0;                       // longest STATUS read from that edge to reg_ack
+
+  // First core_clk rising edge after a time that lies delay_ns ahead. A thousandth of a cycle of slack counts
+  // an edge at this very time even before the monitor has recorded it.
+  function automatic longint core_edge_after(input real delay_ns);
+    return core_edges + longint'($floor(($realtime + delay_ns - last_rise_ns) / rise_period_ns + 0.001)) + 1;
+  endfunction
+
+  // reg_clk starts low, so its first rising edge comes half a period after its first toggle time
+  function automatic real next_reg_rise_ns();
+    real phase;
+    phase = $realtime - (CLOCK_START_NS + REG_PHASE_NS + REG_PERIOD_NS / 2.0);
+    return REG_PERIOD_NS * ($floor(phase / REG_PERIOD_NS) + 1.0) - phase;
+  endfunction
 
   task automatic host_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                              output logic [31:0] rdata, output int outcome);
@@ -566,6 +586,7 @@ module yushan_tb;
     host_first_edge = -1;
     access_start_pulse = pulses;
     access_drive_edge = core_edges;
+    access_sampled_edge = core_edge_after(next_reg_rise_ns());
     reg_accesses++;
     drive_serial++;
 
@@ -579,6 +600,9 @@ module yushan_tb;
     if (write && address == ADDR_SEG_PUSH && host_acked && !host_core_reset && !host_in_reset
         && access_done_edge - access_drive_edge > push_span_max)
       push_span_max = int'(access_done_edge - access_drive_edge);
+    if (!write && address == ADDR_STATUS && host_acked && !host_core_reset && !host_in_reset
+        && host_ack_edge - access_sampled_edge > status_reach_max)
+      status_reach_max = int'(host_ack_edge - access_sampled_edge);
     if (trace)
       $display("[%0t] %s 0x%04h data 0x%08h, samples %0d to %0d", $time, write ? "write" : "read", address,
                write ? data : host_rdata, access_start_pulse, pulses);
@@ -1266,6 +1290,305 @@ module yushan_tb;
       fail($sformatf("push accepted at lead %0d but dropped at lead %0d", highest_accept, lowest_drop));
   endtask
 
+  // STATUS ACROSS A TAKE
+  // Each point reads STATUS once around the take of a segment that waited at the head of the queue, taken in
+  // the A slot of sample S - LEAD_WINDOW: form 0 while nothing is staged, form 1 in the A slot of the APPLY
+  // of the only other staged group. The read must show the segment, as a queue level or as staging busy.
+  // The specification places a read's execution only between the request and reg_ack, so the request is
+  // swept one core_clk cycle at a time over every lead that puts it from TAKE_OFFSET_FIRST to TAKE_OFFSET_LAST
+  // around the take, at any latency up to the longest STATUS read before the sweep. The lead counts core_clk
+  // edges from the first after the reg_clk edge that samples the request to the take.
+  // Which leads a take can meet depends on its A slot's cycle against reg_clk, and at 8 to 1 one epoch meets
+  // one parity only. So each pair has an epoch of its own, whose core reset falls in whichever of the next
+  // TAKE_CHOICES core_clk cycles lets both takes meet a lead not yet hit.
+  localparam int TAKE_FORMS = 2;
+  // Execute cycles around the take's A slot, as reckoned from dac_valid, that each form must reach. The
+  // sequencer decides the take two cycles before that slot, so the range starts a cycle before the decision.
+  localparam int TAKE_OFFSET_FIRST = -3;
+  localparam int TAKE_OFFSET_LAST = 3;
+  localparam int TAKE_MARGIN = 1;            // leads beyond those on either side
+  localparam int TAKE_LEADS = 128;
+  localparam int TAKE_CHOICES = 16;          // core_clk cycles in which the reset before a pair may fall
+  localparam int PROBE_SPAN = 64;            // execute offsets that the probe counts on either side of the take
+  int take_low = 0;
+  int take_high = -1;
+  int take_points [TAKE_FORMS];
+  int take_ties [TAKE_FORMS];                // requests on a clock tie, made for want of a later edge
+  int take_hits [TAKE_FORMS][TAKE_LEADS];
+  int take_values [TAKE_FORMS][TAKE_LEADS];  // bit 0 the value before the take read, bit 1 the value after
+  int take_resets = 0;
+  int take_served [TAKE_FORMS];              // resets after which the form could meet a lead not yet hit
+
+  // A bound probe that sees the register file's execute step sets execute_probe_on and calls note_execute.
+  bit execute_probe_on = 1'b0;
+  bit execute_armed = 1'b0;
+  longint execute_last = -1;
+  int execute_count = 0;
+  int execute_long = 0;                      // reads carried out over more than one cycle
+  int execute_hits [TAKE_FORMS][2 * PROBE_SPAN + 1];
+  int execute_values [TAKE_FORMS][2 * PROBE_SPAN + 1];   // bit 0 before the take, 1 after, 2 no segment shown
+  int execute_outside [TAKE_FORMS];
+
+  function automatic void note_execute(input longint core_edge);
+    if (execute_armed) begin
+      execute_last = core_edge;
+      execute_count++;
+    end
+  endfunction
+
+  function automatic string cycle_name(input int offset);
+    return $sformatf("T%s%0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+  endfunction
+
+  function automatic string take_form(input int form);
+    if (form == 0)
+      return "lone take";
+    return "take beside the last APPLY";
+  endfunction
+
+  function automatic bit clock_tie(input real delay_ns);
+    real phase;
+    phase = $realtime + delay_ns - last_rise_ns;
+    phase = phase - rise_period_ns * $floor(phase / rise_period_ns);
+    return phase < EDGE_GUARD_NS || phase > rise_period_ns - EDGE_GUARD_NS;
+  endfunction
+
+  function automatic void take_window();
+    if (take_high >= 0)
+      return;
+    take_low = -TAKE_OFFSET_LAST - TAKE_MARGIN;
+    take_high = status_reach_max - TAKE_OFFSET_FIRST + TAKE_MARGIN;
+    if (status_reach_max == 0 || take_high - take_low >= TAKE_LEADS) begin
+      fail($sformatf("take window %0d to %0d cycles, from a longest STATUS read of %0d", take_low, take_high,
+                     status_reach_max));
+      take_high = take_low + TAKE_LEADS - 1;
+    end
+    for (int k = 0; k < TAKE_FORMS; k++) begin
+      take_points[k] = 0;
+      take_ties[k] = 0;
+      take_served[k] = 0;
+      execute_outside[k] = 0;
+      for (int i = 0; i < TAKE_LEADS; i++) begin
+        take_hits[k][i] = 0;
+        take_values[k][i] = 0;
+      end
+      for (int i = 0; i <= 2 * PROBE_SPAN; i++) begin
+        execute_hits[k][i] = 0;
+        execute_values[k][i] = 0;
+      end
+    end
+    $display("[%0t] take window: requests sampled %0d to %0d core_clk cycles before the take's A slot, from a longest STATUS read of %0d cycles",
+             $time, take_low, take_high, status_reach_max);
+  endfunction
+
+  function automatic real core_edge_ns(input longint core_edge);
+    return last_rise_ns + rise_period_ns * real'(core_edge - core_edges);
+  endfunction
+
+  // Whether a request on some reg_clk edge, clear of a core_clk edge, meets the take in its window at a lead
+  // not yet hit
+  function automatic bit take_open(input int form, input longint target);
+    real first_rise_ns;
+    real rise_ns;
+    real phase;
+    longint sampled;
+    int lead;
+    first_rise_ns = CLOCK_START_NS + REG_PHASE_NS + REG_PERIOD_NS / 2.0;
+    rise_ns = core_edge_ns(target - take_high - 1) - REG_PERIOD_NS;
+    rise_ns = first_rise_ns + REG_PERIOD_NS * $ceil((rise_ns - first_rise_ns) / REG_PERIOD_NS);
+    for (; rise_ns < core_edge_ns(target - take_low) + REG_PERIOD_NS; rise_ns += REG_PERIOD_NS) begin
+      phase = (rise_ns - last_rise_ns) / rise_period_ns;
+      sampled = core_edges + longint'($floor(phase + 0.001)) + 1;
+      lead = int'(target - sampled);
+      phase = (phase - $floor(phase)) * rise_period_ns;
+      if (lead >= take_low && lead <= take_high && phase >= EDGE_GUARD_NS && phase <= rise_period_ns - EDGE_GUARD_NS
+          && take_hits[form][lead - take_low] == 0)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // The reset falls half a cycle before core_clk edge fall_edge and is released after CORE_RESET_CYCLES edges,
+  // so the epoch's first edge is fall_edge + CORE_RESET_CYCLES.
+  task automatic take_reset(input int lone_index, input int beside_index);
+    longint fall_edge;
+    longint chosen;
+    longint zero_slot;
+    int score;
+    int best;
+    bit open [TAKE_FORMS];
+    bit chosen_open [TAKE_FORMS];
+    take_window();
+    best = -1;
+    chosen = 0;
+    for (int choice = 0; choice < TAKE_CHOICES; choice++) begin
+      fall_edge = core_edges + 2 + choice;
+      zero_slot = fall_edge + CORE_RESET_CYCLES + FIRST_SAMPLE_LATENCY - (SYNC_LATENCY - 2);
+      open[0] = take_open(0, zero_slot + 2 * lone_index);
+      open[1] = take_open(1, zero_slot + 2 * beside_index);
+      score = int'(open[0]) + int'(open[1]);
+      if (score > best) begin
+        best = score;
+        chosen = fall_edge;
+        chosen_open = open;
+      end
+    end
+    foreach (chosen_open[form])
+      take_served[form] += int'(chosen_open[form]);
+    #(core_edge_ns(chosen) - rise_period_ns / 2.0 - $realtime);
+    apply_min_reset(RESET_CORE);
+    take_resets++;
+  endtask
+
+  task automatic take_point(input int form, input int take_index, input logic [31:0] queued,
+                            input logic [31:0] taken);
+    longint target;
+    int lead;
+    int next_lead;
+    int offset;
+    bit tie;
+    logic [31:0] status;
+    string point;
+
+    take_window();
+    target = output_edge(take_index) - (SYNC_LATENCY - 2);
+
+    // First request edge in the window whose lead is not yet covered, else the last one in it
+    while (target - core_edges > take_high + 16)
+      @(negedge reg_clk);
+    forever begin
+      @(negedge reg_clk);
+      lead = int'(target - core_edge_after(next_reg_rise_ns()));
+      next_lead = int'(target - core_edge_after(next_reg_rise_ns() + REG_PERIOD_NS));
+      tie = clock_tie(next_reg_rise_ns());
+      if (lead > take_high)
+        continue;
+      if (lead < take_low) begin
+        fail($sformatf("%s in sample %0d: schedule overrun, lead %0d", take_form(form), take_index, lead));
+        return;
+      end
+      if (next_lead < take_low || (!tie && take_hits[form][lead - take_low] == 0))
+        break;
+    end
+
+    drive_now = 1'b1;
+    execute_armed = 1'b1;
+    execute_last = -1;
+    execute_count = 0;
+    reg_read(ADDR_STATUS, status);
+    execute_armed = 1'b0;
+    host_idle();
+
+    offset = 0;
+    point = $sformatf("%s in sample %0d at lead %0d", take_form(form), take_index, lead);
+    if (execute_probe_on && execute_count > 0) begin
+      offset = int'(execute_last - target);
+      point = $sformatf("%s, executed at %s", point, cycle_name(offset));
+      if (execute_count > 1)
+        execute_long++;
+    end else if (execute_probe_on) begin
+      fail($sformatf("STATUS across a %s: the probe saw no execute step", point));
+    end
+
+    if (status[9:0] === 10'd0 && status[11] === 1'b0)
+      fail($sformatf("STATUS across a %s: 0x%08h shows no segment queued or staged", point, status));
+    else if (status !== queued && status !== taken)
+      fail($sformatf("STATUS across a %s: 0x%08h, expected 0x%08h or 0x%08h", point, status, queued, taken));
+    take_points[form]++;
+    if (tie) begin
+      take_ties[form]++;
+    end else begin
+      take_hits[form][lead - take_low]++;
+      take_values[form][lead - take_low] |= int'(status === queued) | int'(status === taken) << 1;
+    end
+
+    if (execute_probe_on && execute_count > 0) begin
+      if (offset < -PROBE_SPAN || offset > PROBE_SPAN) begin
+        execute_outside[form]++;
+      end else begin
+        execute_hits[form][offset + PROBE_SPAN]++;
+        execute_values[form][offset + PROBE_SPAN] |= int'(status === queued) | int'(status === taken) << 1
+                                                    | int'(status[9:0] === 10'd0 && status[11] === 1'b0) << 2;
+      end
+    end
+    if (trace)
+      $display("[%0t] %s: STATUS 0x%08h", $time, point, status);
+  endtask
+
+  task automatic take_summary();
+    int missing;
+    int before_low;
+    int after_high;
+    int first;
+    int last;
+    int queued_last;
+    int taken_first;
+    string empty;
+    $display("[%0t] status take: %0d core resets, after which %0d lone takes and %0d takes beside the APPLY could meet a lead not yet hit",
+             $time, take_resets, take_served[0], take_served[1]);
+    for (int form = 0; form < TAKE_FORMS; form++) begin
+      missing = 0;
+      before_low = TAKE_LEADS;
+      after_high = -TAKE_LEADS;
+      for (int lead = take_low; lead <= take_high; lead++) begin
+        if (take_hits[form][lead - take_low] == 0)
+          missing++;
+        if (take_values[form][lead - take_low][0] && lead < before_low)
+          before_low = lead;
+        if (take_values[form][lead - take_low][1] && lead > after_high)
+          after_high = lead;
+      end
+      $display("[%0t] status take, %s: %0d points, %0d of %0d leads from %0d to %0d not hit, %0d on a clock tie; the value before the take read down to lead %0d, the value after up to lead %0d",
+               $time, take_form(form), take_points[form], missing, take_high - take_low + 1, take_low, take_high,
+               take_ties[form], before_low, after_high);
+      if (take_high < 0 || missing > 0)
+        fail($sformatf("%s: %0d request leads of the take window not hit", take_form(form), missing));
+    end
+    if (take_high >= 0)
+      $display("[%0t] status take: any execute latency from 0 to %0d core_clk cycles puts the reads of both forms at every cycle from %s to %s",
+               $time, status_reach_max, cycle_name(TAKE_OFFSET_FIRST - TAKE_MARGIN), cycle_name(TAKE_OFFSET_LAST + TAKE_MARGIN));
+
+    if (!execute_probe_on) begin
+      $display("[%0t] status take: no probe of the execute step, the reach above rests on the request and reg_ack",
+               $time);
+      return;
+    end
+    for (int form = 0; form < TAKE_FORMS; form++) begin
+      missing = 0;
+      first = PROBE_SPAN + 1;
+      last = -PROBE_SPAN - 1;
+      for (int offset = -PROBE_SPAN; offset <= PROBE_SPAN; offset++)
+        if (execute_hits[form][offset + PROBE_SPAN] > 0) begin
+          first = offset < first ? offset : first;
+          last = offset > last ? offset : last;
+        end
+      for (int offset = TAKE_OFFSET_FIRST; offset <= TAKE_OFFSET_LAST; offset++)
+        if (execute_hits[form][offset + PROBE_SPAN] == 0)
+          missing++;
+      queued_last = -PROBE_SPAN - 1;
+      taken_first = PROBE_SPAN + 1;
+      empty = "";
+      for (int offset = -PROBE_SPAN; offset <= PROBE_SPAN; offset++) begin
+        if (execute_values[form][offset + PROBE_SPAN][0])
+          queued_last = offset;
+        if (execute_values[form][offset + PROBE_SPAN][1] && offset < taken_first)
+          taken_first = offset;
+        if (execute_values[form][offset + PROBE_SPAN][2])
+          empty = $sformatf("%s %s", empty, cycle_name(offset));
+      end
+      $display("[%0t] status take, %s: reads executed from %s to %s (%0d beyond %0d cycles), %0d of the %0d cycles from %s to %s not hit; the value before the take up to %s, the value after from %s; no segment shown at:%s",
+               $time, take_form(form), cycle_name(first), cycle_name(last), execute_outside[form], PROBE_SPAN, missing,
+               TAKE_OFFSET_LAST - TAKE_OFFSET_FIRST + 1, cycle_name(TAKE_OFFSET_FIRST), cycle_name(TAKE_OFFSET_LAST),
+               cycle_name(queued_last), cycle_name(taken_first), empty == "" ? " none" : empty);
+      if (missing > 0)
+        fail($sformatf("%s: %0d execute cycles from %s to %s not hit", take_form(form), missing,
+                       cycle_name(TAKE_OFFSET_FIRST), cycle_name(TAKE_OFFSET_LAST)));
+    end
+    if (execute_long > 0)
+      $display("[%0t] status take: %0d reads were carried out over more than one cycle, counted at the last", $time,
+               execute_long);
+  endtask
+
   // FIGURES
   int tone_from [NUM_TONES];
   int tone_to [NUM_TONES];
@@ -1526,6 +1849,22 @@ module yushan_tb;
 
         OP_STAGING_END: begin
           staging_summary();
+        end
+
+        OP_STATUS_TAKE: begin
+          index = int'(next_word());
+          first = next_word();
+          second = next_word();
+          take_point(argument, index, first, second);
+        end
+
+        OP_TAKE_RESET: begin
+          index = int'(next_word());
+          take_reset(index, int'(next_word()));
+        end
+
+        OP_STATUS_TAKE_END: begin
+          take_summary();
         end
 
         OP_WINDOW: begin

@@ -70,6 +70,9 @@ OP_RACE_END = 0x12
 OP_PHASES = 0x13
 OP_STAGING = 0x14
 OP_STAGING_END = 0x15
+OP_STATUS_TAKE = 0x16
+OP_TAKE_RESET = 0x17
+OP_STATUS_TAKE_END = 0x18
 
 RESET_CORE = 1
 RESET_REG = 2
@@ -1681,6 +1684,95 @@ def run_far_start():
     return case
 
 
+# STATUS ACROSS A TAKE
+# Pairs of segments that wait at the head of the queue: the first is taken while nothing is staged, the second
+# in the A slot that carries the first one's APPLY. The bench reads STATUS once around each take, at a request
+# lead that it picks from a window as wide as the longest STATUS read, one lead a point. Each pair has an epoch
+# of its own, after a core reset that the bench places so that both takes can meet a lead not yet hit; at a
+# locked ratio of 8 to 1 one epoch would meet one parity of lead only. The window has a lead for each core_clk
+# cycle of the read, so the pairs are counted at the faster core_clk of the two grades.
+TAKE_TONES = (26, 73)            # the lone take's tone, and that of the take beside the APPLY
+TAKE_GAIN_WORD = 0x34
+TAKE_READ_NS = 25.0              # a STATUS read from the first core_clk edge after its request to reg_ack, measured
+TAKE_OFFSETS = 9                 # execute cycles T-3 to T+3 around the A slot, and one more on either side
+TAKE_SPARE = 6                   # pairs beyond the window's leads
+TAKE_AIM_SAMPLES = 60            # the bench starts aiming about 50 samples before the take's output
+TAKE_PLAY_SAMPLES = 40           # samples of the lone take's tone before the next reset
+TAKE_CALIBRATION_READS = 2
+
+
+def take_pairs():
+    leads = max(math.ceil(TAKE_READ_NS / period_ns) + TAKE_OFFSETS for period_ns in GRADE_CORE_PERIODS_NS)
+    return leads + TAKE_SPARE
+
+
+def take_status(level, staging):
+    return level | int(level >= QUEUE_DEPTH) << 10 | staging << 11
+
+
+def take_point(case, segment, form):
+    """Push a segment that waits at the head, and read STATUS once around its take."""
+    take = segment.start - LEAD_WINDOW
+    case.push(segment)
+    case.deadline()
+    if case.plan > take - TAKE_AIM_SAMPLES:
+        raise SystemExit(f"status_take: the take in sample {take} is planned too late")
+    case.emit(OP_STATUS_TAKE, form, take, take_status(1, form), take_status(0, 1),
+              note=f"STATUS across the take in sample {take}")
+    case.plan = take + ACCESS_SAMPLES
+
+
+def take_pair(case, point):
+    """A lone take, and one in the A slot of its APPLY, whose group the next reset cuts off."""
+    tone_frequency = frequency(4 * TAKE_GAIN_WORD + 1, 0.5)
+    phase = 0x1357_0000 + 0x0100_0000 * point
+    lone = case.segment(0, TAKE_TONES[0], tone_frequency, 30000, 0, phase)
+    lone.start = case.start_after([lone], slack=SLACK + TAKE_AIM_SAMPLES)
+    beside = case.segment(lone.start + LEAD_WINDOW - UPDATE_DELAY, TAKE_TONES[1], tone_frequency, 30000, 0, phase)
+    take_point(case, lone, 0)
+    take_point(case, beside, 1)
+
+    case.epoch.slice.run(beside.start + 50)
+    found = {id(run.segment): run for run in case.epoch.slice.runs}
+    first, second = found.get(id(lone)), found.get(id(beside))
+    if first is None or second is None:
+        raise SystemExit(f"status_take: the pair of point {point} is not applied in the model")
+    if first.take_index != lone.start - LEAD_WINDOW or second.take_index != first.apply_index:
+        raise SystemExit(f"status_take: takes in samples {first.take_index} and {second.take_index}, planned in "
+                         f"{lone.start - LEAD_WINDOW} and at the APPLY in {first.apply_index}")
+    for index, form in ((first.take_index, 0), (second.take_index, 1)):
+        if case.status_at(index - 1) != (1, form) or case.status_at(index) != (0, 1):
+            raise SystemExit(f"status_take: STATUS around the take in sample {index} from the model is "
+                             f"{case.status_at(index - 1)} and {case.status_at(index)}")
+    case.wait(lone.start + TAKE_PLAY_SAMPLES)
+    return first.take_index, second.take_index
+
+
+def run_status_take():
+    """STATUS read once around each take of a segment that waited at the head of the queue, alone or beside
+    the last APPLY, at request leads swept over the read's whole reach."""
+    case = Case("status_take", seed=13, folder="status_take")
+    case.init()
+    case.write_staging()
+    case.write_gain_word(TAKE_GAIN_WORD)
+    for _ in range(TAKE_CALIBRATION_READS):
+        case.read_status(0)
+    for point in range(take_pairs()):
+        case.wait(math.ceil(case.plan) + 10)
+        case.close_epoch(math.ceil(case.plan) + 60)
+        case.new_epoch()
+        at = case.emit(OP_TAKE_RESET, point, 0, 0, note=f"core reset before point {point}")
+        case.plan = 0.0
+        case.last_wait = 0
+        case.words[at + 1][0], case.words[at + 2][0] = take_pair(case, point)
+    case.read_status(0, staging=1)
+    case.emit(OP_STATUS_TAKE_END, note="status take summary")
+    end = math.ceil(case.plan) + 50
+    case.wait(end)
+    case.finish(end + 20)
+    return case
+
+
 RUNS = {
     "workload": run_workload,
     "start": run_start,
@@ -1695,6 +1787,7 @@ RUNS = {
     "marks": run_marks,
     "reset_phases": run_reset_phases,
     "far_start": run_far_start,
+    "status_take": run_status_take,
 }
 
 

@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed three times, twice before the RTL and once while it
-was first written, and its changes for releases 1.1, 1.2, 1.3 and 1.4 and the 1.6 GHz grade once more each. Each review had only the requirements and the plan of its
+was first written, and its changes for releases 1.1, 1.2, 1.3, 1.4 and 1.6 and the 1.6 GHz grade once more each. Each review had only the requirements and the plan of its
 time, worked concrete cases through it, and reported only faults it could
 show with a failing case. Every fault below has a fix in the
 plan or the interface specification, or says plainly why it has none, and
@@ -771,3 +771,71 @@ time; every entry of the grade's budget table.
        A timed run would need the release at the rising edge plus
        ``CORE_RELEASE_NS``, as the minimum-length resets have it.
      - reasoning only, not run
+
+Review of the changes for release 1.6
+-------------------------------------
+
+Row Z16 was found after release 1.5.1 by a simulation at the ports, where a
+sync given on a STATUS read of 0 left a staged segment silent at its start.
+The review of the change had the requirements, the plan's sections RTL
+freeze and Release 1.6 by functional ECO, the interface specification's
+sections on the sample count, the sequencer and the registers, the RTL
+change and the ECO's edit script of its first form. It worked a lone
+take, a take in the A slot of the last APPLY, a late and a dropped
+segment, a core reset and a sync in each cycle around a take, and the
+edit's gate equation over all its inputs, and found these to hold: STATUS
+shows every segment that is not dropped from its push to its APPLY, a reset
+clears staging busy from the cycle after it, and the edit's gates give the
+RTL's next state under the reset. It found rows Z17 to Z19.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - Z16
+     - medium
+     - A lone segment is taken in cycle T. The queue level falls at T+1 and
+       staging busy followed the group marks, which are set at the end of
+       T+1, so a STATUS read carried out at T+1 or T+2 returned 0x000; with
+       the take in the A slot of the last APPLY, one read at T+2 did. A
+       sync given on such a read, as the sync rule allows, left the
+       segment to start S' samples after the sync, up to 2^21 samples late.
+     - Staging busy also takes ``set_valid`` and the take, and the interface
+       specification gives the cycle of its rise (the plan, Release 1.6 by
+       functional ECO).
+     - ``status_take``; ``make check-status-take``, which fails on release
+       1.5.1's RTL
+   * - Z17
+     - low
+     - A dropped segment (tone ``24*LANES`` or more) is taken and lowers the
+       queue level, but nothing is staged, so staging busy stays 0. The
+       sentence of the specification named the take of any segment, and a
+       bench built from it would expect 0x800 after a drop.
+     - The sentence names the take of a segment that is not dropped. The
+       RTL is unchanged.
+     - reasoning only, not run
+   * - Z18
+     - low
+     - Staging busy falls in the second cycle after the sequencer builds the
+       last group's APPLY, one cycle before the beat enters the chain, and
+       the specification gives no cycle for its fall.
+     - None: the APPLY is built by then and a sync changes no APPLY's
+       effect, so the sync rule holds, and a host cannot act within a core
+       cycle of a read. The fall is as in release 1.5.1.
+     - reasoning only, not run
+   * - Z19
+     - low
+     - The ECO's edit script takes each register to hold its RTL value, and
+       the input of ``set_valid``'s AND2 that is not the take to be the
+       reset. A layout built otherwise would give a wrong staging busy that
+       the script does not see.
+     - The script stops where the inverter, the AND2 or the take are not as
+       it expects. Synthesis keeps every register's polarity, and sign-off's
+       equivalence check and the own one prove each grade's layout equal to
+       the resynthesis and to the RTL.
+     - S30, S31 and GS7 (``equiv``, ``rtl``), ``eq-top`` in O11 and GO5

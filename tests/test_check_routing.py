@@ -329,6 +329,12 @@ eco_metal: after, SS worst setup slack 68.9 ps, TNS 0.0 ps, worst hold slack 13.
 eco_metal: after, FF worst setup slack 208.1 ps, TNS 0.0 ps, worst hold slack 10.0 ps, hold TNS 0.0 ps
 """
 
+# The 1.6 functional ECO on the released top, in release 1.2's three stages.
+STATUS_FUNCTION = """eco_function: 0 router violations
+"""
+STATUS_HOLD = """eco: round 1, 1 delay buffers so far, 0 router violations
+"""
+
 
 def release_case(tmp_path, recovery_tile=RECOVERY_TILE, recovery_top=RECOVERY_TOP, remove=()):
     build = tmp_path / "build"
@@ -342,13 +348,20 @@ def release_case(tmp_path, recovery_tile=RECOVERY_TILE, recovery_top=RECOVERY_TO
         shutil.copyfile(levels / "yushan_dds" / "final.def", build / level / "final.def")
     (build / "yushan_dds_metal" / "logs" / "metal.log").write_text(METAL)
     (build / "yushan_dds_power" / "logs" / "recovery.log").write_text(recovery_top)
+    (build / "yushan_dds_status" / "logs").mkdir(parents=True)
+    shutil.copyfile(levels / "yushan_dds" / "final.def", build / "yushan_dds_status" / "final.def")
+    shutil.copyfile(levels / "yushan_dds" / "logs" / "final.log", build / "yushan_dds_status" / "logs" / "final.log")
+    (build / "yushan_dds_status" / "logs" / "function.log").write_text(STATUS_FUNCTION)
+    (build / "yushan_dds_status" / "logs" / "hold.log").write_text(STATUS_HOLD)
     for target in remove:
         (build / target).unlink()
     start = time.time() - 1000
     for offset, target in enumerate(["yushan_tile_eco/final.def", "yushan_tile_eco/logs/route.log",
                                       "yushan_tile_power/final.def", "yushan_tile_power/logs/recovery.log",
                                       "yushan_dds_metal/final.def", "yushan_dds_metal/logs/metal.log",
-                                      "yushan_dds_power/final.def", "yushan_dds_power/logs/recovery.log"]):
+                                      "yushan_dds_power/final.def", "yushan_dds_power/logs/recovery.log",
+                                      "yushan_dds_status/final.def", "yushan_dds_status/logs/function.log",
+                                      "yushan_dds_status/logs/hold.log", "yushan_dds_status/logs/final.log"]):
         if (build / target).exists():
             os.utime(build / target, (start + 10 * offset, start + 10 * offset))
     command = [sys.executable, str(SCRIPT), "--build", str(build), "--release", "--platform", str(CASES / "platform"),
@@ -382,3 +395,9 @@ def test_recovery_without_its_log(tmp_path):
     code, checks = release_case(tmp_path, remove=["yushan_dds_power/logs/recovery.log"])
     assert code == 1
     assert verdict(checks, "yushan_dds_power_log_recovery") == ("FAIL", "missing")
+
+
+def test_release_without_status_log(tmp_path):
+    code, checks = release_case(tmp_path, remove=("yushan_dds_status/logs/hold.log",))
+    assert code == 1
+    assert "yushan_dds_status_log_hold" in failed(checks), failed(checks)

@@ -14,15 +14,17 @@ Command                       What it does
                               power recovery, early
                               sign-off, the floorplan, scan, queue unit
                               bench, M7, reset-domain, spare-cell, staging,
-                              far-start, phase-sweep and held-acknowledge
-                              bench and equivalence checks, then the 1.6 GHz
-                              grade's layouts through detailed routing with
-                              its early sign-off, floorplan, routing and
-                              equivalence checks and its bench at 625 ps
+                              far-start, STATUS-across-a-take, phase-sweep
+                              and held-acknowledge bench and equivalence
+                              checks, then the 1.6 GHz grade's layouts
+                              through detailed routing and its functional
+                              ECO, with its early sign-off, floorplan,
+                              routing and equivalence checks and its bench
+                              at 625 ps
                               (its coverage, mutants, gate-level runs and own
                               checks are left to its release build, which
                               CI's 30 minutes cannot hold)
-``make release-src``          the RTL of releases 1.2 and 1.1 in
+``make release-src``          the RTL of releases 1.5.1, 1.2 and 1.1 in
                               ``build/src``, from ``rtl/`` and the patches in
                               ``eco/``
 ``make tile`` / ``make top``  one level of release 1.1 to GDS and its views
@@ -35,6 +37,13 @@ Command                       What it does
 ``make power``                release 1.4: releases 1.1 to 1.3 rebuilt and
                               checked, then the threshold swaps at both
                               levels and the tile's views
+``make status``               release 1.6 of the top: the released top of
+                              1.5.1 (release 1.4's at 1.5 GHz) rebuilt and
+                              checked, then the staging-busy change by a
+                              functional ECO of three gates, and the
+                              resynthesis of ``rtl/`` for the equivalence
+                              checks; ``make GRADE=g16 status`` does the same
+                              on the 1.6 GHz grade's top
 ``make power-breakdown``      a level's sign-off power by class, unit,
                               threshold, drive and clock gate, with leakage
                               at FF and SS and the endpoints' slack by unit
@@ -46,8 +55,9 @@ Command                       What it does
                               checks; ``SIGNOFF_FLAGS=--release`` for the
                               release bars
 ``make signoff-g16``          the same for the 1.6 GHz grade: release 1.4's
-                              layouts (the grade's ``[frozen]`` start), the
-                              grade's layouts, sign-off and own checks
+                              tile (the grade tile's ``[frozen]`` start), the
+                              grade's layouts and functional ECO, sign-off
+                              and own checks
 ``make GRADE=g16 TARGET``     any flow or check target on the 1.6 GHz grade,
                               in build folders with the suffix ``_g16``
 ``make timing-breakdown``     release 1.4's routed levels timed at 625 ps,
@@ -68,6 +78,10 @@ Command                       What it does
 ``make check-far-start``      the ``far_start`` run, a resent push far ahead
                               of the restarted count, on ``rtl/`` and on
                               release 1.2's RTL, where it must fail
+``make check-status-take``    the ``status_take`` run, STATUS read around
+                              takes at every cycle of the read's reach, on
+                              ``rtl/`` and on release 1.5.1's RTL, where it
+                              must fail, at both grades' periods
 ``make check-phase-sweep``    the ``reset_phases`` case written with 72
                               offsets and run at 625 ps, where the bench's
                               check of the sweep's reach must fail

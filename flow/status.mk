@@ -74,6 +74,7 @@ $(STATUS_DIR)/function.inputs: $(STATUS_START_DIR)/final.odb $(STATUS_LIBS) FORC
 $(STATUS_DIR)/function.odb: $(STATUS_DIR)/function.inputs
 	@echo "functional ECO of $(TOP) on the routed 1.5.1 database"
 	$(status_start)
+	@mkdir -p $(STATUS_REPORTS)
 	@export $(STATUS_ENV) ECO_SPARES=0 IN_DB=$(STATUS_START_DIR)/final.odb SDC=$(TOP_SDC_LAYOUT) \
 	  ECO_EDITS=$(STATUS_EDITS) OUT_DB=$@.tmp OUT_DEF=$(STATUS_DIR)/function.def; \
 	$(call status_run,$(STATUS_LOGS)/function.log,$(call run_layout,$(TOP_THREADS),flow/top/eco_function.tcl))

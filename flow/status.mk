@@ -42,7 +42,7 @@ define status_start
 endef
 
 .PHONY: status status-synth
-status: $(STATUS_DIR)/final.gds $(STATUS_DIR)/final.png
+status: $(STATUS_DIR)/final.gds $(STATUS_DIR)/final.png $(STATUS_DIR)/synth.v
 status-synth: $(STATUS_DIR)/synth.v
 
 # RESYNTHESIS OF THE TOP

@@ -68,8 +68,11 @@ older patches.
 Release
 -------
 
-Release 1.5.1 is commit ``767bce5``. Both grades are signed off from one
-clean checkout: the 1.5 GHz grade with release 1.4's layouts and G16 with
+Release 1.6 is commit ``3c7f200``. Staging busy rises with the take, by a
+functional ECO on both grades' routed 1.5.1 tops (Release 1.6 by functional
+ECO), and both grades are signed off from clean checkouts (T30, S31 and O11
+at 1.5 GHz, GT7, GS7 and GO5 in G16). Release 1.5.1 is commit ``767bce5``.
+Both grades are signed off from one clean checkout: the 1.5 GHz grade with release 1.4's layouts and G16 with
 release 1.5's, each rebuilt bit for bit, on a bench whose phase sweep
 covers the register access at both clocks and whose monitor follows the
 interface specification's reset window (design review, rows Z8 and Z9).

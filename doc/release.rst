@@ -1,12 +1,178 @@
 Yushan-DDS releases
 ===================
 
-Release 1.5.1 is commit ``767bce5``. Both speed grades are signed off from
-one clean checkout: the 1.5 GHz grade with release 1.4's layouts and grade
-G16 with release 1.5's, each rebuilt bit for bit. The bench's phase sweep
-now covers the register access at both clocks, and its monitor follows the
-interface specification's window for ``reg_ack`` in a register reset; the
-RTL, constraints and layouts of neither grade changed.
+Release 1.6 is commit ``3c7f200``. Staging busy (STATUS bit 11) now rises
+in the cycle in which the take of a segment lowers the queue level, so that
+STATUS shows every segment from its push to its APPLY and the sync rule of
+the interface specification holds (design review, row Z16). Both grades
+share the change, which was made on their routed 1.5.1 tops by a functional
+ECO of three gates; both are signed off from clean checkouts.
+
+Release 1.6
+-----------
+
+Changes since 1.5.1
+^^^^^^^^^^^^^^^^^^^
+
+- The staging-busy register takes ``set_valid`` and the take besides the
+  group marks. The interface specification gives the cycle of its rise, and
+  names the take of a segment that is not dropped (rows Z16 and Z17).
+- ``make status`` puts the change on each grade's released top: three
+  gates in front of the staging-busy register in place of its inverter,
+  with every other cell of 1.5.1 in its place (the plan, Release 1.6 by
+  functional ECO; ``runs/status-eco.rst``). The tiles are those of 1.5.1.
+  ``eco/to_release_1_5_1.patch`` takes ``rtl/`` back to release 1.5.1, from
+  which the G16 top of 1.5.1 is rebuilt, and the two older patches now
+  start from that copy.
+- Each grade's block configuration signs off the ECO's layout against the
+  resynthesis of ``rtl/``, with ``[frozen]`` against the 1.5.1 DEF.
+- ``make check-status-take`` runs the new bench case ``status_take``, which
+  reads STATUS around the takes of 110 segments at every core cycle of the
+  read's reach, on ``rtl/`` and on release 1.5.1's RTL at both grades'
+  periods; on 1.5.1's RTL three reads show no segment and the run fails. It
+  runs in CI and in the own checks. The case stands outside the sign-off
+  bench, whose list already holds the twelve runs that the sign-off command
+  takes.
+- The interface specification and the integration notes close nine
+  sentences that left the ports open and one that contradicted the reset
+  rule: the first sync after a core reset, the sync's latency by edges, a
+  sync's effect on an APPLY and on busy, the cycle of the active bit, the
+  refresh's bound of 256 samples, unlisted register bits, the acknowledge
+  bound by edges, a stopped ``reg_clk``, and ``core_clk`` in a core reset.
+
+Runs
+^^^^
+
+From two clean checkouts of ``3c7f200`` with empty build folders, run side
+by side on one machine:
+
+- ``make signoff SIGNOFF_FLAGS=--release``: the tile T30, the block S31 and
+  the own checks O11, in 100 minutes (exit 0).
+- ``make signoff-g16 SIGNOFF_FLAGS=--release``: the grade's tile GT7, block
+  GS7 and own checks GO5, in 102 minutes (exit 0).
+- ``make handoff`` and ``make handoff-g16`` in the same checkouts.
+
+Results:
+
+- T30, S31, GT7 and GS7: ``SIGNOFF PASS`` with 29, 31, 29 and 31 checks,
+  ``record`` within 2% of every figure. S31's and GS7's ``[frozen]`` holds
+  placement, pins, pin order, outline, ports and the clock tree against the
+  1.5.1 DEFs: 4 cells added and 1 removed at 1.5 GHz, 3 and 1 in G16, none
+  moved or resized, 160 and 8 nets rerouted. ``equiv`` and ``rtl`` pass at
+  both. Every check ran; ``antenna``, ``rebuilt`` and ``faults`` do not
+  apply, and the tiles have no ``macros`` or ``levels``.
+- The tiles' DEFs equal release 1.5.1's byte for byte (``8d614e85`` and
+  ``5821880c``). The tops' DEFs are ``41d80a7e`` (1.5 GHz) and ``a3a5d9e9``
+  (G16), the same as the working build's.
+- Every figure of the README's table equals release 1.5.1's: setup +18.8
+  and +38.1 ps, hold +8.0 and +9.1 ps at 1.5 GHz; +17.2 and +14.4 ps, +7.0
+  and +9.4 ps in G16; the block's power 244.2 mW (S31) and 266.3 mW (GS7).
+- Bench, coverage, mutants and gate-level runs pass at all four
+  configurations. The draws catch 29 of 30 and 17 of 20 in the tile and 28
+  of 30 and 20 of 20 in the block at both grades, with the survivors of
+  release 1.5.1.
+- O11: 390 own-check items passed, 0 failed, the 386 of O10 with their
+  figures and the four of ``make check-status-take``. GO5: 364 passed, 0
+  failed. Flat timing of both levels, with the figures of O10 and GO3
+  where they differ:
+
+  ===================================  ===================  ===================
+  Figure                               1.5 GHz (O11)        G16 (GO5)
+  ===================================  ===================  ===================
+  chain pairs, setup SS / hold FF      +208.5 / +97.4 ps    +170.1 / +94.5 ps
+  row turn, setup SS / hold FF         +73.6 / +162.6 ps    +60.4 / +159.8 ps
+  staging registers, setup / hold      +169.1 / +46.1 ps    +128.3 (+128.9) /
+                                                            +20.3 ps
+  reset reach, core_rst_n / reg_rst_n  345.0 / 125.3 ps     343.7 / 206.1 ps
+  M7 coupling, largest setup loss      15.1 ps in func,     15.0 ps
+                                       16.7 (15.6) ps in
+                                       shift
+  M7 coupling, largest hold loss       0.9 ps               1.0 ps
+  ===================================  ===================  ===================
+- ``make handoff`` and ``make handoff-g16`` passed 87 checks each (tile
+  26, block 30, block views 31), in 19 minutes each, each MANIFEST at
+  ``3c7f200`` with a clean work tree. The block's views match flat timing
+  within 0.0 ps at the block's ports at both grades.
+
+Open items
+^^^^^^^^^^
+
+``signoff/pending`` holds one row, ``power_target`` (release 1.4). The
+open items, each with the run that gives its figure:
+
+- ``status_take`` runs in the own checks and CI, not in the sign-off bench,
+  so the sign-off command's coverage and mutant draws do not see it. Its
+  sweep covers the rise of staging busy at a take, alone and beside the last
+  APPLY. It does not cover the fall at a group's APPLY, late, dropped or
+  grouped takes, and outside the check's probe its reach rests on the
+  read's latency being the same for every read.
+- Staging busy falls in the second cycle after the sequencer builds the
+  last APPLY, one cycle before the beat enters the chain; the specification
+  gives no cycle for the fall (row Z18).
+- The ECO's edit script relies on the layouts' structure around the
+  staging-busy and ``set_valid`` registers; sign-off's equivalence checks
+  prove the result (row Z19).
+- The bench's review found six dependences on the core period that this
+  release does not fix, since the other cases and the rest of the bench stay
+  as they are (design review, rows Z10 to Z15): the bench runs G16 at
+  626 ps, because it keeps time to 1 ps; ``queue_race`` reaches all its
+  leads at 625 ps only through the clocks' drift, and fails loudly when the
+  clocks lock 8 to 1 (BV2); ``reset_sweep``'s staging points cluster in
+  phase at 625 ps; ``late`` has no candidate sample to spare for the longest
+  acknowledge at 625 ps; ``reset_sweep``'s sweeps have no reach check; and
+  the bench releases ``core_rst_n`` 0.5 ps past G16's window, which only a
+  timed run would see.
+- The monitor's window for ``reg_ack`` in a register reset is checked on a
+  bad input outside the window (``make check-ack-hold``), not on one at its
+  edge, such as an acknowledge of two cycles from before the reset seen at
+  the reset's first edge.
+- G16's top is repaired by its flow against the router's extraction, which
+  reads it about 25 ps more optimistic than sign-off; sign-off's +14.4 ps is
+  the figure (GS5, row Z1).
+- The block's power is 244.2 mW (S23), above the 222.6 mW aimed at (10%
+  below release 1.3). Three attempts were made: the threshold swaps in the
+  release, the tile re-implemented with fewer SLVT cells (no gain, A2), and
+  the SRAMs' clocks gated in the RTL (5.5 mW on a re-implemented top, A3),
+  which together would give about 238.7 mW. The tiles are 87% of the block,
+  and their registers and clock tree, 56% of the tile, run in every cycle of
+  the workload; threshold swaps can give at most 3.7% of the tile (R1).
+  ``signoff/pending`` lists it (``runs/power-recovery.rst``).
+- The recovery spent slack below each level's worst path: the staging
+  registers keep +169.1 ps of setup against +214.0 ps in 1.3 (O8, O7). It
+  chose its swaps by its own timing sessions, which read the tile's worst
+  setup within 0.1 ps of sign-off and the top's 3.5 ps lower, and it did
+  not check the setup through a swapped cell's drivers, whose loads only
+  fall (design review, row Y2).
+- Power, IR drop and every path through an SRAM are estimates: the SRAMs
+  have only a typical Liberty view, and 3 mW is assumed for each (S18, O7).
+- The reset's assertion is bounded by the constraints at two periods, as in
+  release 1.1; the specification's edge counts rest on the arrival that flat
+  timing measures (O7), and the bench runs without delays (row W1).
+- The block's views match flat timing at the specification's port driver
+  and load, to which their tables were fitted (O7, ``make handoff``;
+  ``runs/top-block-views.rst``).
+- ``rtl`` rests 30 of 13,997 compare points, the table's multiplier
+  products, on random cycles (S18); ``equiv`` and ``make eq-top`` prove them.
+- The four tile survivors are proved on a copy of the tone module, under
+  assumptions about the top's beats that are argued from the top's RTL and
+  seen in simulation, not proved on the top (O7). The closed-gate shift
+  covers the tile, not the top.
+- The metal-only ECO holds M7 to M9. The router moved wires of 46 nets on
+  M1 to M6, M5 and M6 among them (S18).
+- The bench does not report whether the register port sent a push again
+  after a core reset or carried it out before it: ``reset_sweep`` and
+  ``far_start`` check the queue, the staging registers and every sample
+  after the reset against the model, which covers both outcomes, but not
+  which one the RTL took.
+- The coupling analysis times a whole path with one Miller factor, without
+  glitch noise and without the tiles' interior (O7).
+- Two mutants of the block's draw survive: each changes no output in
+  functional operation, and no test answers them (S18,
+  ``runs/top-mutant-survivors.rst``).
+- The own scan check's simulator build died with a compiler bus error in an
+  earlier release build of 1.3. Such a build is now made again with one job;
+  in O7 every build succeeded at its first try, so the retry has not been
+  seen to work on a real fault (``doc/release.rst``).
 
 Release 1.5.1
 -------------
@@ -102,74 +268,6 @@ mutant checks at 1.5 GHz and beyond the bench at 625 ps, and the own checks
 that read the sign-off runs' parasitics or reports (flat timing, clocks,
 views, SLVT, IR sum, M7 coupling), the four-state and chain-latency runs of
 the routed netlists, and G16's coverage, mutant draws and gate-level runs.
-
-Open items
-^^^^^^^^^^
-
-``signoff/pending`` holds one row, ``power_target`` (release 1.4). The
-open items, each with the run that gives its figure:
-
-- The bench's review found six dependences on the core period that this
-  release does not fix, since the other cases and the rest of the bench stay
-  as they are (design review, rows Z10 to Z15): the bench runs G16 at
-  626 ps, because it keeps time to 1 ps; ``queue_race`` reaches all its
-  leads at 625 ps only through the clocks' drift, and fails loudly when the
-  clocks lock 8 to 1 (BV2); ``reset_sweep``'s staging points cluster in
-  phase at 625 ps; ``late`` has no candidate sample to spare for the longest
-  acknowledge at 625 ps; ``reset_sweep``'s sweeps have no reach check; and
-  the bench releases ``core_rst_n`` 0.5 ps past G16's window, which only a
-  timed run would see.
-- The monitor's window for ``reg_ack`` in a register reset is checked on a
-  bad input outside the window (``make check-ack-hold``), not on one at its
-  edge, such as an acknowledge of two cycles from before the reset seen at
-  the reset's first edge.
-- G16's top is repaired by its flow against the router's extraction, which
-  reads it about 25 ps more optimistic than sign-off; sign-off's +14.4 ps is
-  the figure (GS5, row Z1).
-- The block's power is 244.2 mW (S23), above the 222.6 mW aimed at (10%
-  below release 1.3). Three attempts were made: the threshold swaps in the
-  release, the tile re-implemented with fewer SLVT cells (no gain, A2), and
-  the SRAMs' clocks gated in the RTL (5.5 mW on a re-implemented top, A3),
-  which together would give about 238.7 mW. The tiles are 87% of the block,
-  and their registers and clock tree, 56% of the tile, run in every cycle of
-  the workload; threshold swaps can give at most 3.7% of the tile (R1).
-  ``signoff/pending`` lists it (``runs/power-recovery.rst``).
-- The recovery spent slack below each level's worst path: the staging
-  registers keep +169.1 ps of setup against +214.0 ps in 1.3 (O8, O7). It
-  chose its swaps by its own timing sessions, which read the tile's worst
-  setup within 0.1 ps of sign-off and the top's 3.5 ps lower, and it did
-  not check the setup through a swapped cell's drivers, whose loads only
-  fall (design review, row Y2).
-- Power, IR drop and every path through an SRAM are estimates: the SRAMs
-  have only a typical Liberty view, and 3 mW is assumed for each (S18, O7).
-- The reset's assertion is bounded by the constraints at two periods, as in
-  release 1.1; the specification's edge counts rest on the arrival that flat
-  timing measures (O7), and the bench runs without delays (row W1).
-- The block's views match flat timing at the specification's port driver
-  and load, to which their tables were fitted (O7, ``make handoff``;
-  ``runs/top-block-views.rst``).
-- ``rtl`` rests 30 of 13,997 compare points, the table's multiplier
-  products, on random cycles (S18); ``equiv`` and ``make eq-top`` prove them.
-- The four tile survivors are proved on a copy of the tone module, under
-  assumptions about the top's beats that are argued from the top's RTL and
-  seen in simulation, not proved on the top (O7). The closed-gate shift
-  covers the tile, not the top.
-- The metal-only ECO holds M7 to M9. The router moved wires of 46 nets on
-  M1 to M6, M5 and M6 among them (S18).
-- The bench does not report whether the register port sent a push again
-  after a core reset or carried it out before it: ``reset_sweep`` and
-  ``far_start`` check the queue, the staging registers and every sample
-  after the reset against the model, which covers both outcomes, but not
-  which one the RTL took.
-- The coupling analysis times a whole path with one Miller factor, without
-  glitch noise and without the tiles' interior (O7).
-- Two mutants of the block's draw survive: each changes no output in
-  functional operation, and no test answers them (S18,
-  ``runs/top-mutant-survivors.rst``).
-- The own scan check's simulator build died with a compiler bus error in an
-  earlier release build of 1.3. Such a build is now made again with one job;
-  in O7 every build succeeded at its first try, so the retry has not been
-  seen to work on a real fault (``doc/release.rst``).
 
 Release 1.5
 -----------

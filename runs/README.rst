@@ -48,6 +48,7 @@ T26   39f2f0b   first release run of 1.4         sign-off      +18.8      0     
 T27   5e38539   release 1.4 (--release)          sign-off      +18.8      0           +8.0       --        0      3,574 um2
 T28   d36e740   release 1.5 (--release)          sign-off      +18.8      0           +8.0       --        0      3,574 um2
 T29   767bce5   release 1.5.1 (--release)        sign-off      +18.8      0           +8.0       --        0      3,574 um2
+T30   3c7f200   release 1.6 (--release)          sign-off      +18.8      0           +8.0       --        0      3,574 um2
 ====  ========  ===============================  ============  =========  ==========  =========  ========  =====  ===========
 
 The commit is the one whose clean checkout the run was made from. Runs before
@@ -134,6 +135,21 @@ S22   39f2f0b   first release run of 1.4         sign-off      +38.1      0     
 S23   5e38539   release 1.4 (--release)          sign-off      +38.1      0           +9.1       --        0      3,126 um2
 S24   d36e740   release 1.5 (--release)          sign-off      +38.1      0           +9.1       --        0      3,126 um2
 S25   767bce5   release 1.5.1 (--release)        sign-off      +38.1      0           +9.1       --        0      3,126 um2
+B15   --        1.6 ECO, cone copied from the    GDS           +69.7      0           +10.0      0         0      3,126 um2
+                resynthesis
+S26   --        checks of B15; slack fails       sign-off      -172.9     --          +9.1       --        --     3,126 um2
+B16   --        1.6 ECO, OR3 behind the old      GDS           +69.7      0           +10.0      0         0      3,126 um2
+                inverter
+S27   --        checks of B16, G16 only          sign-off      --         --          --         --        --     3,126 um2
+B17   --        1.6 ECO, NAND2 for the inverter  GDS           +69.7      0           +10.0      0         0      3,126 um2
+S28   --        checks of B17                    sign-off      +13.8      0           +9.1       --        --     3,126 um2
+B18   --        1.6 ECO, reset from the mark     GDS           +69.7      0           +10.0      0         0      3,126 um2
+                tree's AO32
+S29   --        checks of B18; slack fails       sign-off      -49.2      --          +9.1       --        --     3,126 um2
+B19   --        1.6 ECO, gates beside their      GDS           +69.7      0           +10.0      0         0      3,126 um2
+                registers
+S30   --        checks of B19                    sign-off      +38.1      0           +9.1       --        --     3,126 um2
+S31   3c7f200   release 1.6 (--release)          sign-off      +38.1      0           +9.1       --        0      3,126 um2
 ====  ========  ===============================  ============  =========  ==========  =========  ========  =====  ===========
 
 B runs give the flow's own extraction, S runs the sign-off command's.
@@ -147,7 +163,9 @@ B runs give the flow's own extraction, S runs the sign-off command's.
   ``top-reset-release.rst`` (B10, S9, S10), ``top-m7-coupling.rst`` (B11),
   ``top-block-views.rst`` (the block's views of B10, B11 and S11),
   ``top-functional-eco.rst`` (B12, B13, S12 to S14), ``top-metal-eco.rst``
-  (B14, S15, E1, S16 to S18), ``power-recovery.rst`` (S19 to S23). T21 and S16 are the first release run of 1.3,
+  (B14, S15, E1, S16 to S18), ``power-recovery.rst`` (S19 to S23),
+  ``status-eco.rst`` (B15 to B19 and S26 to S30 at both grades; T30, S31,
+  GT7 and GS7 are release 1.6's build, ``doc/release.rst``). T21 and S16 are the first release run of 1.3,
   at ``22a96af``: both levels gave SIGNOFF PASS, and the own checks that
   followed stopped on a race between two scan checks. T22 and S17, at
   ``55ed31b``, passed too, and the own scan check's simulator build died
@@ -251,6 +269,11 @@ O10    767bce5   every own check, release 1.5.1       386 passed, 0 failed: the 
 GO3    767bce5   every own check of the 1.6 GHz       364 passed, 0 failed: the figures of GO2
                  grade, release 1.5.1 build
 GO4    767bce5   GO3 again in O10's checkout          364 passed, 0 failed: the figures of GO2
+O11    3c7f200   every own check, release 1.6 build   390 passed, 0 failed: the figures of O10 but M7
+                                                      coupling's shift setup loss, 16.7 ps; and STATUS
+                                                      across a take on rtl/ and release 1.5.1's RTL
+GO5    3c7f200   every own check of the 1.6 GHz       364 passed, 0 failed: the figures of GO3 but the
+                 grade, release 1.6 build             staging registers' setup, +128.3 ps
 =====  ========  ===================================  =====================================================
 
 O8 is the own checks of ``make signoff`` in the release checkout of T27 and
@@ -296,6 +319,9 @@ GS5   767bce5   release 1.5.1 (--release),       sign-off      +14.4      0     
                 SIGNOFF PASS
 GT6   767bce5   GT5 again in T29's checkout      sign-off      +17.2      0           +7.0       --        0      3,668 um2
 GS6   767bce5   GS5 again in S25's checkout      sign-off      +14.4      0           +9.4       --        0      3,122 um2
+GT7   3c7f200   release 1.6 (--release)          sign-off      +17.2      0           +7.0       --        0      3,668 um2
+GS7   3c7f200   release 1.6 (--release), the     sign-off      +14.4      0           +9.4       --        0      3,122 um2
+                grade's functional ECO
 ====  ========  ===============================  ============  =========  ==========  =========  ========  =====  ===========
 
 G0 is ``make timing-breakdown`` (``g16-breakdown.rst``), its second row the
@@ -319,6 +345,12 @@ sign-off runs gave ``SIGNOFF PASS`` on the same DEFs as release 1.5
 SIGNOFF_FLAGS=--release`` run afterwards in the checkout of T29 and S25, so
 that both grades were signed off from one checkout: the same verdicts and
 DEFs, and GO4 passed 364 items.
+
+T30, S31 and O11 are release 1.6's build of the 1.5 GHz grade, and GT7, GS7
+and GO5 the grade's, in two clean checkouts of ``3c7f200`` run side by side.
+All four sign-off runs gave ``SIGNOFF PASS``; the tiles' DEFs are release
+1.5.1's and the tops' are those of B19 (``status-eco.rst``). The G16 rows of
+B15 to B19 and S26 to S30 are in that record.
 
 The bench at both grades
 ------------------------

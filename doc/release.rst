@@ -94,6 +94,10 @@ Results:
   ``3c7f200`` with a clean work tree. The block's views match flat timing
   within 0.0 ps at the block's ports at both grades.
 
+A CI dry run of ``3f815b3`` (the records of this release on ``3c7f200``) in a
+fresh clone with an empty HOME, alone on the machine after the release
+builds, passed (exit 0) in 24 minutes (1,414 s).
+
 Open items
 ^^^^^^^^^^
 
